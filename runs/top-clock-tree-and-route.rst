@@ -108,3 +108,67 @@ The repair after that global route had not finished when this record was written
 the stage's final figures, and a detailed route of the top, are still to come. The top also carries 7,000 to 9,000 hold buffers, most of them on the cluster
 and memory inputs, whose capture registers are clocked up to 65 ps after the register
 that sets the port budgets.
+
+Fork balance
+------------
+
+A listing of every register's clock arrival after the tree of commit 9b0bd8e showed where
+the hold buffers came from. The top's own registers spread from 670 to 926 ps at SS and
+from 339 to 505 ps at FF::
+
+    group                       registers   SS min / median / max    FF min / median / max
+    u_wb_queue, behind gates         4741   670.5 / 682.3 / 697.4    338.6 / 346.9 / 356.3
+    u_west, behind gates             1566   693.5 / 706.4 / 833.1    349.6 / 360.3 / 443.1
+    u_wb_queue, ungated tree           29   802.3 / 805.0 / 810.1    431.3 / 432.5 / 435.7
+    u_counters, event registers         8   908.0 / 917.3 / 926.5    504.0 / 504.4 / 504.7
+
+The tree builder gave the ungated registers a tree of their own, an H-tree of 14 stages
+across the whole strip for about 90 registers, and clocked them 120 ps after the
+registers behind the clock gates. The alignment moved only the median register, so every
+path between the two groups and every port into the ungated ones failed hold at FF.
+
+The stage now balances the tree's forks from the root down, before the alignment: at each
+fork, a branch whose registers' median arrival at SS lies more than 8 ps before the
+latest branch's gets delay buffers in front of it. The latest median of any branch of at
+least 16 registers caps the arrival that a branch is brought to, so that the eight event
+registers at the end of long wires delay no other branch. The run of this commit::
+
+    fork balance: 627 forks, branches brought to at most 577.4 ps at SS
+    fork balance: 84 delay buffers
+    clock alignment: 38 delay buffers
+    top registers at slow: 672.9 ps median, 648.2 to 838.6 ps, 2% to 98% 659.6 to 716.3 ps
+    top registers at fast: 338.2 ps median, 327.4 to 436.0 ps, 2% to 98% 330.1 to 359.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold endpoints failing before repair
+     - After the tree, setup / hold (ps)
+     - Hold buffers
+     - Utilization
+   * - Commit 9b0bd8e
+     - 4,500
+     - -3.1 / -97.9
+     - 7,058
+     - 86.0%
+   * - Fork balance
+     - 1,909 below 0 ps at either corner (4,280 below the 8 ps margin after setup repair)
+     - -3.7 / -107.1
+     - 6,747
+     - 86.0%
+
+The balance cut the failing hold endpoints by more than half but the hold buffers by 4%
+only. Most of those left are the cluster inputs. Their budget's reference register and
+their capture registers lie on different branches of a 670 ps tree, so the 5% derates
+alone take about 65 ps at SS and 35 ps at FF from a path whose input delay is 0, and
+OpenSTA gives an input delay's reference pin no reconvergence credit. The input's hold
+margin then has to be built from buffers::
+
+    0.0  592.8 v input external delay           (reference register, early)
+    28.2  622.2 v input291/Y (BUFx2_ASAP7_75t_R)
+          698.2   clock network delay (propagated), capture register u_west.vic_skid[80]
+          -92.4   slack (VIOLATED), SS hold
+
+A shorter tree at the top would shrink that term. The top's latency is set by the banks'
+and the hub's own trees (306 to 401 ps at SS) plus the feed along the strip.

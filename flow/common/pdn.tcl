@@ -11,7 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# A partition may set its own M5 pitch. The bank halves it: its channels between SRAM
+# columns hold a single pair of M5 straps outside the SRAMs' halos, so each cell rail
+# there had one via stack to M5, and the channels' flops dropped 0.65% of the supply
+# against a partition share of 0.5%.
+set m5_pitch [expr { [info exists m5_strap_pitch] ? $m5_strap_pitch : $strap_pitch }]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

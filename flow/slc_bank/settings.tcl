@@ -22,6 +22,9 @@ set pin_edges {south {M5 M3}}
 set max_routing_layer M6
 set supply_pin_layer M6
 set strap_pitch 5.4
+# M5 straps at half the pitch, for three via stacks on each cell rail across a channel
+# between SRAM columns, where the static IR drop peaked
+set m5_strap_pitch 2.7
 
 # Scan
 set scan_chains 4

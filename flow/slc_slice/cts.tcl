@@ -177,6 +177,145 @@ while { 1 } {
 }
 puts "ungated tree: $removed delay buffers removed"
 
+# Put a delay buffer in front of a clock pin, beside its cell or at a block's pin
+proc delay_in_front { iterm name } {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    set location [lrange [$iterm getAvgXY] 1 2]
+  } else {
+    set location [$inst getLocation]
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+}
+
+# Balance the tree's forks from the root down. The tree builder gives the ungated
+# registers a tree of their own, an H-tree across the whole strip for some 90 registers,
+# and clocked them about 125 ps after the 6,800 registers behind the clock gates, at
+# both corners. The alignment below moves the median register alone, so 4,500 hold
+# checks at FF failed by up to 133 ps and took 7,058 hold buffers. At each fork, every
+# branch whose registers' median arrival at SS lies more than 8 ps before the latest
+# branch's gets delay buffers in front of it.
+proc load_registers { iterm } {
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(SDF|DFF|ASYNC_DFF)} $name] } {
+    return [list $iterm]
+  }
+  set output [$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+  set net [$output getNet]
+  if { $net == "NULL" } {
+    return {}
+  }
+  return [lindex [tree_sinks $net] 0]
+}
+
+proc tree_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [regexp {^(BUF|INV|CKINV|HB)} $name]
+         || ([string match ICG* $name] && $pin eq "CLK")
+         || ([regexp {^(SDF|DFF|ASYNC_DFF)} $name] && $pin eq "CLK") } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Branches of a net that lead to registers, each with its registers
+proc register_branches { net } {
+  set branches {}
+  foreach iterm [tree_loads $net] {
+    set below [load_registers $iterm]
+    if { [llength $below] > 0 } {
+      lappend branches [list $iterm $below]
+    }
+  }
+  return $branches
+}
+
+# Net below a branch's cell, or nothing at a register
+proc branch_output { iterm } {
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if { [regexp {^(SDF|DFF|ASYNC_DFF)} $name] } {
+    return {}
+  }
+  set net [[$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]] getNet]
+  return [expr { $net == "NULL" ? {} : $net }]
+}
+
+# Every fork of the tree, from the root down
+proc tree_forks { root } {
+  set forks {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set branches [register_branches $net]
+    if { [llength $branches] >= 2 } {
+      lappend forks $net
+    }
+    foreach branch $branches {
+      set output [branch_output [lindex $branch 0]]
+      if { $output ne {} } {
+        lappend pending $output
+      }
+    }
+  }
+  return $forks
+}
+
+# The latest median of a branch of at least 16 registers sets the arrival that every
+# branch is brought to. Smaller branches later than that, such as a few registers at
+# the end of long wires, delay no other branch.
+set fork_cap 0.0
+set forks [tree_forks $clock_net]
+foreach net $forks {
+  foreach branch [register_branches $net] {
+    set below [lindex $branch 1]
+    if { [llength $below] >= 16 } {
+      set fork_cap [expr { max($fork_cap, [register_median $below slow]) }]
+    }
+  }
+}
+puts [format "fork balance: %d forks, branches brought to at most %.1f ps at SS" [llength $forks] $fork_cap]
+
+set fork_buffers 0
+foreach net $forks {
+  set branches [register_branches $net]
+  set latest [tcl::mathfunc::max {*}[lmap branch $branches { register_median [lindex $branch 1] slow }]]
+  set goal [expr { min($latest, $fork_cap) }]
+  foreach branch $branches {
+    lassign $branch iterm below
+    for { set round 0 } { $round < 20 } { incr round } {
+      if { [register_median $below slow] >= $goal - 8.0 } {
+        break
+      }
+      delay_in_front $iterm forkdelay_$fork_buffers
+      incr fork_buffers
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "fork balance: $fork_buffers delay buffers"
+
 # Each block's median register arrival inside it, from its timing views
 set block_latency {}
 foreach file $::env(SLICE_BLOCK_LATENCIES) {
@@ -269,28 +408,6 @@ foreach iterm $block_pins {
 }
 estimate_parasitics -placement
 
-# Put a delay buffer in front of a clock pin, beside its cell or at a block's pin
-proc delay_in_front { iterm name } {
-  global delay_buffer
-  set block [ord::get_db_block]
-  set inst [$iterm getInst]
-  if { [[$inst getMaster] isBlock] } {
-    set location [lrange [$iterm getAvgXY] 1 2]
-  } else {
-    set location [$inst getLocation]
-  }
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  $iterm disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-}
-
 # Arrival at each block's registers: its clock pin plus its own tree, with the derate
 # that the top's constraints give the block's timing view
 proc block_arrival { iterm corner } {
@@ -329,7 +446,11 @@ foreach branch [concat [list top] $block_pins] {
 }
 puts "clock alignment: $added delay buffers"
 foreach corner {slow fast} {
-  puts [format "top registers at %s: %.1f ps" $corner [register_median $registers $corner]]
+  set arrivals [lsort -real [lmap iterm $registers { pin_arrival [iterm_name $iterm] $corner }]]
+  set count [llength $arrivals]
+  puts [format "top registers at %s: %.1f ps median, %.1f to %.1f ps, 2%% to 98%% %.1f to %.1f ps" $corner \
+    [register_median $registers $corner] [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr { $count / 50 }]] [lindex $arrivals [expr { $count - 1 - $count / 50 }]]]
   foreach iterm $block_pins {
     puts [format "%s at %s: pin %.1f ps, registers %.1f ps" [[$iterm getInst] getName] $corner \
       [pin_arrival [iterm_name $iterm] $corner] [block_arrival $iterm $corner]]
