@@ -110,6 +110,70 @@ the channel between data SRAMs 2 and 3 (66.3 to 80.1 um across, 80 to 164 um up)
 so its rails have about a third of the core's via density. A denser grid in the channels
 means a new run of the bank from its power grid.
 
+Bank, third route: M5 straps at half pitch
+-------------------------------------------
+
+A listing of the power grid in the channel between data SRAMs 2 and 3 showed one VDD
+via stack on each cell rail, at the single M5 strap that lies outside both SRAMs' 2.16 um
+grid halos (x = 72.85 um). The straps at 67.39 and 78.19 um cross the channel but stop
+short of the rails' vias inside the halos, so a cell at the channel's edge was 4.4 um of
+M1 and M2 rail from its via stack. The bank's M5 straps now stand at 2.7 um
+(``m5_strap_pitch`` in ``flow/slc_bank/settings.tcl``, read by ``flow/common/pdn.tcl``;
+the hub's grid is unchanged, and its power grid database came out byte for byte the
+same). Each rail in that channel now has stacks at 70.10, 72.80 and 75.50 um.
+
+The bank was run again from its floorplan (commit 0c7eb63):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Run
+   * - Clock tree
+     - -5.3
+     - -19.7
+     - 25,840
+     - 155 s
+   * - Global route
+     - +3.5
+     - +7.3
+     - 26,369
+     - 470 s, no overflow
+   * - Detailed route
+     - +9.2
+     - -11.7 (TNS -262.5)
+     - 26,369
+     - 80 minutes at 8 threads beside two other runs, 0 markers
+   * - ECO and final
+     - +9.6
+     - -0.1 (TNS -0.1)
+     - 26,571
+     - 62 minutes, 202 cells added, 404 nets routed again, 0 markers
+
+The first router iteration found 9,272 markers against 7,854 with the old grid, and the
+route still ended clean.
+
+The ECO stage of commit 0b2bded stopped in legalization on its first run::
+
+    FILL_ECO_0_112 (DECAPx10_ASAP7_75t_R) overlaps FILL_0_112 (DECAPx10_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The filler placer ignores filler that is already placed, so it filled every gap again on
+top of the cells that the stage had put back. The stage now fills the rows anew after the
+repair, as in commit 4b03c63, and still keeps a database that already meets timing.
+
+The flow's last figure, -0.1 ps of hold at FF, is one endpoint. Sign-off's own extraction
+passed slack at every mode and corner (36 of 36 items), and the drop fell from 0.646% to
+0.250% of the supply::
+
+    PASS  ir           2 of 2 items passed, 828 s
+    PASS  slack        36 of 36 items passed, 274 s
+
+The pending rows of the drop were removed.
+
 Hub
 ---
 

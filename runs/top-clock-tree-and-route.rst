@@ -172,3 +172,31 @@ margin then has to be built from buffers::
 
 A shorter tree at the top would shrink that term. The top's latency is set by the banks'
 and the hub's own trees (306 to 401 ps at SS) plus the feed along the strip.
+
+Global route after the fork balance
+-----------------------------------
+
+The next global route (``make build/slc_slice/5_groute.odb``, commit 0c7eb63) stopped
+at its first pass::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    global route: overflow, congested edges by layer: - 10000
+
+The run before it, with the same floorplan code, routed without overflow. Between the two,
+the bank was routed again with its new grid, so the top's floorplan, placement and tree ran
+again against the new bank views (pins unchanged, obstructions 1.2 um lower at the top
+edge), and the tree balanced its forks. A second global route of the same tree in a
+session of its own, with the layer report and without routing by resistance, gave::
+
+    M3             1101298        288306           26.18%             0 /  3 / 1448
+    M5             1084480        183482           16.92%             0 /  2 / 27075
+    M7              959544        198840           20.72%             0 /  3 / 151201
+
+Every overflowing edge is vertical, with a capacity of 0, over bank 1 and bank 2, on the
+nets between the outer banks and the hub (``bank_ret_data``, ``bank_fill_data``,
+``bank_ret_line``, ``bank_cmd_line``). About 630 nets cross each inner bank, and above the
+blocks only M7 runs north to south. A count of the supply shapes over 80 x 150 um of each
+bank found the same 520 to 540 via stacks from M6 to M9 on each, so the grid does not
+explain why bank 1 and bank 2 differ from the outer banks, and why capacity runs out at
+20% use of M7. The cause had not been found when this record was written; the top has not
+reached detailed routing.

@@ -33,16 +33,7 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Take out the filler and decap, so that new cells find room, and note where each was.
-# Decap has M1 shapes inside, so each is put back where no new or moved cell took its
-# place, and the router then sees the same shapes as before outside the changes.
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] eq "CORE_SPACER" } {
-    lappend fillers [list [$inst getName] [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
+# Take out the filler and decap, so that new cells find room
 remove_fillers
 global_route -start_incremental
 
@@ -87,40 +78,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved"
 
-# Put back the filler and decap outside the new, resized and moved cells
-set taken {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set free 1
-  if { [dict exists $taken $y] } {
-    foreach span [dict get $taken $y] {
-      lassign $span x0 x1
-      if { $x < $x1 && $x0 < $x + $width } {
-        set free 0
-        break
-      }
-    }
-  }
-  if { $free } {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "eco: $restored of [llength $fillers] filler and decap cells put back"
-
 # Unroute every net whose pins changed or moved, so that the router connects it again
 set rerouted 0
 foreach net [$block getNets] {
@@ -149,7 +106,8 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
-# Fill the gaps left and route the changed nets
+# Fill the rows again and route the changed nets. The filler placer ignores filler
+# that is already placed, so the rows are filled anew rather than around the old cells.
 set fill_cells {}
 foreach vt {R L SL} {
   foreach size {10 6 4 2 1} {

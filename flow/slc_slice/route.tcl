@@ -19,16 +19,19 @@ connect_supplies
 
 # Route on the global route's guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+# Stop after 20 iterations, and write the markers at each, so that a run that stalls
+# still ends with its database and the place of every marker.
+detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
 # Check antennas on the routed wires
 check_antennas -report_file $reports/6_route_antennas.rpt
 set antennas [ant::antenna_violation_count]
 
+# Go on to the final views with markers left, so that the layout reaches its GDS and
+# sign-off, whose routing and drc checks then fail on them. The summary counts them.
 if { $markers > 0 || $antennas > 0 } {
-  write_db $build/6_route-failed.odb
-  error "route: $markers router markers and $antennas antenna violations, database kept as 6_route-failed.odb"
+  puts "route: $markers router markers and $antennas antenna violations left"
 }
 check_stage 6_route.odb
 write_stage 6_route.odb

@@ -10,29 +10,29 @@ macros in all.
 
 <img src="runs/pictures/slc_bank_final.png" alt="Routed bank partition: eight data SRAMs in the top row, the tag and check SRAMs below, logic along the bottom edge" width="260" align="right">
 
-**Status: not signed off.** The bank is routed to GDS, closes timing in both modes at
-every corner and passes every sign-off check but its static IR drop, which is 0.646%
-against its 0.5% share (`SIGNOFF OPEN`). The hub has passed global route (-12.4 ps setup,
-+3.6 ps hold, no overflow) and is in detailed routing, and the top has passed its clock
-tree and a first global route without overflow but with -176 ps of setup slack before
-repair. RTL is frozen at commit 4b03c63. The table gives each target against its measured
-figure and the run that made it.
+**Status: not signed off.** The bank is signed off: `SIGNOFF PASS slc_bank`, 27 checks
+passed, from the flow of commit 0c7eb63 with the ECO stage of the commit that records it.
+The hub has passed global route (-12.4 ps setup, +3.6 ps hold, no overflow) and its
+detailed route had not converged at the last record. The top has passed its clock tree;
+its global route now overflows over the banks (runs/top-clock-tree-and-route.rst). RTL is
+frozen at commit 4b03c63. The table gives each target against its measured figure and the
+run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: setup and hold met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -12.4 ps setup at global route. Top: -176.1 ps setup at its first global route | bank sign-off with `--record` on the tree of commit ecd1c6f; runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -12.4 ps setup at global route. Top: -3.7 ps setup, -107.1 ps hold after its tree | bank sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
 | Reuse counter updates dropped | reported | 0.5% in the workload | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | bank sign-off; runs/bench-coverage.rst |
 | Mutants | 85% and 70% in control | bank 90% and 90%, hub 93% and 100%, top 87% and 80% | sign-off mutants |
-| Placed cells | about 112,000 | 145,291 at placement (bank 20,795 x 4, hub 42,659, top 19,452); bank 26,368 routed | placement; bank final |
+| Placed cells | about 112,000 | 145,291 at placement (bank 20,795 x 4, hub 42,659, top 19,452); bank 26,571 routed | placement; bank final |
 | Starting utilization | bank 54%, hub 52% | bank 54.2%, hub 52.3% | floorplan |
 | Channels between partitions | at most 12 um | 11.880, 11.964, 11.796 and 11.880 um | top floorplan, commit 2646bf0 |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
-| SLVT share | at most 32% | bank 0.3% routed, hub 1.2% at global route, top 1.2% after the tree | flow summaries |
-| Static IR drop, partition | at most 0.5% a rail | bank 0.646% VDD, 0.614% VSS (missed) | bank sign-off |
+| SLVT share | at most 32% | bank 0.3% routed, hub 1.2% at global route, top 1.1% after the tree | flow summaries |
+| Static IR drop, partition | at most 0.5% a rail | bank 0.250% | bank sign-off |
 | Static IR drop, sum | at most 3% a rail | not measured: hub and top not signed off | |
 | DRC and LVS | clean | bank clean | bank sign-off |
 | Late change (fill-buffer answer) | ECO on the signed-off bank | not started | |
@@ -67,15 +67,14 @@ Closed:
   scan swap and stitching, and placement at every level.
 - The bank: clock tree, routing, a timing ECO on the routed database, GDS and the hand-off
   views (LEF, Liberty at SS, TT and FF from one session each, GDS, SPEF). Its full
-  sign-off run passes every check but ir.
+  sign-off run passes (`SIGNOFF PASS`, 27 checks), with a static IR drop of 0.250% after
+  its M5 straps went to half pitch.
 - The project's own checks, each seen to fail on a bad input: scan shift simulation
   through every chain (`make scan-shift-LEVEL`), the four-state simulation
   (`make four-state`), flat timing across the hierarchy (`make flat-timing`) and the
   targets that sign-off does not measure (`make targets`).
 
 Open:
-- The bank's static IR drop, 0.646% against 0.5%, at the SRAM clock buffers in the
-  channels between SRAM columns (signoff/pending).
 - The hub's routing, ECO, views and sign-off; the top's routing, GDS and sign-off; flat
   timing and the summed IR drop, which need all three.
 - The cell count is about 30% over the plan's 112,000: the hub holds eight eviction
