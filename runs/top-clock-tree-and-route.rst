@@ -196,7 +196,37 @@ Every overflowing edge is vertical, with a capacity of 0, over bank 1 and bank 2
 nets between the outer banks and the hub (``bank_ret_data``, ``bank_fill_data``,
 ``bank_ret_line``, ``bank_cmd_line``). About 630 nets cross each inner bank, and above the
 blocks only M7 runs north to south. A count of the supply shapes over 80 x 150 um of each
-bank found the same 520 to 540 via stacks from M6 to M9 on each, so the grid does not
-explain why bank 1 and bank 2 differ from the outer banks, and why capacity runs out at
-20% use of M7. The cause had not been found when this record was written; the top has not
-reached detailed routing.
+bank found the same 520 to 540 via stacks from M6 to M9 on each. Only the inner banks are
+crossed, so the question is why the router finds no M7 capacity over them at 20% use of
+the layer. Three more global routes of the same tree, each in a session of its own with
+one thing taken away, narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taken away
+     - M3 overflow
+     - M5 overflow
+     - M7 use / overflow
+   * - Nothing
+     - 1,448
+     - 27,075
+     - 20.7% / 151,201
+   * - Every supply wire and via
+     - 2,024
+     - 21,313
+     - 21.1% / 155,810
+   * - The top's M1 to M6 obstructions over the blocks
+     - 120,106
+     - 57,890
+     - 2.0% / 0
+   * - The blocks' obstructions on implant layers
+     - 1,448
+     - 27,075
+     - 20.7% / 151,201
+
+The supply grid is not the cause. With the top's own obstructions gone, the router moved
+the crossing nets from M7 to M3 and M5, which the blocks' abstracts still obstruct, rather
+than use M7: it treats M7 over a block as having no room. The cause inside the global
+router had not been found when this record was written, and the top has not reached
+detailed routing.
