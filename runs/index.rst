@@ -177,6 +177,42 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 67d9254
      - Partition clock tree and routing
+   * - Bank, M5 at half pitch, ECO and sign-off
+     - ``slc_bank``
+     - sign-off (PASS)
+     - +9.6
+     - 0
+     - +3.7 at FF (sign-off)
+     - 0
+     - 0
+     - 26,571
+     - 3,982
+     - 0c7eb63 and d9375f6
+     - Partition clock tree and routing
+   * - Top, fork balance
+     - ``slc_slice``
+     - clock tree
+     - -3.7
+     - -4.6
+     - -107.1 at FF
+     -
+     -
+     - 27,346
+     -
+     - 0c7eb63
+     - Top clock tree and global route
+   * - Top, global route after the fork balance
+     - ``slc_slice``
+     - global route (failed)
+     -
+     -
+     -
+     - 151,201 on M7
+     -
+     - 27,346
+     -
+     - 0c7eb63
+     - Top clock tree and global route
 
 The records:
 

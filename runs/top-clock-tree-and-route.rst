@@ -224,8 +224,12 @@ one thing taken away, narrowed it down:
      - 1,448
      - 27,075
      - 20.7% / 151,201
+   * - M6 from the top's and the blocks' obstructions
+     - 2,311
+     - 26,212
+     - 20.6% / 150,624
 
-The supply grid is not the cause. With the top's own obstructions gone, the router moved
+The supply grid is not the cause, and neither is M6 closing M7 off from below. With the top's own obstructions gone, the router moved
 the crossing nets from M7 to M3 and M5, which the blocks' abstracts still obstruct, rather
 than use M7: it treats M7 over a block as having no room. The cause inside the global
 router had not been found when this record was written, and the top has not reached
