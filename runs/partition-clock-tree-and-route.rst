@@ -215,3 +215,22 @@ marker count after each iteration was 35,368, 8,329, 6,807, 637, 195, 131, 69, 4
 The bank's first iteration left 7,854 markers, so the hub's 69.7% utilization, against the
 bank's 59.6%, is the likely cause of the slow convergence. The hub's ECO, final views and
 sign-off have not run.
+
+That run was stopped at the end of its session. The same route was started again from the
+same global route database (commit 0b2bded, 8 threads, beside the bank's third route and
+the top's runs). It repeated the first run exactly through the ninth iteration, as a run
+at a fixed thread count must, and then went on::
+
+    [INFO DRT-0195] Start 9th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 20.
+    [INFO DRT-0195] Start 11th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 10.
+
+The markers fall only in the stubborn-tile iterations, which run on every thread; the
+guide-tile iterations between them run on one thread for about 15 minutes each and
+change nothing. The route was in its 13th iteration, with 10 markers, about five hours in,
+when this record was written. The bank's detailed routes took 1 to 1.3 hours, and its ECO
+stage, which routes again, took as long as its first route, so at the hub's size an ECO
+that needs the router costs about as much as this route. The hub's ECO, final views and
+sign-off have not run.
+

@@ -12,8 +12,8 @@ macros in all.
 
 **Status: not signed off.** The bank is signed off: `SIGNOFF PASS slc_bank`, 27 checks
 passed, from the flow of commit 0c7eb63 with the ECO stage of the commit that records it.
-The hub has passed global route (-12.4 ps setup, +3.6 ps hold, no overflow) and its
-detailed route had not converged at the last record. The top has passed its clock tree;
+The hub has passed global route (-12.4 ps setup, +3.6 ps hold, no overflow); its
+detailed route had 10 router markers left after 12 iterations when this was written. The top has passed its clock tree;
 its global route now overflows over the banks (runs/top-clock-tree-and-route.rst). RTL is
 frozen at commit 4b03c63. The table gives each target against its measured figure and the
 run that made it.
@@ -29,6 +29,7 @@ run that made it.
 | Mutants | 85% and 70% in control | bank 90% and 90%, hub 93% and 100%, top 87% and 80% | sign-off mutants |
 | Placed cells | about 112,000 | 145,291 at placement (bank 20,795 x 4, hub 42,659, top 19,452); bank 26,571 routed | placement; bank final |
 | Starting utilization | bank 54%, hub 52% | bank 54.2%, hub 52.3% | floorplan |
+| Final utilization, clock arrival | recorded | bank 59.7%; bank registers at 304 to 383 ps at SS, 149 to 212 ps at FF | `make targets` on the signed-off bank, commit 6778610 |
 | Channels between partitions | at most 12 um | 11.880, 11.964, 11.796 and 11.880 um | top floorplan, commit 2646bf0 |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
 | SLVT share | at most 32% | bank 0.3% routed, hub 1.2% at global route, top 1.1% after the tree | flow summaries |
@@ -75,8 +76,13 @@ Closed:
   targets that sign-off does not measure (`make targets`).
 
 Open:
-- The hub's routing, ECO, views and sign-off; the top's routing, GDS and sign-off; flat
-  timing and the summed IR drop, which need all three.
+- The hub's detailed route, ECO, views and sign-off.
+- The top's global route, which overflows on M7 over the inner banks, and its detailed
+  route, GDS and sign-off. The router treats M7 over a block as full; the supply grid, the
+  blocks' implant obstructions and M6 have been ruled out (runs/top-clock-tree-and-route.rst).
+- The top's hold repair: about 6,700 hold buffers, most on the cluster inputs, whose
+  budget reference and capture registers sit on a 670 ps tree.
+- Flat timing and the summed IR drop, which need all three levels signed off.
 - The cell count is about 30% over the plan's 112,000: the hub holds eight eviction
   buffers and the top an eight-line writeback queue that the plan's estimates left out.
 - The late change, its ECO script and its sign-off.
