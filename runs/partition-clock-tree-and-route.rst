@@ -226,10 +226,10 @@ at a fixed thread count must, and then went on::
     [INFO DRT-0195] Start 11th stubborn tiles iteration.
     [INFO DRT-0199]   Number of violations = 10.
 
-The markers fall only in the stubborn-tile iterations, which run on every thread; the
+The markers fell only in the stubborn-tile iterations, which run on every thread; the
 guide-tile iterations between them run on one thread for about 15 minutes each and
-change nothing. The route was in its 13th iteration, with 10 markers, about five hours in,
-when this record was written. The bank's detailed routes took 1 to 1.3 hours, and its ECO
+change nothing. After that the count stayed at 10, 10, 9, 9, 9 and 9 through the 17th
+iteration, five and a half hours in, when this record was written. The bank's detailed routes took 1 to 1.3 hours, and its ECO
 stage, which routes again, took as long as its first route, so at the hub's size an ECO
 that needs the router costs about as much as this route. The hub's ECO, final views and
 sign-off have not run.

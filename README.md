@@ -13,7 +13,7 @@ macros in all.
 **Status: not signed off.** The bank is signed off: `SIGNOFF PASS slc_bank`, 27 checks
 passed, from the flow of commit 0c7eb63 with the ECO stage of the commit that records it.
 The hub has passed global route (-12.4 ps setup, +3.6 ps hold, no overflow); its
-detailed route had 10 router markers left after 12 iterations when this was written. The top has passed its clock tree;
+detailed route had 9 router markers left after 17 iterations when this was written. The top has passed its clock tree;
 its global route now overflows over the banks (runs/top-clock-tree-and-route.rst). RTL is
 frozen at commit 4b03c63. The table gives each target against its measured figure and the
 run that made it.
@@ -78,8 +78,10 @@ Closed:
 Open:
 - The hub's detailed route, ECO, views and sign-off.
 - The top's global route, which overflows on M7 over the inner banks, and its detailed
-  route, GDS and sign-off. The router treats M7 over a block as full; the supply grid, the
-  blocks' implant obstructions and M6 have been ruled out (runs/top-clock-tree-and-route.rst).
+  route, GDS and sign-off. The tree of the last passing run overflows too when routed with
+  10 congestion iterations and without routing by resistance, so the top is at the edge of
+  what the global router resolves; the supply grid, the blocks' implant obstructions and
+  M6 have been ruled out (runs/top-clock-tree-and-route.rst).
 - The top's hold repair: about 6,700 hold buffers, most on the cluster inputs, whose
   budget reference and capture registers sit on a 670 ps tree.
 - Flat timing and the summed IR drop, which need all three levels signed off.
