@@ -232,11 +232,12 @@ one thing taken away, narrowed it down:
 The supply grid is not the cause, and neither is M6 closing M7 off from below. The tree
 of commit 9b0bd8e, built again on the placement of that run, reproduced its figures
 exactly (-3.1 ps setup, -97.9 ps hold, 7,058 hold buffers), and a global route of it in the
-same kind of session overflowed as well (152,641 on M7). The fork balance and the new bank
-views are therefore not the cause either. The passing run of commit 04a482e had the same
-database and differed only in its settings (50 congestion iterations and routing by
-resistance, against 10 iterations and none here), so the top sits at the edge of what the
-global router resolves over the inner banks. With the top's own obstructions gone, the router moved
+same kind of session overflowed as well (152,641 on M7). The passing run of commit 04a482e
+had that same database and differed only in its settings (50 congestion iterations and
+routing by resistance, against 10 iterations and none here). Under the flow's settings the
+old tree passed and the fork-balanced one failed; under the diagnostic settings both fail.
+The top therefore sits at the edge of what the global router resolves over the inner
+banks, and a small change in the tree tips it. With the top's own obstructions gone, the router moved
 the crossing nets from M7 to M3 and M5, which the blocks' abstracts still obstruct, rather
 than use M7: it treats M7 over a block as having no room. The cause inside the global
 router had not been found when this record was written, and the top has not reached
