@@ -4,6 +4,14 @@ PARTITIONS := slc_bank slc_hub
 PARTITION_THREADS := 4
 # Detailed routing runs at a fixed eight threads; every other stage at four
 PARTITION_ROUTE_THREADS := 8
+# Bounds on the detailed router's iterations in the route and ECO stages, for each
+# partition. Empty runs the router to its own end, and any marker left fails the stage;
+# with a bound the database goes on with its markers, for a first pass to GDS and
+# sign-off. The hub's router took 17 iterations and 5.5 hours to come down to 9 markers.
+slc_bank_ROUTE_END_ITER :=
+slc_bank_ECO_END_ITER :=
+slc_hub_ROUTE_END_ITER := 7
+slc_hub_ECO_END_ITER := 3
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition
@@ -146,19 +154,21 @@ $(addsuffix /8_groute.odb,$(PARTITION_BUILDS)): build/%/8_groute.odb: build/%/ke
 
 # Decap and detailed route
 $(addsuffix /keys/route,$(PARTITION_BUILDS)): build/%/keys/route: partition-always build/%/8_groute.odb
-	$(call partition_key,build/$*/8_groute.odb $(PARTITION_CORNERS) flow/common/route.tcl,)
+	$(call partition_key,build/$*/8_groute.odb $(PARTITION_CORNERS) flow/common/route.tcl,$(if \
+	  $($*_ROUTE_END_ITER),end_iter=$($*_ROUTE_END_ITER)))
 
 $(addsuffix /9_route.odb,$(PARTITION_BUILDS)): build/%/9_route.odb: build/%/keys/route
-	$(call partition_stage,$*,route,decap and detailed route,flow/common/route.tcl,,$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,route,decap and detailed route,flow/common/route.tcl,ROUTE_END_ITER=$($*_ROUTE_END_ITER),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_route_summary.txt
 
 # Timing ECO on the routed wires: hold and setup repair, legalization with every other
 # cell held, and routing of the changed nets
 $(addsuffix /keys/eco,$(PARTITION_BUILDS)): build/%/keys/eco: partition-always build/%/9_route.odb
-	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef $(PARTITION_CORNERS) flow/common/eco.tcl,)
+	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef build/$*/reports/9_route_summary.txt \
+	  $(PARTITION_CORNERS) flow/common/eco.tcl,$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER)))
 
 $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
-	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,,$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
 # Fill, final database, DEF and SPEF

@@ -242,3 +242,38 @@ the crossing nets from M7 to M3 and M5, which the blocks' abstracts still obstru
 than use M7: it treats M7 over a block as having no room. The cause inside the global
 router had not been found when this record was written, and the top has not reached
 detailed routing.
+
+Cause of the M7 overflow: the router's top layer over a block
+-------------------------------------------------------------
+
+The global router's resource table gave the first clue. Over the die, M7 had 959,544
+units of capacity, against about 2.6 million for its tracks over the whole strip; every
+layer from M2 to M7 lost about four fifths of its resources, the share of the strip that
+the blocks cover. M7 was therefore taken as blocked over the blocks, like the layers that
+their abstracts obstruct. The global router's source (``GlobalRouter::extendObstructions``
+and ``layerIsBlocked`` in OpenROAD's ``grt`` module) blocks the top routing layer over a
+block whose obstructions reach the layer just below it, since a lone layer over a block
+is taken for unusable. The blocks obstruct M1 to M6 and the top routed up to M7, so M7
+was closed over every block. That also explains the diagnostic runs above: taking the
+top's own M1 to M6 obstructions away did not open M7, and the nets went to M3 and M5.
+
+A diagnostic global route of the same tree (``build/slc_slice/4_cts.odb``, 10 congestion
+iterations, no routing by resistance) with M8 named as the router's top signal layer and
+given no capacity (``set_global_routing_layer_adjustment M8 1.0``)::
+
+    M7         Vertical      2593629       2593629          0.00%
+    M8         Horizontal    3566687             0          100.00%
+    ...
+    M4              824884        150007           18.19%             3 /  0 / 80
+    M6              748370         66148            8.84%             3 /  0 / 88
+    M7             2593629        320259           12.35%             0 /  2 / 9946
+    Total          7187076        979603           13.63%             6 /  2 / 10114
+
+Total overflow fell from 180,134 to 10,114, all of it still over bank 1 and bank 2. The
+edges left overflowing repeat across the bank's width at the pitch of the M9 straps: over
+the blocks, the supply via stacks from the blocks' M6 straps to M9 close some M7 columns,
+and no horizontal layer is left over a block for a net to change column, so a net must
+choose a free column in the channel before it crosses. The flow's global route stage now
+names M8 as its top layer with no capacity, checks that no guide uses M8, and routes with
+its own settings (50 congestion iterations, by resistance); detailed routing stays on M2
+to M7.

@@ -10,8 +10,24 @@ report_stage 9_eco_before
 
 set block [ord::get_db_block]
 
-# Keep the routed database as it is when it already meets timing at both corners
-if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0 } {
+# Markers and antenna violations that the route stage left (after bounded iterations)
+set route_markers ""
+set route_antennas ""
+set summary [open $reports/9_route_summary.txt]
+foreach line [split [read $summary] "\n"] {
+  regexp {^router markers (\d+)$} $line -> route_markers
+  regexp {^antenna violations (\d+)$} $line -> route_antennas
+}
+close $summary
+if { $route_markers eq "" || $route_antennas eq "" } {
+  error "eco: no marker or antenna count in $reports/9_route_summary.txt"
+}
+puts "eco: the routed database has $route_markers router markers and $route_antennas antenna violations"
+
+# Keep the routed database as it is when it already meets timing at both corners and
+# has no marker
+if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
+     && $route_markers == 0 && $route_antennas == 0 } {
   puts "eco: timing met on the routed wires, no change"
   write_stage 9_eco.odb
   file copy -force $build/9_route.spef $build/9_eco.spef
@@ -119,13 +135,24 @@ filler_placement -prefix FILL_ECO_ $fill_cells
 check_placement -verbose
 connect_supplies
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/9_eco_drc.rpt -verbose 1
+# As in the route stage: markers at every iteration, and an optional bound
+# (ECO_END_ITER) under which the database goes on with its markers
+set route_args [list -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+set bounded [expr { [info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" }]
+if { $bounded } {
+  lappend route_args -droute_end_iter $::env(ECO_END_ITER)
+  puts "eco: stop the router after iteration $::env(ECO_END_ITER)"
+}
+detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/9_eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
 if { $markers > 0 || $antennas > 0 } {
-  write_db $build/9_eco-failed.odb
-  error "eco: $markers router markers and $antennas antenna violations, database kept as 9_eco-failed.odb"
+  if { !$bounded } {
+    write_db $build/9_eco-failed.odb
+    error "eco: $markers router markers and $antennas antenna violations, database kept as 9_eco-failed.odb"
+  }
+  puts "eco: $markers router markers and $antennas antenna violations left after the bounded iterations"
 }
 check_stage 9_eco.odb
 write_stage 9_eco.odb

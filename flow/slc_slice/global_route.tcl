@@ -7,9 +7,17 @@ restrict_cells
 
 # Route signals on M2 to M7 and the clocks on M4 to M7, under the M8 and M9 grid.
 # The blocks fill M1 to M6, so only M7 crosses them, and it is given in full.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The global router blocks its top routing layer over a block whose obstructions reach
+# the layer just below it (it takes a lone layer over a block for unusable), so with M7
+# as the top layer it gave M7 no capacity over the blocks, and the nets between the outer
+# banks and the hub overflowed over the inner banks. M8 is therefore named as the
+# router's top signal layer with all of its capacity taken away: no guide uses it, and
+# M7 keeps its capacity over the blocks (2,593,629 against 959,544 in the router's
+# resource table). Detailed routing stays on M2 to M7.
+set_routing_layers -signal M2-M8 -clock $clock_layers
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.0
+set_global_routing_layer_adjustment M8 1.0
 
 # Stop on overflow, with the congested edges counted by layer
 proc route_or_stop { args } {
@@ -62,6 +70,23 @@ detailed_placement
 route_or_stop -end_incremental -resistance_aware
 check_placement -verbose
 connect_supplies
+
+# No guide may use M8, and the guides must be there to be counted
+set guides 0
+set m8_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    incr guides
+    if { [[$guide getLayer] getName] eq "M8" } {
+      incr m8_guides
+    }
+  }
+}
+puts "global route: $guides guides, $m8_guides on M8"
+if { $guides == 0 || $m8_guides > 0 } {
+  error "global route: $guides guides, $m8_guides of them on M8"
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -global_routing
 report_stage 5_groute [list "overflow 0"]
