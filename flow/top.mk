@@ -114,12 +114,18 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	$(call slice_log_check,$(SLICE_BUILD)/logs/place.log)
 	@grep -E '^(placed|slack|utilization)' $(SLICE_BUILD)/logs/place.log
 
-# Run one stage after placement in its own session, log it and record its time
+# Detailed routing runs at a fixed eight threads, as in the partitions; every other
+# stage at four
+SLICE_ROUTE_THREADS := 8
+
+# Run one stage after placement in its own session, log it and record its time. A
+# fourth argument gives the stage its own thread count.
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	@echo "$(1)-slc_slice: $(2)"
 	@start=$$(date +%s); \
-	$(SLICE_OPENROAD) $(SLICE_FLOW)/$(3) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
+	$(if $(4),$(subst -threads $(SLICE_THREADS),-threads $(4),$(SLICE_OPENROAD)),$(SLICE_OPENROAD)) \
+	  $(SLICE_FLOW)/$(3) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(SLICE_BUILD)/logs/$(1).log; echo "$(1)-slc_slice: failed"; exit 1; }; \
 	echo "$(1)-slc_slice: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/runtime.txt
 	$(call slice_log_check,$(SLICE_BUILD)/logs/$(1).log)
@@ -149,7 +155,7 @@ $(SLICE_BUILD)/route.stamp: slice-always $(SLICE_BUILD)/5_groute.odb
 	$(call slice_stamp,$(SLICE_BUILD)/5_groute.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/route.tcl,)
 
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.stamp
-	$(call slice_stage,route,decap and detailed route,route.tcl)
+	$(call slice_stage,route,decap and detailed route,route.tcl,$(SLICE_ROUTE_THREADS))
 	@cat $(SLICE_BUILD)/reports/6_route_summary.txt
 
 # Final database, DEF and SPEF
