@@ -27,6 +27,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Transition limit
+# The blocks' timing views carry no slew limit on their pins, so the nets that join only
+# block pins and ports had none. At the first global route with M7 open over the blocks,
+# 1,871 pins stood above the cells' own 320 ps, up to 2.1 ns on nets of several hundred
+# um. The whole design takes the cells' limit, so that those nets are buffered too.
+set_max_transition 320 [current_design]
+
 # Views with a typical corner only
 # The SRAMs ship one view, so they take a 10% derate. They are present only where
 # the hardened blocks are read flat.
