@@ -11,7 +11,7 @@ PARTITION_ROUTE_THREADS := 8
 slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
-slc_hub_ECO_END_ITER := 3
+slc_hub_ECO_END_ITER := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition

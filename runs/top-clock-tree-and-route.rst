@@ -277,3 +277,88 @@ choose a free column in the channel before it crosses. The flow's global route s
 names M8 as its top layer with no capacity, checks that no guide uses M8, and routes with
 its own settings (50 congestion iterations, by resistance); detailed routing stays on M2
 to M7.
+
+Global route with M8 as the router's top layer
+----------------------------------------------
+
+``make build/slc_slice/5_groute.odb`` at commit fe6cfa2, on the fork-balanced tree
+(``4_cts.odb`` unchanged), 31 minutes at four threads::
+
+    slc_slice 5_groute_initial
+    setup worst slack -33.4 ps at SS, tns -1120.5 ps
+    hold worst slack -54.6 ps at FF, tns -1394.9 ps
+    overflow 0
+    ...
+    slc_slice 5_groute
+    setup worst slack -1.6 ps at SS, tns -1.6 ps
+    hold worst slack 5.3 ps at FF, tns 0.0 ps
+    cells 27763 (RVT 25222, LVT 2218, SLVT 323), slvt share 1.2% of cells, limit 32%
+    buffers 10849 (clock 640, hold 7143), taps 13154, fill 0, decap 0, macros 5
+    utilization 86.1%
+    overflow 0
+    global route: ... guides, 0 on M8
+
+The first route and both incremental routes after repair had no overflow. Repair on the
+routed wires added 396 hold buffers (6,747 to 7,143) and 20 slew buffers. The worst setup
+path left runs from the ring clock's snapshot index through a chain of 13 load buffers
+(about 520 ps) to the snapshot registers; it meets its 1 ns maximum delay with 68 ps to
+spare, and the -1.6 ps path is in the core clock.
+
+Transition on the nets between blocks
+-------------------------------------
+
+The worst setup path at that global route ran from bank 0's ``ret_line[7]`` straight to
+the hub's ``bank_ret_line[7]`` with no cell between them::
+
+     1   68.3  543.7  661.1  992.1 ^ u_bank0/ret_line[7] (slc_bank)
+              1147.6  361.6 1353.6 ^ u_hub/bank_ret_line[7] (slc_hub)
+                              -1.6   slack (VIOLATED)
+
+The blocks' timing views, written by ``write_timing_model``, carry no transition or
+capacitance limit on their pins, and the top's SDC set none, so the repair saw nothing to
+mend on the 2,444 nets that join only block pins. A session on that database with a
+320 ps limit on the design (the cells' own ``default_max_transition``) listed 1,871 pins
+above it, from 2,097 ps on ``u_bank1/scan_in[2]`` and 1,573 ps on the output ports
+``mem_wb_hdr[42]`` to ``[55]`` down. The detailed route of that database was stopped in
+its first iteration, and the top's SDC now sets ``set_max_transition 320`` on the whole
+design, so that the top runs again from its floorplan (commit 16ac6d3).
+
+The top again with the transition limit
+---------------------------------------
+
+``make build/slc_slice/5_groute.odb`` at commit 16ac6d3, from synthesis (the SDC is an
+input of every top stage); floorplan unchanged (channels 11.880, 11.964, 11.796 and
+11.880 um, 4.000:1)::
+
+    place-slc_slice: 110 s
+    slack setup 0.1 ps, hold 19.5 ps, tns 0.0 ps
+    placed cells 21403, area 4406.0 um2, slvt 75 (0.4%)
+    cts-slc_slice: 868 s
+    slc_slice 4_cts
+    setup worst slack -9.9 ps at SS, tns -12.2 ps
+    hold worst slack -107.4 ps at FF, tns -2676.2 ps
+    cells 29488 (RVT 27216, LVT 2050, SLVT 222), slvt share 0.8% of cells, limit 32%
+    buffers 12573 (clock 640, hold 6786), taps 13154, fill 0, decap 0, macros 5
+    groute-slc_slice: 2339 s
+    slc_slice 5_groute
+    setup worst slack 3.8 ps at SS, tns 0.0 ps
+    hold worst slack 2.6 ps at FF, tns 0.0 ps
+    cells 30230 (RVT 27933, LVT 2054, SLVT 243), slvt share 0.8% of cells, limit 32%
+    buffers 13315 (clock 640, hold 7210), taps 13154, fill 0, decap 0, macros 5
+    utilization 86.4%
+    overflow 0
+    global route: 447890 guides, 0 on M8
+
+The limit added about 1,950 cells at placement (19,452 placed cells before, 21,403 now)
+and left 17 pins above it in the stage's electrical report, against 1,871:
+
+* the output ports ``mem_miss_hdr[52]`` to ``[55]`` and ``mem_wb_hdr[42]`` to ``[55]``,
+  1,570 to 1,573 ps. The RTL drives them constant; synthesis gave them one ``TIELOx1``
+  behind a buffer each, the placement removes synthesis buffers, and the port buffering
+  and repair leave the tie cell's net alone, so one tie cell drives 14 ports along the
+  strip's edges;
+* ``u_core_reset_sync.stage1`` D and SETN and ``u_core_reset_sync.sync_rst_n`` SETN,
+  524 ps, on the net from the ``rst_n`` port.
+
+Both are open: one tie cell for each port, placed at the port, and the reset net's
+buffering belong in the next run of the placement.
