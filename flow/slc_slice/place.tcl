@@ -32,6 +32,14 @@ global_placement -density $place_density
 # Stitch the chains by location
 slice_scan_stitch
 
+# One tie cell for each tied pin and port, placed beside it. Synthesis leaves one tie
+# cell for each constant, behind buffers that the placement removes, so a single TIELO
+# drove 14 output ports along the strip's edges at 1.57 ns, and a TIEHI the reset
+# synchronizers at both ends of the band at 524 ps; port buffering and repair leave a
+# tie cell's net alone.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+
 # Buffer the ports and repair slew, capacitance and long wires
 # The margins leave room for extraction, because the nets between the blocks run
 # about 200 um over a bank with no buffer on the way.
