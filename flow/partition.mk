@@ -7,11 +7,12 @@ PARTITION_ROUTE_THREADS := 8
 # Bounds on the detailed router's iterations in the route and ECO stages, for each
 # partition. Empty runs the router to its own end, and any marker left fails the stage;
 # with a bound the database goes on with its markers, for a first pass to GDS and
-# sign-off. The hub's router took 17 iterations and 5.5 hours to come down to 9 markers.
+# sign-off. The bound is the last iteration run, counted from 0. The hub's router took
+# 17 iterations and 5.5 hours to come down to 9 markers.
 slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
-slc_hub_ECO_END_ITER := 1
+slc_hub_ECO_END_ITER := 0
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition
