@@ -362,3 +362,26 @@ and left 17 pins above it in the stage's electrical report, against 1,871:
 
 Both are open: one tie cell for each port, placed at the port, and the reset net's
 buffering belong in the next run of the placement.
+
+The top with one tie cell for each tied pin
+-------------------------------------------
+
+``make build/slc_slice/5_groute.odb`` at commit af3c371, from placement::
+
+    place-slc_slice: 143 s
+    placed cells 21423, area 4406.8 um2, slvt 75 (0.4%)
+    slc_slice 4_cts
+    setup worst slack -9.9 ps at SS, tns -12.2 ps
+    hold worst slack -107.4 ps at FF, tns -2676.5 ps
+    groute-slc_slice: 2753 s
+    slc_slice 5_groute
+    setup worst slack 4.3 ps at SS, tns 0.0 ps
+    hold worst slack 2.9 ps at FF, tns 0.0 ps
+    cells 30223 (RVT 27920, LVT 2057, SLVT 246), slvt share 0.8% of cells, limit 32%
+    buffers 13288 (clock 640, hold 7169), taps 13154, fill 0, decap 0, macros 5
+    utilization 86.4%
+    overflow 0
+
+The stage's electrical report lists no pin over a transition, capacitance or fanout
+limit. Detailed routing of this database followed (``make route-slc_slice``, eight
+threads).
