@@ -120,6 +120,64 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets to route again"
+
+# Route the nets of the changed cells' neighbours again as well. The new cells, and the
+# filler placed anew beside them, can leave a neighbour's pin without an access point for
+# its old wire, and the router then stops (DRT-1231, on the hub's first ECO: a scan
+# flop's SE pin, 14 minutes into the first iteration). A neighbour is any cell within
+# 2 um of a new, resized or moved cell, in its row or the rows beside it.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { 2 * $dbu }]
+set bin [expr { 5 * $dbu }]
+set bins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [string match FILL* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
+    for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
+      dict lappend bins "$bx $by" $inst
+    }
+  }
+}
+set row [expr { int(0.27 * $dbu) }]
+set neighbour_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  set y0 [expr { [$box yMin] - $row }]
+  set y1 [expr { [$box yMax] + $row }]
+  for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx $by"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        set obox [$other getBBox]
+        if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1 } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name net} $neighbour_nets {
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: [dict size $neighbour_nets] nets of neighbours to route again, $rerouted in all"
 global_route -end_incremental
 
 # Fill the rows again and route the changed nets. The filler placer ignores filler
