@@ -234,3 +234,54 @@ stage, which routes again, took as long as its first route, so at the hub's size
 that needs the router costs about as much as this route. The hub's ECO, final views and
 sign-off have not run.
 
+
+That second run reached 4 markers in its 19th iteration (16 minutes, all threads) and 21
+iterations in all before its session ended, with no database written::
+
+    Viol/Layer          M4     V4     M5     M6
+    CutSpcTbl            0      1      0      0
+    Metal Spacing        1      0      1      1
+
+Hub route with a bound, and the first hub ECO
+---------------------------------------------
+
+To take the hub to GDS and sign-off in a session, the route and ECO stages now take an
+optional bound on the router's iterations for each partition (``slc_hub_ROUTE_END_ITER``
+and ``slc_hub_ECO_END_ITER`` in the flow's make file, part of each stage's key), write the
+marker list at every iteration, and go on with their markers when bounded (commit
+fe6cfa2). The bound counts from 0 and includes the iteration it names: with a bound of 7
+the router ran iterations 0 to 7. ``make route-slc_hub`` (8 threads, same global route
+database) repeated the earlier runs' counts exactly (35,368 ... 69, 45) and wrote its
+database after about two and a half hours::
+
+    route: 45 router markers and 0 antenna violations left after the bounded iterations
+    slc_hub 9_route
+    setup worst slack -38.6 ps at SS, tns -2490.3 ps
+    hold worst slack -9.0 ps at FF, tns -10.3 ps
+    cells 49417 (RVT 42287, LVT 6549, SLVT 581), slvt share 1.2% of cells, limit 32%
+    buffers 12590 (clock 1599, hold 3447), taps 1952, fill 35568, decap 22072, macros 1
+    utilization 69.7%
+
+Setup on the extracted wires is 26 ps worse than at global route. The worst path runs
+from the eviction buffer's ``wb_valid`` through three placement buffers (a BUFx2 at the
+end drives 8 loads in 155 ps) to ``wb_data[225]``, clocked behind the beat clock gate.
+
+The ECO stage (``make eco-slc_hub``, router bound 0) repaired the timing on the extracted
+wires::
+
+    eco: the routed database has 45 router markers and 0 antenna violations
+    final |       0 |      36 |  ...  |   5.028 |   0.000 | (hold)
+    final |       0 |     146 |  ...  |    2.460 |   -11163.4 | ... (setup)
+    eco: 36 cells added, 142 resized, 0 moved
+    eco: 478 nets to route again
+
+and then its router stopped 14 minutes into the first iteration::
+
+    [ERROR DRT-1231] Pin u_response.g_slot\[5\].first_q\[210\]$_DFF_P_/SE does not have access point
+
+The pin's net was not among those unrouted. The stage takes every filler out and fills
+the rows anew after the new cells are placed, so the cells beside a new or resized cell
+can get a different filler or decap next to them, and an old wire's access to their pins
+no longer holds. The stage now routes again the nets of every cell within 2 um of a
+changed cell, in its row and the rows beside it (commit of this record), and was run
+again.
