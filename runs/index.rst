@@ -213,6 +213,54 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 0c7eb63
      - Top clock tree and global route
+   * - Top, global route with M8 as the router's top layer
+     - ``slc_slice``
+     - global route, repaired
+     - -1.6
+     - -1.6
+     - +5.3 at FF
+     - 0
+     -
+     - 27,763
+     -
+     - fe6cfa2
+     - Top clock tree and global route
+   * - Top with the 320 ps transition limit
+     - ``slc_slice``
+     - global route, repaired
+     - +3.8
+     - 0
+     - +2.6 at FF
+     - 0
+     -
+     - 30,230
+     -
+     - 16ac6d3
+     - Top clock tree and global route
+   * - Top with a tie cell for each tied pin
+     - ``slc_slice``
+     - global route, repaired
+     - +4.3
+     - 0
+     - +2.9 at FF
+     - 0
+     -
+     - 30,223
+     -
+     - af3c371
+     - Top clock tree and global route
+   * - Hub, route bounded at iteration 7
+     - ``slc_hub``
+     - detailed route, extracted
+     - -38.6
+     - -2,490.3
+     - -9.0 at FF
+     - 0
+     - 45
+     - 49,417
+     -
+     - fe6cfa2
+     - Partition clock trees and routes
 
 The records:
 

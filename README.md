@@ -11,28 +11,33 @@ macros in all.
 <img src="runs/pictures/slc_bank_final.png" alt="Routed bank partition: eight data SRAMs in the top row, the tag and check SRAMs below, logic along the bottom edge" width="260" align="right">
 
 **Status: not signed off.** The bank is signed off: `SIGNOFF PASS slc_bank`, 27 checks
-passed, from the flow of commit 0c7eb63 with the ECO stage of the commit that records it.
-The hub has passed global route (-12.4 ps setup, +3.6 ps hold, no overflow); its
-detailed route had 9 router markers left after 17 iterations when this was written. The top has passed its clock tree;
-its global route now overflows over the banks (runs/top-clock-tree-and-route.rst). RTL is
-frozen at commit 4b03c63. The table gives each target against its measured figure and the
-run that made it.
+passed, from the flow of commit 0c7eb63 with the ECO stage of commit d9375f6. The route
+and ECO stages have changed since (a marker list at every iteration, an optional bound on
+the router's iterations that the bank does not set, and in the ECO the neighbours' nets
+routed again); the bank's databases were not built again with them, so `make` reruns the
+bank from its route. The hub has been routed with its router bounded at 8 iterations (45
+markers left, -38.6 ps setup on extracted wires); its ECO repaired timing and then
+stopped on a pin without access point, and runs again with the fix. The top's global
+route passes since M7 was opened over the blocks (+4.3 ps setup, +2.9 ps hold, no
+overflow; runs/top-clock-tree-and-route.rst); its detailed route was running when this
+was written. RTL is frozen at commit 4b03c63. The table gives each target against its
+measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -12.4 ps setup at global route. Top: -3.7 ps setup, -107.1 ps hold after its tree | bank sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -38.6 ps setup, -9.0 ps hold after its bounded route (flow of fe6cfa2). Top: +4.3 ps setup, +2.9 ps hold at global route (flow of af3c371) | bank sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
 | Reuse counter updates dropped | reported | 0.5% in the workload | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | bank sign-off; runs/bench-coverage.rst |
 | Mutants | 85% and 70% in control | bank 90% and 90%, hub 93% and 100%, top 87% and 80% | sign-off mutants |
-| Placed cells | about 112,000 | 145,291 at placement (bank 20,795 x 4, hub 42,659, top 19,452); bank 26,571 routed | placement; bank final |
+| Placed cells | about 112,000 | 147,262 at placement (bank 20,795 x 4, hub 42,659, top 21,423); bank 26,571 routed | placement (top at commit af3c371); bank final |
 | Starting utilization | bank 54%, hub 52% | bank 54.2%, hub 52.3% | floorplan |
 | Final utilization, clock arrival | recorded | bank 59.7%; bank registers at 304 to 383 ps at SS, 149 to 212 ps at FF | `make targets` on the signed-off bank, commit 6778610 |
 | Channels between partitions | at most 12 um | 11.880, 11.964, 11.796 and 11.880 um | top floorplan, commit 2646bf0 |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
-| SLVT share | at most 32% | bank 0.3% routed, hub 1.2% at global route, top 1.1% after the tree | flow summaries |
+| SLVT share | at most 32% | bank 0.3% routed, hub 1.2% routed, top 0.8% at global route | flow summaries |
 | Static IR drop, partition | at most 0.5% a rail | bank 0.250% | bank sign-off |
 | Static IR drop, sum | at most 3% a rail | not measured: hub and top not signed off | |
 | DRC and LVS | clean | bank clean | bank sign-off |
@@ -76,17 +81,21 @@ Closed:
   targets that sign-off does not measure (`make targets`).
 
 Open:
-- The hub's detailed route, ECO, views and sign-off.
-- The top's global route, which overflows on M7 over the inner banks, and its detailed
-  route, GDS and sign-off. The tree of the last passing run overflows too when routed with
-  10 congestion iterations and without routing by resistance, so the top is at the edge of
-  what the global router resolves; the supply grid, the blocks' implant obstructions and
-  M6 have been ruled out (runs/top-clock-tree-and-route.rst).
-- The top's hold repair: about 6,700 hold buffers, most on the cluster inputs, whose
+- The hub: its router converges slowly at 69.7% utilization (a full run came down to 4
+  markers only after 21 iterations and about eight hours), so its route is bounded and
+  leaves 45 markers; the ECO's routing, GDS, views and sign-off.
+- The top: detailed route, GDS and sign-off. Its global route passes since M8 is named as
+  the router's top layer with no capacity: the router blocks its top layer over a block
+  whose obstructions reach the layer below, so with M7 on top it gave M7 no room over the
+  blocks (runs/top-clock-tree-and-route.rst).
+- The top's hold repair: about 7,200 hold buffers, most on the cluster inputs, whose
   budget reference and capture registers sit on a 670 ps tree.
+- The bank's databases predate the route and ECO stages' changes; `make` rebuilds them,
+  and the bank's sign-off has not been run on the rebuilt ones.
 - Flat timing and the summed IR drop, which need all three levels signed off.
-- The cell count is about 30% over the plan's 112,000: the hub holds eight eviction
-  buffers and the top an eight-line writeback queue that the plan's estimates left out.
+- The cell count is about 31% over the plan's 112,000: the hub holds eight eviction
+  buffers and the top an eight-line writeback queue that the plan's estimates left out,
+  and the top's transition limit added about 1,950 buffers on the nets between blocks.
 - The late change, its ECO script and its sign-off.
 
 ## Using the repository
@@ -102,7 +111,7 @@ platform.
 | `make` | Routes every level to GDS and writes the partitions' hand-off views |
 | `make final-slc_bank`, `final-slc_hub`, `final-slc_slice` | One level to its final database and GDS |
 | `make abstract-slc_bank`, `abstract-slc_hub` | LEF and Liberty at SS, TT and FF of a routed partition, one session a corner |
-| `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-slc_bank` | One level through one stage |
+| `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-slc_bank`, `eco-slc_hub` | One level through one stage; a partition's router may be bounded (`slc_hub_ROUTE_END_ITER` in flow/partition.mk) |
 | `make check-slc_bank`, `check-slc_slice` | Floorplan and scan targets of a placed level |
 | `make signoff` | `signoff run` at every level into `build/signoff/LEVEL`, then the scan shift, four-state, flat timing and target checks |
 | `make flat-timing`, `make targets` | Flat timing in OpenSTA and the targets that sign-off does not measure |
