@@ -285,3 +285,7 @@ can get a different filler or decap next to them, and an old wire's access to th
 no longer holds. The stage now routes again the nets of every cell within 2 um of a
 changed cell, in its row and the rows beside it (commit of this record), and was run
 again.
+
+The second ECO run routes 6,591 nets again (478 whose pins changed and 6,113 of the
+neighbours'). The picture of the bounded route's database (``scripts/picture.tcl`` on
+``build/slc_hub/9_route.odb``, supply grid left out) is ``runs/pictures/slc_hub_route.png``.
