@@ -13,6 +13,11 @@ slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
 slc_hub_ECO_END_ITER := 0
+# A partition whose ECO is skipped goes on with its routed database unchanged. The hub's
+# ECO router stops on a pin without access point (DRT-1231) twice, the second time with
+# the neighbours' nets unrouted as well, so its first pass to GDS goes without the ECO.
+slc_bank_ECO_SKIP :=
+slc_hub_ECO_SKIP := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition
@@ -166,10 +171,11 @@ $(addsuffix /9_route.odb,$(PARTITION_BUILDS)): build/%/9_route.odb: build/%/keys
 # cell held, and routing of the changed nets
 $(addsuffix /keys/eco,$(PARTITION_BUILDS)): build/%/keys/eco: partition-always build/%/9_route.odb
 	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef build/$*/reports/9_route_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl,$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER)))
+	  $(PARTITION_CORNERS) flow/common/eco.tcl,$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
+	  $($*_ECO_SKIP), skip))
 
 $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
-	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER),$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
 # Fill, final database, DEF and SPEF

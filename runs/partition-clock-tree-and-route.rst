@@ -289,3 +289,16 @@ again.
 The second ECO run routes 6,591 nets again (478 whose pins changed and 6,113 of the
 neighbours'). The picture of the bounded route's database (``scripts/picture.tcl`` on
 ``build/slc_hub/9_route.odb``, supply grid left out) is ``runs/pictures/slc_hub_route.png``.
+
+The second ECO run stopped in the same place, on the same pin, with its neighbours' nets
+unrouted as well::
+
+    eco: 6113 nets of neighbours to route again, 6591 in all
+    [ERROR DRT-1231] Pin u_response.g_slot\[5\].first_q\[210\]$_DFF_P_/SE does not have access point
+
+So the pin itself has no access point in the ECO's layout, whatever its wire: the cells or
+filler placed beside that flop by the ECO close every access point of its SE pin. The
+cause had not been found when this record was written. The flow's make file can now pass
+a partition's routed database on unchanged (``slc_hub_ECO_SKIP``, part of the stage's
+key), and the hub's first pass to GDS and sign-off goes without the ECO, with the route's
+45 markers and its -38.6 ps.

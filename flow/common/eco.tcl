@@ -36,6 +36,18 @@ if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -
   exit
 }
 
+# A partition may pass the routed database on unchanged (ECO_SKIP, set in the flow's make
+# file and part of this stage's key), so that a first pass reaches GDS and sign-off with
+# the route's markers and timing while the ECO's own routing is not yet sound.
+if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne "" } {
+  puts "eco: skipped by the flow's setting, the routed database goes on unchanged"
+  write_stage 9_eco.odb
+  file copy -force $build/9_route.spef $build/9_eco.spef
+  report_stage 9_eco [list "eco skipped by the flow's setting" "cells added 0, resized 0, moved 0" \
+    "nets rerouted 0" "router markers $route_markers" "antenna violations $route_antennas"]
+  exit
+}
+
 # Record every instance's place and every net's pins
 set before {}
 foreach inst [$block getInsts] {
