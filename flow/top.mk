@@ -117,14 +117,19 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 # Detailed routing runs at a fixed eight threads, as in the partitions; every other
 # stage at four
 SLICE_ROUTE_THREADS := 8
+# Bound on the detailed router's iterations, counted from 0 and including the one named.
+# The top's first iteration alone took 70 minutes (9,132 markers at 90%), so the first
+# pass to GDS and sign-off takes the database after it; the markers are routed again
+# from there.
+SLICE_ROUTE_END_ITER := 0
 
 # Run one stage after placement in its own session, log it and record its time. A
-# fourth argument gives the stage its own thread count.
+# fourth argument gives the stage its own thread count, a fifth its own environment.
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	@echo "$(1)-slc_slice: $(2)"
 	@start=$$(date +%s); \
-	$(if $(4),$(subst -threads $(SLICE_THREADS),-threads $(4),$(SLICE_OPENROAD)),$(SLICE_OPENROAD)) \
+	$(if $(5),env $(5)) $(if $(4),$(subst -threads $(SLICE_THREADS),-threads $(4),$(SLICE_OPENROAD)),$(SLICE_OPENROAD)) \
 	  $(SLICE_FLOW)/$(3) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(SLICE_BUILD)/logs/$(1).log; echo "$(1)-slc_slice: failed"; exit 1; }; \
 	echo "$(1)-slc_slice: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/runtime.txt
@@ -152,10 +157,10 @@ $(SLICE_BUILD)/5_groute.odb: $(SLICE_BUILD)/groute.stamp
 
 # Decap and detailed route
 $(SLICE_BUILD)/route.stamp: slice-always $(SLICE_BUILD)/5_groute.odb
-	$(call slice_stamp,$(SLICE_BUILD)/5_groute.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/route.tcl,)
+	$(call slice_stamp,$(SLICE_BUILD)/5_groute.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/route.tcl,end_iter=$(SLICE_ROUTE_END_ITER))
 
 $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.stamp
-	$(call slice_stage,route,decap and detailed route,route.tcl,$(SLICE_ROUTE_THREADS))
+	$(call slice_stage,route,decap and detailed route,route.tcl,$(SLICE_ROUTE_THREADS),ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER))
 	@cat $(SLICE_BUILD)/reports/6_route_summary.txt
 
 # Final database, DEF and SPEF

@@ -19,9 +19,15 @@ connect_supplies
 
 # Route on the global route's guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Stop after 20 iterations, and write the markers at each, so that a run that stalls
-# still ends with its database and the place of every marker.
-detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
+# Stop after the iteration that the flow's make file names (ROUTE_END_ITER, part of
+# this stage's key), and write the markers at each, so that a run that stalls still ends
+# with its database and the place of every marker.
+if { ![info exists ::env(ROUTE_END_ITER)] || $::env(ROUTE_END_ITER) eq "" } {
+  error "route: ROUTE_END_ITER is not set"
+}
+puts "route: stop after iteration $::env(ROUTE_END_ITER)"
+detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
 # Check antennas on the routed wires
