@@ -302,3 +302,13 @@ cause had not been found when this record was written. The flow's make file can 
 a partition's routed database on unchanged (``slc_hub_ECO_SKIP``, part of the stage's
 key), and the hub's first pass to GDS and sign-off goes without the ECO, with the route's
 45 markers and its -38.6 ps.
+
+A diagnostic session replayed the ECO stage up to its fill (same repair: 36 hold buffers,
+146 resized cells, +2.46 ps setup) and listed every cell within 2 um of the flop
+``u_response.g_slot[5].first_q[210]``, in its row and the rows beside it, before and after:
+the same masters at the same places, only the filler renamed (``FILL_`` to ``FILL_ECO_``).
+No new, resized or moved cell stands near it, so its SE pin's net was unrouted in neither
+run. The closing notes of the sign-off tool describe the same stop on nets that an ECO did
+not touch, cured by destroying those nets' wires too; that is the next step (the pin's net
+found from the router's message, its wire destroyed, and the router run again), and it
+has not been tried.
