@@ -242,4 +242,16 @@ flushed and captured all four chains in 156 s::
     scan_shift: capture 3264 flops clocked, 1503 changed: PASS
     scan_shift: slc_bank: PASS, 4 chains flushed and captured
 
-The hub and the top have not been run on routed netlists.
+Routed hub
+----------
+
+``make scan-shift-slc_hub`` on the hub's final database (the bounded route of commit
+fe6cfa2, ECO skipped, 45 router markers) flushed and captured all four chains in 253 s::
+
+    scan_shift: trace: 13514 scan flops on 4 chains, every scan flop on one chain
+    scan_shift: chain lengths 0:3378 1:3379 2:3378 3:3379
+    scan_shift: capture 2684 flops clocked, 1048 changed: PASS
+    scan_shift: slc_hub: PASS, 4 chains flushed and captured
+
+The netlist is written from the database, so the router's markers (shorts among them)
+do not show in it. The top has not been run on a routed netlist.
