@@ -180,7 +180,7 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 
 # Fill, final database, DEF and SPEF
 $(addsuffix /keys/final,$(PARTITION_BUILDS)): build/%/keys/final: partition-always build/%/9_eco.odb
-	$(call partition_key,build/$*/9_eco.odb $(PARTITION_CORNERS) flow/common/finish.tcl,)
+	$(call partition_key,build/$*/9_eco.odb $(PARTITION_CORNERS) flow/common/finish.tcl flow/common/port_names.tcl,)
 
 $(addsuffix /final.odb,$(PARTITION_BUILDS)): build/%/final.odb: build/%/keys/final
 	$(call partition_stage,$*,final,fill and final views,flow/common/finish.tcl)

@@ -165,7 +165,7 @@ $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.stamp
 
 # Final database, DEF and SPEF
 $(SLICE_BUILD)/final.stamp: slice-always $(SLICE_BUILD)/6_route.odb
-	$(call slice_stamp,$(SLICE_BUILD)/6_route.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/finish.tcl,)
+	$(call slice_stamp,$(SLICE_BUILD)/6_route.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/finish.tcl flow/common/port_names.tcl,)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
 	$(call slice_stage,final,final views,finish.tcl)

@@ -8,6 +8,14 @@ open_tree_stage 9_eco.odb
 check_placement -verbose
 connect_supplies
 
+# Rename each net that carries a port's name without reaching that port. Where one
+# signal drives several output ports, port buffering leaves the signal's net with one
+# port's name while the port hangs on its own buffer's net, and a netlist written from
+# the database then joins the two under the port's name: 91 of the hub's outputs came out
+# with two drivers and a loop at sign-off.
+source $::env(PROJECT_ROOT)/flow/common/port_names.tcl
+rename_port_named_nets
+
 # Write the database and the DEF for the GDS
 check_stage final.odb
 write_stage final.odb

@@ -8,6 +8,11 @@ open_tree_stage 6_route.odb
 check_placement -verbose
 connect_supplies
 
+# Rename each net that carries a port's name without reaching that port, as in the
+# partitions, so that a netlist written from the database has one driver on each port
+source $::env(PROJECT_ROOT)/flow/common/port_names.tcl
+rename_port_named_nets
+
 # Write the database and the DEF for the GDS
 check_stage final.odb
 write_stage final.odb
