@@ -261,6 +261,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - fe6cfa2
      - Partition clock trees and routes
+   * - Hub, first full sign-off (bounded route, no ECO)
+     - ``slc_hub``
+     - sign-off, SIGNOFF FAIL
+     - -38.6
+     - -2,366
+     - -8.3 at FF
+     - 0
+     - 27 (router checker), 0 drc
+     - 49,417
+     - 8,936
+     - b70a5bf
+     - Partition clock trees and routes
 
 The records:
 

@@ -308,7 +308,60 @@ A diagnostic session replayed the ECO stage up to its fill (same repair: 36 hold
 ``u_response.g_slot[5].first_q[210]``, in its row and the rows beside it, before and after:
 the same masters at the same places, only the filler renamed (``FILL_`` to ``FILL_ECO_``).
 No new, resized or moved cell stands near it, so its SE pin's net was unrouted in neither
-run. The closing notes of the sign-off tool describe the same stop on nets that an ECO did
-not touch, cured by destroying those nets' wires too; that is the next step (the pin's net
+run. The sign-off tool's closing help (``signoff help closing``, section "asap7, at 20,000
+cells and more") describes the same stop on nets that an ECO did not touch, cured by destroying those nets' wires too; that is the next step (the pin's net
 found from the router's message, its wire destroyed, and the router run again), and it
 has not been tried.
+
+First sign-off of the hub
+-------------------------
+
+``signoff run signoff/slc_hub.toml -j 4 --record`` on the hub's final database of the
+bounded route (flow of commit b70a5bf, the ECO skipped by the make file's setting),
+50 minutes::
+
+    FAIL  structure    2 of 6 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 9 shorts: _09624_ to net7729, _15304_ to _15599_, ...
+    FAIL  equiv        5 of 7 items passed
+            fail outputs: 182 of 1866 outputs differ from the synthesised netlist: bank_fill_data[2], ...
+            fail loops: only in the final netlist: the loop through bank_fill_data[2], ...
+    FAIL  slack        32 of 36 items passed
+            fail setup/func/SS: -0.038592 ns (at least 0), u_evict.wb_valid$_SDFFE_PN0P_/QN to u_evict.wb_data[225]$_DFF_P_/D; 190 of 27139 endpoints miss, by 2.366 ns in all
+            fail output_setup/func/SS: -0.016562 ns (at least 0), u_response.rsp_data[57]$_DFF_P_/QN to rsp_data[57]; 14 of 1854 endpoints miss, by 0.1113 ns in all
+            fail hold/func/FF: -0.008287 ns (at least 0), bank_ret_data[995] to u_response.g_slot[4].first_q[227]$_DFF_P_/D; 2 of 27139 endpoints miss, by 0.009612 ns in all
+    FAIL  routing      4 of 16 items passed
+    FAIL  rtl          4 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL slc_hub (not signed off): 21 passed; failed: equiv, rtl, structure, routing, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures of that run (report.json): static IR drop 0.376% (2.63 mV), drc 0 violations,
+router checker 27 markers, clock arrival 348 ps at SS and 205 ps at FF, skew 87 ps,
+power 17.3 mW, utilization 69.7%, wire 575,992 um.
+
+What the failures come from:
+
+* ``structure`` (loop, drivers), ``equiv`` and ``rtl`` (outputs, loops): 91 output nets
+  of ``bank_fill_data``. One signal drives several output ports; the port buffering left
+  the signal's net with one port's name while that port hangs on its own output buffer's
+  net, and the netlist written from the database joins the two under the port's name
+  (``assign bank_fill_data[99] = \bank_fill_data[99]10433 ;`` beside the inverter that
+  drives ``bank_fill_data[99]``). The database itself has one driver on each net. The
+  final stage now renames such nets (``flow/common/port_names.tcl``); on this database it
+  renamed 91 and left each port one driver. The ``rtl`` check's 821 registers whose next
+  state differs are read again after that fix; they have not been looked at one by one.
+* ``structure`` (constant_output, unread_input): 16 header and status bits that the
+  specification fixes (the miss header's op, the writeback header's id and op bit 3,
+  status bit 15) and 14 that it leaves unread (the request's op, the victim's id). They
+  are now listed under ``[[allow]]`` with those reasons.
+* ``routing`` and ``lvs``: the route's 45 markers. They cluster at x 72 to 78 um, y 15 to
+  16 um, where the root nets of the tracker entries' gated clocks
+  (``clknet_0_u_tracker.g_entry[N].entry_clk``) meet; the global route's one congested
+  edge was at the same place (72.4, 14.8 um). That corner is the likely reason for the
+  router's slow convergence.
+* ``slack``: the bounded route without the ECO.
+
+The hub's final stage, views and sign-off were started again with the rename and the
+allowances; that run had not finished when this record was written.

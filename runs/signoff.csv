@@ -18,3 +18,22 @@ slc_bank,setup_slack_ns,0.009589
 slc_bank,synth_cells,19973
 slc_bank,timed_endpoints,23390
 slc_bank,wire_length_um,358913
+slc_hub,bench_cycles,3114
+slc_hub,bench_hit_latency_cycles,12
+slc_hub,bench_intake_ops_per_cycle,1
+slc_hub,bench_response_lines_per_cycle,0.5
+slc_hub,bench_train_dropped_share,0.005
+slc_hub,bench_victim_lines_per_cycle,0.5
+slc_hub,bench_writeback_lines_per_cycle,0.5
+slc_hub,cell_area_um2,8935.67
+slc_hub,core_area_um2,13413.6
+slc_hub,die_area_um2,14435.4
+slc_hub,excepted_endpoints,0
+slc_hub,exceptions,2
+slc_hub,hold_slack_ns,-0.008287
+slc_hub,period_ns,1
+slc_hub,power_mw,17.3035
+slc_hub,setup_slack_ns,-0.038592
+slc_hub,synth_cells,39322
+slc_hub,timed_endpoints,57986
+slc_hub,wire_length_um,575992

@@ -83,3 +83,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+# Header fields that the specification fixes or leaves unread (Interface, Headers and
+# Response status)
+[[allow]]
+what = "constant_output"
+names = ["miss_hdr[52]", "miss_hdr[53]", "miss_hdr[54]", "miss_hdr[55]"]
+reason = "op of every miss header is MEM_READ (4)"
+
+[[allow]]
+what = "constant_output"
+names = ["wb_hdr[42]", "wb_hdr[43]", "wb_hdr[44]", "wb_hdr[45]", "wb_hdr[46]", "wb_hdr[47]", "wb_hdr[48]", "wb_hdr[49]", "wb_hdr[50]", "wb_hdr[51]", "wb_hdr[55]"]
+reason = "a writeback header carries id 0, and its op is MEM_WRITE (5) or MEM_WRITE_POISON (6), whose bit 3 is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[15]"]
+reason = "status bit 15 is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req_hdr[52]", "req_hdr[53]", "req_hdr[54]", "req_hdr[55]"]
+reason = "every op on the request port is taken as a lookup"
+
+[[allow]]
+what = "unread_input"
+names = ["vic_hdr[42]", "vic_hdr[43]", "vic_hdr[44]", "vic_hdr[45]", "vic_hdr[46]", "vic_hdr[47]", "vic_hdr[48]", "vic_hdr[49]", "vic_hdr[50]", "vic_hdr[51]"]
+reason = "a victim gets no answer, so its id is not used"

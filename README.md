@@ -15,17 +15,20 @@ passed, from the flow of commit 0c7eb63 with the ECO stage of commit d9375f6. Th
 and ECO stages have changed since (a marker list at every iteration, an optional bound on
 the router's iterations that the bank does not set, and in the ECO the neighbours' nets
 routed again); the bank's databases were not built again with them, so `make` reruns the
-bank from its route. The hub has been routed with its router bounded at 8 iterations (45
-markers left, -38.6 ps setup on extracted wires); its ECO repaired timing and then
-stopped on a pin without access point, and runs again with the fix. The top's global
-route passes since M7 was opened over the blocks (+4.3 ps setup, +2.9 ps hold, no
-overflow; runs/top-clock-tree-and-route.rst); its detailed route was running when this
-was written. RTL is frozen at commit 4b03c63. The table gives each target against its
+bank from its route. The hub has reached GDS and its first full sign-off run:
+`SIGNOFF FAIL slc_hub`, 21 checks passed, with structure, equiv, rtl, routing, lvs and
+slack failing, from its route bounded at 8 router iterations (45 markers) and without its
+ECO, whose router stops on a pin without access point (runs/partition-clock-tree-and-route.rst).
+The netlist's loops and double drivers came from a naming fault that the final stage now
+repairs; a second run was under way when this was written. The top's global route passes
+since M7 was opened over the blocks (+4.3 ps setup, +2.9 ps hold, no overflow;
+runs/top-clock-tree-and-route.rst); its detailed route, bounded at its first iteration,
+was running when this was written, so the top has no GDS or sign-off run yet. RTL is frozen at commit 4b03c63. The table gives each target against its
 measured figure and the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -38.6 ps setup, -9.0 ps hold after its bounded route (flow of fe6cfa2). Top: +4.3 ps setup, +2.9 ps hold at global route (flow of af3c371) | bank sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF at its first sign-off (bounded route, no ECO). Top: +4.3 ps setup, +2.9 ps hold at global route (flow of af3c371) | bank and hub sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
@@ -34,13 +37,13 @@ measured figure and the run that made it.
 | Mutants | 85% and 70% in control | bank 90% and 90%, hub 93% and 100%, top 87% and 80% | sign-off mutants |
 | Placed cells | about 112,000 | 147,262 at placement (bank 20,795 x 4, hub 42,659, top 21,423); bank 26,571 routed | placement (top at commit af3c371); bank final |
 | Starting utilization | bank 54%, hub 52% | bank 54.2%, hub 52.3% | floorplan |
-| Final utilization, clock arrival | recorded | bank 59.7%; bank registers at 304 to 383 ps at SS, 149 to 212 ps at FF | `make targets` on the signed-off bank, commit 6778610 |
+| Final utilization, clock arrival | recorded | bank 59.7%; bank registers at 304 to 383 ps at SS, 149 to 212 ps at FF. Hub 69.7%, clock arrival 348 ps at SS and 205 ps at FF, skew 87 ps | `make targets` on the signed-off bank, commit 6778610; hub's first sign-off (report.json) |
 | Channels between partitions | at most 12 um | 11.880, 11.964, 11.796 and 11.880 um | top floorplan, commit 2646bf0 |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
 | SLVT share | at most 32% | bank 0.3% routed, hub 1.2% routed, top 0.8% at global route | flow summaries |
-| Static IR drop, partition | at most 0.5% a rail | bank 0.250% | bank sign-off |
+| Static IR drop, partition | at most 0.5% a rail | bank 0.250%, hub 0.376% | bank sign-off; hub's first sign-off |
 | Static IR drop, sum | at most 3% a rail | not measured: hub and top not signed off | |
-| DRC and LVS | clean | bank clean | bank sign-off |
+| DRC and LVS | clean | bank clean; hub drc clean, LVS 9 shorts from its 45 router markers | bank sign-off; hub's first sign-off |
 | Late change (fill-buffer answer) | ECO on the signed-off bank | not started | |
 
 Placement figures come from the bank's RTL of commit a7799ba, the hub at commit 065e097
@@ -75,6 +78,9 @@ Closed:
   views (LEF, Liberty at SS, TT and FF from one session each, GDS, SPEF). Its full
   sign-off run passes (`SIGNOFF PASS`, 27 checks), with a static IR drop of 0.250% after
   its M5 straps went to half pitch.
+- The hub: clock tree, a route bounded at 8 router iterations, GDS, the hand-off views
+  from its final database, scan shift through its four routed chains (PASS), and a first
+  full sign-off run, which fails (see Open).
 - The project's own checks, each seen to fail on a bad input: scan shift simulation
   through every chain (`make scan-shift-LEVEL`), the four-state simulation
   (`make four-state`), flat timing across the hierarchy (`make flat-timing`) and the
@@ -82,9 +88,13 @@ Closed:
 
 Open:
 - The hub: its router converges slowly at 69.7% utilization (a full run came down to 4
-  markers only after 21 iterations and about eight hours), so its route is bounded and
-  leaves 45 markers; the ECO's routing, GDS, views and sign-off.
-- The top: detailed route, GDS and sign-off. Its global route passes since M8 is named as
+  markers only after 21 iterations and about eight hours); the markers cluster where the
+  tracker entries' gated clock roots meet. Its route is bounded and leaves 45 markers,
+  and its ECO's router stops on a pin without access point (DRT-1231). Its first sign-off
+  fails on those, on -38.6 ps setup and -8.3 ps hold, and on the netlist naming fault now
+  repaired in the final stage.
+- The top: detailed route (its first iteration alone takes about 70 minutes), GDS and
+  sign-off, scan shift on its routed netlist. Its global route passes since M8 is named as
   the router's top layer with no capacity: the router blocks its top layer over a block
   whose obstructions reach the layer below, so with M7 on top it gave M7 no room over the
   blocks (runs/top-clock-tree-and-route.rst).
