@@ -363,5 +363,44 @@ What the failures come from:
   router's slow convergence.
 * ``slack``: the bounded route without the ECO.
 
-The hub's final stage, views and sign-off were started again with the rename and the
-allowances; that run had not finished when this record was written.
+Second sign-off of the hub
+--------------------------
+
+The hub's final stage and views were made again with the rename (flow of commit 7b2b5e0,
+the same routed database), and ``signoff run signoff/slc_hub.toml -j 4 --record`` was run
+on them, 47 minutes::
+
+    PASS  structure    7 of 7 items passed
+            note: constant outputs that are listed: 16
+            note: unread inputs that are listed: 14
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 9 shorts: _09624_ to net7729, _15304_ to _15599_, _14972_ to net11578, _14965_ to _15598_ to net7736, _15626_ to net5739 and 4 more
+    PASS  equiv        6 of 6 items passed
+    FAIL  slack        32 of 36 items passed
+            fail setup/func/SS: -0.038592 ns (at least 0), u_evict.wb_valid$_SDFFE_PN0P_/QN to u_evict.wb_data[225]$_DFF_P_/D; 190 of 27139 endpoints miss, by 2.366 ns in all
+            fail output_setup/func/SS: -0.016562 ns (at least 0), u_response.rsp_data[57]$_DFF_P_/QN to rsp_data[57]; 14 of 1854 endpoints miss, by 0.1113 ns in all
+            fail hold/func/FF: -0.008287 ns (at least 0), bank_ret_data[995] to u_response.g_slot[4].first_q[227]$_DFF_P_/D; 2 of 27139 endpoints miss, by 0.009612 ns in all
+            fail hold/shift/FF: -0.008287 ns (at least 0), bank_ret_data[995] to u_response.g_slot[4].first_q[227]$_DFF_P_/D; 2 of 27139 endpoints miss, by 0.009612 ns in all
+    FAIL  routing      4 of 16 items passed
+            fail rules/Short/M2: 8 in .../routing/violations.txt: _09624_ and net7729 at 72.495 15.273 um, _10006_ and _14776_ at 73.071 14.931 um, _14965_ and _15598_ at 72.945 15.579 um and 5 more
+            fail rules/Short/M6: 1 in .../routing/violations.txt: clknet_0_u_tracker.g_entry[2].entry_clk and clknet_0_u_tracker.g_entry[3].entry_clk at 73.044 15.632 um
+            fail shorts: 12 shorts: _09624_ to net7729 on M2 at 72.405 15.273 um, ...
+    PASS  rtl          6 of 6 items passed
+    PASS  ir, drc, gatesim, mutants, bench, coverage, exceptions, clocks, constrained, sdc
+    SIGNOFF FAIL slc_hub (not signed off): 24 passed; failed: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The rename cleared ``structure``, ``equiv`` and ``rtl``: the 821 registers of the first
+run came from the joined nets. What is left is physical: every routing and lvs finding
+lies between x 71.7 and 78.3 um and y 14.9 and 16.5 um; and the slack of the route
+without its ECO. The figures recorded in runs/signoff.csv are the same as the first run's.
+
+A query of the final database (``getNonDefaultRule`` and the driver of each
+``clknet_0_u_tracker.g_entry[N].entry_clk``) shows what stands there. The tracker has 13
+entries, each with its own clock gate; the gates sit at x 61.7 to 75.6 um, y 26.2 to
+28.9 um, but the tree builder put the root buffer of each entry's tree, a BUFx12f, at
+x 77.7 to 82.8 um, y 14.6 to 16.5 um: thirteen of the widest buffers within about 5 by
+2 um, each driving four sinks over a net with its own double-spacing rule (CTS_NDR_2 to
+CTS_NDR_14), next to the markers. Spreading those buffers (each beside its own gate, or
+its sinks' centre) or routing those short nets without the rule needs the hub's clock
+tree and route again (about four hours), and is listed as open.
+
