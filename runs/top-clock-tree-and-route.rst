@@ -385,3 +385,44 @@ The top with one tie cell for each tied pin
 The stage's electrical report lists no pin over a transition, capacitance or fanout
 limit. Detailed routing of this database followed (``make route-slc_slice``, eight
 threads).
+
+Detailed route of the top, first iteration only
+-----------------------------------------------
+
+The route stage's first run at commit af3c371 was stopped at the end of the session at
+90% of its first iteration (9,132 markers at 57 minutes). The flow's make file now bounds
+the top's router at iteration 0 (``SLICE_ROUTE_END_ITER``, keyed), so that the first pass
+reaches GDS and sign-off; the markers are routed again from there.
+
+``make route-slc_slice`` at commit 3a39bb6 (same global route), eight threads, beside the
+bank's route and the hub's sign-off::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 90% with 9132 violations.
+    route-slc_slice: 4374 s
+    slc_slice 6_route
+    setup worst slack -59.5 ps at SS, tns -1323.9 ps
+    hold worst slack -17.2 ps at FF, tns -277.5 ps
+    cells 30223 (RVT 27920, LVT 2057, SLVT 246), slvt share 0.8% of cells, limit 32%
+    buffers 13288 (clock 640, hold 7169), taps 13154, fill 26426, decap 71881, macros 5
+    utilization 86.4%
+    router markers 13247
+    antenna violations 0
+
+The final stage (fill was placed before routing; rename, DEF and SPEF) took 60 s and
+reads the same slack. The slack is on the first iteration's wires, with their shorts
+extracted, and says little about the converged route.
+
+Where the markers are (``reports/6_route_drc.rpt``, counted in tiles of 20 by 40 um):
+3,649 Recheck, 3,012 Short, 2,674 Lef58EolKeepOut, 1,901 Metal Spacing, 1,378 cut
+spacing; on M6 3,369, M5 2,236, M2 1,996, M4 1,485, M7 1,448. The densest tiles lie
+beside the hub: x 160 to 200 um, y 360 to 480 um (1,649, 1,017, 970, 967, 954 and 728
+in the six tiles there), and x 0 to 40 um at the same height (about 300 each). That is
+the strip of top logic between the hub and the die's edge, where the hub's 3,502 pins
+per edge meet the top's own cells at 86% utilization. The picture of the final database
+(``scripts/picture.tcl``, supply grid left out, 0.4 um a pixel) is
+``runs/pictures/slc_slice_route.png``.
+
+What follows: the top's GDS merges the partitions' GDS, then the top's full sign-off.
+The markers must be routed further (the hub took seven more iterations from 35,368 to
+45), which is the next run of the top.
