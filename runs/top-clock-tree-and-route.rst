@@ -394,7 +394,7 @@ The route stage's first run at commit af3c371 was stopped at the end of the sess
 the top's router at iteration 0 (``SLICE_ROUTE_END_ITER``, keyed), so that the first pass
 reaches GDS and sign-off; the markers are routed again from there.
 
-``make route-slc_slice`` at commit 3a39bb6 (same global route), eight threads, beside the
+``make route-slc_slice`` with the flow of commit 7b2b5e0 (the global route of af3c371), eight threads, beside the
 bank's route and the hub's sign-off::
 
     [INFO DRT-0195] Start 0th optimization iteration.
