@@ -400,7 +400,13 @@ entries, each with its own clock gate; the gates sit at x 61.7 to 75.6 um, y 26.
 28.9 um, but the tree builder put the root buffer of each entry's tree, a BUFx12f, at
 x 77.7 to 82.8 um, y 14.6 to 16.5 um: thirteen of the widest buffers within about 5 by
 2 um, each driving four sinks over a net with its own double-spacing rule (CTS_NDR_2 to
-CTS_NDR_14), next to the markers. Spreading those buffers (each beside its own gate, or
-its sinks' centre) or routing those short nets without the rule needs the hub's clock
-tree and route again (about four hours), and is listed as open.
+CTS_NDR_14), next to the markers. Each root drives four leaf buffers, also BUFx12f, and
+the four leaves of every entry lie between x 65 and 92 um and y 7 and 22 um (12 to 21
+registers each): the thirteen entries' registers share one region of about 25 by 15 um,
+and the tree builder put each root at the centre of its leaves, which is the same place
+for every entry. So 65 of the widest buffers and about 800 registers are clocked from
+one small region, with 13 nets from the gates 12 um above running into it. Changing
+that (a tree per gate with fewer levels, roots spread or placed at their gates, or the
+entries' registers kept apart) needs the hub's clock tree and route again (about four
+hours); it is listed as open, and was not tried.
 
