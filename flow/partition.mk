@@ -12,13 +12,12 @@ PARTITION_ROUTE_THREADS := 8
 slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
-slc_hub_ECO_END_ITER := 6
+slc_hub_ECO_END_ITER := 0
 # A partition whose ECO is skipped goes on with its routed database unchanged. The hub's
-# first pass to GDS went without its ECO, whose router had stopped twice on a pin without
-# access point (DRT-1231); the ECO stage now frees the nets around such a pin and runs
-# the router again, and the hub takes its ECO.
+# ECO router stops on a pin without access point (DRT-1231), with or without its
+# neighbours' nets unrouted, so its first pass to GDS goes without the ECO.
 slc_bank_ECO_SKIP :=
-slc_hub_ECO_SKIP :=
+slc_hub_ECO_SKIP := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition

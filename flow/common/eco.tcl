@@ -132,77 +132,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $rerouted nets to route again"
-
-# Route the nets of the changed cells' neighbours again as well. The new cells, and the
-# filler placed anew beside them, can leave a neighbour's pin without an access point for
-# its old wire, and the router then stops (DRT-1231, on the hub's first ECO: a scan
-# flop's SE pin, 14 minutes into the first iteration). A neighbour is any cell within
-# 2 um of a new, resized or moved cell, in its row or the rows beside it.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr { 2 * $dbu }]
-set bin [expr { 5 * $dbu }]
-set bins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || [string match FILL* [$inst getName]] } {
-    continue
-  }
-  set box [$inst getBBox]
-  for { set bx [expr { [$box xMin] / $bin }] } { $bx <= [$box xMax] / $bin } { incr bx } {
-    for { set by [expr { [$box yMin] / $bin }] } { $by <= [$box yMax] / $bin } { incr by } {
-      dict lappend bins "$bx $by" $inst
-    }
-  }
-}
-set row [expr { int(0.27 * $dbu) }]
-
-# Nets with wires on the cells within 2 um of any of the given cells, in their row and
-# the rows beside it, the given cells included
-proc nets_near { insts } {
-  global bins bin reach row
-  set found {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr { [$box xMin] - $reach }]
-    set x1 [expr { [$box xMax] + $reach }]
-    set y0 [expr { [$box yMin] - $row }]
-    set y1 [expr { [$box yMax] + $row }]
-    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
-      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
-        if { ![dict exists $bins "$bx $by"] } {
-          continue
-        }
-        foreach other [dict get $bins "$bx $by"] {
-          set obox [$other getBBox]
-          if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1 } {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-              dict set found [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set changed_insts {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  lappend changed_insts $inst
-}
-set neighbour_nets [nets_near $changed_insts]
-dict for {name net} $neighbour_nets {
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco: [dict size $neighbour_nets] nets of neighbours to route again, $rerouted in all"
 global_route -end_incremental
 
 # Fill the rows again and route the changed nets. The filler placer ignores filler
@@ -226,42 +155,11 @@ if { $bounded } {
   lappend route_args -droute_end_iter $::env(ECO_END_ITER)
   puts "eco: stop the router after iteration $::env(ECO_END_ITER)"
 }
-# The router can stop on a pin that it finds without access point although neither
-# the pin's cell nor its neighbours changed (DRT-1231; on the hub, a scan flop's SE pin,
-# twice at the same pin). The sign-off tool's closing help (section "asap7, at 20,000
-# cells and more") reports the same stop cured by destroying the wires of those nets too.
-# On that error the stage destroys the wires of every net on the named pin's cell and
-# on the cells within 2 um of it, and runs the router again, at most four times; any
-# other error, or a fifth stop, fails the stage. Each retry is logged and counted.
-set retries 0
-set retry_pins {}
-# The error that reaches Tcl carries only its code, so the router's messages are also
-# written to a file of their own, and the pin is read from there.
-set route_log $reports/9_eco_route.log
-while { [catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if { $message ne "DRT-1231"
-       || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> stuck_inst stuck_pin] } {
-    error "eco: router stopped: $message"
-  }
-  if { $retries >= 4 } {
-    error "eco: router stopped on a pin without access point a fifth time: $message"
-  }
-  set inst [$block findInst $stuck_inst]
-  if { $inst eq "NULL" } {
-    error "eco: router stopped on a pin of $stuck_inst, which is not in the database: $message"
-  }
-  set freed [nets_near [list $inst]]
-  dict for {name net} $freed {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  incr retries
-  lappend retry_pins $stuck_inst/$stuck_pin
-  puts "eco: retry $retries: $stuck_inst/$stuck_pin had no access point, [dict size $freed] nets near it destroyed, router run again"
-}
+# A router stop on a pin without access point (DRT-1231) fails the stage. Catching it and
+# running the router again in the same session was tried on the bank and the hub and left
+# the router worse than before, and routing the neighbours' nets again did not prevent it
+# (the partitions' route record, section "ECO router retries").
+detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/9_eco_antennas.rpt
 set antennas [ant::antenna_violation_count]
@@ -278,5 +176,4 @@ write_stage 9_eco.odb
 # Report timing on extracted wires
 extract_corners $build/9_eco.spef
 report_stage 9_eco [list "cells added $added, resized $resized, moved $moved" "nets rerouted $rerouted" \
-  "router retries $retries[expr { $retries ? " ([join $retry_pins {, }])" : "" }]" \
   "router markers $markers" "antenna violations $antennas"]
