@@ -410,3 +410,58 @@ that (a tree per gate with fewer levels, roots spread or placed at their gates, 
 entries' registers kept apart) needs the hub's clock tree and route again (about four
 hours); it is listed as open, and was not tried.
 
+
+ECO router retries
+------------------
+
+With the flow of commit fedfaf6 the ECO stage caught the router's stop on a pin without
+access point (DRT-1231; the error that reaches Tcl carries only its code, so the router's
+messages were also written to ``reports/9_eco_route.log`` by ``tee`` and the pin read from
+there), destroyed the wires of every net on that pin's cell and the cells within 2 um,
+and called ``detailed_route`` again in the same session, at most four times. The bank was
+being rebuilt with the present route and ECO stages at the same time (its route: 3,968 s,
+0 markers, +9.2 ps setup, -11.7 ps hold on extracted wires), and both partitions ran the
+new ECO stage, eight threads each.
+
+Hub (the neighbours' nets unrouted as well, router bound at iteration 6)::
+
+    eco: 36 cells added, 142 resized, 0 moved
+    eco: 6113 nets of neighbours to route again, 6591 in all
+        Completing 40% with 9825 violations.
+    [ERROR DRT-1231] Pin u_response.g_slot\[5\].first_q\[210\]$_DFF_P_/SE does not have access point
+    eco: retry 1: u_response.g_slot\[5\].first_q\[210\]$_DFF_P_/SE had no access point, 46 nets near it destroyed, router run again
+    [INFO DRT-0199]   Number of violations = 40568.
+
+The same pin stopped the router a third time, and the second call passed it but ended its
+first iteration with 40,568 violations, more than the hub's first route had (35,368). The
+run was stopped in its second iteration.
+
+Bank (unbounded)::
+
+    eco: 202 cells added, 0 resized, 0 moved
+    eco: 3270 nets of neighbours to route again, 3674 in all
+    [INFO DRT-0199]   Number of violations = 2467.
+    [INFO DRT-0199]   Number of violations = 373.
+    [ERROR DRT-1231] Pin u_fill.g_slot\[1\].g_half\[1\].data\[175\]$_DFF_P_/SI does not have access point
+    eco: retry 1: u_fill.g_slot\[1\].g_half\[1\].data\[175\]$_DFF_P_/SI had no access point, 6 nets near it destroyed, router run again
+    [INFO DRT-0199]   Number of violations = 2833.
+    [INFO DRT-0199]   Number of violations = 747.
+    [INFO DRT-0199]   Number of violations = 708.
+    ...
+    [INFO DRT-0199]   Number of violations = 373.   (iterations 5 to 64)
+    Error: eco.tcl, 274 eco: 373 router markers and 0 antenna violations, database kept as 9_eco-failed.odb
+
+The 373 markers that stayed are spread over the bank (x 24 to 180 um, y 7 to 163 um):
+323 Metal Spacing, 294 of all on M2. The bank's ECO of commit d9375f6, which routed only
+the nets whose pins changed, had ended clean; this one also routed 3,270 neighbours' nets
+and stopped on DRT-1231 in its third iteration, a pin that no changed cell stood near.
+
+So neither change served: routing the neighbours' nets again did not prevent the stop on
+either partition and gave the router more to do, and a second router call in the same
+session after the error left it worse (the bank's markers did not move for 60 iterations,
+the hub's first iteration had four times the violations). Both were taken out (commit
+77361f3): the ECO stage routes the nets whose pins changed or moved, and a DRT-1231 fails
+the stage. The hub goes on without its ECO, and its 9_eco.odb written again by the
+skipped stage is byte for byte the one before (md5 e83079c4...), so its final views stand.
+The bank's ECO was started again with that stage. Not tried: the router run again in a new
+session on a database written before routing, with the stuck pin's neighbourhood freed.
