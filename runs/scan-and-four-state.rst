@@ -255,3 +255,28 @@ fe6cfa2, ECO skipped, 45 router markers) flushed and captured all four chains in
 
 The netlist is written from the database, so the router's markers (shorts among them)
 do not show in it. The top has not been run on a routed netlist.
+
+Routed top
+----------
+
+``make scan-shift-slc_slice`` on the top's final database (its route bounded at the first
+router iteration, 13,247 markers), with the bank's final database of the flow of commit
+d9375f6 and the hub's of commit 7b2b5e0 (the same databases whose GDS the top's GDS
+merges), netlists written from each database, 519 s::
+
+    scan_shift: trace: 40061 scan flops on 22 chains, every scan flop on one chain
+    scan_shift: trace: 96 flops off the chains, no load on QN: u_bank0.spare_ages_0_dffhqnx1_0, ...
+    scan_shift: trace: 4 flops off the chains, reset synchronizer, asynchronous reset: u_core_reset_sync.stage1$_DFF_PN0_, ...
+    scan_shift: chain lengths 0:3378 1:3379 2:3378 3:3379 4:1223 5:1224 6:1223 7:1224 8:1223 9:1224 10:1223 11:1224 12:1223 13:1224 14:1223 15:1224 16:1223 17:1224 18:1223 19:1224 20:6837 21:134
+    scan_shift: capture 10120 flops clocked, 4565 changed: PASS
+    scan_shift: assertion scan_en_settled_before_capture: 2 capture edges checked for 10 settled cycles, scan_en_settled_before_shift: 2 edges, scan_en_settled_after_edge: 3 changes, 0 failures: PASS
+    scan_shift: slc_slice: PASS, 22 chains flushed and captured
+
+Chains 0 to 3 run through the hub, 4 to 19 through the four banks, 20 is the top's own
+chain on ``clk`` and 21 its chain on ``ring_clk`` (134 flops, against 132 at placement).
+The 96 flops off the chains are those whose QN has no load; the names printed are the
+banks' spare flops, and the other names of the 96 were not read one by one. Each chain
+was flushed and captured once, and the assertions on ``scan_en`` (held for ten cycles
+around each capture edge) held. As with
+the partitions, the netlist comes from the database, so the router's markers do not show
+in it.
