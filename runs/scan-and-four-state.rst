@@ -276,7 +276,7 @@ Chains 0 to 3 run through the hub, 4 to 19 through the four banks, 20 is the top
 chain on ``clk`` and 21 its chain on ``ring_clk`` (134 flops, against 132 at placement).
 The 96 flops off the chains are those whose QN has no load; the names printed are the
 banks' spare flops, and the other names of the 96 were not read one by one. Each chain
-was flushed and captured once, and the assertions on ``scan_en`` (held for ten cycles
+was flushed and captured once, and the assertions on ``scan_en`` (settled for ten cycles
 around each capture edge) held. As with
 the partitions, the netlist comes from the database, so the router's markers do not show
 in it.
