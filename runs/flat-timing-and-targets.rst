@@ -179,6 +179,30 @@ Bad inputs
 ``make flat-timing-bad`` took 94 s and ``make targets-bad`` 57 s. The ECO figures of the
 bank against itself read 100.00% unmoved and no changed master, in 6 s.
 
+Flat timing of the routed slice
+-------------------------------
+
+``make flat-timing`` on the sign-off outputs of each level (netlist and SPEF from
+``build/signoff/LEVEL``): the top's first full sign-off run (its route bounded at the
+first router iteration), the hub's second sign-off run (bounded route, no ECO) and the
+bank's sign-off run of the flow of commit d9375f6, four copies of the bank. About 8 minutes,
+two sessions at a time::
+
+    flat_timing: shift_SS setup worst 94.64 ps, tns 0.00 ps, 0 failing, 225 s
+    flat_timing: func_SS setup worst -246.93 ps, tns -5917.11 ps, 233 failing, 227 s
+    flat_timing: shift_FF hold worst -42.76 ps, tns -334.96 ps, 32 failing, 202 s
+    flat_timing: func_FF hold worst -42.76 ps, tns -334.96 ps, 32 failing, 210 s
+    flat_timing: negative slack
+
+The five worst setup paths at SS in ``func`` all end at scan outputs (``u_hub`` chain 3
+to ``scan_out[3]``, -246.9 ps; ``u_bank2`` to ``scan_out[14]``, -240.2 ps), which the
+top's sign-off also misses (``output_setup/func/SS`` -255 ps): in the flow the scan ports
+are timed over ten cycles, in sign-off's ``func`` mode at one. How many of the 233 failing
+endpoints are scan ports was not counted (the report keeps five paths). The worst hold
+path at FF is ``u_bank0/u_return.ecc_uncorrected`` to ``u_counters.event_q[4]``,
+-42.8 ps, against -32.1 ps in the top's sign-off on the blocks' timing views: 10.7 ps worse
+flat, from inside the bank. The check fails, as it must on negative slack.
+
 Not run
 -------
 
