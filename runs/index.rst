@@ -273,6 +273,66 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 8,936
      - b70a5bf
      - Partition clock trees and routes
+   * - Hub, second full sign-off (final stage renames port nets)
+     - ``slc_hub``
+     - sign-off, SIGNOFF FAIL (24 passed)
+     - -38.6
+     - -2,366
+     - -8.3 at FF
+     - 0
+     - 27 (router checker), 0 drc
+     - 49,417
+     - 8,936
+     - 7b2b5e0
+     - Partition clock trees and routes
+   * - Top, detailed route bounded at iteration 0
+     - ``slc_slice``
+     - detailed route, extracted
+     - -59.5
+     - -1,323.9
+     - -17.2 at FF
+     - 0
+     - 13,247
+     - 30,223
+     -
+     - 7b2b5e0
+     - Top clock tree and global route
+   * - Bank rebuilt: route; ECO with neighbours' nets and in-session retry
+     - ``slc_bank``
+     - detailed route clean; ECO failed (373 markers)
+     - +9.2 (route)
+     - 0
+     - -11.7 at FF (route)
+     - 0
+     - 0, then 373
+     - 26,369
+     -
+     - fedfaf6
+     - Partition clock trees and routes
+   * - Hub ECO with in-session retry (stopped)
+     - ``slc_hub``
+     - ECO router, first iteration
+     - -38.6 (before)
+     - -2,490.3
+     - -9.0 at FF
+     - 0
+     - 40,568 after iteration 0
+     -
+     -
+     - fedfaf6
+     - Partition clock trees and routes
+   * - Flat timing of the slice
+     - all
+     - sign-off netlists and SPEF
+     - -246.9
+     - -5,917.1
+     - -42.8 at FF
+     -
+     -
+     -
+     -
+     - 9ee2f6b
+     - Flat timing and targets
 
 The records:
 
