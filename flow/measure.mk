@@ -40,7 +40,8 @@ flat-timing-bad: $(MEASURE_BUILD)/pair/bank_pair.v
 targets:
 	python3 scripts/targets/targets.py --out $(MEASURE_BUILD)/targets levels $(TARGETS_ARGS)
 
-# A channel limit of 5 um, a truncated IR report and a moved ECO must each fail
+# A channel limit of 5 um, a truncated IR report, an IR report whose percentage is not
+# its drop, and a moved ECO must each fail
 $(MEASURE_BUILD)/slice/3_place.odb:
 	mkdir -p $(@D) && cp build/slc_slice/3_place.odb $@
 
@@ -53,6 +54,7 @@ $(MEASURE_BUILD)/eco/moved.odb: $(MEASURE_BUILD)/bank_old/final.odb tests/cases/
 
 TARGETS_BAD_CHANNEL := levels --settings tests/cases/targets/channel_5um.toml --levels slc_slice
 TARGETS_BAD_IR := levels --settings tests/cases/targets/truncated_ir.toml --levels slc_bank
+TARGETS_BAD_IR_PCT := levels --settings tests/cases/targets/inconsistent_ir.toml --levels slc_bank
 TARGETS_BAD_ECO := eco $(MEASURE_BUILD)/bank_old/final.odb $(MEASURE_BUILD)/eco/moved.odb
 
 define targets_bad_case
@@ -70,6 +72,7 @@ endef
 targets-bad: $(MEASURE_BUILD)/slice/3_place.odb $(MEASURE_BUILD)/bank/2_floorplan.odb $(MEASURE_BUILD)/eco/moved.odb
 	$(call targets_bad_case,channel_5um,$(TARGETS_BAD_CHANNEL),FIGURE slc_slice.channel_.* 0.0..5.0 FAIL)
 	$(call targets_bad_case,truncated_ir,$(TARGETS_BAD_IR),FIGURE slc_bank.ir_drop_VDD_pct - .* MISSING)
+	$(call targets_bad_case,inconsistent_ir,$(TARGETS_BAD_IR_PCT),FIGURE slc_bank.ir_drop_VDD_pct - .* MISSING)
 	$(call targets_bad_case,eco_moved,$(TARGETS_BAD_ECO),FIGURE eco.unmoved_pct .* FAIL)
 
 # ECO figures between two databases: make eco-figures ECO_BEFORE=a.odb ECO_AFTER=b.odb

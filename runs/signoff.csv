@@ -37,3 +37,23 @@ slc_hub,setup_slack_ns,-0.038592
 slc_hub,synth_cells,39322
 slc_hub,timed_endpoints,57986
 slc_hub,wire_length_um,575992
+slc_slice,bench_cycles,3114
+slc_slice,bench_hit_latency_cycles,12
+slc_slice,bench_intake_ops_per_cycle,1
+slc_slice,bench_response_lines_per_cycle,0.5
+slc_slice,bench_train_dropped_share,0.005
+slc_slice,bench_victim_lines_per_cycle,0.5
+slc_slice,bench_writeback_lines_per_cycle,0.5
+slc_slice,cell_area_um2,5268.7
+slc_slice,core_area_um2,172517
+slc_slice,die_area_um2,174589
+slc_slice,excepted_endpoints,260
+slc_slice,exceptions,8
+slc_slice,hold_slack_ns,-0.032092
+slc_slice,max_delays_ns,1
+slc_slice,period_ns,1
+slc_slice,power_mw,304.41
+slc_slice,setup_slack_ns,-0.25533
+slc_slice,synth_cells,17535
+slc_slice,timed_endpoints,35066
+slc_slice,wire_length_um,561757

@@ -198,8 +198,17 @@ def read_ir(log, reference=None):
     if base is None or base <= 0 or drop < 0:
         raise CannotMeasure(f"{log}: supply {supply} V, drop {drop} V, no supply to take it against")
     share = 100.0 * drop / base
-    # The report rounds its own percentage to two places
-    if abs(share - percent) > 0.006:
+    # The report rounds its own percentage to two places, and prints the drop with three
+    # significant digits (2.99e-02), whose rounding moves the share by up to half a unit
+    # of its last digit against the supply: 0.007% at a drop of 30 mV
+    mantissa = re.match(r"^-?\d+(?:\.(\d+))?(?:[eE]([-+]?\d+))?$", fields["drop"])
+    if not mantissa:
+        raise CannotMeasure(f"{log}: drop '{fields['drop']}' is not a decimal figure")
+    digits = len(mantissa.group(1) or "")
+    exponent = int(mantissa.group(2) or 0)
+    drop_rounding = 0.5 * 10.0 ** (exponent - digits)
+    tolerance = 0.005 + 100.0 * drop_rounding / base + 1e-9
+    if abs(share - percent) > tolerance:
         raise CannotMeasure(f"{log}: drop {drop} V of {base} V is not its {percent}%")
     return fields["net"], supply, share
 
