@@ -426,3 +426,69 @@ per edge meet the top's own cells at 86% utilization. The picture of the final d
 What follows: the top's GDS merges the partitions' GDS, then the top's full sign-off.
 The markers must be routed further (the hub took seven more iterations from 35,368 to
 45), which is the next run of the top.
+
+The top's GDS and first full sign-off
+-------------------------------------
+
+The top's GDS merges the partitions' present GDS (``make -o build/slc_bank/final.gds -o
+build/slc_hub/final.gds build/slc_slice/final.gds``, 26 s): the bank's of the flow of
+commit d9375f6, whose rebuild with the present stages was under way and was held back so
+that the top's run would read one set of views, and the hub's of commit 7b2b5e0.
+``signoff run signoff/slc_slice.toml -j 4 --record`` on it, 1 hour 42 minutes, beside
+the bank's ECO::
+
+    PASS  lock, placement, size, design, grid, equiv, parasitics, corners, bench, power,
+          coverage, exceptions, constrained, sdc, rtl, gatesim, mutants, goals
+    FAIL  structure    5 of 6 items passed
+            fail constant_output: 16 constant outputs not listed under [[allow]] ...: mem_miss_hdr[52], ...
+    FAIL  crossings    1 of 2 items passed
+            fail unlisted/func: 121 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset_sync.sync_rst_n (ring_clk), ...
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 20 pins over; worst wire4905/A 0.3631 ns (at most 0.32), wire4890/A 0.3576 ns (at most 0.32)
+    FAIL  slack        27 of 36 items passed
+            fail setup/func/SS: -0.12045 ns (at least 0), scan_in[10] to u_bank1/scan_in[2]; 65 of 16842 endpoints miss, by 1.043 ns in all
+            fail output_setup/func/SS: -0.25533 ns (at least 0), u_hub/scan_out[3] to scan_out[3]; 13 of 687 endpoints miss, by 2.385 ns in all
+            fail hold/func/SS: -0.028529 ns (at least 0), u_wb_queue.complete[6]$_SDFF_PN0_/QN to u_miss_queue.g_entry[3].miss_q[8]$_DFF_P_/SI; 14 of 16842 endpoints miss, by 0.1601 ns in all
+            fail hold/func/FF: -0.032092 ns (at least 0), u_bank0/ecc_uncorrected to u_counters.event_q[4]$_SDFF_PN0_/D; 31 of 16842 endpoints miss, by 0.3123 ns in all
+    FAIL  macros       10 of 11 items passed
+            fail lef/slc_bank: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.28658 ns (at most 0.05), u_counters.event_q[0]$_SDFF_PN0_/CLK at 0.9072, mean 0.6206; 63 of 1418 port registers over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.2784 % (at most 2.5), 29.9 mV at u_bank0 (104.28, 745.017)
+            fail drop/VSS: 8.7454 % (at most 2.5), 61.2 mV at wire2305 (84.024, 350.46)
+    FAIL  routing      4 of 42 items passed
+            fail shorts: 1516 shorts: net5509 to net6936 on M2 at 3.807 396.135 um, ...
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 378 shorts: cl_req_hdr[6] to cl_vic_last, ...
+    FAIL  drc          3 of 25 items passed
+    FAIL  levels       1 of 2 items passed
+            fail slc_hub: build/signoff/slc_hub/report.json says FAIL
+    SIGNOFF FAIL slc_slice (not signed off): 18 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run (report.json): 30,223 placed cells at the top and 124,510 at all
+levels, 86.4% utilization, power 304.4 mW (296.7 mW of it in the blocks, each counted
+with its own run), clock latency 621 ps at SS, skew 319 ps, clock slew 41.9 ps, 3,938
+drc findings, 8,805 router violations in the checker; setup in ``shift`` +94.6 ps at SS.
+
+What each failure comes from, as far as it was traced:
+
+* ``structure`` and ``crossings`` were configuration: the top had no ``[[crossing]]``
+  entry and no allowance for the header bits that the specification fixes. Both are now
+  in ``signoff/slc_slice.toml`` (two resets, five synchronisers, three transfers
+  qualified by them, the hub's constant header bit into the writeback queue; and the
+  miss and writeback headers' fixed bits, ``mem_wb_hdr[54]`` among them, since the op is
+  5 or 6). ``signoff run ... --only structure,crossings`` on the same database then
+  passed both (7 of 7 and 9 of 9 items).
+* ``routing``, ``lvs`` and much of ``drc``: the route's single iteration.
+* ``slack``: the scan data ports, which the flow times over ten cycles and sign-off's
+  ``func`` mode at one cycle with 40% budgets; and hold, repaired on the blocks' views
+  from global route and estimated wires, with no repair after the route.
+* ``clocks``: the top's registers are clocked from 633 to 967 ps at SS (``make targets``).
+* ``electrical``: long wires of the unfinished route, with no repair after it.
+* ``macros``: the top was placed with the bank's view from its global route (obstructions
+  to y 164.183 um) and is signed off with the final view (to 165.407 um).
+* ``ir``: the top's grid; see the run record of the targets.
+* ``levels``: the hub's own run is a FAIL.
+
+Each is a row in ``signoff/pending``. The run's figures went to runs/signoff.csv.
