@@ -203,11 +203,66 @@ path at FF is ``u_bank0/u_return.ecc_uncorrected`` to ``u_counters.event_q[4]``,
 -42.8 ps, against -32.1 ps in the top's sign-off on the blocks' timing views: 10.7 ps worse
 flat, from inside the bank. The check fails, as it must on negative slack.
 
+Targets of the first full set
+-----------------------------
+
+``make targets`` on the same three levels (the top's and the hub's final databases and
+sign-off runs, the bank's of the flow of commit d9375f6), 3 minutes 24 seconds. The first
+attempt stopped on the top's IR report::
+
+    targets: slc_slice.ir_drop_VDD_pct: .../slc_slice/ir/VDD.log: drop 0.0299 V of 0.7 V is not its 4.28%
+
+The report prints the drop with three significant digits (``2.99e-02 V``), so its share
+of the supply can differ from the report's own two-place percentage by up to 0.012 points
+at that size, and the check allowed 0.006. The check now allows half a unit of the drop's
+last printed digit besides the percentage's own rounding, and a new bad input
+(``tests/cases/targets/inconsistent_ir``, the same report with 4.30%) must still fail;
+``make targets-bad`` passed with all four cases failing as they must (channel_5um,
+truncated_ir, inconsistent_ir with status 2, eco_moved with status 1). The second run::
+
+    FIGURE slc_bank.utilization_start_pct 55.7 51.0..57.0 PASS
+    FIGURE slc_bank.utilization_pct 59.7 - RECORD
+    FIGURE slc_bank.slvt_pct 0.31 <=32.0 PASS
+    FIGURE slc_hub.utilization_start_pct 52.4 49.0..55.0 PASS
+    FIGURE slc_hub.utilization_pct 69.7 - RECORD
+    FIGURE slc_hub.slvt_pct 1.18 <=32.0 PASS
+    FIGURE slc_slice.slvt_pct 0.81 <=32.0 PASS
+    FIGURE slc_slice.channel_u_bank0_u_bank1_um 11.880 0.0..12.0 PASS
+    FIGURE slc_slice.channel_u_bank1_u_hub_um 11.796 0.0..12.0 PASS
+    FIGURE slc_slice.channel_u_hub_u_bank2_um 11.964 0.0..12.0 PASS
+    FIGURE slc_slice.channel_u_bank2_u_bank3_um 11.880 0.0..12.0 PASS
+    FIGURE slc_bank.clock_clk_SS_arrival_spread_ps 79.43 - RECORD
+    FIGURE slc_hub.clock_clk_SS_arrival_spread_ps 93.64 - RECORD
+    FIGURE slc_slice.clock_clk_SS_arrival_min_ps 632.75 - RECORD
+    FIGURE slc_slice.clock_clk_SS_arrival_max_ps 967.16 - RECORD
+    FIGURE slc_slice.clock_clk_SS_arrival_spread_ps 334.41 - RECORD
+    FIGURE slc_slice.clock_ring_clk_SS_arrival_spread_ps 2.62 - RECORD
+    FIGURE slc_bank.ir_drop_VDD_pct 0.250 <=0.5 PASS
+    FIGURE slc_bank.ir_drop_VSS_pct 0.249 <=0.5 PASS
+    FIGURE slc_hub.ir_drop_VDD_pct 0.376 <=0.5 PASS
+    FIGURE slc_hub.ir_drop_VSS_pct 0.376 <=0.5 PASS
+    FIGURE slc_slice.ir_drop_VDD_pct 4.271 <=2.5 FAIL
+    FIGURE slc_slice.ir_drop_VSS_pct 8.743 <=2.5 FAIL
+    FIGURE slice.ir_drop_VDD_sum_pct 4.647 <=3.0 FAIL
+    FIGURE slice.ir_drop_VSS_sum_pct 9.119 <=3.0 FAIL
+    targets: FAIL a target is not met
+
+(Extract; every figure is in ``build/dev_measure/targets/figures.txt``.) Utilization,
+channels and SLVT share meet their targets at every level; the sum of the IR drops does
+not, from the top's own drop.
+
+The top's IR drop, as read from the sign-off run's voltage files: VSS is worst along the
+row at y 350.46 um, the top row of the channel between ``u_bank2`` (to y 349.38 um) and
+``u_hub`` (from y 361.34 um), 61 mV at x 80 to 87 um, and 56 mV in the channel above the
+hub; elsewhere VSS stays under 30 mV. Each block's current enters at one node per rail
+(``u_bank0`` VDD 670.1 mV, each bank's VSS 25 to 28 mV). In the lower channel the top's
+M8 straps, which the blocks' halos cut, leave VSS one strap across the width and VDD
+straps only at the channel's ends; why VSS, not VDD, is the worse there was not traced.
+The grid is open work.
+
 Not run
 -------
 
-The flat run of the slice waits for the routed top and the three sign-off runs. The top's
-clock figures, the hub's clock figures and every IR drop but the bank's are missing, so
-``make targets`` fails on the databases at hand. The IR sums per rail are not measured.
+The ECO figures (unmoved cells, equivalence) wait for the late change.
 The specification gives no number for clock latency or skew, so those figures are
 recorded without a verdict.
