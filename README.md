@@ -10,45 +10,54 @@ macros in all.
 
 <img src="runs/pictures/slc_bank_final.png" alt="Routed bank partition: eight data SRAMs in the top row, the tag and check SRAMs below, logic along the bottom edge" width="260" align="right">
 
-**Status: not signed off.** The bank is signed off: `SIGNOFF PASS slc_bank`, 27 checks
-passed, from the flow of commit 0c7eb63 with the ECO stage of commit d9375f6. The route
-and ECO stages have changed since (a marker list at every iteration, an optional bound on
-the router's iterations that the bank does not set, and in the ECO the neighbours' nets
-routed again); the bank's databases were not built again with them, so `make` reruns the
-bank from its route. The hub has reached GDS and its first full sign-off run:
-`SIGNOFF FAIL slc_hub`, 21 checks passed, with structure, equiv, rtl, routing, lvs and
-slack failing, from its route bounded at 8 router iterations (45 markers) and without its
-ECO, whose router stops on a pin without access point (runs/partition-clock-tree-and-route.rst).
-The netlist's loops and double drivers came from a naming fault that the final stage now
-repairs; a second run was under way when this was written. The top's global route passes
-since M7 was opened over the blocks (+4.3 ps setup, +2.9 ps hold, no overflow;
-runs/top-clock-tree-and-route.rst); its detailed route, bounded at its first iteration,
-was running when this was written, so the top has no GDS or sign-off run yet. RTL is frozen at commit 4b03c63. The table gives each target against its
-measured figure and the run that made it.
+**Status: not signed off.** Every level has been routed to GDS and through a full sign-off
+run in both modes (`func` and `shift`); only the bank passes.
+
+- Bank: `SIGNOFF PASS slc_bank`, 27 checks, from the flow of commit 0c7eb63 with the ECO
+  stage of commit d9375f6. Its route and ECO stages have changed since; at commit 77361f3
+  its databases were built again from its route (route clean, ECO +9.6 ps setup and -0.1 ps
+  hold in the flow's own extraction) and its sign-off was run on them; see the table for
+  that run's verdict.
+- Hub: `SIGNOFF FAIL slc_hub`, 24 checks passed, with routing, lvs and slack failing, all
+  listed in `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
+  all where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
+  without its ECO, whose router stops on a pin without access point (DRT-1231).
+- Top: routed at its first router iteration only (13,247 markers), GDS merged with the
+  partitions' GDS, and its first full sign-off run: `SIGNOFF FAIL slc_slice`, 18 checks
+  passed; routing, lvs, drc, slack, clocks, electrical, ir, macros and levels fail and
+  are listed in `signoff/pending` with their figures. Its structure and crossings
+  failures were missing configuration, now added and passing on the same database.
+- Scan shift passes at every level on the routed netlists (the top: 22 chains, 40,061
+  scan flops); flat timing and the targets ran on the full set and fail on the top's
+  slack and IR drop (runs/flat-timing-and-targets.rst).
+
+RTL is frozen at commit 4b03c63. The layout pictures of the routed bank, hub and top are
+in runs/pictures/. The table gives each target against its measured figure and the run
+that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF at its first sign-off (bounded route, no ECO). Top: +4.3 ps setup, +2.9 ps hold at global route (flow of af3c371) | bank and hub sign-off with `--record` (runs/signoff.csv); runs/partition-clock-tree-and-route.rst; runs/top-clock-tree-and-route.rst |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items, flow of d9375f6). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF (bounded route, no ECO). Top, on the blocks' views: -120.5 ps setup and -255.3 ps at outputs at SS in `func` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in `shift`. Flat across all levels: -246.9 ps setup at SS, -42.8 ps hold at FF | sign-off runs with `--record` (runs/signoff.csv): bank d9375f6, hub 7b2b5e0, top 7b2b5e0 flow; `make flat-timing` (runs/flat-timing-and-targets.rst) |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
 | Reuse counter updates dropped | reported | 0.5% in the workload | bench `+test=workload` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level, one exclusion | bank sign-off; runs/bench-coverage.rst |
 | Mutants | 85% and 70% in control | bank 90% and 90%, hub 93% and 100%, top 87% and 80% | sign-off mutants |
-| Placed cells | about 112,000 | 147,262 at placement (bank 20,795 x 4, hub 42,659, top 21,423); bank 26,571 routed | placement (top at commit af3c371); bank final |
+| Placed cells | about 112,000 | 185,924 routed (bank 26,571 x 4, hub 49,417, top 30,223; taps, fill and decap not counted), of them about 29,500 hold buffers (bank 4,712 x 4 as rebuilt at commit 77361f3, hub 3,447, top 7,169); 124,510 logic cells from synthesis (sign-off's all_levels_cells) | flow summaries of the final databases; top's first sign-off |
 | Starting utilization | bank 54%, hub 52% | bank 54.2%, hub 52.3% | floorplan |
-| Final utilization, clock arrival | recorded | bank 59.7%; bank registers at 304 to 383 ps at SS, 149 to 212 ps at FF. Hub 69.7%, clock arrival 348 ps at SS and 205 ps at FF, skew 87 ps | `make targets` on the signed-off bank, commit 6778610; hub's first sign-off (report.json) |
-| Channels between partitions | at most 12 um | 11.880, 11.964, 11.796 and 11.880 um | top floorplan, commit 2646bf0 |
+| Final utilization, clock arrival | recorded | bank 59.7%, registers at 304 to 383 ps at SS, 149 to 212 ps at FF; hub 69.7%, 322 to 416 ps at SS, 157 to 220 ps at FF; top 86.4%, its registers at 633 to 967 ps at SS, 317 to 525 ps at FF | `make targets` on the first full set (runs/flat-timing-and-targets.rst) |
+| Channels between partitions | at most 12 um | 11.880, 11.796, 11.964 and 11.880 um | `make targets` on the routed top |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
-| SLVT share | at most 32% | bank 0.3% routed, hub 1.2% routed, top 0.8% at global route | flow summaries |
-| Static IR drop, partition | at most 0.5% a rail | bank 0.250%, hub 0.376% | bank sign-off; hub's first sign-off |
-| Static IR drop, sum | at most 3% a rail | not measured: hub and top not signed off | |
-| DRC and LVS | clean | bank clean; hub drc clean, LVS 9 shorts from its 45 router markers | bank sign-off; hub's first sign-off |
+| SLVT share | at most 32% | bank 0.31%, hub 1.18%, top 0.81%, routed | `make targets` |
+| Static IR drop, partition | at most 0.5% a rail | bank 0.250% and 0.249%, hub 0.376% | bank and hub sign-off; `make targets` |
+| Static IR drop, sum | at most 3% a rail | VDD 4.647%, VSS 9.119%: not met, from the top's own 4.271% and 8.743% (limit 2.5%) | top's first sign-off; `make targets` |
+| DRC and LVS | clean | bank clean; hub drc clean, LVS 9 shorts from its 45 router markers; top 3,938 drc findings and 378 LVS shorts after one router iteration | sign-off runs |
 | Late change (fill-buffer answer) | ECO on the signed-off bank | not started | |
 
-Placement figures come from the bank's RTL of commit a7799ba, the hub at commit 065e097
-and the top at commit c6a10e9. runs/ keeps the record of each run, and runs/index.rst
-lists them.
+Routed figures come from the bank's databases of the flow of commit d9375f6 (the ones
+signed off and merged into the top's GDS), the hub's of commit 7b2b5e0 and the top's of
+commit 7b2b5e0's flow. runs/ keeps the record of each run, and runs/index.rst lists them.
 
 ## RTL freeze
 
@@ -79,33 +88,55 @@ Closed:
   sign-off run passes (`SIGNOFF PASS`, 27 checks), with a static IR drop of 0.250% after
   its M5 straps went to half pitch.
 - The hub: clock tree, a route bounded at 8 router iterations, GDS, the hand-off views
-  from its final database, scan shift through its four routed chains (PASS), and a first
-  full sign-off run, which fails (see Open).
+  from its final database, scan shift through its four routed chains (PASS), and two
+  full sign-off runs; the second passes 24 checks (structure, equiv and rtl since the
+  final stage renames the nets that carry a port's name) and fails on routing, lvs and
+  slack (see Open).
+- The top: clock trees, global route (M7 opened over the blocks), a detailed route of
+  one router iteration, GDS with the partitions merged, scan shift through its 22 routed
+  chains (PASS, with the `scan_en` assertions), and its first full sign-off run (see
+  Open). Its crossings between the core and ring clocks are listed and pass.
+- Flat timing across every level's sign-off netlist and SPEF and the targets outside
+  sign-off have run on the full set (runs/flat-timing-and-targets.rst).
 - The project's own checks, each seen to fail on a bad input: scan shift simulation
   through every chain (`make scan-shift-LEVEL`), the four-state simulation
   (`make four-state`), flat timing across the hierarchy (`make flat-timing`) and the
-  targets that sign-off does not measure (`make targets`).
+  targets that sign-off does not measure (`make targets`, now with a report whose
+  percentage is not its drop among its bad inputs).
 
-Open:
-- The hub: its router converges slowly at 69.7% utilization (a full run came down to 4
-  markers only after 21 iterations and about eight hours); the markers cluster where the
-  tracker entries' gated clock roots meet. Its route is bounded and leaves 45 markers,
-  and its ECO's router stops on a pin without access point (DRT-1231). Its first sign-off
-  fails on those, on -38.6 ps setup and -8.3 ps hold, and on the netlist naming fault now
-  repaired in the final stage.
-- The top: detailed route (its first iteration alone takes about 70 minutes), GDS and
-  sign-off, scan shift on its routed netlist. Its global route passes since M8 is named as
-  the router's top layer with no capacity: the router blocks its top layer over a block
-  whose obstructions reach the layer below, so with M7 on top it gave M7 no room over the
-  blocks (runs/top-clock-tree-and-route.rst).
+Open (each sign-off miss is a row in `signoff/pending`, with its figure):
+- Top route: 13,247 markers after its first iteration (70 minutes), most beside the hub
+  where the top's cells sit at 86% utilization; further iterations, a repair after the
+  route (20 pins over the 320 ps transition limit, hold -32.1 ps at FF) and its ECO.
+- Top IR drop: 4.27% VDD and 8.74% VSS against 2.5%, VSS worst in the channels above and
+  below the hub; the cause is not yet traced (the blocks' halos cut the top's M8 straps
+  there, but VDD, which lost more of them, drops less). The sum over levels (4.65% and
+  9.12%) is over the 3% target.
+- Top clock: its registers are clocked from 633 to 967 ps at SS, and sign-off's port skew
+  is 287 ps against 50 ps.
+- Top scan ports: sign-off's `func` mode times them at one cycle with 40% budgets, the flow
+  over ten cycles, so the flow never repaired them (-120.5 ps and -255.3 ps). Either the
+  flow times them as sign-off does, or `func` gets an exception with its proof; not yet
+  decided.
+- Top view of the bank: the top was placed with the bank's view from global route and is
+  signed off with the final one, whose obstructions differ (macros:lef/slc_bank); the top
+  must be placed again with views that agree. The top's drc findings also include the
+  grid's via stacks (V6 spacing, V8 outside M8 or M9), not yet reworked.
+- The hub: the markers of its bounded route (45) and its 9 LVS shorts all lie where the
+  13 tracker entries' gated clock trees (65 BUFx12f, about 800 registers) share one
+  25 x 15 um region; its tree and route must be made again. Its ECO's router stops on a
+  pin without access point (DRT-1231); catching the error and routing again in the same
+  session, and routing the neighbours' nets again, both made it worse and were taken out
+  (runs/partition-clock-tree-and-route.rst). Slack -38.6 ps setup, -8.3 ps hold.
+- The bank's databases were built again with the present stages (commit 77361f3); the top
+  still merges the GDS of the earlier build, so the top's GDS and sign-off must be run
+  again with them.
 - The top's hold repair: about 7,200 hold buffers, most on the cluster inputs, whose
   budget reference and capture registers sit on a 670 ps tree.
-- The bank's databases predate the route and ECO stages' changes; `make` rebuilds them,
-  and the bank's sign-off has not been run on the rebuilt ones.
-- Flat timing and the summed IR drop, which need all three levels signed off.
-- The cell count is about 31% over the plan's 112,000: the hub holds eight eviction
-  buffers and the top an eight-line writeback queue that the plan's estimates left out,
-  and the top's transition limit added about 1,950 buffers on the nets between blocks.
+- The cell count: 185,924 routed cells against the plan's 112,000 (logic cells from
+  synthesis 124,510). The hub holds eight eviction buffers and the top an eight-line
+  writeback queue that the plan's estimates left out; about 29,500 of the routed cells are
+  hold buffers.
 - The late change, its ECO script and its sign-off.
 
 ## Using the repository
