@@ -465,3 +465,30 @@ the stage. The hub goes on without its ECO, and its 9_eco.odb written again by t
 skipped stage is byte for byte the one before (md5 e83079c4...), so its final views stand.
 The bank's ECO was started again with that stage. Not tried: the router run again in a new
 session on a database written before routing, with the stuck pin's neighbourhood freed.
+
+Bank rebuilt with the present stages
+------------------------------------
+
+With the ECO stage of commit 77361f3 (no neighbours' reroute, no retry) the bank's ECO was
+run again on its rebuilt route, 2,886 s::
+
+    eco-slc_bank: 2886 s
+    slc_bank 9_eco
+    setup worst slack 9.6 ps at SS, tns 0.0 ps
+    hold worst slack -0.1 ps at FF, tns -0.1 ps
+    cells 26571 (RVT 24305, LVT 2184, SLVT 82), slvt share 0.3% of cells, limit 32%
+    cells added 202, resized 0, moved 0
+    nets rerouted 404
+    router markers 0
+
+It was held before its final stage until the top's sign-off run had ended, since that run
+read the bank's views. Then ``make final-slc_bank abstract-slc_bank`` and
+``signoff run signoff/slc_bank.toml -j 8 --record``, 11.5 minutes::
+
+    SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the earlier build (setup +9.6 ps, hold +3.7 ps, IR drop 0.250%,
+26,571 cells), and runs/signoff.csv did not change. The sign-off run's exported DEF
+(header lines aside), netlist and SS SPEF (date line aside) are the same as the earlier
+run's, and the LEF and the three Liberty views have the same SHA-256 as those that the
+top's sign-off read. The GDS file's hash differs; it was not compared further.

@@ -13,11 +13,11 @@ macros in all.
 **Status: not signed off.** Every level has been routed to GDS and through a full sign-off
 run in both modes (`func` and `shift`); only the bank passes.
 
-- Bank: `SIGNOFF PASS slc_bank`, 27 checks, from the flow of commit 0c7eb63 with the ECO
-  stage of commit d9375f6. Its route and ECO stages have changed since; at commit 77361f3
-  its databases were built again from its route (route clean, ECO +9.6 ps setup and -0.1 ps
-  hold in the flow's own extraction) and its sign-off was run on them; see the table for
-  that run's verdict.
+- Bank: `SIGNOFF PASS slc_bank`, 27 checks. Its databases were built again with the
+  present route and ECO stages (commit 77361f3) and passed again, with the same figures
+  (+9.6 ps setup, +3.7 ps hold, 0.250% IR drop); the final DEF, netlist and SPEF are the
+  same as those of the earlier build (flow of commit d9375f6) but for their date lines,
+  and the LEF and Liberty views have the same hashes.
 - Hub: `SIGNOFF FAIL slc_hub`, 24 checks passed, with routing, lvs and slack failing, all
   listed in `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
   all where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
@@ -128,9 +128,9 @@ Open (each sign-off miss is a row in `signoff/pending`, with its figure):
   pin without access point (DRT-1231); catching the error and routing again in the same
   session, and routing the neighbours' nets again, both made it worse and were taken out
   (runs/partition-clock-tree-and-route.rst). Slack -38.6 ps setup, -8.3 ps hold.
-- The bank's databases were built again with the present stages (commit 77361f3); the top
-  still merges the GDS of the earlier build, so the top's GDS and sign-off must be run
-  again with them.
+- The top merged the bank's GDS file of the earlier build; the rebuilt bank's layout is
+  the same (see above), but the file's hash differs, so sign-off's levels check will see
+  a new bank GDS until the top's GDS is streamed again.
 - The top's hold repair: about 7,200 hold buffers, most on the cluster inputs, whose
   budget reference and capture registers sit on a 670 ps tree.
 - The cell count: 185,924 routed cells against the plan's 112,000 (logic cells from
