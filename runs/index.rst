@@ -333,6 +333,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 9ee2f6b
      - Flat timing and targets
+   * - Bank rebuilt: ECO routing only changed nets, final, sign-off
+     - ``slc_bank``
+     - sign-off, SIGNOFF PASS (27 passed)
+     - +9.6
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 26,571
+     - 3,982
+     - 77361f3
+     - Partition clock trees and routes
 
 The records:
 

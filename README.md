@@ -37,7 +37,7 @@ that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items, flow of d9375f6). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF (bounded route, no ECO). Top, on the blocks' views: -120.5 ps setup and -255.3 ps at outputs at SS in `func` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in `shift`. Flat across all levels: -246.9 ps setup at SS, -42.8 ps hold at FF | sign-off runs with `--record` (runs/signoff.csv): bank d9375f6, hub 7b2b5e0, top 7b2b5e0 flow; `make flat-timing` (runs/flat-timing-and-targets.rst) |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items, flow of d9375f6, and again on the rebuild at 77361f3). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF (bounded route, no ECO). Top, on the blocks' views: -120.5 ps setup and -255.3 ps at outputs at SS in `func` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in `shift`. Flat across all levels: -246.9 ps setup at SS, -42.8 ps hold at FF | sign-off runs with `--record` (runs/signoff.csv): bank d9375f6, hub 7b2b5e0, top 7b2b5e0 flow; `make flat-timing` (runs/flat-timing-and-targets.rst) |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
