@@ -20,7 +20,7 @@ run in both modes (`func` and `shift`); only the bank passes.
   and the LEF and Liberty views have the same hashes.
 - Hub: `SIGNOFF FAIL slc_hub`, 24 checks passed, with routing, lvs and slack failing, all
   listed in `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
-  all where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
+  clustered where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
   without its ECO, whose router stops on a pin without access point (DRT-1231).
 - Top: routed at its first router iteration only (13,247 markers), GDS merged with the
   partitions' GDS, and its first full sign-off run: `SIGNOFF FAIL slc_slice`, 18 checks
