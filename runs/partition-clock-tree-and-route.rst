@@ -492,3 +492,14 @@ Its figures are those of the earlier build (setup +9.6 ps, hold +3.7 ps, IR drop
 (header lines aside), netlist and SS SPEF (date line aside) are the same as the earlier
 run's, and the LEF and the three Liberty views have the same SHA-256 as those that the
 top's sign-off read. The GDS file's hash differs; it was not compared further.
+
+Third sign-off of the hub, with its pending rows
+------------------------------------------------
+
+The same databases, with the hub's misses listed in ``signoff/pending``;
+``signoff run signoff/slc_hub.toml -j 4 --record``, 35 minutes::
+
+    OPEN  slack        32 of 36 items passed, 488 s
+    SIGNOFF OPEN slc_hub (not signed off): 24 passed; open: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every failing item falls under a row, and no row was left without a failure under it.

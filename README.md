@@ -18,8 +18,8 @@ run in both modes (`func` and `shift`); only the bank passes.
   (+9.6 ps setup, +3.7 ps hold, 0.250% IR drop); the final DEF, netlist and SPEF are the
   same as those of the earlier build (flow of commit d9375f6) but for their date lines,
   and the LEF and Liberty views have the same hashes.
-- Hub: `SIGNOFF FAIL slc_hub`, 24 checks passed, with routing, lvs and slack failing, all
-  listed in `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
+- Hub: `SIGNOFF OPEN slc_hub (not signed off)`, 24 checks passed, with routing, lvs and
+  slack open, each item on a row of `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
   clustered where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
   without its ECO, whose router stops on a pin without access point (DRT-1231).
 - Top: routed at its first router iteration only (13,247 markers), GDS merged with the
@@ -88,8 +88,9 @@ Closed:
   sign-off run passes (`SIGNOFF PASS`, 27 checks), with a static IR drop of 0.250% after
   its M5 straps went to half pitch.
 - The hub: clock tree, a route bounded at 8 router iterations, GDS, the hand-off views
-  from its final database, scan shift through its four routed chains (PASS), and two
-  full sign-off runs; the second passes 24 checks (structure, equiv and rtl since the
+  from its final database, scan shift through its four routed chains (PASS), and three
+  full sign-off runs; the second and third pass 24 checks (the third, with the pending
+  rows in place, ends SIGNOFF OPEN) (structure, equiv and rtl since the
   final stage renames the nets that carry a port's name) and fails on routing, lvs and
   slack (see Open).
 - The top: clock trees, global route (M7 opened over the blocks), a detailed route of
