@@ -502,4 +502,4 @@ The same databases, with the hub's misses listed in ``signoff/pending``;
     OPEN  slack        32 of 36 items passed, 488 s
     SIGNOFF OPEN slc_hub (not signed off): 24 passed; open: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Every failing item falls under a row, and no row was left without a failure under it.
+Every failing item fell under a row; the log names no row, and the verdict is OPEN, not FAIL.

@@ -89,10 +89,10 @@ Closed:
   its M5 straps went to half pitch.
 - The hub: clock tree, a route bounded at 8 router iterations, GDS, the hand-off views
   from its final database, scan shift through its four routed chains (PASS), and three
-  full sign-off runs; the second and third pass 24 checks (the third, with the pending
-  rows in place, ends SIGNOFF OPEN) (structure, equiv and rtl since the
-  final stage renames the nets that carry a port's name) and fails on routing, lvs and
-  slack (see Open).
+  full sign-off runs. The second and third pass 24 checks (structure, equiv and rtl
+  pass since the final stage renames the nets that carry a port's name) and miss routing,
+  lvs and slack (see Open); the third, with those misses on pending rows, ends
+  SIGNOFF OPEN.
 - The top: clock trees, global route (M7 opened over the blocks), a detailed route of
   one router iteration, GDS with the partitions merged, scan shift through its 22 routed
   chains (PASS, with the `scan_en` assertions), and its first full sign-off run (see
