@@ -345,6 +345,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 3,982
      - 77361f3
      - Partition clock trees and routes
+   * - Hub, third full sign-off (pending rows in place)
+     - ``slc_hub``
+     - sign-off, SIGNOFF OPEN (24 passed)
+     - -38.6
+     - -2,366
+     - -8.3 at FF
+     - 0
+     - 27 (router checker), 0 drc
+     - 49,417
+     - 8,936
+     - 2875302
+     - Partition clock trees and routes
 
 The records:
 
