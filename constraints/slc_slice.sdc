@@ -57,13 +57,8 @@ if {!$scan_free} {
   # Bound scan_en to the ring_clk registers by the same ten cycles, in place of the
   # crossings' 1 ns below, because scan_en is no crossing and settles before any shift
   set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
-  # Time the scan data ports over ten cycles too, as sign-off's shift mode does at the
-  # 100 MHz shift clock. They carry nothing but shift data, and run up to 800 um to the
-  # blocks' chains, so at the core period the repair would buffer them for nothing.
-  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  # The scan data ports keep the core period here, as in sign-off's func mode, which
+  # times them at one cycle with their port budget.
 }
 
 # Hub status bit 15

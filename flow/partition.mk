@@ -12,12 +12,19 @@ PARTITION_ROUTE_THREADS := 8
 slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
-slc_hub_ECO_END_ITER := 0
-# A partition whose ECO is skipped goes on with its routed database unchanged. The hub's
-# ECO router stops on a pin without access point (DRT-1231), with or without its
-# neighbours' nets unrouted, so its first pass to GDS goes without the ECO.
+slc_hub_ECO_END_ITER :=
+# A partition whose ECO is skipped goes on with its routed database unchanged.
 slc_bank_ECO_SKIP :=
-slc_hub_ECO_SKIP := 1
+slc_hub_ECO_SKIP :=
+# A partition's list of nets that its ECO routes again from scratch (flow/common/eco.tcl)
+slc_bank_ECO_FREE :=
+slc_hub_ECO_FREE := flow/slc_hub/eco_free.tcl
+# A partition whose ECO only swaps cells between threshold-voltage flavours in place.
+# The hub's full ECO router stopped on pins without access point (DRT-1231) that it had
+# not touched, on u_response.g_slot[5].first_q[210] SE and, with that net routed again,
+# on u_evict.g_buffer[5].first_q[252] SE.
+slc_bank_ECO_VT_ONLY :=
+slc_hub_ECO_VT_ONLY := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 
 # RTL of each partition
@@ -171,11 +178,11 @@ $(addsuffix /9_route.odb,$(PARTITION_BUILDS)): build/%/9_route.odb: build/%/keys
 # cell held, and routing of the changed nets
 $(addsuffix /keys/eco,$(PARTITION_BUILDS)): build/%/keys/eco: partition-always build/%/9_route.odb
 	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef build/$*/reports/9_route_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl,$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
-	  $($*_ECO_SKIP), skip))
+	  $(PARTITION_CORNERS) flow/common/eco.tcl $($*_ECO_FREE),$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
+	  $($*_ECO_SKIP), skip)$(if $($*_ECO_VT_ONLY), vt_only))
 
 $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
-	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP),$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
 # Fill, final database, DEF and SPEF
@@ -202,12 +209,11 @@ $(addsuffix /final.gds,$(PARTITION_BUILDS)): build/%/final.gds: build/%/final.od
 	  echo "gds-$*: stream errors or lost vias"; exit 1; fi
 	mv build/$*/final.tmp.gds $@
 
-# Abstracts for the top, one session for each corner. They are made from the final
-# database once it exists, and from the placed one before.
-partition_abstract_source = $(if $(wildcard build/$(1)/final.odb),final,6_place)
-$(foreach p,$(PARTITIONS),$(eval build/$(p)/keys/abstract: build/$(p)/$(call partition_abstract_source,$(p)).odb))
+# Abstracts for the top, one session for each corner, made from the final database. These
+# are the hand-off views, and the top is placed, routed and signed off with them.
+partition_abstract_source = final
 
-$(addsuffix /keys/abstract,$(PARTITION_BUILDS)): build/%/keys/abstract: partition-always build/%/6_place.odb
+$(addsuffix /keys/abstract,$(PARTITION_BUILDS)): build/%/keys/abstract: partition-always build/%/final.odb
 	$(call partition_key,build/$*/$(call partition_abstract_source,$*).odb \
 	  $(if $(filter final,$(call partition_abstract_source,$*)),build/$*/final.spef) \
 	  $(PARTITION_SETUP) flow/common/abstract.tcl,)

@@ -9,16 +9,16 @@ SLICE_ORFS_REPORTS := $(SLICE_ORFS)/reports/asap7/slc_slice/base
 SLICE_SDC := constraints/slc_slice.sdc
 SLICE_RTL_FILES ?= rtl/slc_pkg.sv $(filter-out rtl/slc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Partition abstracts, made by the partition flow
-# The top is placed and routed against the views of each partition's global route,
-# which has its final tree, and signed off with the final views.
-SLICE_BLOCK_LEFS ?= build/slc_bank/tree/slc_bank.lef build/slc_hub/tree/slc_hub.lef
-SLICE_BLOCK_LIBS ?= build/slc_bank/tree/slc_bank_slow.lib build/slc_hub/tree/slc_hub_slow.lib
-SLICE_BLOCK_FAST_LIBS ?= build/slc_bank/tree/slc_bank_fast.lib build/slc_hub/tree/slc_hub_fast.lib
-SLICE_BLOCK_LATENCIES ?= $(foreach block,slc_bank slc_hub,$(foreach corner,slow fast,build/$(block)/tree/$(block)_$(corner).latency))
+# Partition abstracts, made by the partition flow from each partition's final database:
+# the top is placed, routed and signed off with the same views. The LEF's obstructions
+# are the block's outline, so the LEF does not move with the block's late routing.
+SLICE_BLOCK_LEFS ?= build/slc_bank/slc_bank.lef build/slc_hub/slc_hub.lef
+SLICE_BLOCK_LIBS ?= build/slc_bank/slc_bank_slow.lib build/slc_hub/slc_hub_slow.lib
+SLICE_BLOCK_FAST_LIBS ?= build/slc_bank/slc_bank_fast.lib build/slc_hub/slc_hub_fast.lib
+SLICE_BLOCK_LATENCIES ?= $(foreach block,slc_bank slc_hub,$(foreach corner,slow fast,build/$(block)/$(block)_$(corner).latency))
 SLICE_BLOCK_GDS ?= build/slc_bank/final.gds build/slc_hub/final.gds
-SLICE_BLOCK_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/tree/lef.done build/$(block)/tree/slow.done)
-SLICE_BLOCK_TREE_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/tree/fast.done)
+SLICE_BLOCK_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/abstract/lef.done build/$(block)/abstract/slow.done)
+SLICE_BLOCK_TREE_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/abstract/fast.done)
 
 # Platform views
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7

@@ -503,3 +503,48 @@ The same databases, with the hub's misses listed in ``signoff/pending``;
     SIGNOFF OPEN slc_hub (not signed off): 24 passed; open: routing, lvs, slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Every failing item fell under a row; the log names no row, and the verdict is OPEN, not FAIL.
+
+Hub ECO with the route's marker nets and threshold-voltage swaps
+----------------------------------------------------------------
+
+The ECO stage now routes again, from scratch, every signal net that the route's last
+marker report names, and a partition's own list (``flow/slc_hub/eco_free.tcl``, part of the
+stage's key): the tracker's 13 gate output nets and 13 tree root nets, whose
+non-default double-spacing rule is taken off, and the nets on pins where the ECO router
+stopped without an access point. On the hub that is 55 nets (29 from the markers).
+
+First run (full ECO, flow of this record's first commit): the repair was the same as
+before (36 buffers added, 142 cells resized, +2.46 ps setup), the first stuck pin's net
+was routed again and passed, and the router stopped 11 minutes into its first iteration
+on another flop's scan enable pin, far from the tracker and from any changed cell::
+
+    eco: 55 nets to route from scratch (markers and the partition's list), 26 non-default rules taken off
+    eco: 36 cells added, 142 resized, 0 moved
+    eco: 532 nets to route again
+    [ERROR DRT-1231] Pin u_evict.g_buffer\[5\].first_q\[252\]$_DFF_P_/SE does not have access point
+
+The ECO stage can now swap cells between the LVT, RVT and SLVT flavours alone
+(``slc_hub_ECO_VT_ONLY``, part of the key): the three flavours of a cell share its
+footprint, pins and place, so no cell is added, moved or resized, the filler stays, and
+only the listed nets are routed again. Setup is repaired by ``repair_timing -sequence
+vt_swap`` with every other move switched off; hold by swapping LVT or SLVT cells on the
+failing paths back to RVT where setup allows; and the stage fails if any cell was added,
+moved, removed or changed other than in flavour. Two faults were found on the way: the
+swap crashed in the global router's callback (``GlobalRouter::addDirtyNet``) unless the
+global router's incremental mode is open around the repair, and the hold step crashed
+(``sta::Path::vertex``) when it read a path after a swap had updated the timing graph; it
+now collects the instance names first.
+
+Second run (flavour swaps): 151 cells swapped for setup (-38.6 ps to +1.0 ps at SS on
+the route's extracted wires, total negative slack 0), 1 back to RVT for hold, none
+added, moved or resized; and the router stopped on the same second pin, 12 minutes in::
+
+    eco: 1 cells back to RVT for hold
+    eco: 152 cells swapped to another flavour, none added, moved or resized
+    eco: 55 nets to route again
+    [ERROR DRT-1231] Pin u_evict.g_buffer\[5\].first_q\[252\]$_DFF_P_/SE does not have access point
+
+So the stop does not come from cells that the ECO places or from the filler laid again:
+it comes with routing again on the routed database at all. Both stuck pins are scan
+enable pins (nets of 52 and 59 pins) at (86.6, 99.6) and (122.5, 104.5) um. That pin's
+net was added to the list for the third run.

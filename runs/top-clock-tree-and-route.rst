@@ -492,3 +492,53 @@ What each failure comes from, as far as it was traced:
 * ``levels``: the hub's own run is a FAIL.
 
 Each is a row in ``signoff/pending``. The run's figures went to runs/signoff.csv.
+
+Supply grid
+-----------
+
+The first sign-off read 61.2 mV of drop on VSS (8.75%) at (84.0, 350.5) um and 29.9 mV on
+VDD (4.28%) at ``u_bank0``, against 2.5% at the top. To find the cause without a new
+route, the top's grid was built again on the routed top database (``pdngen -ripup``,
+``pdngen -reset`` and a variant of ``flow/slc_slice/pdn.tcl``), and a copy of sign-off's
+own drop scripts from that run (its ``ir/VDD.tcl`` and ``ir/VSS.tcl``, with the same
+instance powers and bump points, pointed at the rebuilt database) was run on it. These
+are diagnostic runs, not sign-off; the copies are not part of the project. The unchanged
+grid gave back the sign-off figures exactly (61.2 mV VSS at ``wire2305``, 29.9 mV VDD at
+``u_bank0``).
+
+The worst VSS points lay in the channel rows next to the hub, on the rail one row from a
+block's edge. A query of the grid showed why: in the hub's x range the top grid's M5
+straps in the channel between bank 2 and the hub ran from y 350.977 um (VSS) and
+350.707 um (VDD), while the lowest channel row's VSS rail lies at 350.46 um; beside the
+hub, where nothing interrupts them, the same straps reach 350.437 um. So that rail (and
+the one below bank 1 at 484.38 um) met no strap over 128 um and was fed along its 18 nm
+M1 and M2 rails from the strips beside the hub. The strap ends follow the macro grid's
+1 um halo, one rail short of the block's edge.
+
++-------------------------------------------------+---------------+---------------+
+| Grid variant (same routed layout)               | VDD worst     | VSS worst     |
++=================================================+===============+===============+
+| as built                                        | 29.9 mV       | 61.2 mV       |
+|                                                 | ``u_bank0``   | channel row   |
++-------------------------------------------------+---------------+---------------+
+| macro grid without halo                         | 29.9 mV       | 28.0 mV       |
+|                                                 | ``u_bank0``   | ``u_bank3``   |
++-------------------------------------------------+---------------+---------------+
+
+With no halo on the macro grid the straps reach the rail (350.437 to 360.203 um) and the
+channel rows' drop falls below the blocks'. The top's grid now has no halo on its macro
+grid (the blocks keep their 1 um placement halo). The remaining drop, 28 to 30 mV at the
+blocks' own nodes on both rails, is over the 17.5 mV limit and is open: the blocks' M6
+straps reach the M9 mesh only through stacked vias at the crossings with M9, and M8 has
+straps only in the channels.
+
+Three further variants put M8 straps over each block in a grid of its own, joined to
+the blocks' M6 straps (``add_pdn_connect -layers {M6 M8}``), and widened M8 and M9 to
+2 um. They read 20.9 to 23.3 mV on VDD and 17.5 to 21.7 mV on VSS, but a count of the
+vias over bank 3 showed that they had no via between M6 and M7 over the block at all:
+M6 and M8 run in the same direction, pdngen placed no stack between them, and the
+variants had dropped the M6 to M9 stacks. Their figures do not describe a connected
+grid and were set aside. The stacks that the grid as built has (``via6_7_1600_288``,
+1.6 um wide on M7) are also the likely source of the first sign-off's M7 width findings
+(M7 wider than 640 nm): a grid with M7 straps, or stacks no wider than M7 allows, is the
+next step, and has not been tried.

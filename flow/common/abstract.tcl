@@ -13,7 +13,39 @@ if { $view eq "lef" } {
   # Outline, pins and obstructions
   read_db $build/$source
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  puts "wrote $out/$design.lef"
+  # Each obstruction becomes the whole block outline. The writer's obstructions end where
+  # the block's shapes end, which moved by 1.2 um between the view that the top is placed
+  # with (global route) and the final one; the outline is the same in both, so the top is
+  # placed and signed off with one view.
+  set channel [open $out/$design.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "     RECT  %s %s %s %s ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set inside 0
+  set rects 0
+  set result {}
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set inside 1
+    } elseif { $inside && [regexp {^\s*END\s*$} $line] } {
+      set inside 0
+    } elseif { $inside && [regexp {^\s*RECT\s} $line] } {
+      incr rects
+      set line $outline
+    } elseif { $inside && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line] } {
+      error "abstract: unexpected obstruction line in $out/$design.lef: $line"
+    }
+    lappend result $line
+  }
+  if { $rects == 0 } {
+    error "abstract: no obstruction in $out/$design.lef"
+  }
+  set channel [open $out/$design.lef w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts "wrote $out/$design.lef, $rects obstructions set to the outline"
 } else {
   # Timing view of one corner. With several corners in one session the fast view gets
   # the slow clock-to-output, so each corner has a session of its own.

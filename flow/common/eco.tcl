@@ -48,6 +48,232 @@ if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne "" } {
   exit
 }
 
+# Nets that are routed again from scratch besides those whose pins change: every signal
+# net named by a marker that the route left (its last marker report), and those of a
+# partition's own list (ECO_FREE, a Tcl file in the stage's key), which sets eco_free_nets
+# (net names), eco_free_pins (INSTANCE/PIN, the net on that pin) and eco_free_rules (net
+# name patterns whose non-default rule is taken off as well)
+# A name may come with the database's escapes before brackets or without them
+proc name_forms { name } {
+  set plain [string map {"\\" ""} $name]
+  return [list $name $plain [string map {"[" "\\[" "]" "\\]"} $plain]]
+}
+proc find_net_named { block name } {
+  foreach form [name_forms $name] {
+    set net [$block findNet $form]
+    if { $net ne "NULL" } {
+      return $net
+    }
+  }
+  return NULL
+}
+set free {}
+set drc_file $reports/9_route_drc.rpt
+if { $route_markers > 0 } {
+  if { ![file exists $drc_file] } {
+    error "eco: $route_markers router markers but no marker report $drc_file"
+  }
+  set channel [open $drc_file]
+  set marker_lines 0
+  foreach line [split [read $channel] "\n"] {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    incr marker_lines
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [find_net_named $block [string range $source 4 end]]
+      if { $net eq "NULL" } {
+        error "eco: marker net [string range $source 4 end] of $drc_file not found"
+      }
+      if { ![$net isSpecial] } {
+        dict set free [$net getName] marker
+      }
+    }
+  }
+  close $channel
+  if { $marker_lines != $route_markers } {
+    error "eco: $drc_file lists $marker_lines markers, the route summary $route_markers"
+  }
+}
+set eco_free_nets {}
+set eco_free_pins {}
+set eco_free_rules {}
+if { [info exists ::env(ECO_FREE)] && $::env(ECO_FREE) ne "" } {
+  source $::env(ECO_FREE)
+}
+foreach name $eco_free_nets {
+  set net [find_net_named $block $name]
+  if { $net eq "NULL" } {
+    error "eco: net $name of ECO_FREE not found"
+  }
+  dict set free [$net getName] list
+}
+foreach name $eco_free_pins {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr { $slash - 1 }]]
+  set inst NULL
+  foreach form [name_forms $inst_name] {
+    set inst [$block findInst $form]
+    if { $inst ne "NULL" } {
+      break
+    }
+  }
+  set iterm NULL
+  if { $inst ne "NULL" } {
+    set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+  }
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco: pin $name of ECO_FREE not found or not connected"
+  }
+  dict set free [[$iterm getNet] getName] pin
+}
+set rules_off 0
+foreach pattern $eco_free_rules {
+  set matched 0
+  foreach net [$block getNets] {
+    if { [string match $pattern [$net getName]] } {
+      incr matched
+      if { [$net getNonDefaultRule] ne "NULL" } {
+        $net setNonDefaultRule NULL
+        incr rules_off
+      }
+      dict set free [$net getName] rule
+    }
+  }
+  if { $matched == 0 } {
+    error "eco: net pattern $pattern of ECO_FREE matches no net"
+  }
+}
+puts "eco: [dict size $free] nets to route from scratch (markers and the partition's list), $rules_off non-default rules taken off"
+
+# Threshold-voltage ECO (ECO_VT_ONLY, set in the flow's make file). The full ECO below adds
+# and resizes cells and fills the rows anew, and on the hub its router then stopped on
+# pins without access point (DRT-1231) that it had not touched. Here setup is repaired by
+# swapping cells between the LVT, RVT and SLVT flavours, which share one footprint, pins
+# and place, and hold by swapping cells on the failing paths back to RVT; no cell is
+# added, moved or resized, the filler stays, and only the listed nets are routed again.
+if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  # The global router follows every swap (without its incremental mode the swap's
+  # callback crashes); the swapped cells' wires stay as they are
+  global_route -start_incremental
+  free_slvt
+  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  restrict_cells
+
+  # Hold at FF: cells of the LVT or SLVT flavour on a failing path go back to RVT, one at
+  # a time, kept only where setup at SS stays met or no worse than before
+  proc vt_base { master } {
+    if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour] } {
+      return {}
+    }
+    return [list $base $flavour]
+  }
+  set hold_swaps 0
+  for { set round 0 } { $round < 20 } { incr round } {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 50 \
+      -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    # Names first: a swap updates the timing graph, and the paths found before it no
+    # longer hold
+    set candidates {}
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        lappend candidates [get_full_name [$pin instance]]
+      }
+    }
+    set swapped 0
+    foreach inst_name [lsort -unique $candidates] {
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      lassign [vt_base $master] base flavour
+      if { $base eq "" || $flavour eq "R" || [regexp {^(SDF|DFF|ICG)} $master] } {
+        continue
+      }
+      set setup_before [sta::worst_slack -scene slow -max]
+      replace_cell $inst_name ${base}R
+      if { [sta::worst_slack -scene slow -max] < min(0.0, $setup_before) } {
+        replace_cell $inst_name $master
+      } else {
+        incr swapped
+        incr hold_swaps
+      }
+    }
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  puts "eco: $hold_swaps cells back to RVT for hold"
+  global_route -end_incremental
+
+  # Every change must be a flavour swap in place
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters_before $name] } {
+      error "eco: the threshold-voltage ECO added $name"
+    }
+    lassign [dict get $masters_before $name] location master orient
+    if { $location ne [$inst getLocation] || $orient ne [$inst getOrient] } {
+      error "eco: the threshold-voltage ECO moved $name"
+    }
+    set now [[$inst getMaster] getName]
+    if { $now ne $master } {
+      if { [lindex [vt_base $now] 0] eq "" || [lindex [vt_base $now] 0] ne [lindex [vt_base $master] 0] } {
+        error "eco: the threshold-voltage ECO changed $name from $master to $now"
+      }
+      incr swaps
+    }
+  }
+  if { [dict size $masters_before] != [llength [$block getInsts]] } {
+    error "eco: the threshold-voltage ECO removed cells"
+  }
+  puts "eco: $swaps cells swapped to another flavour, none added, moved or resized"
+
+  # Route the listed nets again
+  set rerouted 0
+  foreach name [dict keys $free] {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  set route_args [list -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+  set bounded [expr { [info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" }]
+  if { $bounded } {
+    lappend route_args -droute_end_iter $::env(ECO_END_ITER)
+  }
+  detailed_route {*}$route_args
+  set markers [drt::detailed_route_num_drvs]
+  check_antennas -report_file $reports/9_eco_antennas.rpt
+  set antennas [ant::antenna_violation_count]
+  if { $markers > 0 || $antennas > 0 } {
+    if { !$bounded } {
+      write_db $build/9_eco-failed.odb
+      error "eco: $markers router markers and $antennas antenna violations, database kept as 9_eco-failed.odb"
+    }
+    puts "eco: $markers router markers and $antennas antenna violations left after the bounded iterations"
+  }
+  check_stage 9_eco.odb
+  write_stage 9_eco.odb
+  extract_corners $build/9_eco.spef
+  report_stage 9_eco [list "cells added 0, resized 0, moved 0, flavour swaps $swaps" "nets rerouted $rerouted" \
+    "router markers $markers" "antenna violations $antennas"]
+  exit
+}
+
 # Record every instance's place and every net's pins
 set before {}
 foreach inst [$block getInsts] {
@@ -123,6 +349,9 @@ foreach net [$block getNets] {
         break
       }
     }
+  }
+  if { !$changed && [dict exists $free $name] } {
+    set changed 1
   }
   if { $changed } {
     if { [$net getWire] != "NULL" } {

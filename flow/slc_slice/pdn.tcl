@@ -30,9 +30,14 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Hardened blocks
-# Each block's supply pins are its M6 straps, joined to the M9 straps above them.
+# Each block's supply pins are its M6 straps, joined to the M9 straps above them. The
+# macro grid has no halo: with the blocks' 1 um halo here, the top grid's M5 straps in
+# the channels stopped one rail short of each block's edge, and the channel rows' outer
+# rails were fed from the channels' ends alone (61.2 mV on VSS at the first sign-off;
+# 28.0 mV with no halo, in a copy of sign-off's drop analysis on the same layout, the
+# top's route record, section "Supply grid"). The blocks keep their placement halo.
 define_pdn_grid -macro -name blocks -cells {slc_bank slc_hub} -grid_over_boundary \
-  -halo [lrepeat 4 $block_halo] -voltage_domains CORE
+  -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_connect -grid blocks -layers {M6 M9} -cut_pitch 0.114
 
 pdngen
