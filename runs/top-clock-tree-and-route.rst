@@ -542,3 +542,31 @@ grid and were set aside. The stacks that the grid as built has (``via6_7_1600_28
 1.6 um wide on M7) are also the likely source of the first sign-off's M7 width findings
 (M7 wider than 640 nm): a grid with M7 straps, or stacks no wider than M7 allows, is the
 next step, and has not been tried.
+
+Trial of the top with the scan ports at one cycle
+-------------------------------------------------
+
+The flow's SDC no longer times the top's scan data ports over ten cycles: it gives them
+the core period and their 40% port budgets, as sign-off's ``func`` mode does (the first
+sign-off missed setup there by 120.5 ps at the inputs and 255.3 ps at the outputs). A
+trial of the top in a build folder of its own (``make SLICE_BUILD=build/slc_slice_trial``
+with the flow of commit 646882c, the partitions' views of their present final
+databases: the bank's as signed off, the hub's from its route without ECO) went from
+synthesis to global route, 4 threads:
+
+    floorplan-slc_slice: 69 s
+    place-slc_slice: 91 s
+    cts-slc_slice: 612 s
+    groute-slc_slice: 1594 s
+    slc_slice 5_groute
+    setup worst slack 5.5 ps at SS, tns 0.0 ps
+    hold worst slack 3.9 ps at FF, tns 0.0 ps
+    cells 30318 (RVT 27933, LVT 2071, SLVT 314), slvt share 1.0% of cells, limit 32%
+    overflow 0
+
+Against the first full pass (+4.3 ps, +2.9 ps, 30,223 cells, overflow 0) the scan paths
+cost 95 cells and no slack at global route. The tree stage put the top's registers at
+629.6 to 820.1 ps at SS (2% to 98%: 641.0 to 697.8 ps); sign-off's port skew limit is
+50 ps from the mean of the port registers, so the late tail is still open. The trial was
+not routed further: the top is built again in its own folder once the partitions' ECOs
+have written their final views.
