@@ -548,3 +548,34 @@ So the stop does not come from cells that the ECO places or from the filler laid
 it comes with routing again on the routed database at all. Both stuck pins are scan
 enable pins (nets of 52 and 59 pins) at (86.6, 99.6) and (122.5, 104.5) um. That pin's
 net was added to the list for the third run.
+
+Third run (flavour swaps, every scan enable net routed again, 337 nets in all): the
+router passed its first two iterations (10,089 and 1,116 violations) and stopped in the
+third, at 730 violations, on a scan data pin::
+
+    eco: 13514 pins SE on SDF*, their nets routed again
+    eco: 337 nets to route from scratch (markers and the partition's list), 26 non-default rules taken off
+    [INFO DRT-0199]   Number of violations = 10089.
+    [INFO DRT-0199]   Number of violations = 1116.
+    [ERROR DRT-1231] Pin u_evict.g_buffer\[4\].first_q\[235\]$_DFF_P_/SI does not have access point
+
+Every stuck pin so far is a scan flop's SE or SI pin in the eviction and response
+buffers, the hub's densest arrays of scan flops. The fourth run routes again the nets on
+every scan flop's SE and SI pins (283 scan enable nets and the chains' 13,514 links).
+
+Bank rebuilt with the ECO stage of commit 646882c
+--------------------------------------------------
+
+The ECO stage's change (the marker and list nets, the flavour-swap mode; neither is
+used by the bank) made the bank's ECO run again (``make eco-slc_bank``, 8 threads,
+2,123 s beside the hub's ECO): 202 cells added, 404 nets routed again, 0 markers, setup
++9.6 ps and hold -0.1 ps on the extracted wires, and a ``9_eco.odb`` the same byte for byte
+as before (md5 c645df30...), so its final stage did not run again. Its abstract ran
+again with the LEF's obstructions set to the outline (the only difference from the
+earlier LEF; the three Liberty views are the same byte for byte, and the LEF now equals
+the view of the global route that the top is placed with). ``signoff run
+signoff/slc_bank.toml -j 4 --record``::
+
+    SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with the figures of the earlier runs (setup +9.6 ps, hold +3.7 ps).

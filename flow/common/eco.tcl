@@ -51,8 +51,9 @@ if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne "" } {
 # Nets that are routed again from scratch besides those whose pins change: every signal
 # net named by a marker that the route left (its last marker report), and those of a
 # partition's own list (ECO_FREE, a Tcl file in the stage's key), which sets eco_free_nets
-# (net names), eco_free_pins (INSTANCE/PIN, the net on that pin) and eco_free_rules (net
-# name patterns whose non-default rule is taken off as well)
+# (net names), eco_free_pins (INSTANCE/PIN, the net on that pin), eco_free_masters_pins
+# (master pattern and pin name: the nets on every such pin) and eco_free_rules (net name
+# patterns whose non-default rule is taken off as well)
 # A name may come with the database's escapes before brackets or without them
 proc name_forms { name } {
   set plain [string map {"\\" ""} $name]
@@ -98,6 +99,7 @@ if { $route_markers > 0 } {
 set eco_free_nets {}
 set eco_free_pins {}
 set eco_free_rules {}
+set eco_free_masters_pins {}
 if { [info exists ::env(ECO_FREE)] && $::env(ECO_FREE) ne "" } {
   source $::env(ECO_FREE)
 }
@@ -126,6 +128,25 @@ foreach name $eco_free_pins {
     error "eco: pin $name of ECO_FREE not found or not connected"
   }
   dict set free [[$iterm getNet] getName] pin
+}
+# eco_free_masters_pins: pairs of a master name pattern and a pin name, every net on
+# such a pin
+foreach { master_pattern pin_name } $eco_free_masters_pins {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if { ![string match $master_pattern [[$inst getMaster] getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      dict set free [[$iterm getNet] getName] pin
+      incr matched
+    }
+  }
+  if { $matched == 0 } {
+    error "eco: no connected pin $pin_name on a master $master_pattern"
+  }
+  puts "eco: $matched pins $pin_name on $master_pattern, their nets routed again"
 }
 set rules_off 0
 foreach pattern $eco_free_rules {

@@ -17,3 +17,10 @@ set eco_free_pins {
   u_response.g_slot\[5\].first_q\[210\]$_DFF_P_/SE
   u_evict.g_buffer\[5\].first_q\[252\]$_DFF_P_/SE
 }
+
+# A third run stopped on a third scan enable pin (u_evict.g_buffer[6].last_q[3]), so every
+# scan enable net of the hub (283 nets, 13,514 pins) was routed again from scratch; that
+# run passed two router iterations and stopped in its third on a scan data pin
+# (u_evict.g_buffer[4].first_q[235] SI). So the nets on every scan flop's SE and SI
+# pins (the chains' 13,514 links as well) are routed again from scratch.
+set eco_free_masters_pins {SDF* SE SDF* SI}
