@@ -538,10 +538,47 @@ the blocks' M6 straps (``add_pdn_connect -layers {M6 M8}``), and widened M8 and 
 vias over bank 3 showed that they had no via between M6 and M7 over the block at all:
 M6 and M8 run in the same direction, pdngen placed no stack between them, and the
 variants had dropped the M6 to M9 stacks. Their figures do not describe a connected
-grid and were set aside. The stacks that the grid as built has (``via6_7_1600_288``,
-1.6 um wide on M7) are also the likely source of the first sign-off's M7 width findings
-(M7 wider than 640 nm): a grid with M7 straps, or stacks no wider than M7 allows, is the
-next step, and has not been tried.
+grid and were set aside.
+
+The first sign-off's grid findings were then traced with the kit's own deck
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on a layout of the grid alone: the trial
+top's floorplan database (grid, taps and pins; blocks as empty cells), streamed with the
+top's KLayout technology and clipped to three windows (0-60 x 340-400 um beside the hub,
+150-208 x 570-620 um over bank 1, 60-160 x 470-490 um in the channel above the hub);
+18 minutes a run. The deck's full run on the whole grid layout had not ended after
+20 minutes in one enclosure check and was stopped. In the windows the grid as built
+gave 203 M7.W.2 (M7 wider than 640 nm) and 79 M6.W.2 (M6 taller than 640 nm). The
+shapes are the via pads of the stacks: ``via6_7_1600_288`` leaves an M7 pad 1.54 um wide
+where a block's M6 strap crosses an M9 strap, and the M5 to M8 stacks in the channels
+leave an M6 pad 0.054 x 1.536 um under each 1.6 um M8 strap.
+
++-----------------------------------------------------------+-----------+-----------+------------------+
+| Grid variant (IR on the routed top; DRC on the windows)   | VDD worst | VSS worst | M7.W.2 / M6.W.2  |
++===========================================================+===========+===========+==================+
+| as built                                                  | 29.9 mV   | 61.2 mV   | 203 / 79         |
++-----------------------------------------------------------+-----------+-----------+------------------+
+| no halo; stacks at most 4 columns (M6 to M9) and 4 rows   | 34.0 mV   | 29.8 mV   | 0 / 0            |
+| (M5 to M8)                                                |           |           |                  |
++-----------------------------------------------------------+-----------+-----------+------------------+
+| no halo; M7 and M8 straps over each block (M6-M7-M8-M9    | 16.7 mV   | 17.9 mV   | not run          |
+| mesh); full M5 to M8 stacks                               |           |           |                  |
++-----------------------------------------------------------+-----------+-----------+------------------+
+| the same with M5 to M8 stacks of at most 4 rows           | 17.0 mV   | 18.9 mV   | not run          |
++-----------------------------------------------------------+-----------+-----------+------------------+
+| the same with 0.216 um M5 straps (committed)              | 16.7 mV   | 17.0 mV   | 0 / 0            |
++-----------------------------------------------------------+-----------+-----------+------------------+
+
+The limit is 17.5 mV (2.5% of 0.7 V). In the mesh variants the worst VDD point is
+``u_bank0``'s node and the worst VSS point the clock root ``clkbuf_0_clk`` in the channel
+above the hub. A count of the vias over bank 3 in the mesh variant showed 720 M6 to M7
+arrays (0.544 x 0.288 um, 4 x 7 cuts), 480 M7 to M8 and 501 M8 to M9 on VDD: connected.
+In the committed grid's windows the deck found no V6 spacing and no V8 finding either;
+the windows' other findings are the auxiliary via-width rules (\*.AUX.2), as many as with
+the grid as built (the first sign-off's violations file lists them by the ten thousand,
+against its count of 3,938 findings in the top's own shapes; how sign-off sorts them was
+not read), and taps cut at the windows' edges. The committed grid is ``flow/slc_slice/pdn.tcl``
+of this record's commit; the top has not yet been placed and routed with it, and the
+M7 straps over the blocks take about a sixth of M7's tracks there.
 
 Trial of the top with the scan ports at one cycle
 -------------------------------------------------

@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/common/corners.tcl
-open_tree_stage 9_eco.odb
+open_tree_stage 9_swaps.odb
 
 # Check the filled rows and connect every supply pin
 check_placement -verbose

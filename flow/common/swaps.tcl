@@ -1,0 +1,197 @@
+# Timing repair by threshold-voltage swaps on the routed database
+#
+# A partition with SWAPS set has its setup slack at SS brought to a margin by swapping
+# cells to faster flavours (repair_timing's vt_swap move alone), and its hold misses at
+# FF (under a margin) repaired without new cells or wires: the clock buffer that drives
+# a failing endpoint's register, or one of the two above it, is
+# swapped to a faster flavour (LVT to SLVT, RVT to LVT), and the one that drives the
+# launching register to a slower one (SLVT to LVT, LVT to RVT). The three flavours of a
+# cell share its footprint, pins and place, so the wires stay as they are. A swap is kept
+# only where the total (or else the worst) hold shortfall at FF shrinks and setup at SS stays met (or no worse
+# than before, if it was not met). Any other change fails the stage.
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/corners.tcl
+open_tree_stage 9_eco.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/9_eco.spef
+}
+set block [ord::get_db_block]
+
+proc flavour_of { master } {
+  if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour] } {
+    return {}
+  }
+  return [list $base $flavour]
+}
+# Clock buffer driving a register's clock pin, or nothing
+proc clock_driver { inst_name } {
+  # The timer's names may come without the database's escapes before brackets
+  set plain [string map {"\\" ""} $inst_name]
+  set inst NULL
+  foreach form [list $inst_name $plain [string map {"[" "\\[" "]" "\\]"} $plain]] {
+    set inst [[ord::get_db_block] findInst $form]
+    if { $inst ne "NULL" } {
+      break
+    }
+  }
+  if { $inst eq "NULL" } {
+    return {}
+  }
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+    return {}
+  }
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+      if { [regexp {^(BUF|INV)} [[$driver getMaster] getName]] } {
+        return [$driver getName]
+      }
+    }
+  }
+  return {}
+}
+# The clock buffer that drives a clock buffer's input, or nothing at a gate or the root
+proc clock_parent { driver } {
+  set inst [[ord::get_db_block] findInst $driver]
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    return {}
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return {}
+}
+# Total shortfall under the hold margin at FF, and the worst hold slack
+set hold_margin 2.0
+proc hold_state { } {
+  global hold_margin
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr { $total + [$path_end slack] - $hold_margin }]
+  }
+  return [list $total [sta::worst_slack -scene fast -min]]
+}
+proc better { after before } {
+  lassign $after tns_after worst_after
+  lassign $before tns_before worst_before
+  return [expr { $tns_after > $tns_before + 1e-6 || ($tns_after >= $tns_before - 1e-6 && $worst_after > $worst_before + 1e-6) }]
+}
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set hold_before [sta::worst_slack -scene fast -min]
+set setup_before [sta::worst_slack -scene slow -max]
+puts [format "swaps: before, hold %.1f ps at FF, setup %.1f ps at SS" $hold_before $setup_before]
+
+set swaps 0
+if { [info exists ::env(SWAPS)] && $::env(SWAPS) ne "" } {
+  # The global router follows every swap (its callback crashes outside this mode)
+  global_route -start_incremental
+  free_slvt
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  restrict_cells
+  puts [format "swaps: setup %.1f ps at SS after the setup swaps" [sta::worst_slack -scene slow -max]]
+  set tried {}
+  for { set round 0 } { $round < 10 } { incr round } {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 200 \
+      -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    # Names first: a swap updates the timing graph, and the paths found before it no
+    # longer hold
+    set moves {}
+    foreach path_end $paths {
+      # The register's clock buffer and the two above it, nearest first
+      set end_inst [get_full_name [[$path_end pin] instance]]
+      set start_pin [lindex [[$path_end path] pins] 0]
+      set driver [clock_driver $end_inst]
+      for { set level 0 } { $level < 3 && $driver ne {} } { incr level } {
+        lappend moves [list $driver faster]
+        set driver [clock_parent $driver]
+      }
+      if { ![$start_pin is_top_level_port] } {
+        set driver [clock_driver [get_full_name [$start_pin instance]]]
+        for { set level 0 } { $level < 3 && $driver ne {} } { incr level } {
+          lappend moves [list $driver slower]
+          set driver [clock_parent $driver]
+        }
+      }
+    }
+    set changed 0
+    foreach move $moves {
+      lassign $move driver direction
+      if { $driver eq {} } {
+        puts "swaps: no clock buffer found for a $direction move"
+        continue
+      }
+      if { [dict exists $tried $driver] } {
+        continue
+      }
+      set inst [$block findInst $driver]
+      set master [[$inst getMaster] getName]
+      lassign [flavour_of $master] base flavour
+      if { $base eq "" } {
+        continue
+      }
+      set next [dict get {faster {R L L SL SL {}} slower {SL L L R R {}}} $direction]
+      set to [dict get $next $flavour]
+      if { $to eq "" } {
+        continue
+      }
+      dict set tried $driver 1
+      set state_before [hold_state]
+      set setup_now [sta::worst_slack -scene slow -max]
+      replace_cell $driver ${base}$to
+      if { [better [hold_state] $state_before]
+           && [sta::worst_slack -scene slow -max] >= min(0.0, $setup_now) } {
+        incr swaps
+        incr changed
+        puts "swaps: $driver $master to ${base}$to ($direction clock)"
+      } else {
+        puts [format "swaps: %s to %s not kept (hold tns %.1f to %.1f ps, setup %.1f to %.1f ps)" $driver ${base}$to \
+          [lindex $state_before 0] [lindex [hold_state] 0] $setup_now [sta::worst_slack -scene slow -max]]
+        replace_cell $driver $master
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+  global_route -end_incremental
+}
+
+# Every change must be a flavour swap in place
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters_before $name] } {
+    error "swaps: $name was added"
+  }
+  lassign [dict get $masters_before $name] location master
+  set now [[$inst getMaster] getName]
+  if { $location ne [$inst getLocation] } {
+    error "swaps: $name moved"
+  }
+  if { $now ne $master && [lindex [flavour_of $now] 0] ne [lindex [flavour_of $master] 0] } {
+    error "swaps: $name changed from $master to $now"
+  }
+}
+if { [dict size $masters_before] != [llength [$block getInsts]] } {
+  error "swaps: cells were removed"
+}
+puts "swaps: $swaps clock buffers swapped to another flavour for hold"
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 20 -endpoint_path_count 1] {
+  puts [format "swaps: left %.1f ps at %s" [$path_end slack] [get_full_name [$path_end pin]]]
+}
+
+write_stage 9_swaps.odb
+report_stage 9_swaps [list "clock buffer flavour swaps for hold $swaps"]
