@@ -25,8 +25,8 @@ slc_hub_ECO_FREE := flow/slc_hub/eco_free.tcl
 # on u_evict.g_buffer[5].first_q[252] SE.
 slc_bank_ECO_VT_ONLY :=
 slc_hub_ECO_VT_ONLY := 1
-# A partition whose setup and hold after the ECO are brought to their margins by flavour
-# swaps alone, clock buffers included (flow/common/swaps.tcl)
+# A partition whose hold misses after the ECO are repaired by swapping clock buffers
+# between flavours (flow/common/swaps.tcl)
 slc_bank_SWAPS :=
 slc_hub_SWAPS := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
@@ -189,14 +189,14 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
-# Setup and hold repair by flavour swaps on the routed database, for a partition with
+# Hold repair by clock buffer flavour swaps on the routed database, for a partition with
 # SWAPS set (flow/common/swaps.tcl); the others go on unchanged
 $(addsuffix /keys/swaps,$(PARTITION_BUILDS)): build/%/keys/swaps: partition-always build/%/9_eco.odb
 	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef $(PARTITION_CORNERS) flow/common/swaps.tcl,$(if \
 	  $($*_SWAPS),swaps))
 
 $(addsuffix /9_swaps.odb,$(PARTITION_BUILDS)): build/%/9_swaps.odb: build/%/keys/swaps
-	$(call partition_stage,$*,swaps,setup and hold repair by flavour swaps,flow/common/swaps.tcl,SWAPS=$($*_SWAPS))
+	$(call partition_stage,$*,swaps,hold repair by clock buffer flavour swaps,flow/common/swaps.tcl,SWAPS=$($*_SWAPS))
 	@cat build/$*/reports/9_swaps_summary.txt
 
 # Fill, final database, DEF and SPEF

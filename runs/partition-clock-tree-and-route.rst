@@ -579,3 +579,77 @@ signoff/slc_bank.toml -j 4 --record``::
     SIGNOFF PASS slc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 with the figures of the earlier runs (setup +9.6 ps, hold +3.7 ps).
+
+Fourth run (flavour swaps; 13,843 nets routed again: the route's 29 marker nets, the
+tracker's 26 clock nets, every scan flop's SE and SI nets), 4,286 s at 8 threads beside
+the bank's ECO and sign-off::
+
+    eco: 13514 pins SE on SDF*, their nets routed again
+    eco: 13514 pins SI on SDF*, their nets routed again
+    eco: 13843 nets to route from scratch (markers and the partition's list), 26 non-default rules taken off
+    eco: 1 cells back to RVT for hold
+    eco: 152 cells swapped to another flavour, none added, moved or resized
+    [INFO DRT-0199]   Number of violations = 29065.   (iterations 0 to 7:)
+        29065, 2493, 1581, 88, 4, 3, 3, 0
+    slc_hub 9_eco
+    setup worst slack 0.5 ps at SS, tns 0.0 ps
+    hold worst slack -4.8 ps at FF, tns -7.5 ps
+    router markers 0
+    antenna violations 0
+
+The router finished with no marker and no stop: routing again the scan nets of the
+dense arrays, the marker nets and the tracker's clock nets without their double-spacing
+rule cleared the route's 45 markers and the DRT-1231 stops together. The route's
+-38.6 ps of setup became +0.5 ps with 152 flavour swaps (SLVT 581 to 708 cells, 1.4%).
+
+A sign-off run on that database (``signoff run signoff/slc_hub.toml -j 4 --out
+build/signoff/slc_hub-vt-eco``, final stage of commit 62b5b43, stopped after its
+slack, routing and lvs checks had reported) passed routing, lvs, structure, equiv and
+setup; each of those failed only on its pending row, which it asked to remove, and hold
+failed at FF::
+
+    FAIL  lvs          7 of 8 items passed, 112 s
+            fail pending/shorts: nothing fails under the pending row slc_hub:lvs:shorts: remove the row
+    FAIL  slack        34 of 38 items passed, 238 s
+            fail hold/func/FF: -0.004263 ns (at least 0), bank_ret_data[995] to u_response.g_slot[4].first_q[227]$_DFF_P_/D; 2 of 27139 endpoints miss, by 0.006974 ns in all
+    FAIL  routing      6 of 7 items passed, 610 s
+            fail pending/*: nothing fails under the pending row slc_hub:routing:*: remove the row
+
+The capture clock of that endpoint comes through a leaf buffer of 74.8 ps
+(``clkbuf_leaf_17_u_response.g_slot[4].first_clk``) and the data through an input buffer
+and one AO221 gate, both RVT: no data-path cell has a slower flavour.
+
+Flavour-swap stage
+------------------
+
+A stage between the ECO and the final views (``flow/common/swaps.tcl``, ``9_swaps.odb``;
+set for the hub by ``slc_hub_SWAPS``, part of its key; the bank passes through
+unchanged) repairs hold at FF under a 2 ps margin by swapping the clock buffer of a
+failing endpoint's register, or one of the two above it, to a faster flavour, and that
+of the launching register to a slower one, keeping a swap only where the total
+shortfall (or else the worst slack) improves and setup at SS stays met. No cell is
+added, moved or resized and no wire changes; the stage fails on any other change and on
+any net left without its wire.
+
+Its first version also ran ``repair_timing -sequence vt_swap`` to a 5 ps setup margin
+(+0.5 to +1.5 ps) and left the global router's incremental mode open. Its final stage
+then reported -54.6 ps of hold at FF: a query of the database found 50 signal nets with
+no wire, the nets of the swapped cells, so the final extraction saw a 9.8 ps leaf where
+the ECO's had seen 74.8 ps. Closing the incremental mode at once still left 35 nets
+without wire after the setup repair, and single swaps by ``replace_cell`` or
+``swapMaster`` kept their wires; so the stage now does the hold swaps alone, the
+incremental mode is opened and closed before them (without it the swap's callback
+crashes in ``GlobalRouter::addDirtyNet``), and the check on wires was added. A sign-off
+run started on that database was stopped before any check had reported. On the hub::
+
+    swaps: before, hold -4.8 ps at FF, setup 0.5 ps at SS
+    swaps: clkbuf_leaf_17_u_response.g_slot\[4\].first_clk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL (faster clock)
+    swaps: clkbuf_2_3_0_u_response.g_slot\[4\].first_clk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL (faster clock)
+    ...
+    swaps: 6 clock buffers swapped to another flavour for hold
+    slc_hub final
+    setup worst slack 0.5 ps at SS, tns 0.0 ps
+    hold worst slack 0.7 ps at FF, tns 0.0 ps
+
+(the final stage's own extraction; no net without wire). The bank's stage wrote its
+database unchanged (0 swaps), and its final database and GDS kept their hashes.

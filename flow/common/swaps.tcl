@@ -1,14 +1,14 @@
-# Timing repair by threshold-voltage swaps on the routed database
+# Hold repair by threshold-voltage swaps on the routed database
 #
-# A partition with SWAPS set has its setup slack at SS brought to a margin by swapping
-# cells to faster flavours (repair_timing's vt_swap move alone), and its hold misses at
-# FF (under a margin) repaired without new cells or wires: the clock buffer that drives
-# a failing endpoint's register, or one of the two above it, is
-# swapped to a faster flavour (LVT to SLVT, RVT to LVT), and the one that drives the
-# launching register to a slower one (SLVT to LVT, LVT to RVT). The three flavours of a
-# cell share its footprint, pins and place, so the wires stay as they are. A swap is kept
-# only where the total (or else the worst) hold shortfall at FF shrinks and setup at SS stays met (or no worse
-# than before, if it was not met). Any other change fails the stage.
+# A partition with SWAPS set has its hold misses at FF (under a 2 ps margin) repaired
+# without new cells or wires: the clock buffer that drives a failing endpoint's
+# register, or one of the two above it, is swapped to a faster flavour (LVT to SLVT,
+# RVT to LVT), and the one that drives the launching register to a slower one (SLVT to
+# LVT, LVT to RVT). The three flavours of a cell share its footprint, pins and place,
+# so the wires stay as they are. A swap is kept only where the total (or else the
+# worst) hold shortfall at FF shrinks and setup at SS stays met (or no worse than
+# before, if it was not met). Any other change, or a net without its wire, fails the
+# stage.
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/common/corners.tcl
@@ -93,13 +93,13 @@ puts [format "swaps: before, hold %.1f ps at FF, setup %.1f ps at SS" $hold_befo
 
 set swaps 0
 if { [info exists ::env(SWAPS)] && $::env(SWAPS) ne "" } {
-  # The global router follows every swap (its callback crashes outside this mode)
+  # The global router's callback on a swap crashes unless the router has been set up:
+  # its incremental mode is opened and closed at once. Setup repair by
+  # repair_timing -sequence vt_swap here took the detailed wires off 35 nets (50 with the
+  # incremental mode left open), so setup is left to the ECO stage; the check below fails
+  # the stage on any net without its wire.
   global_route -start_incremental
-  free_slvt
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-  restrict_cells
-  puts [format "swaps: setup %.1f ps at SS after the setup swaps" [sta::worst_slack -scene slow -max]]
+  global_route -end_incremental
   set tried {}
   for { set round 0 } { $round < 10 } { incr round } {
     set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 200 \
@@ -167,7 +167,18 @@ if { [info exists ::env(SWAPS)] && $::env(SWAPS) ne "" } {
       break
     }
   }
-  global_route -end_incremental
+}
+
+# No net may lose its wire
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+       && [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  error "swaps: $unrouted nets have no wire"
 }
 
 # Every change must be a flavour swap in place
