@@ -4,7 +4,8 @@
 # without new cells or wires: the clock buffer that drives a failing endpoint's
 # register, or one of the two above it, is swapped to a faster flavour (LVT to SLVT,
 # RVT to LVT), and the one that drives the launching register to a slower one (SLVT to
-# LVT, LVT to RVT). The three flavours of a cell share its footprint, pins and place,
+# LVT, LVT to RVT). Then setup misses at SS under a 3 ps margin, with the directions
+# reversed. The three flavours of a cell share its footprint, pins and place,
 # so the wires stay as they are. A swap is kept only where the total (or else the
 # worst) hold shortfall at FF shrinks and setup at SS stays met (or no worse than
 # before, if it was not met). Any other change, or a net without its wire, fails the
@@ -169,6 +170,84 @@ if { [info exists ::env(SWAPS)] && $::env(SWAPS) ne "" } {
   }
 }
 
+# Setup at SS under a 3 ps margin, by the same swaps the other way round: the clock
+# buffer of a failing endpoint's register (or clock gate) to a slower flavour, that of the
+# launching register to a faster one, kept where the setup shortfall shrinks and hold at
+# FF stays met (or no worse than before)
+set setup_margin 3.0
+proc setup_state { } {
+  global setup_margin
+  set total 0.0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set total [expr { $total + [$path_end slack] - $setup_margin }]
+  }
+  return [list $total [sta::worst_slack -scene slow -max]]
+}
+set setup_swaps 0
+if { [info exists ::env(SWAPS)] && $::env(SWAPS) ne "" } {
+  set tried {}
+  for { set round 0 } { $round < 10 } { incr round } {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 50 \
+      -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set moves {}
+    foreach path_end $paths {
+      set end_inst [get_full_name [[$path_end pin] instance]]
+      set start_pin [lindex [[$path_end path] pins] 0]
+      set driver [clock_driver $end_inst]
+      for { set level 0 } { $level < 3 && $driver ne {} } { incr level } {
+        lappend moves [list $driver slower]
+        set driver [clock_parent $driver]
+      }
+      if { ![$start_pin is_top_level_port] } {
+        set driver [clock_driver [get_full_name [$start_pin instance]]]
+        for { set level 0 } { $level < 3 && $driver ne {} } { incr level } {
+          lappend moves [list $driver faster]
+          set driver [clock_parent $driver]
+        }
+      }
+    }
+    set changed 0
+    foreach move $moves {
+      lassign $move driver direction
+      if { $driver eq {} || [dict exists $tried $driver] } {
+        continue
+      }
+      set inst [$block findInst $driver]
+      set master [[$inst getMaster] getName]
+      lassign [flavour_of $master] base flavour
+      if { $base eq "" } {
+        continue
+      }
+      set to [dict get [dict get {faster {R L L SL SL {}} slower {SL L L R R {}}} $direction] $flavour]
+      if { $to eq "" } {
+        continue
+      }
+      dict set tried $driver 1
+      set state_before [setup_state]
+      set hold_now [sta::worst_slack -scene fast -min]
+      replace_cell $driver ${base}$to
+      if { [better [setup_state] $state_before]
+           && [sta::worst_slack -scene fast -min] >= min(0.0, $hold_now) } {
+        incr setup_swaps
+        incr changed
+        puts "swaps: $driver $master to ${base}$to ($direction clock, setup)"
+      } else {
+        puts [format "swaps: %s to %s not kept (setup shortfall %.1f to %.1f ps, hold %.1f to %.1f ps)" $driver \
+          ${base}$to [lindex $state_before 0] [lindex [setup_state] 0] $hold_now [sta::worst_slack -scene fast -min]]
+        replace_cell $driver $master
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+  }
+}
+puts "swaps: $setup_swaps clock buffers swapped to another flavour for setup"
+
 # No net may lose its wire
 set unrouted 0
 foreach net [$block getNets] {
@@ -205,4 +284,4 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 
 }
 
 write_stage 9_swaps.odb
-report_stage 9_swaps [list "clock buffer flavour swaps for hold $swaps"]
+report_stage 9_swaps [list "clock buffer flavour swaps for hold $swaps, for setup $setup_swaps"]
