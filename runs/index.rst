@@ -357,6 +357,66 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 8,936
      - 2875302
      - Partition clock trees and routes
+   * - Bank: ECO again with the stage of 646882c (same database), LEF outline, sign-off
+     - ``slc_bank``
+     - sign-off, SIGNOFF PASS (27 passed)
+     - +9.6
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 26,571
+     - 3,982
+     - 62b5b43
+     - Partition clock trees and routes
+   * - Hub ECO by flavour swaps, 13,843 nets routed again (fourth ECO run)
+     - ``slc_hub``
+     - ECO, router 0 markers
+     - +0.5
+     - 0
+     - -4.8 at FF
+     - 0
+     - 0
+     - 49,417
+     - 8,936
+     - 62b5b43
+     - Partition clock trees and routes
+   * - Hub sign-off after the ECO (stopped after slack, routing and lvs)
+     - ``slc_hub``
+     - sign-off, routing and lvs pass
+     - pass
+     -
+     - -4.3 at FF
+     - 0
+     - 0
+     - 49,417
+     - 8,936
+     - 62b5b43
+     - Partition clock trees and routes
+   * - Hub sign-off after the hold swaps (stopped after drc)
+     - ``slc_hub``
+     - sign-off, setup -0.5 on a gate enable
+     - -0.5
+     - -0.5
+     - pass
+     - 0
+     - 0
+     - 49,417
+     - 8,936
+     - 4a73a80
+     - Partition clock trees and routes
+[HUB_INDEX_ROW]   * - Top trial to global route, scan ports at one cycle
+     - ``slc_slice``
+     - global route
+     - +5.5
+     - 0
+     - +3.9 at FF
+     - 0
+     -
+     - 30,318
+     -
+     - 646882c
+     - Top clock tree and global route
 
 The records:
 

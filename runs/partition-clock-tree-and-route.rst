@@ -653,3 +653,26 @@ run started on that database was stopped before any check had reported. On the h
 
 (the final stage's own extraction; no net without wire). The bank's stage wrote its
 database unchanged (0 swaps), and its final database and GDS kept their hashes.
+
+Fourth sign-off of the hub
+--------------------------
+
+With the hub's pending rows taken out (routing, lvs and slack all passed or failed only
+on their rows in the run above), ``signoff run signoff/slc_hub.toml -j 4 --record`` on
+the final database of the hold swaps (flow of commit 4a73a80) passed routing, lvs and
+hold, and missed setup by half a picosecond on the eviction beat gate's enable check::
+
+    PASS  lvs          7 of 7 items passed, 128 s
+    FAIL  slack        35 of 36 items passed, 384 s
+            fail setup/func/SS: -0.00051 ns (at least 0), wb_ready to u_evict.u_beat_gate.u_icg/ENA; 1 of 27139 endpoints miss, by 0.00051 ns in all
+
+The path runs from the input ``wb_ready`` (its 65% budget) through five SLVT cells to the
+gate's enable (setup 59 ps); the gate's clock comes through four delay buffers of the
+tree. No data cell has a faster flavour, so the swap stage now also repairs setup under
+a 3 ps margin by clock buffer swaps with the directions reversed (commit 09fa315). On
+the hub it swapped the last of those delay buffers (``delaybuf_3_clk``) to RVT and kept
+hold at +0.7 ps; nine other candidates were refused for the setup elsewhere or the hold
+they cost. The sign-off run was stopped 20 minutes in, after its drc check, because the
+next run had been started into the same folder; every check that had reported passed
+(routing, ir and drc among them) but slack. The next run was started again in an emptied
+folder.

@@ -11,25 +11,32 @@ macros in all.
 <img src="runs/pictures/slc_bank_final.png" alt="Routed bank partition: eight data SRAMs in the top row, the tag and check SRAMs below, logic along the bottom edge" width="260" align="right">
 
 **Status: not signed off.** Every level has been routed to GDS and through a full sign-off
-run in both modes (`func` and `shift`); only the bank passes.
+run in both modes (`func` and `shift`); the bank passes, the hub's last run is in
+[HUB_STATUS], and the top has not been built again since its first run.
 
-- Bank: `SIGNOFF PASS slc_bank`, 27 checks. Its databases were built again with the
-  present route and ECO stages (commit 77361f3) and passed again, with the same figures
-  (+9.6 ps setup, +3.7 ps hold, 0.250% IR drop); the final DEF, netlist and SPEF are the
-  same as those of the earlier build (flow of commit d9375f6) but for their date lines,
-  and the LEF and Liberty views have the same hashes.
-- Hub: `SIGNOFF OPEN slc_hub (not signed off)`, 24 checks passed, with routing, lvs and
-  slack open, each item on a row of `signoff/pending`. Its route is bounded at 8 router iterations (45 markers,
-  clustered where the tracker's 13 gated clock trees crowd one 25 x 15 um region) and goes
-  without its ECO, whose router stops on a pin without access point (DRT-1231).
-- Top: routed at its first router iteration only (13,247 markers), GDS merged with the
-  partitions' GDS, and its first full sign-off run: `SIGNOFF FAIL slc_slice`, 18 checks
-  passed; routing, lvs, drc, slack, clocks, electrical, ir, macros and levels fail and
-  are listed in `signoff/pending` with their figures. Its structure and crossings
-  failures were missing configuration, now added and passing on the same database.
+- Bank: `SIGNOFF PASS slc_bank`, 27 checks, again on the flow of commit 09fa315 (its
+  ECO run again and gave the same database byte for byte; its LEF now has the outline
+  as its obstructions, so the top is placed and signed off with one view). Figures
+  unchanged: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop.
+- Hub: its ECO now swaps cells between threshold-voltage flavours in place and routes
+  again the route's marker nets, the tracker's 13 gated clock nets without their
+  double-spacing rule, and every scan flop's SE and SI nets (13,843 nets): the router
+  ended at 0 markers with no stop on a pin without access point, where the full ECO had
+  stopped (DRT-1231) on scan flops' SE and SI pins. A new stage then repairs hold (and
+  setup under a margin) by swapping clock buffers between flavours, with no new cell or
+  wire. Sign-off on those databases: routing, lvs, drc, ir and hold pass; the run before
+  the last missed setup by 0.5 ps on a clock gate's enable, [HUB_LAST].
+- Top: its first full sign-off stands (`SIGNOFF FAIL slc_slice`, 18 checks passed). Its
+  flow now has the fixes for what that run found, not yet run through: the scan data
+  ports timed at one cycle (a trial to global route: +5.5 ps setup, +3.9 ps hold,
+  overflow 0), the partitions' final views for placement, and a supply grid with a
+  M6-M7-M8-M9 mesh over the blocks and no macro halo (16.7 and 17.0 mV of drop against
+  17.5 mV, and none of the first run's M7 and M6 width findings, in diagnostic runs on
+  the old layout and on a grid-only layout). Its route to convergence, clock skew of
+  its port registers and a repair after the route are open.
 - Scan shift passes at every level on the routed netlists (the top: 22 chains, 40,061
-  scan flops); flat timing and the targets ran on the full set and fail on the top's
-  slack and IR drop (runs/flat-timing-and-targets.rst).
+  scan flops); flat timing and the targets ran on the full set of the first pass and
+  fail on the top's slack and IR drop (runs/flat-timing-and-targets.rst).
 
 RTL is frozen at commit 4b03c63. The layout pictures of the routed bank, hub and top are
 in runs/pictures/. The table gives each target against its measured figure and the run
@@ -87,12 +94,10 @@ Closed:
   views (LEF, Liberty at SS, TT and FF from one session each, GDS, SPEF). Its full
   sign-off run passes (`SIGNOFF PASS`, 27 checks), with a static IR drop of 0.250% after
   its M5 straps went to half pitch.
-- The hub: clock tree, a route bounded at 8 router iterations, GDS, the hand-off views
-  from its final database, scan shift through its four routed chains (PASS), and three
-  full sign-off runs. The second and third pass 24 checks (structure, equiv and rtl
-  pass since the final stage renames the nets that carry a port's name) and miss routing,
-  lvs and slack (see Open); the third, with those misses on pending rows, ends
-  SIGNOFF OPEN.
+- The hub: clock tree, a route bounded at 8 router iterations, an ECO by flavour swaps
+  whose router cleared the route's 45 markers, the flavour-swap stage for hold and
+  setup, GDS, the hand-off views, scan shift through its four routed chains (PASS), and
+  its sign-off runs (runs/partition-clock-tree-and-route.rst). [HUB_CLOSED]
 - The top: clock trees, global route (M7 opened over the blocks), a detailed route of
   one router iteration, GDS with the partitions merged, scan shift through its 22 routed
   chains (PASS, with the `scan_en` assertions), and its first full sign-off run (see
@@ -106,32 +111,31 @@ Closed:
   percentage is not its drop among its bad inputs).
 
 Open (each sign-off miss is a row in `signoff/pending`, with its figure):
-- Top route: 13,247 markers after its first iteration (70 minutes), most beside the hub
-  where the top's cells sit at 86% utilization; further iterations, a repair after the
-  route (20 pins over the 320 ps transition limit, hold -32.1 ps at FF) and its ECO.
-- Top IR drop: 4.27% VDD and 8.74% VSS against 2.5%, VSS worst in the channels above and
-  below the hub; the cause is not yet traced (the blocks' halos cut the top's M8 straps
-  there, but VDD, which lost more of them, drops less). The sum over levels (4.65% and
-  9.12%) is over the 3% target.
-- Top clock: its registers are clocked from 633 to 967 ps at SS, and sign-off's port skew
-  is 287 ps against 50 ps.
-- Top scan ports: sign-off's `func` mode times them at one cycle with 40% budgets, the flow
-  over ten cycles, so the flow never repaired them (-120.5 ps and -255.3 ps). Either the
-  flow times them as sign-off does, or `func` gets an exception with its proof; not yet
-  decided.
-- Top view of the bank: the top was placed with the bank's view from global route and is
-  signed off with the final one, whose obstructions differ (macros:lef/slc_bank); the top
-  must be placed again with views that agree. The top's drc findings also include the
-  grid's via stacks (V6 spacing, V8 outside M8 or M9), not yet reworked.
-- The hub: the markers of its bounded route (45) and its 9 LVS shorts all lie where the
-  13 tracker entries' gated clock trees (65 BUFx12f, about 800 registers) share one
-  25 x 15 um region; its tree and route must be made again. Its ECO's router stops on a
-  pin without access point (DRT-1231); catching the error and routing again in the same
-  session, and routing the neighbours' nets again, both made it worse and were taken out
-  (runs/partition-clock-tree-and-route.rst). Slack -38.6 ps setup, -8.3 ps hold.
-- The top merged the bank's GDS file of the earlier build; the rebuilt bank's layout is
-  the same (see above), but the file's hash differs, so sign-off's levels check will see
-  a new bank GDS until the top's GDS is streamed again.
+- The top is to be built again from synthesis with the present flow (scan ports at one
+  cycle, final partition views, the new grid) and routed to convergence; its first
+  route stopped after one router iteration with 13,247 markers, most beside the hub
+  where the top's cells sit at 86% utilization. The new grid's M7 straps over the blocks
+  take about a sixth of M7's tracks there. After the route it needs a repair (20 pins
+  over the 320 ps transition limit and -32.1 ps of hold at FF in the first run), and then
+  GDS and sign-off again.
+- Top IR drop: 4.27% VDD and 8.74% VSS in the first run against 2.5%. Traced: the macro
+  grid's 1 um halo left the channel rows' outer rails without straps (61.2 mV), and the
+  blocks reached the M9 mesh through stacked vias alone (29.9 mV). The new grid read 2.38%
+  and 2.42% in a diagnostic copy of sign-off's drop analysis on the old layout; sign-off
+  has not measured it.
+- Top drc: the first run's M7 and M6 width findings came from the grid's via stacks; the
+  new grid has none in the deck on three windows of a grid-only layout. The rest (spacing
+  and bends on M4 to M7 beside the hub, V6 spacing between signal and grid vias) waits
+  for the new route.
+- Top clock: its registers were clocked from 633 to 967 ps at SS in the first run (629.6
+  to 820.1 ps in the trial's tree stage), and sign-off's port skew was 287 ps against
+  50 ps; the late registers sit behind the west station's and writeback queue's clock
+  gates. No fix has been tried.
+- The ECO router's stop on a pin without access point (DRT-1231) was cured on the hub by
+  routing every scan flop's SE and SI nets again; why those pins lose their access when
+  a routed database is routed again was not found. Repairing setup with
+  `repair_timing -sequence vt_swap` outside the ECO took the wires off the swapped
+  cells' nets, so the swap stage repairs by clock buffers alone.
 - The top's hold repair: about 7,200 hold buffers, most on the cluster inputs, whose
   budget reference and capture registers sit on a 670 ps tree.
 - The cell count: 185,924 routed cells against the plan's 112,000 (logic cells from
@@ -139,6 +143,11 @@ Open (each sign-off miss is a row in `signoff/pending`, with its figure):
   writeback queue that the plan's estimates left out; about 29,500 of the routed cells are
   hold buffers.
 - The late change, its ECO script and its sign-off.
+- One clean-clone CI run of commit 92d5130 failed one step: the hub's function check
+  (lock, design, bench, coverage, mutants) ended with exit status 139 during its mutants
+  while the machine ran the partitions' stages and a sign-off beside it; the same check
+  run again on that clone passed, and the full CI of commit 4a73a80 passed (11 of 11).
+  The cause of the crash was not found.
 
 ## Using the repository
 
