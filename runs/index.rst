@@ -405,7 +405,19 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 8,936
      - 4a73a80
      - Partition clock trees and routes
-[HUB_INDEX_ROW]   * - Top trial to global route, scan ports at one cycle
+   * - Hub, fifth full sign-off (ECO by flavour swaps, swap stage)
+     - ``slc_hub``
+     - sign-off, SIGNOFF PASS (27 passed)
+     - +2.2
+     - 0
+     - +0.7 at FF
+     - 0
+     - 0
+     - 49,417
+     - 8,936
+     - 09fa315
+     - Partition clock trees and routes
+   * - Top trial to global route, scan ports at one cycle
      - ``slc_slice``
      - global route
      - +5.5

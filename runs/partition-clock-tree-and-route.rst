@@ -676,3 +676,24 @@ they cost. The sign-off run was stopped 20 minutes in, after its drc check, beca
 next run had been started into the same folder; every check that had reported passed
 (routing, ir and drc among them) but slack. The next run was started again in an emptied
 folder.
+
+Fifth sign-off of the hub: SIGNOFF PASS
+---------------------------------------
+
+``signoff run signoff/slc_hub.toml -j 4 --record`` on the final database of the swap
+stage of commit 09fa315 (ECO of the fourth run, 6 clock buffers swapped for hold and one
+for setup), 25 minutes::
+
+    PASS  lvs          7 of 7 items passed, 116 s
+    PASS  slack        36 of 36 items passed, 310 s
+    PASS  ir           2 of 2 items passed, 635 s
+    PASS  routing      6 of 6 items passed, 725 s
+    PASS  gatesim      24 of 24 items passed, 1322 s
+    PASS  mutants      2 of 2 items passed, 1473 s
+    SIGNOFF PASS slc_hub: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Figures (report.json, also in runs/signoff.csv): setup +2.2 ps, hold +0.7 ps, static IR
+drop 0.376% (2.63 mV), drc 0, power 17.3 mW, clock latency 348 ps at SS, skew 94 ps,
+wire 575,927 um, 49,417 placed cells. The picture of the final database
+(``scripts/picture.tcl``, supply grid left out, 0.25 um a pixel) is
+``runs/pictures/slc_hub_final.png``. The hub has no row left in ``signoff/pending``.

@@ -30,13 +30,13 @@ slc_hub,core_area_um2,13413.6
 slc_hub,die_area_um2,14435.4
 slc_hub,excepted_endpoints,0
 slc_hub,exceptions,2
-slc_hub,hold_slack_ns,-0.008287
+slc_hub,hold_slack_ns,0.00071
 slc_hub,period_ns,1
-slc_hub,power_mw,17.3035
-slc_hub,setup_slack_ns,-0.038592
+slc_hub,power_mw,17.3095
+slc_hub,setup_slack_ns,0.002239
 slc_hub,synth_cells,39322
 slc_hub,timed_endpoints,57986
-slc_hub,wire_length_um,575992
+slc_hub,wire_length_um,575927
 slc_slice,bench_cycles,3114
 slc_slice,bench_hit_latency_cycles,12
 slc_slice,bench_intake_ops_per_cycle,1

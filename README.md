@@ -11,21 +11,22 @@ macros in all.
 <img src="runs/pictures/slc_bank_final.png" alt="Routed bank partition: eight data SRAMs in the top row, the tag and check SRAMs below, logic along the bottom edge" width="260" align="right">
 
 **Status: not signed off.** Every level has been routed to GDS and through a full sign-off
-run in both modes (`func` and `shift`); the bank passes, the hub's last run is in
-[HUB_STATUS], and the top has not been built again since its first run.
+run in both modes (`func` and `shift`); the bank and the hub pass, and the top has not
+been built again since its first run.
 
 - Bank: `SIGNOFF PASS slc_bank`, 27 checks, again on the flow of commit 09fa315 (its
   ECO run again and gave the same database byte for byte; its LEF now has the outline
   as its obstructions, so the top is placed and signed off with one view). Figures
   unchanged: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop.
-- Hub: its ECO now swaps cells between threshold-voltage flavours in place and routes
+- Hub: `SIGNOFF PASS slc_hub`, 27 checks (flow of commit 09fa315): +2.2 ps setup,
+  +0.7 ps hold, 0.376% IR drop, drc and LVS clean. Its ECO now swaps cells between threshold-voltage flavours in place and routes
   again the route's marker nets, the tracker's 13 gated clock nets without their
   double-spacing rule, and every scan flop's SE and SI nets (13,843 nets): the router
   ended at 0 markers with no stop on a pin without access point, where the full ECO had
   stopped (DRT-1231) on scan flops' SE and SI pins. A new stage then repairs hold (and
   setup under a margin) by swapping clock buffers between flavours, with no new cell or
-  wire. Sign-off on those databases: routing, lvs, drc, ir and hold pass; the run before
-  the last missed setup by 0.5 ps on a clock gate's enable, [HUB_LAST].
+  wire. The run before the last missed setup by 0.5 ps on a clock gate's enable, which a
+  swap of that gate's clock delay buffer to RVT cleared.
 - Top: its first full sign-off stands (`SIGNOFF FAIL slc_slice`, 18 checks passed). Its
   flow now has the fixes for what that run found, not yet run through: the scan data
   ports timed at one cycle (a trial to global route: +5.5 ps setup, +3.9 ps hold,
@@ -44,7 +45,7 @@ that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items, flow of d9375f6, and again on the rebuild at 77361f3). Hub: -38.6 ps setup at SS, -8.3 ps hold at FF (bounded route, no ECO). Top, on the blocks' views: -120.5 ps setup and -255.3 ps at outputs at SS in `func` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in `shift`. Flat across all levels: -246.9 ps setup at SS, -42.8 ps hold at FF | sign-off runs with `--record` (runs/signoff.csv): bank d9375f6, hub 7b2b5e0, top 7b2b5e0 flow; `make flat-timing` (runs/flat-timing-and-targets.rst) |
+| Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV | 1.0 ns | Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in `func` and `shift` (sign-off slack 36 of 36 items, flow of d9375f6, and again on the rebuilds at 77361f3 and 62b5b43). Hub: +2.2 ps setup, +0.7 ps hold, met at every corner in both modes (36 of 36 items, flow of 09fa315). Top, on the blocks' views of its first run: -120.5 ps setup and -255.3 ps at outputs at SS in `func` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in `shift`. Flat across all levels (first pass): -246.9 ps setup at SS, -42.8 ps hold at FF | sign-off runs with `--record` (runs/signoff.csv): bank d9375f6 and 62b5b43, hub 09fa315, top 7b2b5e0 flow; `make flat-timing` (runs/flat-timing-and-targets.rst) |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank | bench `+test=workload`, commit 4b03c63 |
 | Intake | 1.0 operation a cycle | 1.0 | bench `+test=workload` |
 | Lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 0.5 each | 0.5, 0.5, 0.5 | bench `+test=workload` |
@@ -56,15 +57,18 @@ that made it.
 | Final utilization, clock arrival | recorded | bank 59.7%, registers at 304 to 383 ps at SS, 149 to 212 ps at FF; hub 69.7%, 322 to 416 ps at SS, 157 to 220 ps at FF; top 86.4%, its registers at 633 to 967 ps at SS, 317 to 525 ps at FF | `make targets` on the first full set (runs/flat-timing-and-targets.rst) |
 | Channels between partitions | at most 12 um | 11.880, 11.796, 11.964 and 11.880 um | `make targets` on the routed top |
 | Outline | 4:1 strip | 208.9 x 835.7 um, 4.000:1 | top floorplan |
-| SLVT share | at most 32% | bank 0.31%, hub 1.18%, top 0.81%, routed | `make targets` |
-| Static IR drop, partition | at most 0.5% a rail | bank 0.250% and 0.249%, hub 0.376% | bank and hub sign-off; `make targets` |
+| SLVT share | at most 32% | bank 0.31%, hub 1.4% after its flavour swaps (714 of 49,417 cells, final stage of 09fa315; 1.18% before), top 0.81%, routed | `make targets`; hub's final summary |
+| Static IR drop, partition | at most 0.5% a rail | bank 0.250% and 0.249%, hub 0.376% | bank and hub sign-off (hub: 09fa315); `make targets` |
 | Static IR drop, sum | at most 3% a rail | VDD 4.647%, VSS 9.119%: not met, from the top's own 4.271% and 8.743% (limit 2.5%) | top's first sign-off; `make targets` |
-| DRC and LVS | clean | bank clean; hub drc clean, LVS 9 shorts from its 45 router markers; top 3,938 drc findings and 378 LVS shorts after one router iteration | sign-off runs |
+| DRC and LVS | clean | bank clean; hub clean (its ECO's router cleared the route's 45 markers and 9 shorts); top 3,938 drc findings and 378 LVS shorts after one router iteration | sign-off runs |
 | Late change (fill-buffer answer) | ECO on the signed-off bank | not started | |
 
-Routed figures come from the bank's databases of the flow of commit d9375f6 (the ones
-signed off and merged into the top's GDS), the hub's of commit 7b2b5e0 and the top's of
-commit 7b2b5e0's flow. runs/ keeps the record of each run, and runs/index.rst lists them.
+Routed figures come from the bank's databases of the flow of commit d9375f6 (signed off
+again, unchanged, with the flow of 62b5b43 and 09fa315; the top's GDS merged the first
+of them), the hub's of commit 09fa315 (the top's first run merged its earlier route of
+7b2b5e0), and the top's of commit 7b2b5e0's flow. runs/ keeps the record of each run, and
+runs/index.rst lists them. The top's sign-off reads the partitions' own sign-off reports,
+so it needs its GDS streamed again with the new hub.
 
 ## RTL freeze
 
@@ -97,7 +101,8 @@ Closed:
 - The hub: clock tree, a route bounded at 8 router iterations, an ECO by flavour swaps
   whose router cleared the route's 45 markers, the flavour-swap stage for hold and
   setup, GDS, the hand-off views, scan shift through its four routed chains (PASS), and
-  its sign-off runs (runs/partition-clock-tree-and-route.rst). [HUB_CLOSED]
+  its sign-off runs (runs/partition-clock-tree-and-route.rst). Its full sign-off run
+  passes (`SIGNOFF PASS`, 27 checks).
 - The top: clock trees, global route (M7 opened over the blocks), a detailed route of
   one router iteration, GDS with the partitions merged, scan shift through its 22 routed
   chains (PASS, with the `scan_en` assertions), and its first full sign-off run (see
