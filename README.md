@@ -14,13 +14,14 @@ macros in all.
 run in both modes (`func` and `shift`); the bank and the hub pass, and the top has not
 been built again since its first run.
 
-- Bank: `SIGNOFF PASS slc_bank`, 27 checks, again on the flow of commit 09fa315 (its
-  ECO run again and gave the same database byte for byte; its LEF now has the outline
-  as its obstructions, so the top is placed and signed off with one view). Figures
-  unchanged: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop.
+- Bank: `SIGNOFF PASS slc_bank`, 27 checks, again with the flow of commits 62b5b43 and
+  92d5130 (its ECO ran again and gave the same database byte for byte, and its final
+  database and GDS kept their hashes through 09fa315; its LEF now has the outline as its
+  obstructions, so the top is placed and signed off with one view). Figures unchanged:
+  +9.6 ps setup, +3.7 ps hold, 0.250% IR drop.
 - Hub: `SIGNOFF PASS slc_hub`, 27 checks (flow of commit 09fa315): +2.2 ps setup,
-  +0.7 ps hold, 0.376% IR drop, drc and LVS clean. Its ECO now swaps cells between threshold-voltage flavours in place and routes
-  again the route's marker nets, the tracker's 13 gated clock nets without their
+  +0.7 ps hold, 0.376% IR drop, drc and LVS clean. Its ECO now swaps cells between
+  threshold-voltage flavours in place and routes again the route's marker nets, the tracker's 13 gated clock nets without their
   double-spacing rule, and every scan flop's SE and SI nets (13,843 nets): the router
   ended at 0 markers with no stop on a pin without access point, where the full ECO had
   stopped (DRT-1231) on scan flops' SE and SI pins. A new stage then repairs hold (and
@@ -35,8 +36,9 @@ been built again since its first run.
   17.5 mV, and none of the first run's M7 and M6 width findings, in diagnostic runs on
   the old layout and on a grid-only layout). Its route to convergence, clock skew of
   its port registers and a repair after the route are open.
-- Scan shift passes at every level on the routed netlists (the top: 22 chains, 40,061
-  scan flops); flat timing and the targets ran on the full set of the first pass and
+- Scan shift passes at every level on the routed netlists of the first pass (the top: 22
+  chains, 40,061 scan flops; the hub's ECO since swapped cell flavours only, and the scan
+  shift has not been run on its new netlist); flat timing and the targets ran on the full set of the first pass and
   fail on the top's slack and IR drop (runs/flat-timing-and-targets.rst).
 
 RTL is frozen at commit 4b03c63. The layout pictures of the routed bank, hub and top are
