@@ -697,3 +697,9 @@ drop 0.376% (2.63 mV), drc 0, power 17.3 mW, clock latency 348 ps at SS, skew 94
 wire 575,927 um, 49,417 placed cells. The picture of the final database
 (``scripts/picture.tcl``, supply grid left out, 0.25 um a pixel) is
 ``runs/pictures/slc_hub_final.png``. The hub has no row left in ``signoff/pending``.
+
+``make scan-shift-slc_hub`` on that final database (netlist written from
+``build/slc_hub/final.odb``), 153 s: the four chains (3,378, 3,379, 3,378 and 3,379
+flops, 13,514 in all) flushed and captured with 0 mismatches::
+
+    scan_shift: slc_hub: PASS, 4 chains flushed and captured

@@ -36,9 +36,9 @@ been built again since its first run.
   17.5 mV, and none of the first run's M7 and M6 width findings, in diagnostic runs on
   the old layout and on a grid-only layout). Its route to convergence, clock skew of
   its port registers and a repair after the route are open.
-- Scan shift passes at every level on the routed netlists of the first pass (the top: 22
-  chains, 40,061 scan flops; the hub's ECO since swapped cell flavours only, and the scan
-  shift has not been run on its new netlist); flat timing and the targets ran on the full set of the first pass and
+- Scan shift passes at every level on the routed netlists (the top: 22 chains, 40,061
+  scan flops; the hub again on its final netlist of 09fa315: 4 chains, 13,514 flops);
+  flat timing and the targets ran on the full set of the first pass and
   fail on the top's slack and IR drop (runs/flat-timing-and-targets.rst).
 
 RTL is frozen at commit 4b03c63. The layout pictures of the routed bank, hub and top are
