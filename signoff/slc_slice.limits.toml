@@ -88,3 +88,9 @@ min = 0.5
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# outline, frozen with the RTL: the strip derived from the bank at 54% and the hub at 52%
+# starting utilization, four channels of at most 12 um and a 4:1 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 175000
