@@ -41,3 +41,4 @@ clean:
 -include flow/checks.mk
 -include flow/measure.mk
 -include model/model.mk
+-include flow/hold_buffers.mk
