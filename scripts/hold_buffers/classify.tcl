@@ -170,7 +170,7 @@ proc median { values } {
   return [expr { ([lindex $values $middle] + [lindex $values [expr { $middle - 1 }]]) / 2.0 }]
 }
 
-# Driver of a buffer's chain, back through hold buffers
+# Driver of a buffer's chain, back through hold buffers, and the buffer's position from it
 proc chain_driver { name } {
   global holds
   set block [ord::get_db_block]
@@ -202,7 +202,7 @@ proc chain_driver { name } {
 puts "hold_buffers: tracing the worst hold path through each buffer at FF"
 set out_dir $build
 set listing [open $out_dir/hold_buffers.txt w]
-puts $listing [join {buffer class driver chain startpoint endpoint slack_ps chain_ps without_ps launch_ps capture_ps skew_ps hold_ps} "\t"]
+puts $listing [join {buffer class driver position startpoint endpoint slack_ps chain_ps without_ps launch_ps capture_ps skew_ps hold_ps} "\t"]
 set records {}
 set unknown 0
 set done 0
