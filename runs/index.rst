@@ -429,6 +429,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 646882c
      - Top clock tree and global route
+   * - Bank hold buffers by path, final database read at FF
+     - ``slc_bank``
+     - analysis of the signed-off database, 4,712 hold buffers in 7 classes
+     -
+     -
+     - +3.7 at FF
+     -
+     -
+     - 26,571
+     -
+     - 631c1fd
+     - Bank hold buffers
 
 The records:
 
@@ -445,3 +457,4 @@ The records:
    bench-coverage
    partition-clock-tree-and-route
    top-clock-tree-and-route
+   bank-hold-buffers
