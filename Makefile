@@ -9,7 +9,7 @@ BUILD := build
 .PHONY: all test ci bench model signoff signoff-slc_bank signoff-slc_hub signoff-slc_slice clean
 
 # Route every level to GDS and write the partitions' hand-off views
-all: final-slc_bank final-slc_hub abstract-slc_bank abstract-slc_hub final-slc_slice
+all: final-slc_bank final-slc_hub abstract-slc_bank abstract-slc_hub final-slc_slice handoff
 
 # Run what CI runs
 test ci:
@@ -42,3 +42,4 @@ clean:
 -include flow/measure.mk
 -include model/model.mk
 -include flow/hold_buffers.mk
+-include flow/handoff.mk
