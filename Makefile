@@ -43,3 +43,4 @@ clean:
 -include model/model.mk
 -include flow/hold_buffers.mk
 -include flow/handoff.mk
+-include flow/eco.mk
