@@ -44,3 +44,4 @@ clean:
 -include flow/hold_buffers.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/bank_eco.mk

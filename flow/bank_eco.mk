@@ -1,0 +1,259 @@
+# Late change on the signed-off bank
+
+BANK_ECO := build/slc_bank_eco
+BANK_ECO_THREADS := 4
+BANK_ECO_SCRIPTS := flow/slc_bank_eco
+BANK_ECO_PYTHON := /opt/eda/bin/python3
+# The signed-off bank database that the ECO starts from
+BANK_ECO_START := build/slc_bank/final.odb
+BANK_ECO_START_MD5 := c645df30ceb755be160c338c10ea6a58
+# Patched bank RTL: the bank's own file list, taken from the patched copy
+BANK_ECO_RTL_NAMES = $(notdir $(slc_bank_RTL))
+BANK_ECO_SOURCES := $(ECO_BUILD)/rtl
+# A spare cell serves a gate of the patch only within this distance of the gate's pins,
+# in um; farther away a new cell is placed
+BANK_ECO_SPARE_REACH := 30
+# Nets routed again from scratch besides those whose pins change (names, or INSTANCE/PIN)
+BANK_ECO_FREE :=
+# Hold and setup repair by clock buffer flavour swaps after the ECO (flow/common/swaps.tcl)
+BANK_ECO_SWAPS :=
+
+.PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
+  bank-eco-bad bank-eco-always
+bank-eco-always:
+
+synth-slc_bank_eco: $(BANK_ECO)/1_synth.v
+plan-slc_bank_eco: $(BANK_ECO)/patch/plan.tcl
+patch-slc_bank_eco: $(BANK_ECO)/9_route.odb
+eco-slc_bank_eco: $(BANK_ECO)/9_eco.odb
+final-slc_bank_eco: $(BANK_ECO)/final.odb $(BANK_ECO)/final.gds $(BANK_ECO)/final.v $(BANK_ECO)/reports/eco_counts.txt \
+  $(BANK_ECO)/abstract/slow.done $(BANK_ECO)/abstract/typical.done $(BANK_ECO)/abstract/fast.done
+	@cat $(BANK_ECO)/reports/eco_counts.txt
+
+# Rewrite a key only when the hash of its inputs changes; a missing input fails
+define bank_eco_key
+	@mkdir -p $(@D)
+	@for file in $(1); do test -s $$file || { echo "$@: $$file is missing or empty"; exit 1; }; done
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Run one openroad session on the ECO's folder, log it and record its time
+define bank_eco_stage
+	@mkdir -p $(BANK_ECO)/logs $(BANK_ECO)/reports
+	@echo "$(1)-slc_bank_eco: $(2)"
+	@start=$$(date +%s); \
+	env DESIGN=slc_bank PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(BANK_ECO) FLOW_HOME=$(FLOW_HOME) \
+	  PARTITION_THREADS=$(BANK_ECO_THREADS) $(4) openroad -no_init -no_splash -threads $(BANK_ECO_THREADS) -exit $(3) \
+	  > $(BANK_ECO)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(BANK_ECO)/logs/$(1).log; echo "$(1)-slc_bank_eco: failed, see $(BANK_ECO)/logs/$(1).log"; exit 1; }; \
+	echo "$(1)-slc_bank_eco: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO)/reports/runtime.txt
+	@if grep -E '\[(WARNING|ERROR) STA-' $(BANK_ECO)/logs/$(1).log; then \
+	  echo "$(1)-slc_bank_eco: constraint warnings"; exit 1; fi
+endef
+
+# Synthesis of the patched RTL with the bank's own settings. The patched files are copied
+# first, so that a new copy made while ORFS runs cannot reach it.
+$(BANK_ECO)/keys/synth: bank-eco-always $(ECO_BUILD)/patched
+	@mkdir -p $(@D)
+	@cd $(BANK_ECO_SOURCES) && for file in $(BANK_ECO_RTL_NAMES); do \
+	  test -s $$file || { echo "$(BANK_ECO)/keys/synth: $(BANK_ECO_SOURCES)/$$file is missing"; exit 1; }; done
+	@{ echo '$(PARTITION_DONT_USE)'; cd $(BANK_ECO_SOURCES) && sha256sum $(BANK_ECO_RTL_NAMES); cd $(CURDIR); \
+	  sha256sum flow/slc_bank/config.mk flow/common/count_cells.awk constraints/slc_bank.sdc; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(BANK_ECO)/1_synth.v: $(BANK_ECO)/keys/synth
+	@mkdir -p $(BANK_ECO)/logs $(BANK_ECO)/reports
+	rm -rf $(BANK_ECO)/orfs $(BANK_ECO)/rtl
+	@mkdir -p $(BANK_ECO)/rtl
+	@cd $(BANK_ECO_SOURCES) && cp $(BANK_ECO_RTL_NAMES) $(CURDIR)/$(BANK_ECO)/rtl/
+	@{ echo '$(PARTITION_DONT_USE)'; cd $(BANK_ECO)/rtl && sha256sum $(BANK_ECO_RTL_NAMES); cd $(CURDIR); \
+	  sha256sum flow/slc_bank/config.mk flow/common/count_cells.awk constraints/slc_bank.sdc; } | sha256sum \
+	  | cmp -s - $(BANK_ECO)/keys/synth || { echo "synth-slc_bank_eco: the patched copy changed after its key"; exit 1; }
+	@echo "synth-slc_bank_eco: ORFS synthesis of the patched RTL at the WC corner"
+	@start=$$(date +%s); \
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/slc_bank/config.mk WORK_HOME=$(CURDIR)/$(BANK_ECO)/orfs \
+	  NUM_CORES=$(BANK_ECO_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)" \
+	  PARTITION_RTL_FILES="$(addprefix $(CURDIR)/$(BANK_ECO)/rtl/,$(BANK_ECO_RTL_NAMES))" \
+	  PARTITION_SDC=$(CURDIR)/constraints/slc_bank.sdc synth > $(BANK_ECO)/logs/synth.log 2>&1 \
+	  || { tail -40 $(BANK_ECO)/logs/synth.log; echo "synth-slc_bank_eco: failed"; exit 1; }; \
+	echo "synth-slc_bank_eco: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO)/reports/runtime.txt
+	cp $(BANK_ECO)/orfs/reports/asap7/slc_bank/base/synth_stat.txt $(BANK_ECO)/reports/synth_stat.txt
+	awk -f flow/common/count_cells.awk $(BANK_ECO)/reports/synth_stat.txt | tee $(BANK_ECO)/reports/synth_cells.txt
+	cp $(BANK_ECO)/orfs/results/asap7/slc_bank/base/1_2_yosys.v $@
+
+# Copy of the signed-off database, its SPEF and synthesis netlist, the start of the ECO
+# and of sign-off's frozen check. Only the signed-off database is taken.
+$(BANK_ECO)/keys/frozen: bank-eco-always
+	$(call bank_eco_key,$(BANK_ECO_START) build/slc_bank/final.spef build/slc_bank/1_synth.v,)
+
+$(BANK_ECO)/frozen/final.odb: $(BANK_ECO)/keys/frozen
+	@mkdir -p $(@D)
+	@md5=$$(md5sum < $(BANK_ECO_START) | cut -c1-32); if [ "$$md5" != "$(BANK_ECO_START_MD5)" ]; then \
+	  echo "frozen-slc_bank_eco: $(BANK_ECO_START) has md5 $$md5, not the signed-off $(BANK_ECO_START_MD5)"; exit 1; fi
+	cp build/slc_bank/final.spef build/slc_bank/1_synth.v $(@D)/
+	cp $(BANK_ECO_START) $@.tmp && mv $@.tmp $@
+
+# Netlist and cell places of the start
+$(BANK_ECO)/keys/start: bank-eco-always $(BANK_ECO)/frozen/final.odb
+	$(call bank_eco_key,$(BANK_ECO)/frozen/final.odb $(BANK_ECO_SCRIPTS)/start.tcl,)
+
+$(BANK_ECO)/patch/start.v: $(BANK_ECO)/keys/start
+	$(call bank_eco_stage,start,netlist and cell places of the signed-off bank,$(BANK_ECO_SCRIPTS)/start.tcl)
+
+# Changed endpoints, the cones to build and the cells that build them
+$(BANK_ECO)/keys/plan: bank-eco-always $(BANK_ECO)/patch/start.v $(BANK_ECO)/1_synth.v
+	$(call bank_eco_key,$(BANK_ECO)/patch/start.v $(BANK_ECO)/patch/start_cells.txt $(BANK_ECO)/frozen/1_synth.v \
+	  $(BANK_ECO)/1_synth.v $(BANK_ECO_SCRIPTS)/plan.py $(BANK_ECO_SCRIPTS)/cones.py,reach=$(BANK_ECO_SPARE_REACH))
+
+$(BANK_ECO)/patch/plan.tcl: $(BANK_ECO)/keys/plan
+	@mkdir -p $(BANK_ECO)/logs $(BANK_ECO)/reports
+	@echo "plan-slc_bank_eco: changed cones and their cells"
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) $(BANK_ECO_PYTHON) $(BANK_ECO_SCRIPTS)/plan.py --database $(BANK_ECO)/patch/start.v \
+	  --old $(BANK_ECO)/frozen/1_synth.v --new $(BANK_ECO)/1_synth.v --cells $(BANK_ECO)/patch/start_cells.txt \
+	  --work $(BANK_ECO)/patch --reach $(BANK_ECO_SPARE_REACH) > $(BANK_ECO)/logs/plan.log 2>&1 \
+	  || { tail -20 $(BANK_ECO)/logs/plan.log; echo "plan-slc_bank_eco: failed, see $(BANK_ECO)/logs/plan.log"; exit 1; }; \
+	echo "plan-slc_bank_eco: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO)/reports/runtime.txt
+	@cp $(BANK_ECO)/patch/plan.txt $(BANK_ECO)/reports/plan.txt
+	@cat $(BANK_ECO)/reports/plan.txt
+
+# The patch on the database: cells freed, added and removed, new cells legalized with
+# every other cell held, and the changed nets routed. It writes 9_route.odb, so that the
+# partition's own timing ECO and flavour swaps run on it as on a routed bank.
+BANK_ECO_CORNERS = flow/common/setup.tcl flow/slc_bank/settings.tcl constraints/slc_bank.sdc flow/common/corners.tcl
+
+$(BANK_ECO)/keys/patch: bank-eco-always $(BANK_ECO)/patch/plan.tcl
+	$(call bank_eco_key,$(BANK_ECO)/frozen/final.odb $(BANK_ECO)/frozen/final.spef $(BANK_ECO)/patch/plan.tcl \
+	  $(BANK_ECO_SCRIPTS)/eco.tcl $(BANK_ECO_CORNERS),free=$(BANK_ECO_FREE))
+
+$(BANK_ECO)/9_route.odb: $(BANK_ECO)/keys/patch
+	$(call bank_eco_stage,patch,functional ECO on the signed-off database,$(BANK_ECO_SCRIPTS)/eco.tcl,\
+	  ECO_FREE="$(BANK_ECO_FREE)")
+	@cat $(BANK_ECO)/reports/9_route_summary.txt
+
+# Timing ECO and flavour swaps of the partition flow, on the patched database
+$(BANK_ECO)/keys/eco: bank-eco-always $(BANK_ECO)/9_route.odb
+	$(call bank_eco_key,$(BANK_ECO)/9_route.odb $(BANK_ECO)/9_route.spef $(BANK_ECO)/reports/9_route_summary.txt \
+	  $(BANK_ECO_CORNERS) flow/common/eco.tcl,)
+
+$(BANK_ECO)/9_eco.odb: $(BANK_ECO)/keys/eco
+	$(call bank_eco_stage,eco,timing ECO on the patched database,flow/common/eco.tcl,\
+	  ECO_END_ITER= ECO_SKIP= ECO_FREE= ECO_VT_ONLY=)
+	@cat $(BANK_ECO)/reports/9_eco_summary.txt
+
+$(BANK_ECO)/keys/swaps: bank-eco-always $(BANK_ECO)/9_eco.odb
+	$(call bank_eco_key,$(BANK_ECO)/9_eco.odb $(BANK_ECO)/9_eco.spef $(BANK_ECO_CORNERS) flow/common/swaps.tcl,\
+	  $(if $(BANK_ECO_SWAPS),swaps))
+
+$(BANK_ECO)/9_swaps.odb: $(BANK_ECO)/keys/swaps
+	$(call bank_eco_stage,swaps,hold and setup repair by clock buffer flavour swaps,flow/common/swaps.tcl,\
+	  SWAPS=$(BANK_ECO_SWAPS))
+	@cat $(BANK_ECO)/reports/9_swaps_summary.txt
+
+# Fill check, final database, DEF and SPEF
+$(BANK_ECO)/keys/final: bank-eco-always $(BANK_ECO)/9_swaps.odb
+	$(call bank_eco_key,$(BANK_ECO)/9_swaps.odb $(BANK_ECO_CORNERS) flow/common/finish.tcl flow/common/port_names.tcl,)
+
+$(BANK_ECO)/final.odb: $(BANK_ECO)/keys/final
+	$(call bank_eco_stage,final,fill and final views,flow/common/finish.tcl)
+	@cat $(BANK_ECO)/reports/final_summary.txt
+
+# GDS from the final DEF, streamed as the bank's
+$(BANK_ECO)/final.gds: $(BANK_ECO)/final.odb
+	@echo "gds-slc_bank_eco: stream the final DEF"
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=slc_bank -rd in_def=$(BANK_ECO)/final.def \
+	  -rd in_files="$(PARTITION_CELL_GDS)" -rd seal_file= -rd out_file=$(BANK_ECO)/final.tmp.gds \
+	  -rd tech_file=$(BANK_ECO)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(BANK_ECO)/logs/gds.log 2>&1 || { tail -20 $(BANK_ECO)/logs/gds.log; echo "gds-slc_bank_eco: failed"; exit 1; }; \
+	echo "gds-slc_bank_eco: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO)/reports/runtime.txt
+	@if grep -iE '^\[ERROR\]|^warning:.*via' $(BANK_ECO)/logs/gds.log; then \
+	  echo "gds-slc_bank_eco: stream errors or lost vias"; exit 1; fi
+	mv $(BANK_ECO)/final.tmp.gds $@
+
+# Hand-off views, one session for each, and the final netlist
+$(BANK_ECO)/keys/abstract: bank-eco-always $(BANK_ECO)/final.odb
+	$(call bank_eco_key,$(BANK_ECO)/final.odb $(BANK_ECO)/final.spef flow/common/setup.tcl flow/slc_bank/settings.tcl \
+	  constraints/slc_bank.sdc flow/common/abstract.tcl,)
+
+define bank_eco_abstract
+$(BANK_ECO)/abstract/$(1).done: $(BANK_ECO)/keys/abstract
+	$$(call bank_eco_stage,abstract_$(1),$(2),flow/common/abstract.tcl,ABSTRACT_VIEW=$(1) ABSTRACT_SOURCE=final.odb)
+	@mkdir -p $$(@D) && touch $$@
+endef
+$(eval $(call bank_eco_abstract,lef,abstract LEF))
+$(eval $(call bank_eco_abstract,slow,timing view at SS))
+$(eval $(call bank_eco_abstract,typical,timing view at TT))
+$(eval $(call bank_eco_abstract,fast,timing view at FF))
+
+$(BANK_ECO)/final.v: $(BANK_ECO)/keys/abstract
+	$(call bank_eco_stage,netlist,final netlist,$(BANK_ECO_SCRIPTS)/netlist.tcl)
+
+# The final netlist proved against the new synthesis, and the abstract's pins and outline
+# against the signed-off bank's
+$(BANK_ECO)/reports/check.txt: $(BANK_ECO)/final.v $(BANK_ECO)/1_synth.v $(BANK_ECO_SCRIPTS)/check.py $(BANK_ECO_SCRIPTS)/cones.py
+	@echo "check-slc_bank_eco: final netlist against the new synthesis"
+	@FLOW_HOME=$(FLOW_HOME) $(BANK_ECO_PYTHON) $(BANK_ECO_SCRIPTS)/check.py --netlist $(BANK_ECO)/final.v \
+	  --new $(BANK_ECO)/1_synth.v --work $(BANK_ECO)/check --report $@.tmp > $(BANK_ECO)/logs/check.log 2>&1 \
+	  || { tail -20 $(BANK_ECO)/logs/check.log; echo "check-slc_bank_eco: failed, see $(BANK_ECO)/logs/check.log"; exit 1; }
+	@mv $@.tmp $@ && tail -1 $@
+
+$(BANK_ECO)/reports/lef_check.txt: $(BANK_ECO)/abstract/lef.done build/slc_bank/slc_bank.lef $(BANK_ECO_SCRIPTS)/lef_compare.py
+	@$(BANK_ECO_PYTHON) $(BANK_ECO_SCRIPTS)/lef_compare.py --macro slc_bank --reference build/slc_bank/slc_bank.lef \
+	  --abstract $(BANK_ECO)/slc_bank.lef > $@.tmp || { cat $@.tmp; rm $@.tmp; exit 1; }
+	@mv $@.tmp $@ && tail -1 $@
+
+# Counts of the whole ECO in one report
+$(BANK_ECO)/reports/eco_counts.txt: $(BANK_ECO)/reports/check.txt $(BANK_ECO)/reports/lef_check.txt
+	@{ echo "slc_bank_eco: functional ECO on build/slc_bank/final.odb (md5 $(BANK_ECO_START_MD5))"; \
+	  sed 's/^/plan: /' $(BANK_ECO)/reports/plan.txt; \
+	  sed 's/^/patch: /' $(BANK_ECO)/reports/patch_counts.txt; \
+	  grep -E '^(setup|hold)' $(BANK_ECO)/reports/9_patch_before_summary.txt | sed 's/^/signed off: /'; \
+	  grep -E '^(setup|hold|cells added|nets rerouted|router markers)' $(BANK_ECO)/reports/9_route_summary.txt | sed 's/^/patched: /'; \
+	  grep -E '^(setup|hold|cells added|nets rerouted|router markers)' $(BANK_ECO)/reports/9_eco_summary.txt | sed 's/^/timing ECO: /'; \
+	  grep -E '^(setup|hold|clock buffer)' $(BANK_ECO)/reports/9_swaps_summary.txt | sed 's/^/swaps: /'; \
+	  grep -E '^(setup|hold|cells)' $(BANK_ECO)/reports/final_summary.txt | sed 's/^/final: /'; \
+	  tail -1 $(BANK_ECO)/reports/check.txt; tail -1 $(BANK_ECO)/reports/lef_check.txt; } > $@.tmp
+	@mv $@.tmp $@
+
+# Each check of the ECO fails on its bad inputs and passes on the sound ones
+BANK_ECO_CASES := tests/cases/bank_eco
+BANK_ECO_BAD := $(BANK_ECO)/bad
+
+define bank_eco_expect_failure
+	@echo "bank-eco-bad: $(1)"
+	@if $(2) > $(BANK_ECO_BAD)/$(3).log 2>&1; then \
+	  tail -5 $(BANK_ECO_BAD)/$(3).log; echo "bank-eco-bad: $(1) passed, so the check is blind to it"; exit 1; fi
+	@if ! grep -qF '$(4)' $(BANK_ECO_BAD)/$(3).log; then \
+	  tail -5 $(BANK_ECO_BAD)/$(3).log; echo "bank-eco-bad: $(1) failed, but not with '$(4)'"; exit 1; fi
+	@grep -F '$(4)' $(BANK_ECO_BAD)/$(3).log | head -1
+	@echo "bank-eco-bad: $(1) failed, as it must"
+endef
+
+bank_eco_check = FLOW_HOME=$(FLOW_HOME) $(BANK_ECO_PYTHON) $(BANK_ECO_SCRIPTS)/check.py --netlist $(BANK_ECO_CASES)/$(1).v \
+  --new $(BANK_ECO_CASES)/new.v --work $(BANK_ECO_BAD)/$(1) --report $(BANK_ECO_BAD)/$(1).txt
+bank_eco_lef = $(BANK_ECO_PYTHON) $(BANK_ECO_SCRIPTS)/lef_compare.py --macro slc_test \
+  --reference $(BANK_ECO_CASES)/reference.lef --abstract $(BANK_ECO_CASES)/$(1).lef
+
+bank-eco-bad:
+	@mkdir -p $(BANK_ECO_BAD)
+	@echo "bank-eco-bad: sound test netlist and abstract"
+	@$(call bank_eco_check,patched_equal) > $(BANK_ECO_BAD)/equal.log 2>&1 \
+	  || { tail -10 $(BANK_ECO_BAD)/equal.log; echo "bank-eco-bad: the sound test netlist failed"; exit 1; }
+	@$(call bank_eco_lef,reference) > $(BANK_ECO_BAD)/reference.log 2>&1 \
+	  || { cat $(BANK_ECO_BAD)/reference.log; echo "bank-eco-bad: the sound abstract failed"; exit 1; }
+	$(call bank_eco_expect_failure,one gate of the wrong function,$(call bank_eco_check,patched_wrong_gate),wrong_gate,\
+	  changed 1)
+	$(call bank_eco_expect_failure,a register renamed with another next state,\
+	  $(call bank_eco_check,patched_register_renamed),register_renamed,only in the new netlist 3)
+	$(call bank_eco_expect_failure,a pin moved by one track,$(call bank_eco_lef,pin_moved),pin_moved,\
+	  pin data_out differs)
+	$(call bank_eco_expect_failure,an outline one row taller,$(call bank_eco_lef,outline_changed),outline_changed,\
+	  outline differs)
+	$(call bank_eco_expect_failure,a pin left out,$(call bank_eco_lef,pin_missing),pin_missing,pin data_out is missing)
+	$(call bank_eco_expect_failure,a start database that is not the signed-off one,\
+	  $(MAKE) --no-print-directory BANK_ECO=$(BANK_ECO_BAD)/start BANK_ECO_START=build/slc_bank/6_place.odb \
+	  $(BANK_ECO_BAD)/start/frozen/final.odb,start,not the signed-off)

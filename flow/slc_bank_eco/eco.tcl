@@ -1,0 +1,409 @@
+# Functional ECO on the signed-off bank
+
+source $::env(PROJECT_ROOT)/flow/common/setup.tcl
+source $root/flow/common/corners.tcl
+open_tree_stage frozen/final.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/frozen/final.spef
+}
+report_stage 9_patch_before
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set plan $build/patch/plan.tcl
+if { ![file exists $plan] } {
+  error "patch: no plan $plan"
+}
+source $plan
+foreach list {eco_renames eco_cells eco_connections eco_moves eco_removed} {
+  if { ![info exists $list] } {
+    error "patch: $plan sets no $list"
+  }
+}
+
+# The database escapes brackets in instance names, the plan does not
+proc escaped { name } {
+  return [string map {"[" "\\[" "]" "\\]"} $name]
+}
+proc find_inst { name } {
+  set block [ord::get_db_block]
+  foreach form [list $name [escaped $name]] {
+    set inst [$block findInst $form]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  error "patch: no instance $name"
+}
+proc find_iterm { inst_name pin } {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "patch: no pin $inst_name/$pin"
+  }
+  return $iterm
+}
+
+# Record every instance's place and master, and every net's pins, by the instance's id,
+# which a rename keeps
+set before {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set places [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc net_pins { net } {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getId]/[[$iterm getMTerm] getName] }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Resolve every reference to a net of the database before anything changes
+set nets {}
+proc reference_key { reference } {
+  return [join $reference |]
+}
+proc resolve { reference } {
+  global nets block
+  set key [reference_key $reference]
+  if { [dict exists $nets $key] } {
+    return [dict get $nets $key]
+  }
+  lassign $reference kind first second
+  switch $kind {
+    new {
+      set net [$block findNet $first]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block $first]
+      }
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+        error "patch: no port $first on a net"
+      }
+      set net [$bterm getNet]
+    }
+    drv {
+      set net [[find_iterm $first $second] getNet]
+      if { $net eq "NULL" } {
+        error "patch: $first/$second is on no net"
+      }
+    }
+    default {
+      error "patch: reference $reference not understood"
+    }
+  }
+  dict set nets $key $net
+  return $net
+}
+foreach connection $eco_connections {
+  set reference [lindex $connection 2]
+  if { [lindex $reference 0] ne "new" } {
+    resolve $reference
+  }
+}
+foreach move $eco_moves {
+  set reference [lindex $move 3]
+  if { [lindex $reference 0] ne "new" } {
+    resolve $reference
+  }
+}
+foreach connection $eco_connections {
+  set reference [lindex $connection 2]
+  if { [lindex $reference 0] eq "new" && [$block findNet [lindex $reference 1]] ne "NULL" } {
+    error "patch: new net [lindex $reference 1] already stands in the database"
+  }
+}
+
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
+
+# Rename the registers whose names the new synthesis changed, and the spare flop that
+# takes a new register
+foreach rename $eco_renames {
+  lassign $rename old new
+  set inst [find_inst $old]
+  if { [$block findInst [escaped $new]] ne "NULL" } {
+    error "patch: $new already stands in the database"
+  }
+  $inst rename [escaped $new]
+  puts "patch: $old renamed $new"
+}
+
+# Free the cells that the patch takes: every signal pin off its net, dont_touch off.
+# A spare flop keeps its clock.
+set counts [dict create reuse 0 spare 0 new 0 register 0]
+foreach entry $eco_cells {
+  lassign $entry how name master x y source
+  dict incr counts $how
+  if { $how eq "new" } {
+    set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+    if { $inst eq "NULL" } {
+      error "patch: cannot add $name ($master)"
+    }
+    $inst setLocation [expr { round($x * [$block getDbUnitsPerMicron]) }] \
+      [expr { round($y * [$block getDbUnitsPerMicron]) }]
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  set inst [find_inst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    if { $how eq "register" && [$mterm getName] eq "CLK" } {
+      continue
+    }
+    $iterm disconnect
+  }
+}
+puts "patch: [dict get $counts reuse] freed gates reused, [dict get $counts spare] spares, [dict get $counts new] new cells,\
+  [dict get $counts register] spare flops for new registers"
+
+# Wire the patch
+foreach connection $eco_connections {
+  lassign $connection name pin reference
+  set iterm [find_iterm $name $pin]
+  if { [$iterm getNet] ne "NULL" } {
+    error "patch: $name/$pin is still on [[$iterm getNet] getName]"
+  }
+  $iterm connect [resolve $reference]
+}
+
+# Move the endpoints' pins onto their new sources
+foreach move $eco_moves {
+  lassign $move kind name pin reference
+  set net [resolve $reference]
+  if { $kind eq "port" } {
+    set bterm [$block findBTerm $name]
+    $bterm disconnect
+    $bterm connect $net
+  } else {
+    set iterm [find_iterm $name $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "patch: [llength $eco_connections] pins of the patch wired, [llength $eco_moves] pins moved"
+
+# Take out the gates that nothing reads any more
+set removed 0
+foreach name $eco_removed {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      foreach other [[$iterm getNet] getITerms] {
+        if { $other ne $iterm && [$other isInputSignal] && [lsearch -exact $eco_removed \
+            [string map {"\\" ""} [[$other getInst] getName]]] < 0 } {
+          error "patch: $name is to go, but [[$other getInst] getName] still reads it"
+        }
+      }
+      if { [llength [[$iterm getNet] getBTerms]] > 0 } {
+        error "patch: $name is to go, but it drives a port"
+      }
+    }
+  }
+}
+foreach name $eco_removed {
+  odb::dbInst_destroy [find_inst $name]
+  incr removed
+}
+
+# A net with loads and no driver fails the stage. The nets left empty are dropped once
+# the global router's incremental mode is closed: its list of changed nets still holds
+# them until then, and a net dropped before crashed the router.
+set empty {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if { [llength $iterms] == 0 && [llength $bterms] == 0 } {
+    lappend empty $net
+    continue
+  }
+  set drivers 0
+  set loads 0
+  foreach iterm $iterms {
+    if { [$iterm isOutputSignal] } {
+      incr drivers
+    } elseif { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  foreach bterm $bterms {
+    if { [$bterm getIoType] eq "INPUT" } {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 && $drivers != 1 } {
+    error "patch: net [$net getName] has $drivers drivers for $loads loads"
+  }
+}
+puts "patch: $removed gates removed, [llength $empty] nets left empty"
+connect_supplies
+
+# Legalize the new cells with every other cell held in place
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Count what changed, as the frozen check of sign-off counts cells: fill, decap and taps
+# aside
+proc is_logic { master } {
+  return [expr { ![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![[[ord::get_db] findMaster $master] isBlock] }]
+}
+set added 0
+set moved 0
+set resized 0
+set gone 0
+set start_cells 0
+dict for {name entry} $before {
+  lassign $entry location master
+  if { ![is_logic $master] } {
+    continue
+  }
+  incr start_cells
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    incr gone
+    continue
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    incr resized
+  }
+  if { [$inst getLocation] ne $location } {
+    incr moved
+    puts "patch: [$inst getName] moved"
+  }
+}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && [is_logic [[$inst getMaster] getName]] } {
+    incr added
+  }
+}
+# A renamed register counts as removed and added under its new name
+set renamed [llength $eco_renames]
+set unmoved [expr { 100.0 * ($start_cells - $moved - $gone) / $start_cells }]
+puts [format "patch: %d cells added, %d moved, %d resized, %d removed (%d of them renamed), unmoved %.2f%% of %d" \
+  $added $moved $resized $gone $renamed $unmoved $start_cells]
+if { $moved > 0 } {
+  error "patch: legalization moved $moved cells that were held"
+}
+
+# Fill the rows again
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILL_ECO_ $fill_cells
+check_placement -verbose
+connect_supplies
+
+# Route again every net whose pins changed or moved, and the listed ones
+set free {}
+if { [info exists ::env(ECO_FREE)] } {
+  foreach entry $::env(ECO_FREE) {
+    if { [string first / $entry] > 0 } {
+      set slash [string last / $entry]
+      set net [[find_iterm [string range $entry 0 [expr { $slash - 1 }]] [string range $entry [expr { $slash + 1 }] end]] getNet]
+    } else {
+      set net [$block findNet $entry]
+    }
+    if { $net eq "NULL" } {
+      error "patch: net of $entry, listed to route again, not found"
+    }
+    dict set free [$net getName] 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+                      || [dict exists $free $name] }]
+  if { !$changed } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![dict exists $places [$inst getId]] } {
+        set changed 1
+        break
+      }
+      set entry [dict get $places [$inst getId]]
+      if { [lindex $entry 0] ne [$inst getLocation] || [lindex $entry 1] ne [[$inst getMaster] getName] } {
+        set changed 1
+        break
+      }
+    }
+  }
+  if { $changed } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 0 } {
+      incr rerouted
+    }
+  }
+}
+puts "patch: $rerouted nets to route again"
+global_route -end_incremental
+foreach net $empty {
+  odb::dbNet_destroy $net
+}
+
+# Route. A stop on a pin without access point (DRT-1231) fails the stage: its net goes
+# into the flow's list of nets routed again (BANK_ECO_FREE) for the next run.
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $reports/9_patch_drc.rpt -drc_report_iter_step 1 -verbose 1
+set markers [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/9_patch_antennas.rpt
+set antennas [ant::antenna_violation_count]
+if { $markers > 0 || $antennas > 0 } {
+  write_db $build/9_patch-failed.odb
+  error "patch: $markers router markers and $antennas antenna violations, database kept as 9_patch-failed.odb"
+}
+check_stage 9_route.odb
+write_stage 9_route.odb
+
+# Timing on the extracted wires, and the counts
+extract_corners $build/9_route.spef
+set lines [list \
+  "cells added $added ($renamed of them renamed registers)" \
+  "cells moved $moved" \
+  "cells resized $resized" \
+  "cells removed $gone ($removed gates swept, $renamed registers renamed)" \
+  "gates reused [dict get $counts reuse]" \
+  "spares used [expr { [dict get $counts spare] + [dict get $counts register] }]" \
+  [format "unmoved %.2f%% of %d cells" $unmoved $start_cells] \
+  "nets rerouted $rerouted" \
+  "router markers $markers" \
+  "antenna violations $antennas"]
+report_stage 9_route $lines
+set channel [open $reports/patch_counts.txt w]
+puts $channel [join $lines "\n"]
+close $channel

@@ -1,0 +1,888 @@
+#!/usr/bin/env python3
+# Functional ECO plan for the bank
+
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cones  # noqa: E402
+from cones import ConeError, say  # noqa: E402
+
+HELD = {"scan_en": 0}
+EXCLUDED_OUTPUTS = (r"scan_out",)
+SPARES = (r"spare_.*",)
+BUFFER = re.compile(r"^(BUF|HB)")
+
+
+def family(master):
+    # Function family of a kit cell: its name without drive strength and flavour
+    found = re.match(r"^(.*?)(x\d+f?|xp\d+)_ASAP7_75t_(R|L|SL)$", master)
+    return found.group(1) if found else master
+
+
+class Placement:
+    def __init__(self, path):
+        self.cells = {}
+        self.ports = {}
+        with open(path) as handle:
+            for line in handle:
+                parts = line.split()
+                if parts and parts[0] == "port":
+                    self.ports[parts[1]] = (float(parts[2]), float(parts[3]))
+                    continue
+                if not parts or parts[0] != "cell":
+                    continue
+                name, master, x, y, status, dont_touch = parts[1], parts[2], float(parts[3]), float(parts[4]), \
+                    parts[5], parts[6]
+                self.cells[name] = {"master": master, "x": x, "y": y, "status": status, "dont_touch": dont_touch == "1"}
+        if not self.cells or not self.ports:
+            raise ConeError(f"{path}: no cell or no port")
+        xs = [cell["x"] for cell in self.cells.values()]
+        ys = [cell["y"] for cell in self.cells.values()]
+        self.center = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+
+    def at(self, name):
+        cell = self.cells.get(name)
+        if cell is None:
+            raise ConeError(f"no placement for {name}")
+        return cell["x"], cell["y"]
+
+
+class Planner:
+    def __init__(self, comparison, placement, reach):
+        self.c = comparison
+        self.a = comparison.a
+        self.b = comparison.b
+        self.graph = comparison.graph
+        self.cells = comparison.cells
+        self.placement = placement
+        self.reach = reach
+
+    # Target endpoints: changed, hard to prove, and those of new registers
+    def targets(self):
+        keys = list(self.c.changed) + list(self.c.hard) + [key for key in self.c.new if ":kind:" not in key]
+        return sorted(set(keys))
+
+    def endpoint_nets(self, design, key):
+        instance, pin = design.endpoint_pins[key]
+        if instance is None:
+            return [("port", pin, design.resolve(pin))]
+        master, connections = design.netlist.instances[instance]
+        kind = design.kinds[instance]
+        if kind == "macro":
+            name, offset, width = pin
+            return [(instance, name, design.resolve(connections[name][offset]))]
+        if key.endswith(":clock"):
+            return [(instance, "CLK", design.resolve(connections["CLK"][0]))]
+        if kind == "gate":
+            return [(instance, "ENA", design.resolve(connections["ENA"][0]))]
+        if key.endswith(":next"):
+            cell = self.cells[master]
+            data = cell.state.get("next_state") or cell.state.get("data_in")
+            pins = [name for name in cell.inputs if re.search(rf"\b{name}\b", data) and name not in ("SE", "SI")]
+            if pins != ["D"]:
+                raise ConeError(f"{instance}: next state reads {pins}, only D is handled")
+            return [(instance, "D", design.resolve(connections["D"][0]))]
+        raise ConeError(f"endpoint {key} is not handled")
+
+    # Nets of the database that stand for a literal: the one nearest its driver first
+    def index_database(self):
+        a = self.a
+        self.by_literal = {}
+        self.by_signature = {}
+        for bit in a.drivers:
+            literal = a.literal(bit)
+            driver = a.drivers[bit]
+            if driver[0] == "pin":
+                name = driver[1]
+                master = a.netlist.instances[name][0]
+                if name.startswith("spare_") or name.startswith(("clkbuf", "clkload")):
+                    continue
+                rank = 1 if BUFFER.match(master) else 0
+            else:
+                rank = 0
+            for table, key in ((self.by_literal, literal), (self.by_signature, self.graph.value(literal))):
+                best = table.get(key)
+                if best is None or rank < best[0]:
+                    table[key] = (rank, bit)
+
+    # Values of a logic cell's outputs from its input values, on the graph's patterns
+    def evaluate(self, node, values):
+        kind = node[0]
+        if kind == "var":
+            return values[node[1]]
+        if kind == "const":
+            return self.graph.mask if node[1] else 0
+        if kind == "not":
+            return self.evaluate(node[1], values) ^ self.graph.mask
+        left = self.evaluate(node[1], values)
+        right = self.evaluate(node[2], values)
+        if kind == "and":
+            return left & right
+        if kind == "or":
+            return left | right
+        return left ^ right
+
+    # Rectification: a net of the database whose loads, moved to one net of the new
+    # netlist, make changed endpoints equal and break none, on the random patterns. The
+    # change then costs that net's cone instead of every endpoint's. The patched netlist is
+    # proved against the new one in the check stage.
+    def rectify(self):
+        a, b, graph = self.a, self.b, self.graph
+        self.fixes = []
+        endpoint_net = {}
+        for key in a.endpoints:
+            if key.startswith("reg:") and (key.endswith(":clock") or ":kind:" in key):
+                continue
+            found = self.database_pin(key) if key in b.endpoints else None
+            if found:
+                endpoint_net.setdefault(a.resolve(found[1]), []).append(key)
+        fanout = {}
+        for name, (master, connections) in a.netlist.instances.items():
+            if a.kinds[name] != "logic":
+                continue
+            for pin in self.cells[master].inputs:
+                for bit in connections.get(pin, []):
+                    fanout.setdefault(a.resolve(bit), []).append(name)
+        value = {bit: graph.value(a.literal(bit)) for bit in a.drivers}
+        wanted = {key: graph.value(b.endpoints[key]) for key in b.endpoints}
+        changed = set(self.c.changed)
+
+        def cone_nets(key):
+            nets = set()
+            stack = [a.resolve(self.database_pin(key)[1])]
+            while stack:
+                bit = stack.pop()
+                if bit in nets:
+                    continue
+                nets.add(bit)
+                driver = a.drivers.get(bit)
+                if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic":
+                    master, connections = a.netlist.instances[driver[1]]
+                    for pin in self.cells[master].inputs:
+                        stack.extend(a.resolve(x) for x in connections.get(pin, []))
+            return nets
+
+        # Candidate nets of the new netlist: those in each changed endpoint's cone
+        b_values = {}
+        b_cone = {}
+        for key in changed:
+            cone = set()
+            stack = [self.b.resolve(x[2]) for x in self.endpoint_nets(b, key)]
+            while stack:
+                bit = stack.pop()
+                if bit in cone:
+                    continue
+                cone.add(bit)
+                if bit not in b_values:
+                    b_values[bit] = graph.value(b.literal(bit))
+                driver = b.drivers.get(bit)
+                if driver and driver[0] == "pin" and b.kinds[driver[1]] == "logic":
+                    master, connections = b.netlist.instances[driver[1]]
+                    for pin in self.cells[master].inputs:
+                        stack.extend(b.resolve(x) for x in connections.get(pin, []))
+            b_cone[key] = cone
+        a_cone = {key: cone_nets(key) for key in changed}
+
+        for round_number in range(40):
+            if not changed:
+                break
+            fixes_for = {}
+            for key in changed:
+                for bit in a_cone[key]:
+                    driver = a.drivers.get(bit)
+                    if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic" \
+                            and not driver[1].startswith("spare_"):
+                        fixes_for.setdefault(bit, set()).add(key)
+            candidates = []
+            for bit, keys in fixes_for.items():
+                needed = 0
+                for key in keys:
+                    needed |= value[a.resolve(self.database_pin(key)[1])] ^ wanted[key]
+                required = (value[bit] ^ self.graph.mask) & needed
+                pool = set()
+                for key in keys:
+                    pool |= b_cone[key]
+                for b_bit in pool:
+                    if b_values[b_bit] & needed == required:
+                        candidates.append((-len(keys), bit, b_bit))
+            candidates.sort()
+            tried = []
+            for _, bit, b_bit in candidates[:300]:
+                fixed, broken, reached = self.try_fix(bit, b_values[b_bit], value, fanout, endpoint_net, wanted,
+                                                      changed)
+                if fixed and not broken:
+                    tried.append((-len(fixed), bit, b_bit, fixed, reached))
+            tried.sort(key=lambda item: item[:3])
+            best = None
+            for _, bit, b_bit, fixed, reached in tried[:10]:
+                if self.prove_fix(bit, b_bit, reached - (changed - fixed)):
+                    best = (bit, b_bit, fixed)
+                    break
+            if best is None:
+                break
+            bit, b_bit, fixed = best
+            self.apply_fix(bit, b_values[b_bit], value, fanout)
+            changed -= fixed
+            self.fixes.append((bit, b_bit, sorted(fixed)))
+            say(f"rectify: loads of {bit} move to {b_bit} of the new netlist, {len(fixed)} endpoints fixed, "
+                f"{len(changed)} left")
+        self.c.changed = sorted(changed)
+
+    def cone_values(self, bit, new_value, value, fanout):
+        a = self.a
+        updated = {bit: new_value}
+        order = []
+        stack = [bit]
+        reached = set()
+        while stack:
+            net = stack.pop()
+            for name in fanout.get(net, []):
+                if name not in reached:
+                    reached.add(name)
+                    order.append(name)
+                    master, connections = a.netlist.instances[name]
+                    for pin in self.cells[master].outputs:
+                        for out in connections.get(pin, []):
+                            stack.append(a.resolve(out))
+        order.sort(key=lambda name: self.level[name])
+        for name in order:
+            master, connections = a.netlist.instances[name]
+            cell = self.cells[master]
+            inputs = {pin: updated.get(a.resolve(connections[pin][0]), value[a.resolve(connections[pin][0])])
+                      for pin in cell.inputs if connections.get(pin)}
+            for pin, function in cell.outputs.items():
+                for out in connections.get(pin, []):
+                    updated[a.resolve(out)] = self.evaluate(cones.parse_cached(function), inputs)
+        return updated
+
+    def try_fix(self, bit, new_value, value, fanout, endpoint_net, wanted, changed):
+        updated = self.cone_values(bit, new_value, value, fanout)
+        fixed, broken, reached = set(), set(), set()
+        for net, result in updated.items():
+            for key in endpoint_net.get(net, []):
+                reached.add(key)
+                equal = result == wanted[key]
+                if key in changed and equal:
+                    fixed.add(key)
+                elif key not in changed and not equal:
+                    broken.add(key)
+        return fixed, broken, reached
+
+    # A fix stands once ABC proves, at sign-off's effort, every endpoint that it reaches
+    # equal to the new netlist's, with the fixes before it in place
+    def prove_fix(self, bit, b_bit, reached):
+        a, b = self.a, self.b
+        design = cones.Design(a.netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
+        for database_bit, new_bit, _ in self.fixes + [(bit, b_bit, None)]:
+            design.literals[database_bit] = b.literal(new_bit)
+        design.collect_endpoints()
+        pairs = [(key, design.endpoints[key], b.endpoints[key]) for key in sorted(reached)]
+        self.attempts = getattr(self, "attempts", 0) + 1
+        proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"fix{self.attempts}")
+        if left:
+            say(f"rectify: {bit} to {b_bit} holds on the patterns but not in proof at {left[0][0]}")
+            return False
+        return True
+
+    def apply_fix(self, bit, new_value, value, fanout):
+        value.update(self.cone_values(bit, new_value, value, fanout))
+
+    def levelize(self):
+        a = self.a
+        self.level = {}
+
+        def level(name):
+            if name in self.level:
+                return self.level[name]
+            self.level[name] = 0
+            master, connections = a.netlist.instances[name]
+            deepest = 0
+            for pin in self.cells[master].inputs:
+                for bit in connections.get(pin, []):
+                    driver = a.drivers.get(a.resolve(bit))
+                    if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic":
+                        deepest = max(deepest, level(driver[1]) + 1)
+            self.level[name] = deepest
+            return deepest
+
+        sys.setrecursionlimit(100000)
+        for name in a.netlist.instances:
+            if a.kinds[name] == "logic":
+                level(name)
+
+    # Gates of the new netlist to build, from the target endpoints back to nets that the
+    # database already has. A functional match counts only when ABC proves it at the
+    # effort that sign-off's equivalence check spends, so that the patched netlist stays
+    # provable against the new one.
+    def cones(self):
+        targets = self.targets()
+        easy = set()
+        failed = set()
+        for attempt in range(20):
+            boundary, gates, candidates = self.walk(targets, easy, failed)
+            pairs = [((a_bit, b_bit), self.a.literal(a_bit), self.b.literal(b_bit)) for a_bit, b_bit in candidates]
+            if not pairs:
+                break
+            proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"boundary{attempt}")
+            easy |= proved
+            failed |= {key for key, _ in left}
+            say(f"boundary round {attempt}: {len(gates)} gates, {len(pairs)} functional matches tried, "
+                f"{len(proved)} proved at sign-off's effort")
+        self.boundary, self.gates = boundary, gates
+        return boundary, gates
+
+    # Cones of endpoints that are hard to prove take no functional match, so that they
+    # come out with the new netlist's structure down to nets that both netlists share
+    def walk(self, targets, easy, failed):
+        b = self.b
+        boundary = {}
+        gates = {}
+        candidates = set()
+        self.target_nets = {}
+        strict_stack = []
+        stack = []
+        hard = set(self.c.hard)
+        for key in targets:
+            for instance, pin, bit in self.endpoint_nets(b, key):
+                self.target_nets[key] = bit
+                (strict_stack if key in hard else stack).append(bit)
+        for database_bit, b_bit, fixed in self.fixes:
+            stack.append(b.resolve(b_bit))
+        seen = set()
+        for strict, pending in ((True, strict_stack), (False, stack)):
+            while pending:
+                bit = pending.pop()
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                driver = b.drivers.get(bit)
+                if driver is None:
+                    raise ConeError(f"net {bit} of the new netlist has no driver")
+                if driver[0] == "port" or b.kinds[driver[1]] != "logic":
+                    boundary[bit] = ("cut", driver)
+                    continue
+                found = self.by_literal.get(b.literal(bit))
+                if found:
+                    boundary[bit] = ("net", found[1])
+                    continue
+                signature = None if strict else self.by_signature.get(self.graph.value(b.literal(bit)))
+                if signature:
+                    pair = (signature[1], bit)
+                    if pair in easy:
+                        boundary[bit] = ("net", signature[1])
+                        continue
+                    if pair not in failed:
+                        candidates.add(pair)
+                name = driver[1]
+                master, connections = b.netlist.instances[name]
+                gates[name] = master
+                for pin in self.cells[master].inputs:
+                    for source in connections.get(pin, []):
+                        pending.append(b.resolve(source))
+        return boundary, gates, candidates
+
+    # Database pins that the target endpoints now take their value on. A chain of
+    # buffers that serves only that pin (hold buffers) is kept: its first input is moved.
+    def database_pin(self, key):
+        a = self.a
+        instance, pin = a.endpoint_pins.get(key, (None, None))
+        if key.startswith("reg:") and key not in a.endpoints:
+            return None
+        if instance is None:
+            if not key.startswith("port:"):
+                raise ConeError(f"endpoint {key} has no place in the database")
+            bit = key[len("port:"):]
+            reference = ("port", bit)
+            net = bit
+        else:
+            master, connections = a.netlist.instances[instance]
+            if a.kinds[instance] == "macro":
+                name, offset, width = pin
+                net = connections[name][offset]
+                reference = ("pin", instance, name, offset, width)
+            else:
+                name = "ENA" if a.kinds[instance] == "gate" else "D"
+                net = connections[name][0]
+                reference = ("pin", instance, name, 0, 1)
+        while True:
+            driver = a.drivers.get(net)
+            loads = a.loads.get(net, [])
+            if driver is None or driver[0] != "pin" or len(loads) != 1:
+                break
+            master, connections = a.netlist.instances[driver[1]]
+            if not BUFFER.match(master) or a.kinds[driver[1]] != "logic":
+                break
+            reference = ("pin", driver[1], "A", 0, 1)
+            net = connections["A"][0]
+        return reference, net
+
+    # Logic gates of the database that no endpoint reads once the targets are moved
+    def live_gates(self, moved, roots):
+        a = self.a
+        live = set()
+        stack = list(roots)
+        for name, (master, connections) in a.netlist.instances.items():
+            kind = a.kinds[name]
+            if kind in ("register", "gate", "macro"):
+                cell = self.cells[master]
+                for pin in cell.inputs:
+                    for offset, bit in enumerate(connections.get(pin, [])):
+                        if (name, pin, offset) not in moved:
+                            stack.append(bit)
+        for port, direction in a.netlist.ports.items():
+            if direction == "output":
+                for bit in a.netlist.range_bits(port):
+                    if ("port", bit) not in moved:
+                        stack.append(bit)
+        seen = set()
+        while stack:
+            bit = a.resolve(stack.pop())
+            if bit in seen:
+                continue
+            seen.add(bit)
+            driver = a.drivers.get(bit)
+            if driver is None or driver[0] != "pin":
+                continue
+            name = driver[1]
+            if a.kinds[name] not in ("logic", "tie") or name in live:
+                continue
+            live.add(name)
+            master, connections = a.netlist.instances[name]
+            for pin in self.cells[master].inputs:
+                if (name, pin, 0) not in moved:
+                    stack.extend(connections.get(pin, []))
+        return live
+
+    def plan(self):
+        a, b = self.a, self.b
+        # Collapse the new netlist's buffers into their inputs
+        alias = {}
+        for name, master in list(self.gates.items()):
+            if family(master) == "BUF":
+                alias[b.netlist.instances[name][1]["Y"][0]] = b.resolve(b.netlist.instances[name][1]["A"][0])
+                del self.gates[name]
+
+        def source(bit):
+            bit = b.resolve(bit)
+            while bit in alias:
+                bit = alias[bit]
+            return bit
+
+        new_registers = sorted({key.split(":")[1] for key in self.c.new if key.startswith("reg:")})
+        # Endpoints moved in the database
+        moved = {}
+        for key in self.targets():
+            if key.split(":")[1] in new_registers:
+                continue
+            found = self.database_pin(key)
+            if found is None:
+                raise ConeError(f"endpoint {key} has no pin in the database")
+            reference, old_net = found
+            target = source(self.target_nets[key])
+            if reference[0] == "port":
+                moved[("port", reference[1])] = target
+            else:
+                moved[(reference[1], reference[2], reference[3])] = target
+        for database_bit, b_bit, fixed in self.fixes:
+            for load in a.loads.get(database_bit, []):
+                key = ("port", load[1]) if load[0] == "port" else (load[1], load[2], load[3])
+                moved.setdefault(key, source(b_bit))
+        roots = [self.boundary[bit][1] for bit in self.boundary if self.boundary[bit][0] == "net"]
+        live_before = self.live_gates({}, [])
+        live_after = self.live_gates(moved, roots)
+        dead = sorted(live_before - live_after)
+        say(f"{len(moved)} database pins move to new sources; {len(dead)} database gates fall dead")
+        self.moved, self.dead, self.alias, self.source = moved, dead, alias, source
+        self.new_registers = new_registers
+
+
+    # Where each net of the patch comes from in the database
+    def implementation(self, bit):
+        a, b = self.a, self.b
+        bit = self.source(bit)
+        if bit in self.gate_outputs:
+            return ("new", self.net_names[bit])
+        entry = self.boundary.get(bit)
+        if entry is None:
+            raise ConeError(f"net {bit} of the new netlist is neither built nor found in the database")
+        if entry[0] == "net":
+            driver = a.drivers[a.resolve(entry[1])]
+            if driver[0] == "port":
+                return ("port", driver[1])
+            _, name, pin, offset, width = driver
+            return ("drv", name, a.pin_label(name, pin, offset, width))
+        driver = entry[1]
+        if driver[0] == "port":
+            if driver[1] not in a.drivers or a.drivers[driver[1]][0] != "port":
+                raise ConeError(f"input {driver[1]} of the new netlist is no input of the database")
+            return ("port", driver[1])
+        _, name, pin, offset, width = driver
+        if b.kinds[name] in ("register", "gate"):
+            if name in self.new_registers:
+                return ("new", self.net_names[bit])
+            original = a.registers.get(name)
+            if original is None:
+                raise ConeError(f"register {name} of the new netlist has no partner in the database")
+            a_master = a.netlist.instances[original][0]
+            b_master = b.netlist.instances[name][0]
+            if self.cells[a_master].outputs.get(pin) != self.cells[b_master].outputs.get(pin):
+                raise ConeError(f"{original}/{pin} ({a_master}) differs from {name}/{pin} ({b_master})")
+            return ("drv", original, pin)
+        if name not in a.netlist.instances:
+            raise ConeError(f"macro {name} of the new netlist is not in the database")
+        return ("drv", name, b.pin_label(name, pin, offset, width))
+
+    def position(self, reference, places):
+        if reference[0] == "drv":
+            return self.placement.at(reference[1])
+        if reference[0] == "port":
+            return self.placement.ports[reference[1]]
+        return places.get(reference[1])
+
+    # Place every gate of the patch at the mean of what it connects to, then give it the
+    # nearest free cell of its function within reach: a database gate that the patch frees,
+    # or a spare. The rest are new cells at their places.
+    def assign(self):
+        a, b = self.a, self.b
+        used_names = set(a.drivers) | set(a.netlist.instances)
+        self.gate_outputs = {}
+        self.net_names = {}
+
+        def fresh(name):
+            base = "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_")
+            candidate = base
+            count = 0
+            while candidate in used_names:
+                count += 1
+                candidate = f"{base}_{count}"
+            used_names.add(candidate)
+            return candidate
+
+        for name in sorted(self.gates):
+            master, connections = b.netlist.instances[name]
+            for pin, function in self.cells[master].outputs.items():
+                for bit in connections.get(pin, []):
+                    bit = b.resolve(bit)
+                    self.gate_outputs[bit] = (name, pin)
+                    self.net_names[bit] = fresh(bit)
+        for register in self.new_registers:
+            master, connections = b.netlist.instances[b.registers[register]]
+            for pin in self.cells[master].outputs:
+                for bit in connections.get(pin, []):
+                    self.net_names[b.resolve(bit)] = fresh(bit)
+
+        # Inputs of each gate and new register, and the database pins that each net reaches
+        inputs = {}
+        for name in self.gates:
+            master, connections = b.netlist.instances[name]
+            inputs[name] = {pin: self.implementation(connections[pin][0]) for pin in self.cells[master].inputs
+                            if connections.get(pin)}
+        self.register_inputs = {}
+        for register in self.new_registers:
+            instance = b.registers[register]
+            master, connections = b.netlist.instances[instance]
+            self.register_inputs[register] = {pin: self.implementation(connections[pin][0])
+                                              for pin in self.cells[master].inputs if pin != "CLK"}
+        self.inputs = inputs
+        readers = {}
+        for name, pins in list(inputs.items()) + list(self.register_inputs.items()):
+            for reference in pins.values():
+                if reference[0] == "new":
+                    readers.setdefault(reference[1], []).append(("gate", name))
+        self.moves = {}
+        for key, target in self.moved.items():
+            reference = self.implementation(target)
+            self.moves[key] = reference
+            if reference[0] == "new":
+                anchor = ("port", key[1]) if key[0] == "port" else ("drv", key[0], key[1])
+                readers.setdefault(reference[1], []).append(("pin", anchor))
+        drivers_of = {}
+        for bit, (name, pin) in self.gate_outputs.items():
+            drivers_of[self.net_names[bit]] = name
+        for register in self.new_registers:
+            master, connections = b.netlist.instances[b.registers[register]]
+            for pin in self.cells[master].outputs:
+                for bit in connections.get(pin, []):
+                    drivers_of[self.net_names[b.resolve(bit)]] = register
+
+        # Relax the places of gates and new registers
+        movable = sorted(self.gates) + list(self.new_registers)
+        places = {}
+        outputs_of = {}
+        for net, driver in drivers_of.items():
+            outputs_of.setdefault(driver, []).append(net)
+        center = self.placement.center
+        for name in movable:
+            places[name] = center
+        for _ in range(60):
+            for name in movable:
+                points = []
+                for reference in (inputs.get(name) or self.register_inputs.get(name, {})).values():
+                    if reference[0] == "new":
+                        points.append(places[drivers_of[reference[1]]])
+                    else:
+                        points.append(self.position(reference, places))
+                for net in outputs_of.get(name, []):
+                    for kind, reader in readers.get(net, []):
+                        points.append(places[reader] if kind == "gate" else self.position(reader, places))
+                if points:
+                    places[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        # Free cells by function: gates that the patch leaves dead, and spares
+        free = {}
+        for name in self.dead:
+            master = a.netlist.instances[name][0]
+            free.setdefault(family(master), []).append(("reuse", name))
+        for name, (master, connections) in a.netlist.instances.items():
+            if name.startswith("spare_") and a.kinds[name] == "logic":
+                free.setdefault(family(master), []).append(("spare", name))
+        choices = []
+        for name in self.gates:
+            wanted = family(self.gates[name])
+            gx, gy = places[name]
+            for how, cell in free.get(wanted, []):
+                if set(self.cells[a.netlist.instances[cell][0]].inputs) != set(self.cells[self.gates[name]].inputs):
+                    continue
+                cx, cy = self.placement.at(cell)
+                distance = abs(cx - gx) + abs(cy - gy)
+                if distance <= self.reach:
+                    choices.append((distance, name, how, cell))
+        choices.sort()
+        self.cell_of = {}
+        taken = set()
+        for distance, name, how, cell in choices:
+            if name in self.cell_of or cell in taken:
+                continue
+            self.cell_of[name] = (how, cell, distance)
+            taken.add(cell)
+        for name in sorted(self.gates):
+            if name not in self.cell_of:
+                self.cell_of[name] = ("new", fresh(name), 0.0)
+        # New registers take the nearest spare flop of their kind
+        self.register_cell = {}
+        for register in self.new_registers:
+            master = b.netlist.instances[b.registers[register]][0]
+            gx, gy = places[register]
+            best = None
+            for name, (a_master, _) in a.netlist.instances.items():
+                if name.startswith("spare_") and family(a_master) == family(master) and name not in taken:
+                    cx, cy = self.placement.at(name)
+                    distance = abs(cx - gx) + abs(cy - gy)
+                    if best is None or distance < best[0]:
+                        best = (distance, name)
+            if best is None:
+                raise ConeError(f"no spare flop for the new register {register}")
+            taken.add(best[1])
+            self.register_cell[register] = best[1]
+        self.places = places
+        self.removed = sorted(name for name in self.dead if name not in taken)
+
+    # The database's netlist as the plan leaves it
+    def patched_netlist(self):
+        a, b = self.a, self.b
+        netlist = a.netlist.copy("patched netlist")
+        instances = netlist.instances
+
+        def bit_of(reference):
+            if reference[0] == "new":
+                return reference[1]
+            if reference[0] == "port":
+                return reference[1]
+            name, label = reference[1], reference[2]
+            pin, index = (label.split("[")[0], int(label.split("[")[1].rstrip("]"))) if "[" in label else (label, None)
+            bits = a.netlist.instances[name][1][pin]
+            return bits[0] if index is None else bits[len(bits) - 1 - index]
+
+        for name in self.removed:
+            del instances[name]
+        connections_of = {}
+        for name in sorted(self.gates):
+            how, cell, distance = self.cell_of[name]
+            master, connections = b.netlist.instances[name]
+            pins = {pin: [bit_of(reference)] for pin, reference in self.inputs[name].items()}
+            for pin in self.cells[master].outputs:
+                pins[pin] = [self.net_names[b.resolve(bit)] for bit in connections.get(pin, [])]
+            if how == "new":
+                instances[cell] = (master, pins)
+            else:
+                instances[cell] = (instances[cell][0], pins)
+        for register, spare in self.register_cell.items():
+            master, connections = b.netlist.instances[b.registers[register]]
+            spare_master, spare_connections = instances.pop(spare)
+            pins = {"CLK": spare_connections["CLK"]}
+            pins.update({pin: [bit_of(reference)] for pin, reference in self.register_inputs[register].items()})
+            for pin in self.cells[master].outputs:
+                pins[pin] = [self.net_names[b.resolve(bit)] for bit in connections.get(pin, [])]
+            instances[b.registers[register]] = (spare_master, pins)
+        for key, reference in self.moves.items():
+            if key[0] == "port":
+                # An output port moved onto another net: the port's own net is driven anew
+                netlist.assigns.append((key[1], bit_of(reference)))
+                continue
+            name, pin, offset = key
+            instances[name][1][pin][offset] = bit_of(reference)
+        for original, new in self.c.renames.items():
+            instances[new] = instances.pop(original)
+        return netlist
+
+    def write_report(self, path):
+        hows = self.counts()
+        lines = [
+            f"endpoints changed {len(self.c.changed) + sum(len(fixed) for _, _, fixed in self.fixes)}",
+            f"endpoints hard to prove {len(self.c.hard)}",
+            f"endpoints new {len([key for key in self.c.new if ':kind:' not in key])}",
+            f"registers renamed {len(self.c.renames)}",
+            f"rectified nets {len(self.fixes)}",
+            f"gates built {len(self.gates)}",
+            f"cells reused {hows.get('reuse', 0)}",
+            f"spares used {hows.get('spare', 0) + len(self.register_cell)}",
+            f"cells added {hows.get('new', 0)}",
+            f"cells removed {len(self.removed)}",
+            f"pins moved {len(self.moves)}",
+        ]
+        for register, spare in sorted(self.register_cell.items()):
+            lines.append(f"new register {register} on spare {spare}")
+        for original, new in sorted(self.c.renames.items()):
+            lines.append(f"register {original} renamed {new}")
+        for database_bit, b_bit, fixed in self.fixes:
+            lines.append(f"rectified {database_bit} by {b_bit}, {len(fixed)} endpoints")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        for line in lines:
+            say(line)
+
+    def counts(self):
+        hows = {}
+        for how, cell, distance in self.cell_of.values():
+            hows[how] = hows.get(how, 0) + 1
+        return hows
+
+    def write_tcl(self, path):
+        a, b = self.a, self.b
+
+        def ref(reference):
+            if reference[0] == "new":
+                return f"{{new {reference[1]}}}"
+            if reference[0] == "port":
+                return f"{{port {{{reference[1]}}}}}"
+            return f"{{drv {{{reference[1]}}} {{{reference[2]}}}}}"
+
+        lines = ["# Generated by flow/slc_bank_eco/plan.py", ""]
+        lines.append("set eco_renames {")
+        for original, new in sorted(self.c.renames.items()):
+            lines.append(f"  {{{{{original}}} {{{new}}}}}")
+        for register, spare in sorted(self.register_cell.items()):
+            lines.append(f"  {{{{{spare}}} {{{b.registers[register]}}}}}")
+        lines.append("}")
+        lines.append("set eco_cells {")
+        for name in sorted(self.gates):
+            how, cell, distance = self.cell_of[name]
+            x, y = self.places[name]
+            lines.append(f"  {{{how} {{{cell}}} {self.gates[name]} {x:.3f} {y:.3f} {{{name}}}}}")
+        for register, spare in sorted(self.register_cell.items()):
+            x, y = self.places[register]
+            lines.append(f"  {{register {{{b.registers[register]}}} {a.netlist.instances[spare][0]} {x:.3f} {y:.3f} "
+                         f"{{{register}}}}}")
+        lines.append("}")
+        lines.append("set eco_connections {")
+        for name in sorted(self.gates):
+            how, cell, distance = self.cell_of[name]
+            master, connections = b.netlist.instances[name]
+            for pin, reference in sorted(self.inputs[name].items()):
+                lines.append(f"  {{{{{cell}}} {pin} {ref(reference)}}}")
+            for pin in self.cells[master].outputs:
+                for bit in connections.get(pin, []):
+                    lines.append(f"  {{{{{cell}}} {pin} {{new {self.net_names[b.resolve(bit)]}}}}}")
+        for register in self.new_registers:
+            cell = b.registers[register]
+            master, connections = b.netlist.instances[cell]
+            for pin, reference in sorted(self.register_inputs[register].items()):
+                lines.append(f"  {{{{{cell}}} {pin} {ref(reference)}}}")
+            for pin in self.cells[master].outputs:
+                for bit in connections.get(pin, []):
+                    lines.append(f"  {{{{{cell}}} {pin} {{new {self.net_names[b.resolve(bit)]}}}}}")
+        lines.append("}")
+        lines.append("set eco_moves {")
+        for key, reference in sorted(self.moves.items(), key=lambda item: str(item[0])):
+            if key[0] == "port":
+                lines.append(f"  {{port {{{key[1]}}} {ref(reference)}}}")
+            else:
+                label = a.pin_label(key[0], key[1], key[2], len(a.netlist.instances[key[0]][1][key[1]]))
+                lines.append(f"  {{pin {{{key[0]}}} {{{label}}} {ref(reference)}}}")
+        lines.append("}")
+        lines.append("set eco_removed {")
+        for name in self.removed:
+            lines.append(f"  {{{name}}}")
+        lines.append("}")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan the functional ECO of the bank")
+    parser.add_argument("--database", required=True, help="netlist written from the signed-off database")
+    parser.add_argument("--old", required=True, help="synthesis netlist of the signed-off bank")
+    parser.add_argument("--new", required=True, help="synthesis netlist of the patched RTL")
+    parser.add_argument("--cells", required=True, help="placement listing of the signed-off database")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--reach", type=float, default=30.0)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+
+    cells = cones.load_cells(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    say("compare the signed-off synthesis netlist with the new one")
+    synthesis = cones.Comparison(args.old, args.new, cells, args.work, HELD, EXCLUDED_OUTPUTS, SPARES, name="synthesis")
+    say("compare the database with the new netlist")
+    comparison = cones.Comparison(args.database, args.new, cells, args.work, HELD, EXCLUDED_OUTPUTS, SPARES)
+
+    # The database is the signed-off synthesis netlist after layout, so both must name the
+    # same changed endpoints and registers
+    if synthesis.renames != comparison.renames:
+        raise ConeError(f"register pairs differ: synthesis {synthesis.renames}, database {comparison.renames}")
+    if (synthesis.changed, synthesis.new) != (comparison.changed, comparison.new):
+        only = sorted(set(synthesis.changed) ^ set(comparison.changed))
+        raise ConeError(f"the synthesis netlists and the database differ in changed endpoints: {only[:5]}")
+    with open(os.path.join(args.work, "changed.txt"), "w") as handle:
+        for key in comparison.changed:
+            handle.write(f"changed {key}\n")
+        for key in comparison.new:
+            handle.write(f"new {key}\n")
+        for key in comparison.hard:
+            handle.write(f"hard {key}\n")
+    placement = Placement(args.cells)
+    planner = Planner(comparison, placement, args.reach)
+    planner.levelize()
+    planner.rectify()
+    planner.index_database()
+
+    # Build, then prove the patched netlist against the new one at sign-off's effort. An
+    # endpoint left open there is built from the new netlist's structure in the next round.
+    for attempt in range(6):
+        planner.cones()
+        planner.plan()
+        planner.assign()
+        say(f"round {attempt}: {len(planner.gates)} gates: {planner.counts()}, {len(planner.removed)} removed")
+        check = cones.Comparison(planner.patched_netlist(), comparison.b_netlist, cells, args.work, HELD,
+                                 EXCLUDED_OUTPUTS, SPARES, retry=False, name=f"patched{attempt}")
+        if check.changed or check.new or check.gone:
+            raise ConeError(f"the patched netlist differs from the new one: {(check.changed + check.new + check.gone)[:5]}")
+        if not check.undecided:
+            break
+        comparison.hard = sorted(set(comparison.hard) | set(check.undecided))
+        say(f"round {attempt}: {len(check.undecided)} endpoints left open, built from the new structure next")
+    else:
+        raise ConeError("the patched netlist still has endpoints that are not proved")
+    planner.write_tcl(os.path.join(args.work, "plan.tcl"))
+    planner.write_report(os.path.join(args.work, "plan.txt"))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except ConeError as error:
+        say(f"FAIL: {error}")
+        sys.exit(1)
