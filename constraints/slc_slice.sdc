@@ -22,10 +22,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# The slice's own timing views leave it out, because the chip derates them itself.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
 
 # Transition limit
 # The blocks' timing views carry no slew limit on their pins, so the nets that join only
@@ -38,7 +41,7 @@ set_max_transition 320 [current_design]
 # The SRAMs ship one view, so they take a 10% derate. They are present only where
 # the hardened blocks are read flat.
 set typical_only [get_lib_cells -quiet */fakeram*]
-if {[llength $typical_only] > 0} {
+if {[llength $typical_only] > 0 && ![info exists ::env(ABSTRACT_VIEW)]} {
   set_timing_derate -early 0.90 -cell_delay $typical_only
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
@@ -68,7 +71,12 @@ if {!$scan_free} {
 set_case_analysis 0 [get_pins {u_hub/rsp_status[15]}]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's own timing views leave out the clock drivers, because the timing model
+# would add their delay to every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers

@@ -93,39 +93,12 @@ foreach lib $::env(HANDOFF_BLOCK_LIBS) {
 read_db $source/final.odb
 read_spef $source/final.spef
 
-# Keep the driving cell off the clock ports
-# The SDC drives every input through BUFx4, clocks included, and write_timing_model
-# would add that buffer's delay to every arc. Each call is passed on without the clock
-# ports, as the partitions' SDCs do under ABSTRACT_VIEW.
-rename ::sta::set_driving_cell ::sta::set_driving_cell_all
-proc ::sta::set_driving_cell {args} {
-  set ports [lindex $args end]
-  set data [all_inputs -no_clocks]
-  set kept {}
-  foreach port $ports {
-    if {$port in $data} {
-      lappend kept $port
-    }
-  }
-  set dropped [expr {[llength $ports] - [llength $kept]}]
-  if {$dropped > 0} {
-    puts "abstract: driving cell left off $dropped clock ports"
-  }
-  if {[llength $kept] > 0} {
-    ::sta::set_driving_cell_all {*}[lrange $args 0 end-1] $kept
-  }
-}
-rename ::set_driving_cell {}
-interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
-
-# Read the functional mode's constraints on the built tree
+# Read the functional mode's constraints on the built tree. Under ABSTRACT_VIEW the SDC
+# leaves out the clock drivers and the derates, as the partitions' SDCs do.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $root/constraints/slc_slice.sdc
 set_propagated_clock [all_clocks]
-
-# Take the derates out, as in the partitions' views, because the chip derates the view
-unset_timing_derate
 
 write_timing_model -library_name slc_slice_$view -cell_name slc_slice $out/slc_slice_$view.lib.tmp
 file rename -force $out/slc_slice_$view.lib.tmp $out/slc_slice_$view.lib

@@ -456,6 +456,340 @@ foreach corner {slow fast} {
       [pin_arrival [iterm_name $iterm] $corner] [block_arrival $iterm $corner]]
   }
 }
+# Bring the port registers within 25 ps of their mean at SS. The ungated registers
+# hang on an H-tree of the whole strip, so the ones at its far ends came 50 to 190 ps
+# after the mean, against the specification's 50 ps for registers on port paths. A late
+# register is moved to the nearest ungated clock net that arrives early enough, with
+# delay buffers in front of it; an early one gets delay buffers alone.
+proc port_registers { } {
+  set_case_analysis 0 [get_ports scan_en]
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -to [get_clocks clk] -path_delay min_max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] && [regexp {^(SDF|DFF|ASYNC)} [get_property [$pin instance] ref_name]] } {
+      dict set pins [[sta::sta_to_db_inst [$pin instance]] findITerm CLK] 1
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+
+  # Every register in the fan-in of an output counts, timed or not
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if { [regexp {/CLK$} [get_full_name $pin]] && [regexp {^(SDF|DFF|ASYNC)} [get_property [$pin instance] ref_name]]
+         && "clk" in [lmap clock [get_property $pin clocks] { get_property $clock name }] } {
+      dict set pins [sta::sta_to_db_pin $pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc mean_arrival { iterms corner } {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr { $sum + [pin_arrival [iterm_name $iterm] $corner] }]
+  }
+  return [expr { $sum / [llength $iterms] }]
+}
+
+# Ungated clock nets of the tree, with their driver's output arrival at SS
+proc ungated_clock_nets { clock_net } {
+  set nets {}
+  set pending [list $clock_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc distance_to_net { net x y } {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok ix iy
+    if { $ok } {
+      set best [expr { min($best, abs($ix - $x) + abs($iy - $y)) }]
+    }
+  }
+  return $best
+}
+
+set port_pins [port_registers]
+set port_mean [mean_arrival $port_pins slow]
+puts [format "port registers: %d, mean %.1f ps at SS before alignment" [llength $port_pins] $port_mean]
+set moved 0
+set port_delays 0
+# Each round decides from the arrivals at its start and estimates the wires once at its
+# end, so that a register moved to a net and the registers already on it are set right
+# in the next round
+foreach round {0 1 2 3 4 5} {
+  # Legalize the last round's buffers first, because at 86% utilization the placer
+  # moves some of them several um from the register and delays it again
+  detailed_placement
+  estimate_parasitics -placement
+  set port_mean [mean_arrival $port_pins slow]
+
+  # Ungated nets early enough to take a late register, with their driver's arrival
+  set early_nets {}
+  foreach net [ungated_clock_nets $clock_net] {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set source [pin_arrival [iterm_name $driver] slow]
+    if { $source <= $port_mean - 20.0 } {
+      lappend early_nets [list $net $source]
+    }
+  }
+  set arrivals [lmap iterm $port_pins { pin_arrival [iterm_name $iterm] slow }]
+  set changes 0
+  foreach iterm $port_pins arrival $arrivals {
+    set pin [iterm_name $iterm]
+    set inst [$iterm getInst]
+    if { $arrival > $port_mean + 25.0 } {
+      # Take out this step's own delay buffer in front of a late register first,
+      # about 20 ps
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver != "NULL" && [string match portdelay_* [[$driver getInst] getName]] } {
+        set buffer [$driver getInst]
+        set output [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm A] getNet]
+        if { [llength [$output getITerms]] == 1 } {
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        }
+        incr changes
+        continue
+      }
+
+      # Move the register to an early net within 40 um, the latest such first, with
+      # delay buffers in front of it for the rest, at about 20 ps each
+      lassign [$inst getLocation] x y
+      set best {}
+      foreach entry $early_nets {
+        lassign $entry net source
+        if { [distance_to_net $net $x $y] > [ord::microns_to_dbu 40] } {
+          continue
+        }
+        if { $best eq {} || $source > [lindex $best 1] } {
+          set best [list $net $source]
+        }
+      }
+      if { $best eq {} } {
+        puts "port registers: no earlier net within 40 um for $pin"
+        continue
+      }
+      lassign $best net source
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+      incr changes
+      set count [expr { int(($port_mean - $source) / 20.0) - 2 }]
+    } elseif { $arrival < $port_mean - 25.0 } {
+      # Delay buffers in front of an early register
+      set count [expr { max(1, int(($port_mean - 10.0 - $arrival) / 20.0)) }]
+      incr changes
+    } else {
+      continue
+    }
+    for { set k 0 } { $k < $count } { incr k } {
+      delay_in_front $iterm portdelay_$port_delays
+      incr port_delays
+    }
+  }
+  puts "port registers: round $round, mean [format %.1f $port_mean] ps, $changes registers changed"
+  if { $changes == 0 } {
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set values [lsort -real [lmap iterm $port_pins { pin_arrival [iterm_name $iterm] $corner }]]
+  puts [format "port registers at %s: mean %.1f ps, %.1f to %.1f ps" $corner [mean_arrival $port_pins $corner] \
+    [lindex $values 0] [lindex $values end]]
+}
+puts "port registers: $moved moved to earlier nets, $port_delays delay buffers"
+set port_mean [mean_arrival $port_pins slow]
+foreach iterm $port_pins {
+  set arrival [pin_arrival [iterm_name $iterm] slow]
+  if { abs($arrival - $port_mean) > 40.0 } {
+    puts [format "port registers: %s at %.1f ps, mean %.1f ps" [iterm_name $iterm] $arrival $port_mean]
+  }
+}
+
+# Stitch the core clock's scan chain again, by leaf clock net. The placement stage
+# stitched it as a serpentine over bands of the strip, so that neighbours in the chain
+# hung on different leaves of the tree, and hold repair at global route put 4,746 of its
+# 7,577 buffers on the links from one flop's QN to the next one's SI, nearly all in the
+# band beside the hub. Flops that share a leaf net now follow one another, and the
+# leaves follow a serpentine over bands 20 um tall by their centres.
+proc restitch_core_chain { clock_net bit } {
+  set block [ord::get_db_block]
+  set band [ord::microns_to_dbu 20]
+
+  # Chain flops by leaf net
+  set leaves {}
+  set count 0
+  foreach iterm [lindex [tree_sinks $clock_net] 0] {
+    set inst [$iterm getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      dict lappend leaves [[$iterm getNet] getName] $inst
+      incr count
+    }
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      incr scan_flops
+    }
+  }
+  set ring_flops 0
+  foreach iterm [lindex [tree_sinks [[$block findBTerm ring_clk] getNet]] 0] {
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      incr ring_flops
+    }
+  }
+  if { $count + $ring_flops != $scan_flops } {
+    error "scan: $count flops on clk and $ring_flops on ring_clk, but $scan_flops scan flops"
+  }
+
+  # Head net after scan_in's port buffers, and the pin that takes the chain's end
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set head {}
+  for { set depth 0 } { $depth < 8 && $head eq {} } { incr depth } {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI" } {
+        set head $net
+      } elseif { [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if { $head eq {} } {
+      if { $next eq {} } {
+        error "scan: no chain head behind scan_in\[$bit\]"
+      }
+      set net $next
+    }
+  }
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set tail_pin $port
+  set net [$port getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      error "scan: scan_out\[$bit\] has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if { [string match SDFH* [$master getName]] } {
+      break
+    }
+    if { ![regexp {^BUF} [$master getName]] } {
+      error "scan: scan_out\[$bit\] is driven by [$master getName]"
+    }
+    set tail_pin [[$driver getInst] findITerm A]
+    set net [$tail_pin getNet]
+  }
+
+  # Order the leaves by their centres, and the flops of a leaf by place
+  proc serpentine { items band } {
+    set keyed [lmap item $items {
+      lassign $item object x y
+      set row [expr { $y / $band }]
+      list $object $row [expr { $row % 2 ? -$x : $x }]
+    }]
+    return [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $item 0 }]
+  }
+  set centres {}
+  dict for {leaf insts} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set x [expr { $x + $ix }]
+      set y [expr { $y + $iy }]
+    }
+    lappend centres [list $leaf [expr { $x / [llength $insts] }] [expr { int($y / [llength $insts]) }]]
+  }
+  set chain {}
+  foreach leaf [serpentine $centres $band] {
+    set items [lmap inst [dict get $leaves $leaf] { concat [list $inst] [$inst getLocation] }]
+    lappend chain {*}[serpentine $items [ord::microns_to_dbu 1.08]]
+  }
+
+  # No chain ends on a synchronizer's first stage
+  set last [expr { [llength $chain] - 1 }]
+  if { [string match *stage1* [[lindex $chain $last] getName]] } {
+    for { set j [expr { $last - 1 }] } { $j >= 0 } { incr j -1 } {
+      if { ![string match *stage1* [[lindex $chain $j] getName]] } {
+        set chain [concat [lreplace $chain $j $j] [list [lindex $chain $j]]]
+        break
+      }
+    }
+  }
+
+  # Wire the chain, and take out buffers left without a load
+  set previous $head
+  foreach flop $chain {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $tail_pin disconnect
+  $tail_pin connect $previous
+  set removed 0
+  for { set round 0 } { $round < 8 } { incr round } {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0) } {
+        lappend dead $inst
+      }
+    }
+    if { [llength $dead] == 0 } {
+      break
+    }
+    foreach inst $dead {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if { $output != "NULL" && [llength [$output getITerms]] == 0 } {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan chain $bit: [llength $chain] flops on [dict size $leaves] leaf nets, $removed unloaded buffers removed"
+}
+restitch_core_chain $clock_net 20
+estimate_parasitics -placement
+
 detailed_placement
 estimate_parasitics -placement
 report_stage 4_cts_tree
