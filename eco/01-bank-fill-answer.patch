@@ -1,15 +1,18 @@
 Bank: answer a lookup from the fill buffer (late change)
 
-A lookup whose line waits in the bank's fill buffer goes to the tag port in the cycle
-in which that fill writes the line into the data array. It reads the line back from
-the array in the next cycle and returns it as a hit, while the fill's tag write leaves
-the way invalid and its age move is dropped. The fill still frees and evicts its victim
-way. A lookup that comes too late for that cycle waits for the tag write as before.
+A lookup whose line waits in the bank's fill buffer no longer waits for that fill's
+tag write. It reads the tag port like any lookup but does not use the row, and in the
+stage after the compare its line is taken from the fill buffer into the raw line
+register, through the same error injection and check-bit decoding as a line read from
+the data array. The fill still runs and evicts its victim way, but its tag write leaves
+its way invalid and its age move is dropped. A lookup goes ahead of a fill that becomes
+ready after a free cycle of the tag port, so that it does not wait for its own fill.
 
-Cost: one flop (s1_answer in slc_bank_scheduler) and about 25 gates in
-slc_bank_scheduler, slc_bank_tag_match, slc_bank_tag_write, slc_bank_ages and
-slc_bank. No port of slc_bank changes and no wide multiplexer is added: the answered
-way's read shares the fill's early side of the data-array address multiplexer.
+Cost: three flops (s1_answer in slc_bank_scheduler and a cancel flag for each of the
+two fill buffer lines in slc_bank_fill_buffer), a 2:1 multiplexer on the 512 data and
+64 check bits in front of the check-bit decoders in slc_bank_data_path, and about 30
+gates of control in slc_bank_scheduler, slc_bank_fill_buffer, slc_bank_tag_match,
+slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
 
 --- a/rtl/slc_bank.sv
 +++ b/rtl/slc_bank.sv
@@ -21,84 +24,96 @@ way's read shares the fill's early side of the data-array address multiplexer.
    logic [WAYS*AGE_W-1:0]  s1_ages;
  
    // Way chosen, line on the data SRAM output
-@@ -105,6 +106,12 @@
+@@ -105,6 +106,14 @@
    logic [WAYS*AGE_W-1:0]  s2_ages;
    logic [WAYS*32-1:0]     s2_row;
  
-+  // Fill-buffer answer
-+  logic [FILL_SLOTS-1:0]  fill_writing;
-+  logic                   answer_cancel;
-+  logic [2:0]             written_way;
-+  logic                   written_dirty;
++  // Answer from the fill buffer
++  logic                   answer;
++  logic                   answer_slot;
++  logic [FILL_SLOTS-1:0]  fill_cancelled;
++  logic [FILL_SLOTS-1:0]  fill_line_dirty;
++  logic                   s2_answer;
++  logic                   install_cancelled;
 +
    // Data arrays
    logic [1:0]             data_read_en;
    logic [SET_W+1:0]       data_read_row;
-@@ -114,6 +121,14 @@
+@@ -114,6 +123,10 @@
    // Leave the chains to scan insertion
    assign scan_out = '0;
  
-+  // Mark the fill buffer line whose fill writes its line, and cancel that fill's
-+  // install when a lookup took the line in its stead
-+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_writing
-+    assign fill_writing[slot] = s2_valid && s2_fill && s2_index == 1'(slot);
-+  end
-+
-+  assign answer_cancel = s1_valid && s1_answer;
++  // Mark an answered lookup in the stage after the compare, where it is the only
++  // hit that writes no row
++  assign s2_answer = s2_valid && s2_hit && !s2_write;
 +
    // Register the command at the pin
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -202,6 +217,7 @@
-     .fill_issue    (fill_issue),
-     .s2_write      (s2_valid && s2_write),
-     .s2_set        (s2_line[SET_W-1:0]),
-+    .fill_writing  (fill_writing),
-     .tag_write_busy(tag_write_pending),
-     .sweep_en      (sweep_en),
-     .sweep_set     (sweep_set),
-@@ -215,6 +231,7 @@
+@@ -170,7 +183,13 @@
+     .issue       (fill_issue),
+     .lookup_line (in_line),
+     .lookup_match(in_match),
++    .answer      (answer),
++    .answer_slot (answer_slot),
++    .cancelled   (fill_cancelled),
++    .line_dirty  (fill_line_dirty),
+     .line_written(s2_valid && s2_fill),
++    .line_answered(s2_answer),
++    .answered_slot(s2_index),
+     .write_line  (fill_write_line),
+     .write_check (fill_write_check),
+     .fill_done   (fill_done),
+@@ -215,6 +234,9 @@
      .s1_dirty      (s1_dirty),
      .s1_pos        (s1_pos),
      .s1_oldest     (s1_oldest),
 +    .s1_answer     (s1_answer),
++    .answer        (answer),
++    .answer_slot   (answer_slot),
      .cmd_credit    (cmd_credit)
    );
  
-@@ -243,6 +260,9 @@
+@@ -243,6 +265,8 @@
      .s1_oldest      (s1_oldest),
      .tag_row        (tag_row),
      .set_ages       (s1_ages),
 +    .s1_answer      (s1_answer),
-+    .answer_way     (written_way),
-+    .answer_dirty   (written_dirty),
++    .answer_dirty   (fill_line_dirty[s1_index]),
      .data_read_en   (data_read_en),
      .data_read_row  (data_read_row),
      .s2_valid       (s2_valid),
-@@ -276,7 +296,8 @@
+@@ -276,7 +300,8 @@
      .update_set (s2_line[SET_W-1:0]),
      .update_ages(s2_ages),
      .update_way (s2_way),
 -    .update_pos (s2_fill ? s2_pos : 3'd7)
 +    .update_pos (s2_fill ? s2_pos : 3'd7),
-+    .update_cancel(answer_cancel)
++    .update_cancel(install_cancelled)
    );
  
    // Write the tag row back
-@@ -294,10 +315,13 @@
+@@ -294,10 +319,12 @@
      .s2_match_dirty(s2_match_dirty),
      .s2_way        (s2_way),
      .s2_row        (s2_row),
-+    .cancel        (answer_cancel),
++    .cancelled     (fill_cancelled),
      .write_en      (tag_write_en),
      .write_set     (tag_write_set),
      .write_row     (tag_write_row),
      .write_pending (tag_write_pending),
-+    .written_way   (written_way),
-+    .written_dirty (written_dirty),
++    .install_cancelled(install_cancelled),
      .fill_done     (fill_done)
    );
  
+@@ -314,6 +341,7 @@
+     .write_line  (fill_write_line),
+     .write_check (fill_write_check),
+     .err_inject  (inject),
++    .answer      (s2_answer),
+     .raw_data    (raw_data),
+     .raw_syndrome(raw_syndrome)
+   );
 --- a/rtl/slc_bank_ages.sv
 +++ b/rtl/slc_bank_ages.sv
 @@ -15,7 +15,8 @@
@@ -123,7 +138,7 @@ way's read shares the fill's early side of the data-array address multiplexer.
      end
    end
  
-+  // Drop the fill's move when a lookup took its line from the fill buffer
++  // Drop a fill's move when a lookup took its line from the fill buffer
 +  assign write_now = write_pending && !update_cancel;
 +
    // Write the set through its own clock gate
@@ -138,64 +153,210 @@ way's read shares the fill's early side of the data-array address multiplexer.
        .test_enable(scan_en),
        .gated_clk  (gated_clk)
      );
+--- a/rtl/slc_bank_data_path.sv
++++ b/rtl/slc_bank_data_path.sv
+@@ -15,6 +15,7 @@
+   input  logic [2*BEAT_W-1:0]   write_line,
+   input  logic [2*BEAT_W/8-1:0] write_check,
+   input  logic [1:0]            err_inject,
++  input  logic                  answer,
+ 
+   output logic [2*BEAT_W-1:0]   raw_data,
+   output logic [2*BEAT_W/8-1:0] raw_syndrome
+@@ -85,8 +86,10 @@
+     end
+   end
+ 
+-  assign read_data = read_group_q ? group_data[1] : group_data[0];
+-  assign read_check = read_group_q ? group_check[1] : group_check[0];
++  // Take an answered lookup's line from the fill buffer as it would be stored, so that
++  // it shows the same injected error and check as a hit on the installed line
++  assign read_data = answer ? stored_line : read_group_q ? group_data[1] : group_data[0];
++  assign read_check = answer ? write_check : read_group_q ? group_check[1] : group_check[0];
+ 
+   // Compute the syndromes
+   for (genvar word = 0; word < WORDS; word++) begin : g_syndrome
+@@ -103,7 +106,7 @@
+   // Hold the raw line for the two return beats
+   slc_clock_gate u_raw_gate (
+     .clk        (clk),
+-    .enable     (read_q),
++    .enable     (read_q || answer),
+     .test_enable(scan_en),
+     .gated_clk  (raw_clk)
+   );
+--- a/rtl/slc_bank_fill_buffer.sv
++++ b/rtl/slc_bank_fill_buffer.sv
+@@ -25,8 +25,14 @@
+ 
+   input  logic [BANK_LINE_W-1:0] lookup_line,
+   output logic [FILL_SLOTS-1:0]  lookup_match,
++  input  logic                   answer,
++  input  logic                   answer_slot,
++  output logic [FILL_SLOTS-1:0]  cancelled,
++  output logic [FILL_SLOTS-1:0]  line_dirty,
+ 
+   input  logic                   line_written,
++  input  logic                   line_answered,
++  input  logic                   answered_slot,
+   output logic [2*BEAT_W-1:0]    write_line,
+   output logic [2*BEAT_W/8-1:0]  write_check,
+ 
+@@ -45,6 +51,7 @@
+   logic                   beat_slot_ptr;
+   logic                   beat_half_ptr;
+   logic                   write_ptr;
++  logic                   line_slot;
+   logic [FILL_SLOTS-1:0]  present;
+   logic [FILL_SLOTS-1:0]  issued;
+   logic [1:0]             beat_in [FILL_SLOTS];
+@@ -118,16 +125,18 @@
+ 
+     assign load = alloc && alloc_ptr == 1'(slot);
+ 
+-    // Track the entry state
++    // Track the entry state. A lookup answered from the line cancels its install.
+     always_ff @(posedge clk) begin
+       if (!rst_n) begin
+         present[slot] <= 1'b0;
+         issued[slot] <= 1'b0;
+         beat_in[slot] <= '0;
++        cancelled[slot] <= 1'b0;
+       end else if (fill_done[slot]) begin
+         present[slot] <= 1'b0;
+         issued[slot] <= 1'b0;
+         beat_in[slot] <= '0;
++        cancelled[slot] <= 1'b0;
+       end else begin
+         if (load) begin
+           present[slot] <= 1'b1;
+@@ -138,6 +147,9 @@
+         if (beat_valid && beat_slot_ptr == 1'(slot)) begin
+           beat_in[slot][beat_half_ptr] <= 1'b1;
+         end
++        if (answer && answer_slot == 1'(slot)) begin
++          cancelled[slot] <= 1'b1;
++        end
+       end
+     end
+ 
+@@ -160,6 +172,7 @@
+     assign slot_line[slot] = line;
+     assign slot_dirty[slot] = dirty;
+     assign slot_pos[slot] = pos;
++    assign line_dirty[slot] = dirty;
+ 
+     // Store the beats with their check bits
+     for (genvar half = 0; half < 2; half++) begin : g_half
+@@ -184,7 +197,7 @@
+     end
+ 
+     // Match a lookup against a fill whose tag row is not yet written
+-    assign lookup_match[slot] = present[slot] && line == lookup_line;
++    assign lookup_match[slot] = present[slot] && !cancelled[slot] && line == lookup_line;
+   end
+ 
+   // Offer the oldest fill once both beats are in
+@@ -195,9 +208,11 @@
+   assign head_dirty = slot_dirty[issue_ptr];
+   assign head_pos = slot_pos[issue_ptr];
+ 
+-  // Read the oldest line not yet written
+-  assign write_line = {slot_data[write_ptr][1], slot_data[write_ptr][0]};
+-  assign write_check = {slot_check[write_ptr][1], slot_check[write_ptr][0]};
++  // Read the oldest line not yet written, or the line that answers a lookup. The two
++  // never fall in one cycle, because both take the stage after the compare.
++  assign line_slot = line_answered ? answered_slot : write_ptr;
++  assign write_line = {slot_data[line_slot][1], slot_data[line_slot][0]};
++  assign write_check = {slot_check[line_slot][1], slot_check[line_slot][0]};
+ 
+   // Return the credit with the tag write
+   always_ff @(posedge clk) begin
 --- a/rtl/slc_bank_scheduler.sv
 +++ b/rtl/slc_bank_scheduler.sv
-@@ -29,6 +29,7 @@
- 
-   input  logic                   s2_write,
-   input  logic [SET_W-1:0]       s2_set,
-+  input  logic [FILL_SLOTS-1:0]  fill_writing,
-   input  logic                   tag_write_busy,
- 
-   output logic                   sweep_en,
-@@ -44,6 +45,7 @@
+@@ -44,6 +44,9 @@
    output logic                   s1_dirty,
    output logic [AGE_W-1:0]       s1_pos,
    output logic [2:0]             s1_oldest,
 +  output logic                   s1_answer,
++  output logic                   answer,
++  output logic                   answer_slot,
  
    output logic                   cmd_credit
  );
-@@ -55,7 +57,9 @@
+@@ -55,7 +58,8 @@
    logic                   lookup_offered;
    logic [ENTRY_W-1:0]     lookup_entry;
    logic [BANK_LINE_W-1:0] lookup_line;
+-  logic                   lookup_waits;
 +  logic [FILL_SLOTS-1:0]  lookup_match;
-   logic                   lookup_waits;
 +  logic                   lookup_answers;
    logic                   lookup_hazard;
    logic                   lookup_ok;
    logic                   fill_ok;
-@@ -86,18 +90,25 @@
+@@ -86,28 +90,42 @@
    assign lookup_present = head_valid || (in_valid && !in_fill);
    assign lookup_entry = head_valid ? head_entry : in_entry;
    assign lookup_line = head_valid ? head_line : in_line;
 -  assign lookup_waits = head_valid ? |head_wait : |in_match;
 +  assign lookup_match = head_valid ? head_wait : in_match;
 +
-+  // Answer a lookup from the fill buffer while its fill writes the line. The lookup
-+  // reads the line back from the data array in the next cycle, while the fill's tag
-+  // write leaves the way invalid, so it never reads the stale row that the hazard
-+  // below guards against.
-+  assign lookup_answers = |(lookup_match & fill_writing);
-+  assign lookup_waits = |(lookup_match & ~fill_writing);
++  // Answer a lookup whose line waits in the fill buffer from there. It goes to the
++  // tag port like any lookup, but never uses the row that it reads, so the pending
++  // write of its set does not hold it back.
++  assign lookup_answers = |lookup_match;
++
++  always_comb begin
++    answer_slot = 1'b0;
++    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
++      if (lookup_match[slot]) answer_slot = 1'(slot);
++    end
++  end
  
    // Hold back an operation on the set whose tag write is pending
    assign lookup_hazard = s2_write && (head_valid ? s2_set == head_line[SET_W-1:0]
                                                   : s2_set == in_line[SET_W-1:0]);
 -  assign lookup_ok = port_free && lookup_present && !lookup_waits && !lookup_hazard;
-+  assign lookup_ok = port_free && lookup_present && !lookup_waits && (!lookup_hazard || lookup_answers);
++  assign lookup_ok = port_free && lookup_present && (!lookup_hazard || lookup_answers);
    assign fill_ok = port_free && fill_ready && !(s2_write && s2_set == fill_line[SET_W-1:0]);
  
    // Alternate between fills and lookups. The choice uses registered state only,
-   // so that it can steer the tag address early. A bypassing lookup that turns
-   // out to wait for a fill costs one edge, and the queue head then shows it.
+-  // so that it can steer the tag address early. A bypassing lookup that turns
+-  // out to wait for a fill costs one edge, and the queue head then shows it.
 -  assign lookup_offered = head_valid ? !(|head_wait) : in_valid && !in_fill;
-+  assign lookup_offered = head_valid ? !(|(head_wait & ~fill_writing)) : in_valid && !in_fill;
++  // so that it can steer the tag address early.
++  assign lookup_offered = lookup_present;
    assign choose_fill = fill_ready && (prefer_fill || !lookup_offered);
    assign go_fill = choose_fill && fill_ok;
    assign go_lookup = !choose_fill && lookup_ok;
-@@ -140,6 +151,7 @@
+ 
++  // Let a lookup go first after a free cycle of the port, so that a lookup meeting
++  // its own fill as that fill becomes ready goes ahead of it. A fill still waits for
++  // one lookup at most.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       prefer_fill <= 1'b0;
+     end else if (go_lookup) begin
+       prefer_fill <= 1'b1;
+-    end else if (go_fill) begin
++    end else if (port_free) begin
+       prefer_fill <= 1'b0;
+     end
+   end
+@@ -116,6 +134,7 @@
+   assign queue_pop = go_lookup && head_valid;
+   assign queue_push = in_valid && !in_fill && !(go_lookup && !head_valid);
+   assign fill_issue = go_fill;
++  assign answer = go_lookup && lookup_answers;
+ 
+   // Read the tag row
+   assign read_en = go_lookup || go_fill;
+@@ -136,10 +155,11 @@
+     s1_fill <= choose_fill;
+     s1_entry <= choose_fill ? fill_entry : lookup_entry;
+     s1_line <= choose_fill ? fill_line : lookup_line;
+-    s1_index <= fill_index;
++    s1_index <= choose_fill ? fill_index : answer_slot;
      s1_dirty <= fill_dirty;
      s1_pos <= fill_pos;
      s1_oldest <= fill_oldest;
@@ -205,56 +366,34 @@ way's read shares the fill's early side of the data-array address multiplexer.
  endmodule
 --- a/rtl/slc_bank_tag_match.sv
 +++ b/rtl/slc_bank_tag_match.sv
-@@ -16,6 +16,9 @@
+@@ -16,6 +16,8 @@
    input  logic [2:0]               s1_oldest,
    input  logic [WAYS*32-1:0]       tag_row,
    input  logic [WAYS*AGE_W-1:0]    set_ages,
 +  input  logic                     s1_answer,
-+  input  logic [2:0]               answer_way,
 +  input  logic                     answer_dirty,
  
    output logic [1:0]               data_read_en,
    output logic [SET_W+1:0]         data_read_row,
-@@ -48,6 +51,9 @@
+@@ -48,6 +50,7 @@
    logic [WAYS-1:0]  oldest;
    logic [WAYS-1:0]  first_invalid;
    logic             any_match;
 +  logic             tag_hit;
-+  logic             early_read;
-+  logic [2:0]       early_way;
    logic             any_invalid;
    logic [2:0]       match_way;
    logic [2:0]       invalid_way;
-@@ -69,6 +75,10 @@
+@@ -69,6 +72,9 @@
    assign any_match = |match;
    assign any_invalid = !(&way_valid);
  
-+  // Take an answered lookup's line from the way that its fill has just written, and
-+  // ignore the row that it read
++  // An answered lookup takes its line from the fill buffer and writes no row
 +  assign tag_hit = any_match && !s1_answer;
 +
    // Find the lowest invalid way
    always_comb begin
      first_invalid = '0;
-@@ -99,10 +109,13 @@
-              : any_invalid ? invalid_way : s1_oldest;
- 
-   // Read the hit, or for a fill the oldest way before the compare decides whether
--  // it is evicted. This keeps the fill's read off the compare path.
--  assign read_way = s1_fill ? s1_oldest[1:0] : match_way[1:0];
--  assign data_read_en[0] = s1_valid && (s1_fill ? !s1_oldest[2] : |match[3:0]);
--  assign data_read_en[1] = s1_valid && (s1_fill ? s1_oldest[2] : |match[7:4]);
-+  // it is evicted. This keeps the fill's read off the compare path. An answered
-+  // lookup's way is known as early, so it shares the fill's side of the multiplexer.
-+  assign early_read = s1_fill || s1_answer;
-+  assign early_way = s1_fill ? s1_oldest : answer_way;
-+  assign read_way = early_read ? early_way[1:0] : match_way[1:0];
-+  assign data_read_en[0] = s1_valid && (early_read ? !early_way[2] : |match[3:0]);
-+  assign data_read_en[1] = s1_valid && (early_read ? early_way[2] : |match[7:4]);
-   assign data_read_row = {s1_line[SET_W-1:0], read_way};
- 
-   // Capture the result
-@@ -122,11 +135,11 @@
+@@ -122,11 +128,11 @@
        s2_index <= s1_index;
        s2_dirty <= s1_dirty;
        s2_pos <= s1_pos;
@@ -265,28 +404,27 @@ way's read shares the fill's early side of the data-array address multiplexer.
        s2_evict <= evict;
        s2_way <= way;
 -      s2_match_dirty <= |(match & way_dirty);
-+      s2_match_dirty <= s1_answer ? answer_dirty : |(match & way_dirty);
++      s2_match_dirty <= |(match & way_dirty) || (s1_answer && answer_dirty);
        s2_victim_dirty <= |(oldest & way_dirty);
        s2_victim_line <= {oldest_tag, s1_line[SET_W-1:0]};
        s2_ages <= set_ages;
 --- a/rtl/slc_bank_tag_write.sv
 +++ b/rtl/slc_bank_tag_write.sv
-@@ -17,11 +17,14 @@
+@@ -17,11 +17,13 @@
    input  logic                   s2_match_dirty,
    input  logic [2:0]             s2_way,
    input  logic [WAYS*32-1:0]     s2_row,
-+  input  logic                   cancel,
++  input  logic [FILL_SLOTS-1:0]  cancelled,
  
    output logic                   write_en,
    output logic [SET_W-1:0]       write_set,
    output logic [WAYS*32-1:0]     write_row,
    output logic                   write_pending,
-+  output logic [2:0]             written_way,
-+  output logic                   written_dirty,
++  output logic                   install_cancelled,
    output logic [FILL_SLOTS-1:0]  fill_done
  );
  
-@@ -29,6 +32,7 @@
+@@ -29,6 +31,7 @@
    logic [2:0]       pending_way;
    logic [SET_W-1:0] pending_set;
    logic [31:0]      pending_word;
@@ -294,12 +432,13 @@ way's read shares the fill's early side of the data-array address multiplexer.
    logic             pending_fill;
    logic             pending_index;
  
-@@ -54,12 +58,18 @@
+@@ -54,10 +57,14 @@
      end
    end
  
 +  // Leave the way invalid when a lookup took the fill's line from the fill buffer
-+  assign written_word = {pending_word[31:30] & ~{2{cancel}}, pending_word[29:0]};
++  assign install_cancelled = pending && pending_fill && cancelled[pending_index];
++  assign written_word = {pending_word[31:30] & ~{2{install_cancelled}}, pending_word[29:0]};
 +
    // Merge it into the row read three edges before
    for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -308,9 +447,4 @@ way's read shares the fill's early side of the data-array address multiplexer.
 +                                 : pending_way == 3'(w) ? written_word : s2_row[32*w +: 32];
    end
  
-+  assign written_way = pending_way;
-+  assign written_dirty = pending_word[30];
-+
    assign write_en = sweep_en || pending;
-   assign write_set = sweep_en ? sweep_set : pending_set;
-   assign write_pending = pending;

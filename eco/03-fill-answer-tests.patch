@@ -1,14 +1,14 @@
 Testbench: lookups answered from the fill buffer (late change)
 
-The order run gains lookups that meet their line in the fill buffer in every bank,
-for dirty and clean victims, offered from the victim's first beat to after its fill,
-with the hit bound checked once the lookup no longer waits in the tracker for its
-victim; and design review R4 in a part-full set of each bank: an answered lookup, a new
-victim of the line and a lookup of it, then lookups that show no way holds the line and
-that the set evicted what the ages as before the fill choose. The reset run gains a
-pair taken at the first ready edge after each of four core resets, a pair at the bound
-after each, pairs during a ring reset and at its release, and 48 pairs among random
-traffic with back-pressure.
+The order run gains lookups that meet their line in the fill buffer in every bank, for
+dirty and clean victims, offered from the victim's first beat to after its fill, with
+the hit bound checked once the lookup no longer waits in the tracker for its victim.
+It also gains design review R4 in two part-full sets of each bank: an answered lookup,
+a new victim of the line and a lookup of it, then lookups that show that no way holds
+the line and that the set evicted what the ages before the fill choose. The reset run
+gains a pair taken at the first ready edge after each of four core resets with a pair
+at the bound after each, pairs during a ring reset and at its release, and 48 pairs
+among random traffic with back-pressure.
 
 The bench tells the model when fills have landed (after wait_quiet and when the
 generator releases a set), and the generator no longer looks up a line whose fill is in
@@ -66,7 +66,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Error injection and the ECC counters
-@@ -2014,6 +2029,251 @@
+@@ -2014,6 +2029,288 @@
      checkpoint("ecc mixed");
    endtask
  
@@ -110,7 +110,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +  // tracker for the victim to retire, so the hit bound applies to it. A clean victim
 +  // retires a cycle later, after its admission read.
 +  function automatic int tracker_clear(bit is_dirty);
-+    return is_dirty ? 3 : 4;
++    return is_dirty ? 2 : 3;
 +  endfunction
 +
 +  // Lookups that meet their line in the fill buffer in every bank, offered from the
@@ -148,9 +148,11 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +  endtask
 +
 +  // Design review R4. The answered lookup cancels the install: no way is left holding
-+  // the line, the ages stay as they were, and a later victim of the line is treated
-+  // alike. Clean victims go in at position 6, where the ages of a set that took the
-+  // install would evict line 2 in the end instead of line 6.
++  // the line, no age moves, and a later victim of the line is treated alike. Each
++  // sequence ends with an eviction that shows the ages. In the first, clean victims go
++  // in at position 6, and a set that took the install and the hit would evict line 2
++  // instead of line 6. In the second, clean victims go in at position 2, and a set that
++  // kept the fill's age move would evict line 1 instead of line 3.
 +  task automatic fill_answer_cancels_install();
 +    configure(0, 12'hDB6, 32, 0);
 +    for (int b = 0; b < BANKS; b++) begin
@@ -198,6 +200,41 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +      expect_answer(ids[3], 1, "R4: line 2 kept");
 +      expect_answer(ids[7], 0, "R4: line 6 evicted");
 +      $display("[cycle %0d] fill answer: R4 in bank %0d, two answers from the fill buffer, line 6 evicted", cycle_count, b);
++    end
++
++    configure(0, 12'h492, 32, 0);
++    for (int b = 0; b < BANKS; b++) begin
++      int s = 37;
++      int id;
++      line_t x = fresh_line(b, s);
++      line_t lines [$];
++      int ids [$];
++      for (int i = 0; i < 3; i++) begin
++        lines.push_back(fresh_line(b, s));
++        push_victim(lines[i], 1, random_data(), -1);
++        wait_quiet();
++      end
++      fill_buffer_pair(x, 1, -1, id);
++      wait_quiet();
++      expect_answer(id, 1, "R4: lookup of a line in the fill buffer");
++      model.settle_answer(x, 1);
++
++      // Free way 0, fill it at position 2, and fill the set until it evicts
++      id = push_lookup(lines[0], -1);
++      wait_quiet();
++      expect_answer(id, 1, "R4: lookup of the line in way 0");
++      for (int i = 3; i < 10; i++) begin
++        lines.push_back(fresh_line(b, s));
++        push_victim(lines[i], i != 3, i != 3 ? random_data() : '0, -1);
++        wait_quiet();
++      end
++      ids.push_back(push_lookup(x, -1));
++      foreach (lines[i]) ids.push_back(push_lookup(lines[i], -1));
++      wait_quiet();
++      expect_answer(ids[0], 0, "R4: no way holds the answered line");
++      expect_answer(ids[2], 1, "R4: line 1 kept");
++      expect_answer(ids[4], 0, "R4: line 3 evicted");
++      $display("[cycle %0d] fill answer: R4 in bank %0d, answer in a part-full set, line 3 evicted", cycle_count, b);
 +    end
 +    configure(2, 12'h2B7, 32, 0);
 +    checkpoint("R4");
