@@ -136,11 +136,11 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +          row = {row, $sformatf(" %0d", latency)};
 +          if (delay >= tracker_clear(kind == 0)) begin
 +            if (latency > worst) worst = latency;
-+            if (latency > 13) fail($sformatf("fill-buffer lookup in bank %0d, %0d cycles after its %s victim: hit latency %0d, above 13",
-+                                             b, delay, kind == 0 ? "dirty" : "clean", latency));
++            if (latency > 13) fail($sformatf("fill-buffer lookup in bank %0d, %0d edges after its %s victim's last beat: hit latency %0d, above 13",
++                                             b, delay + 1, kind == 0 ? "dirty" : "clean", latency));
 +          end
 +        end
-+        $display("[cycle %0d] fill answer: %s victims, bank %0d, latency for delays -1 to 7:%s",
++        $display("[cycle %0d] fill answer: %s victims, bank %0d, latency for lookups 0 to 8 edges after the last beat:%s",
 +                 cycle_count, kind == 0 ? "dirty" : "clean", b, row);
 +      end
 +    end
@@ -199,7 +199,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +      expect_answer(ids[0], 0, "R4: no second way holds the line");
 +      expect_answer(ids[3], 1, "R4: line 2 kept");
 +      expect_answer(ids[7], 0, "R4: line 6 evicted");
-+      $display("[cycle %0d] fill answer: R4 in bank %0d, two answers from the fill buffer, line 6 evicted", cycle_count, b);
++      $display("[cycle %0d] fill answer: R4 with a new victim of the line, bank %0d done", cycle_count, b);
 +    end
 +
 +    configure(0, 12'h492, 32, 0);
@@ -234,7 +234,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +      expect_answer(ids[0], 0, "R4: no way holds the answered line");
 +      expect_answer(ids[2], 1, "R4: line 1 kept");
 +      expect_answer(ids[4], 0, "R4: line 3 evicted");
-+      $display("[cycle %0d] fill answer: R4 in bank %0d, answer in a part-full set, line 3 evicted", cycle_count, b);
++      $display("[cycle %0d] fill answer: R4 with a free way below the answered one, bank %0d done", cycle_count, b);
 +    end
 +    configure(2, 12'h2B7, 32, 0);
 +    checkpoint("R4");
