@@ -48,7 +48,10 @@ not run have not been run yet.
      - The answer cancels the install: the victim way is still freed and written back
        when dirty, the row is written with that way invalid, no age moves, and the hit
        trains the counter.
-     - ``+test=order`` before the change (after it: not run), ``model bank_pipe_eco``,
+     - Before the change, ``+test=order``. After it, on the patched copy (``make
+       bench-eco``), the R4 part of ``+test=order`` (``fill_answer_cancels_install``: an
+       answered lookup, a new victim of the line and a lookup of it, and evictions that
+       show no second way and no age move), ``model bank_pipe_eco``,
        ``model r4_eco_keeps_install``
    * - R5
      - A hit in a middle way of a full set followed by a dirty fill wraps the three-bit

@@ -307,7 +307,9 @@ Wherever two operations can meet on one line or one resource, the outcome is as 
        leaves on ``mem_miss_``. An exclusive cluster does not evict a line that it is
        looking up.
    * - A lookup of X while a fill of X waits in its bank's fill buffer
-     - The lookup waits until the fill is written, then reads the tags and hits
+     - In the frozen design, the lookup waits until the fill is written, then reads the
+       tags and hits. With the late change, the lookup is answered from the fill buffer
+       and the install is cancelled (section Late change: answer from the fill buffer).
    * - A miss of X while a writeback of X is inside the slice
      - The ``MEM_READ`` leaves after the ``MEM_WRITE`` has been accepted on ``mem_wb_``.
        Memory must order a read after an accepted write to the same line.
@@ -333,7 +335,9 @@ whole victim as one operation, and moves one line every two cycles on each of
 ``cl_vic_``, ``cl_rsp_`` and ``mem_wb_``. Both cluster ports can transfer at the same edge,
 so a lookup every other cycle and a victim beat every cycle run together. An uncontended hit in any bank delivers its last beat within 13 cycles of the
 edge that accepts the lookup. The edge that accepts the lookup counts as 0, and the edge
-that transfers the last beat is counted.
+that transfers the last beat is counted. With the late change this also holds for a lookup
+whose victim is still in its bank's fill buffer, once the lookup no longer waits in the
+tracker for that victim. The frozen design takes up to 17 cycles for such a lookup.
 
 Misses leave the response slots in round-robin order, so none is starved. While
 ``mem_miss_ready`` is high at least one edge in three, every miss leaves on ``mem_miss_``
@@ -368,6 +372,60 @@ and are released inside the slice through two-stage synchronizers.
 On a core reset the cluster and memory must abandon any partial line and outstanding
 ``id``, and start again with a first beat. As a guard, the victim receiver accepts and drops a
 beat that has ``last`` high whenever it expects a first beat.
+
+Late change: answer from the fill buffer
+----------------------------------------
+
+The late change is applied to the signed-off bank as an ECO (Specification, section Late
+change: answer from the fill buffer). The frozen design (commit 4b03c63) does not have it.
+There a lookup of X that reaches its bank while the victim of X waits in the bank's fill
+buffer waits for the victim's install and then hits the installed line.
+
+With the change, such a lookup is answered from the fill buffer, and the install is
+cancelled. You see the following outcomes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A lookup of X meets the victim of X in the fill buffer
+     - A hit with the victim's data and dirty state. ``ERR_INJECT`` corrupts it as it would
+       a stored line, so the status bits, the ECC counts and the training are those of a
+       hit on the installed line. The last beat leaves within 13 cycles once the lookup no
+       longer waits in the tracker for the victim.
+   * - The answer meets the install
+     - The install is cancelled, so no way holds X afterwards and a further lookup of X
+       misses until the cluster evicts X again. The ages of the set stay as they were
+       before the victim.
+   * - The answer meets an eviction
+     - The victim of X still evicts the oldest way of a full set. A dirty line is written
+       back with ``MEM_WRITE``, or ``MEM_WRITE_POISON`` when it holds an uncorrectable
+       error, and a clean line is dropped and its reuse counter goes down by 1.
+   * - A new victim of X after the answer
+     - It is installed like any victim, and a lookup that meets it in the fill buffer is
+       answered from there again. No two ways hold X at any time.
+   * - A clean victim of X while ``ERR_INJECT`` is 2 or 3
+     - The lookup is answered as a miss and counted in ``ECC_UNCORRECTED``, and it does not
+       train. ``MEM_READ`` goes to memory, which holds the clean line.
+   * - The set already holds X (a cluster that breaks exclusivity)
+     - The hit is dirty when either copy is, and the way of the old copy is left invalid
+   * - A core reset
+     - A victim and a lookup in flight are abandoned like every other line. A victim and a
+       lookup of its line taken at the first ready edge after the release are answered
+       from the fill buffer.
+   * - A ring reset
+     - None. The banks keep running, and a lookup during a ring reset or at its release is
+       answered from the fill buffer.
+   * - A lookup of X that reaches its bank after the install
+     - It hits the installed line, as in the frozen design, and that way takes age 7
+
+Note that the ports show whether a lookup was answered from the fill buffer only through
+its latency and through the replacement order that follows. An answer leaves the ages as
+they were before the victim, and a hit on the installed line gives that way age 7. When the
+victim took the oldest way, as in a full set, the two leave the same ages. A verification
+model that does not follow the bank's timing must keep both orders until they become equal,
+as they do when the next fill of the set takes the freed way.
 
 Register ring
 -------------

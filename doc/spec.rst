@@ -262,7 +262,8 @@ lookup.
 
 A lookup is compared with the lines in the fill buffer when it arrives. When its line is
 there, it waits in the lookup queue, keeping its command slot, and reads the tags only after
-that fill's tag write. It then hits.
+that fill's tag write. It then hits. This is the frozen design. The late change answers such
+a lookup from the fill buffer instead (see Late change: answer from the fill buffer).
 
 A fill takes its own line's way if the set holds it (the line keeps the dirty state of
 either copy and nothing is evicted), else the lowest-numbered invalid way, else the way of
@@ -278,6 +279,82 @@ takes age ``p``. A hit on a way of age ``a`` gives it age 7 and moves every way 
 
 A clean hit with an uncorrectable error is invalidated and returned as a miss. The other
 ECC outcomes are in Interface, section Errors. ``err_inject`` corrupts what fills store.
+
+Late change: answer from the fill buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late change came after the bank was signed off, and it is applied to the signed-off
+bank as an ECO. The frozen RTL (commit 4b03c63) does not contain it. The change is kept as
+patches in ``eco/``, one for the bank RTL, one for the reference model and one for the
+bench. ``make eco-sources`` applies them to a copy of ``rtl/`` and ``tb/`` in ``build/eco``,
+and ``make bench-eco``, ``coverage-eco`` and ``mutants-eco`` run the bank's checks on that
+copy (``signoff/slc_bank_eco.toml``).
+
+With the change, a lookup whose line is in the fill buffer when it arrives no longer waits
+for that fill's tag write. It reads the tag port when the port is free, as any lookup does,
+and is answered from the fill buffer line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Answered lookup
+   * - i
+     - Reads the tag port. It never uses the row, so a pending write of its set does not
+       hold it back. Its fill buffer line is marked as answered.
+   * - i+1
+     - Is taken as a hit that writes no row, with the dirty state of the fill (and of the
+       old copy, when the set holds the line too)
+   * - i+2
+     - The line and its check bits go from the fill buffer into the raw line register, as
+       a line read from the data array would, with the corruption that ``err_inject``
+       asks for
+   * - From i+3
+     - Corrected and returned in two beats, as a hit read from the data array is
+
+The answer is a hit in every other respect. It counts in the ECC registers and trains the
+reuse counter, and its timing is that of a hit, so an uncontended lookup answered from the
+fill buffer takes 12 cycles. The fill itself still runs, before or after the lookup. It
+evicts its victim way, returns a dirty victim line in two eviction beats and drops a clean
+one with ``ret_clean_drop``. Only its install is cancelled: its tag write leaves its way
+invalid and its age move is dropped. Because the answered lookup makes no age move either,
+the ages of the set stay as they were before the fill.
+
+A lookup that reaches the tag port only after the fill's tag write, because it was behind
+other lookups in the queue or arrived in the cycle of that write, hits the installed line
+as in the frozen design. The answer therefore shows at the ports only in its latency and,
+in a set that was not full, in the replacement order that follows (Interface, section Late
+change: answer from the fill buffer).
+
+The change also lets a lookup go first after a cycle in which the tag port was free and
+took no read, not only after reset. A lookup that arrives as its own fill becomes ready
+then goes ahead of that fill instead of waiting two cycles behind it. A fill still waits
+for one lookup at most.
+
+The change adds three flops: ``s1_answer`` in ``slc_bank_scheduler``, which marks an
+answered lookup in the compare stage, and a cancel flag for each of the two fill buffer
+lines in ``slc_bank_fill_buffer``. It adds a 2:1 multiplexer on 512 data bits and 64 check
+bits in front of the check-bit decoders in ``slc_bank_data_path``, and about 30 gates of
+control in ``slc_bank_scheduler``, ``slc_bank_fill_buffer``, ``slc_bank_tag_match``,
+``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes. A
+synthesis of each changed module alone with Yosys and ABC on the ASAP7 RVT cells, outside
+the project's flow, gave 578 more cells in ``slc_bank_data_path``, 14 in
+``slc_bank_fill_buffer``, 9 in ``slc_bank_scheduler``, 11 in ``slc_bank_tag_write`` and
+109 in ``slc_bank_tag_match``, where ABC rebuilt the compare differently. The multiplexer
+cannot come from the spare cells alone (12 clusters of 13 cells), so the physical ECO has
+to place new cells for it.
+
+The new logic sits on three paths that the signed-off bank timed without it: the
+multiplexer between the data-array outputs and the check-bit decoders (one gate), the
+arriving lookup's compare with the fill buffer to the tag read enable, which now also
+drives the hazard exemption (one gate), and the tag port's alternation flop, whose enable
+now also takes the free port. None of them has been timed.
+
+The pipeline model's late-change run (``model bank_pipe_eco``) answers a lookup that reads
+the tags before its fill does. The RTL also answers a lookup that reads the tags in the
+cycle after the fill's compare, beside the fill's pending row write, which the model's
+tag-port rule does not allow. That schedule is checked by the bench alone, and ``make
+model`` has not been run for the change.
 
 Memory queues and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +436,73 @@ one cycle each. The bank wires run on M7. Read and correction fit one cycle (edg
 880 ps against about 1,020 ps with RVT). If they do not close at SS, a correction stage is
 added and the hit takes 12 cycles. The second spare cycle is kept for a station between the
 hub and the far banks if the flat timing needs one.
+
+With the late change, a lookup of a line whose victim is still in its bank's fill buffer
+meets the same bound once it no longer waits in the tracker for that victim. The tracker
+holds the lookup until the victim has handed its second beat to the bank, which in the
+bench ends 3 edges after the edge that took a dirty victim's last beat, and 4 edges after
+for a clean victim, whose admission read takes a cycle more. The order run measured these
+latencies in cycles, the same in all four banks, on the frozen RTL and on the patched copy
+(``make bench-eco``, patches of commit 0795c39; the frozen column is the same bench on the
+frozen RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup accepted, edges after the victim's last beat
+     - Dirty victim, frozen
+     - Dirty victim, late change
+     - Clean victim, frozen
+     - Clean victim, late change
+   * - 0
+     - 19
+     - 17
+     - 20
+     - 18
+   * - 1
+     - 18
+     - 16
+     - 19
+     - 17
+   * - 2
+     - 17
+     - 15
+     - 18
+     - 16
+   * - 3
+     - 17
+     - 12
+     - 17
+     - 15
+   * - 4
+     - 15
+     - 13
+     - 17
+     - 12
+   * - 5
+     - 14
+     - 12
+     - 15
+     - 13
+   * - 6
+     - 13
+     - 13
+     - 14
+     - 12
+   * - 7
+     - 12
+     - 12
+     - 13
+     - 13
+   * - 8
+     - 12
+     - 12
+     - 12
+     - 12
+
+The rows above 13 in the late-change columns are lookups that still wait in the tracker. A
+lookup takes 13 cycles when it reaches the bank in the cycle after its fill read the tags,
+or in the cycle of that fill's tag write, and then reads the port one cycle later.
 
 Memories
 --------

@@ -441,6 +441,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 631c1fd
      - Bank hold buffers
+   * - Bank late change on the patched RTL: bench, coverage and mutants
+     - ``slc_bank``
+     - RTL only: 12 runs pass, 280 of 280 lines, mutants 28 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0795c39
+     - Bank late change: bench, coverage and mutants
 
 The records:
 
@@ -458,3 +470,4 @@ The records:
    partition-clock-tree-and-route
    top-clock-tree-and-route
    bank-hold-buffers
+   late-change-bench
