@@ -739,6 +739,14 @@ placement).
    * - Slice cells, placed
      - 112,000
      - 145,291
+   * - Slice logic cells after synthesis
+     - 112,000
+     - 136,749 (bank 19,973 four times, hub 39,322, top 17,535), with ``TRACKER_DEPTH``
+       at its minimum of 13
+   * - Slice cells, routed
+     - 112,000
+     - 181,711 (bank 26,571 four times, hub 49,417, top 26,010 at global route), of them
+       25,227 hold buffers (bank 4,712 four times, hub 3,447, top 2,932)
    * - Bank die
      - 198 x 173 um
      - 193.86 x 166.32 um (core 189.54 x 162.00 um, 2.16 um margin)
@@ -765,8 +773,11 @@ placement).
 The hub is twice its estimate because the estimate left out its eight eviction buffers and
 four victim buffers, 6,144 flops beside the 3,584 of the seven response slots, and
 ASAP7's DFFHQN needs an inverter on its output. The top holds an eight-line writeback queue of
-about 4,500 flops that its estimate left out. The clock latency budget of each partition
-is not measured yet, because no clock tree has been built.
+about 4,500 flops that its estimate left out. These three account for most of the 24,749
+logic cells over the estimate. The routed count adds the clock trees, repair buffers and
+hold buffers: most of a bank's hold buffers delay the SRAMs' write data, whose
+typical-only view asks for 50 ps of hold (runs/, Bank hold buffers), and most of the
+top's delay its cluster inputs, whose minimum input delay is 0 (runs/, Top closure).
 
 Protocol models
 ---------------

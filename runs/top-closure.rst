@@ -1,0 +1,177 @@
+Top closure
+===========
+
+The top (``slc_slice``) was built again from synthesis with the present flow: the scan
+data ports at one cycle, the partitions' final views (the bank and hub as signed off),
+the supply grid with M7 and M8 straps over the blocks, and a route stage without an
+iteration bound (``SLICE_ROUTE_END_ITER`` is the router's own 64). Every run below used
+4 threads to global route and 8 for detailed routing.
+
+First rebuild
+-------------
+
+Synthesis, floorplan and placement gave the same figures as the trial (17,535 cells
+from synthesis, 21,403 placed, -1.0 ps at SS on placement parasitics). A copy of this
+build (``build/slc_slice_base``, clock-tree stage as committed at the start of this
+record) went on to global route:
+
+    slc_slice 5_groute
+    setup worst slack 1.6 ps at SS, tns 0.0 ps
+    hold worst slack 6.8 ps at FF, tns 0.0 ps
+    cells 30241 (RVT 27864, LVT 2067, SLVT 310), slvt share 1.0% of cells, limit 32%
+    buffers 13306 (clock 640, hold 7203), taps 13154, fill 0, decap 0, macros 5
+    overflow 0
+
+The tree stage's own lines for it:
+
+    clock target at SS 653.1 ps, top registers 578.3 ps
+    top registers at slow: 654.3 ps median, 629.6 to 820.1 ps, 2% to 98% 641.0 to 697.8 ps
+    u_bank3 at slow: pin 346.0 ps, registers 670.4 ps
+    u_hub at slow: pin 320.2 ps, registers 651.8 ps
+    top registers at fast: 329.1 ps median, 318.3 to 426.8 ps, 2% to 98% 321.0 to 350.6 ps
+    u_bank3 at fast: pin 199.4 ps, registers 380.7 ps
+
+Port registers
+--------------
+
+Sign-off counts as port registers every register that an input reaches by a timed path
+and every register in the fan-in of an output, and holds each within 50 ps of their mean
+at SS, TT and FF. The first sign-off counted 1,418 on ``clk`` and found 63 over at SS,
+the latest ``u_counters.event_q[0]`` at 907 ps against a mean of 621 ps. On the new
+tree the same count (1,419) read 642.1 to 972.6 ps at SS around a mean of 667.5 ps.
+
+The late registers are the ungated ones. The tree builder gives them a tree of their own,
+an H-tree over the whole strip, and its far ends run through the long-wire repeaters that
+the flow adds every 60 um. For example (arrival at SS at each driver's output):
+
+    u_counters.event_q[7]: wire4992 868 @118,181 <- wire4993 772 @121,350 <- wire4994 747
+      <- max_length4995 728 <- clkbuf_4_1_0_clk_regs 708 <- clkbuf_3_0_0_clk_regs 681 ...
+    u_west.req_valid: wire4989 769 @54,360 <- max_length4990 730 <- clkbuf_4_0_0_clk_regs 705 ...
+
+The tree stage now aligns the port registers after it has aligned the blocks. A register
+more than 25 ps after the mean is moved to the latest ungated clock net within 40 um that
+arrives at least 20 ps before the mean, with BUFx2 delay buffers in front of it for the
+rest; one more than 25 ps early gets delay buffers alone. Each round decides from the
+arrivals at its start, legalizes and estimates the wires once, and the rounds repeat
+until no register is outside. The first version estimated the wires after every change
+and did not end within 20 minutes; the second moved each register to the nearest early
+net, whose arrival left up to 20 delay buffers to add one at a time. Legalization at the
+band's density moved some of the new buffers several um, so each round legalizes first.
+
+    port registers: 1419, mean 662.5 ps at SS before alignment
+    port registers: round 0, mean 670.7 ps, 115 registers changed
+    port registers: round 1, mean 669.2 ps, 75 registers changed
+    port registers: round 2, mean 666.9 ps, 0 registers changed
+    port registers at slow: mean 666.9 ps, 645.9 to 682.2 ps
+    port registers at fast: mean 339.8 ps, 324.5 to 376.0 ps
+    port registers: 111 moved to earlier nets, 133 delay buffers
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers on ``clk`` (1,419)
+     - Mean at SS
+     - Range at SS
+     - Mean at FF
+     - Range at FF
+   * - Before (tree stage as committed, after repair)
+     - 668.4 ps
+     - 642.1 to 972.6 ps
+     - 339.9 ps
+     - 322.5 to 534.6 ps
+   * - After (this stage, before repair)
+     - 666.9 ps
+     - 645.9 to 682.2 ps
+     - 339.8 ps
+     - 324.5 to 376.0 ps
+
+Global route with the aligned port registers: +4.8 ps setup, +7.0 ps hold, overflow 0,
+30,691 cells, 7,577 hold buffers (374 more than before).
+
+Hold buffers at the top
+-----------------------
+
+Each of the 7,577 hold buffers of that global route was traced back through buffers to
+its source and on to its loads (a diagnostic script on the database, not part of the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source to load
+     - Buffers
+   * - Register QN to the next flop's SI (scan links)
+     - 4,746
+   * - Cluster input ports to registers and logic
+     - 2,359
+   * - Hub outputs to the top's registers
+     - 273
+   * - Top logic to registers and logic
+     - 141
+   * - Banks' outputs to logic
+     - 21
+   * - Registers to logic
+     - 23
+   * - Scan ports
+     - 12
+   * - Memory input ports
+     - 1
+
+3,816 of them stand in the band west of the hub and 3,623 east of it, the two places
+where the first route left most of its markers. The top's ``clk`` chain is one chain of
+6,837 flops, stitched at placement as a serpentine over 10 um bands of the strip, so
+that neighbours in the chain hang on different leaves of the tree (508 leaves), with up
+to a few tens of ps of skew and the derates on the paths that they do not share. The
+scan links need the same hold in ``shift`` mode, where the chain shifts.
+
+The tree stage now stitches that chain again once the tree is built, before its
+repair: the flops of one leaf follow one another, and the leaves follow a serpentine
+over bands 20 um tall by their centres. The chain keeps its flops (a count check stops
+the stage otherwise) and still does not end on a synchronizer's first stage. Tried on
+the database of the global route above, the step left 4,409 of the hold buffers without
+a load. In the flow it gave:
+
+    scan chain 20: 6837 flops on 508 leaf nets, 71 unloaded buffers removed
+    slc_slice 5_groute
+    setup worst slack 4.6 ps at SS, tns 0.0 ps
+    hold worst slack 2.4 ps at FF, tns 0.0 ps
+    cells 26010 (RVT 23599, LVT 2119, SLVT 292), slvt share 1.0% of cells, limit 32%
+    buffers 9075 (clock 628, hold 2932), taps 13154, fill 0, decap 0, macros 5
+    overflow 0
+
+(The 71 buffers include 12 clock buffers that the port-register step had left without a
+register.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers at global route
+     - Before the new stitch
+     - After
+   * - Scan links (QN to SI)
+     - 4,746
+     - 111
+   * - Cluster input ports
+     - 2,359
+     - 2,366
+   * - Hub outputs to the top's registers
+     - 273
+     - 273
+   * - Other
+     - 199
+     - 182
+   * - All
+     - 7,577
+     - 2,932
+   * - In the band east of the hub
+     - 3,623
+     - 67
+   * - In the band west of the hub
+     - 3,816
+     - 2,745
+
+The cell area in the band east of the hub (x 170 to 200 um, y 370 to 470 um) fell from
+2,080 to 1,894 um2, and its densest 10 um bin from 76% to 70%. The cluster inputs'
+buffers come from their budget (a minimum input delay of 0 from the mean clock arrival at
+the port registers, with 10 ps of hold uncertainty and the derates on the capture
+clock) and stay.
