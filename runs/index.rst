@@ -429,6 +429,54 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 646882c
      - Top clock tree and global route
+   * - Top rebuilt from synthesis, tree stage as before
+     - ``slc_slice``
+     - global route
+     - +1.6
+     - 0
+     - +6.8 at FF
+     - 0
+     -
+     - 30,241
+     -
+     - 2c6892f
+     - Top closure
+   * - Top with the port registers aligned
+     - ``slc_slice``
+     - global route
+     - +4.8
+     - 0
+     - +7.0 at FF
+     - 0
+     -
+     - 30,691
+     -
+     - f68a310's tree stage without its chain step
+     - Top closure
+   * - Top with the clk chain stitched by leaf net
+     - ``slc_slice``
+     - global route
+     - +4.6
+     - 0
+     - +2.4 at FF
+     - 0
+     -
+     - 26,010
+     -
+     - f68a310
+     - Top closure
+   * - Top rebuilt, detailed route without bound (first rebuild's tree)
+     - ``slc_slice``
+     - detailed route, stopped during iteration 2
+     -
+     -
+     -
+     - 0
+     - 14,884 after iteration 0, 1,714 after 1
+     - 30,241
+     -
+     - 2c6892f
+     - Top closure
    * - Bank hold buffers by path, final database read at FF
      - ``slc_bank``
      - analysis of the signed-off database, 4,712 hold buffers in 7 classes
@@ -469,5 +517,6 @@ The records:
    bench-coverage
    partition-clock-tree-and-route
    top-clock-tree-and-route
+   top-closure
    bank-hold-buffers
    late-change-bench

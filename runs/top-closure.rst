@@ -175,3 +175,61 @@ The cell area in the band east of the hub (x 170 to 200 um, y 370 to 470 um) fel
 buffers come from their budget (a minimum input delay of 0 from the mean clock arrival at
 the port registers, with 10 ps of hold uncertainty and the derates on the capture
 clock) and stay.
+
+Detailed route
+--------------
+
+The route stage now runs the router to its own end (64 iterations at most) and writes
+the marker list at every iteration. On this design each of the first iterations takes
+about an hour at 8 threads (12 to 15 GB), so a route to convergence takes several hours.
+
+The copy of the first rebuild (tree stage as before, 30,241 cells) was routed without a
+bound until it was stopped for the rebuild below, during its third iteration:
+
+    [INFO DRT-0199]   Number of violations = 14884.
+    [INFO DRT-0267] cpu time = 03:08:41, elapsed time = 00:47:39, memory = 12496.16 (MB)
+    [INFO DRT-0199]   Number of violations = 1714.
+    [INFO DRT-0267] cpu time = 03:53:10, elapsed time = 00:58:54, memory = 13650.48 (MB)
+        Completing 90% with 1284 violations.
+
+The markers of its second iteration (1,714) sit at the blocks' edges rather than among
+the top's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Markers after iteration 1
+   * - East margin, at the banks' east edges (x 200 to 204 um)
+     - 625
+   * - Hub's east edge (x 168 to 172 um)
+     - 246
+   * - Rest of the band east of the hub
+     - 393
+   * - Channels and over the banks
+     - 564 (the place bins overlap the rows above)
+   * - Band west of the hub
+     - 156
+   * - West margin
+     - 85
+
+Most of those at the banks' east edges are shorts on M2 to M6 between a top net and the
+bank's obstruction (``srcs: inst:u_bank3 net:net1599``, 0.22 um inside the bank's
+outline). The nets are the long ones between the band and the ports on the north and
+south edges (ring and scan), whose repeaters stand in the 7.7 um east margin, the only
+rows beside the banks: for example ``net1599`` runs from ``wire1601`` at (202, 119) um
+to the port buffer ``output1102`` at (155, 1) um. Each repeater brings a via stack from
+M7 down to M1 beside the bank's edge. Those markers still fell in the third iteration,
+and no fix has been tried: keeping the repeaters off the rows next to the banks' edges,
+or putting them in the channels, are the candidates.
+
+The rebuild with the port registers aligned and the chain stitched by leaf (26,010
+cells) was then routed the same way:
+
+    [INFO DRT-0199]   Number of violations = 15507.
+    [INFO DRT-0267] cpu time = 03:18:17, elapsed time = 00:50:57, memory = 12453.86 (MB)
+
+Taking 4,681 cells out of the band did not change the first iteration's count, which
+agrees with the markers standing at the blocks' edges. The route was still running
+(iteration 1) when this record was written, so the top has no routed database of this
+flow, no GDS and no sign-off yet.
