@@ -200,18 +200,22 @@ the top's cells:
 
    * - Place
      - Markers after iteration 1
-   * - East margin, at the banks' east edges (x 200 to 204 um)
-     - 625
-   * - Hub's east edge (x 168 to 172 um)
-     - 246
-   * - Rest of the band east of the hub
-     - 393
-   * - Channels and over the banks
-     - 564 (the place bins overlap the rows above)
+   * - East margin beside the banks and the band (x 199.5 to 205 um)
+     - 632
+   * - Band east of the hub, among the top's cells
+     - 381
+   * - Hub's east edge (x 167 to 172 um)
+     - 239
    * - Band west of the hub
      - 156
+   * - Channels and over the banks
+     - 97
    * - West margin
      - 85
+   * - East edge of the die (x above 205 um)
+     - 67
+   * - Over the hub and at its west edge
+     - 57
 
 Most of those at the banks' east edges are shorts on M2 to M6 between a top net and the
 bank's obstruction (``srcs: inst:u_bank3 net:net1599``, 0.22 um inside the bank's
