@@ -60,7 +60,7 @@ define slice_log_check
 	  echo "$(1): constraint warnings"; rm -f $@; exit 1; fi
 endef
 
-.PHONY: synth-slc_slice floorplan-slc_slice place-slc_slice cts-slc_slice route-slc_slice final-slc_slice \
+.PHONY: synth-slc_slice floorplan-slc_slice place-slc_slice cts-slc_slice route-slc_slice eco-slc_slice final-slc_slice \
   check-slc_slice clean-slc_slice slice-always
 slice-always:
 
@@ -69,6 +69,7 @@ floorplan-slc_slice: $(SLICE_BUILD)/2_floorplan.odb
 place-slc_slice: $(SLICE_BUILD)/3_place.odb
 cts-slc_slice: $(SLICE_BUILD)/4_cts.odb
 route-slc_slice: $(SLICE_BUILD)/6_route.odb
+eco-slc_slice: $(SLICE_BUILD)/7_eco.odb
 final-slc_slice: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 
 # Synthesis
@@ -117,11 +118,11 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 # Detailed routing runs at a fixed eight threads, as in the partitions; every other
 # stage at four
 SLICE_ROUTE_THREADS := 8
-# Bound on the detailed router's iterations, counted from 0 and including the one named.
-# The top's first iteration alone took 70 minutes (9,132 markers at 90%), so the first
-# pass to GDS and sign-off takes the database after it; the markers are routed again
-# from there.
-SLICE_ROUTE_END_ITER := 0
+# Bound on the detailed router's iterations, counted from 0 and including the one named:
+# the router's own default of 64, so that the route runs to convergence
+SLICE_ROUTE_END_ITER := 64
+# Bound on the repair stage's router iterations
+SLICE_ECO_END_ITER := 64
 
 # Run one stage after placement in its own session, log it and record its time. A
 # fourth argument gives the stage its own thread count, a fifth its own environment.
@@ -163,9 +164,18 @@ $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.stamp
 	$(call slice_stage,route,decap and detailed route,route.tcl,$(SLICE_ROUTE_THREADS),ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER))
 	@cat $(SLICE_BUILD)/reports/6_route_summary.txt
 
+# Repair on the routed wires and routing of what changed
+$(SLICE_BUILD)/eco.stamp: slice-always $(SLICE_BUILD)/6_route.odb
+	$(call slice_stamp,$(SLICE_BUILD)/6_route.odb $(SLICE_BUILD)/6_route.spef $(SLICE_BUILD)/reports/6_route_summary.txt \
+	  $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/eco.tcl,end_iter=$(SLICE_ECO_END_ITER))
+
+$(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/eco.stamp
+	$(call slice_stage,eco,repair on routed wires,eco.tcl,$(SLICE_ROUTE_THREADS),ECO_END_ITER=$(SLICE_ECO_END_ITER))
+	@cat $(SLICE_BUILD)/reports/7_eco_summary.txt
+
 # Final database, DEF and SPEF
-$(SLICE_BUILD)/final.stamp: slice-always $(SLICE_BUILD)/6_route.odb
-	$(call slice_stamp,$(SLICE_BUILD)/6_route.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/finish.tcl flow/common/port_names.tcl,)
+$(SLICE_BUILD)/final.stamp: slice-always $(SLICE_BUILD)/7_eco.odb
+	$(call slice_stamp,$(SLICE_BUILD)/7_eco.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/finish.tcl flow/common/port_names.tcl,)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
 	$(call slice_stage,final,final views,finish.tcl)

@@ -477,6 +477,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 2c6892f
      - Top closure
+   * - Top with the east margin closed and crossing buffers
+     - ``slc_slice``
+     - global route
+     - +4.5
+     - 0
+     - +8.1 at FF
+     - 0
+     -
+     - 25,761
+     -
+     - this commit's flow
+     - Top closure
    * - Bank hold buffers by path, final database read at FF
      - ``slc_bank``
      - analysis of the signed-off database, 4,712 hold buffers in 7 classes

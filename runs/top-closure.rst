@@ -233,7 +233,57 @@ cells) was then routed the same way:
     [INFO DRT-0199]   Number of violations = 15507.
     [INFO DRT-0267] cpu time = 03:18:17, elapsed time = 00:50:57, memory = 12453.86 (MB)
 
-Taking 4,681 cells out of the band did not change the first iteration's count, which
-agrees with the markers standing at the blocks' edges. The route was still running
-(iteration 1) when this record was written, so the top has no routed database of this
-flow, no GDS and no sign-off yet.
+    [INFO DRT-0199]   Number of violations = 1791.
+    [INFO DRT-0267] cpu time = 04:00:25, elapsed time = 01:00:41, memory = 13071.16 (MB)
+
+Taking 4,681 cells out of the band did not change the counts (1,791 after iteration 1
+against 1,714), which agrees with the markers standing at the blocks' edges: 659 of them
+in the east margin, 413 among the cells east of the hub and 256 at the hub's east edge.
+The route was stopped during its third iteration for the change below, so the top has no
+routed database of this flow, no GDS and no sign-off yet.
+
+The east margin beside the banks
+--------------------------------
+
+The repeaters in the east margin beside the banks were counted on the global route of
+the rebuild (diagnostic queries on the database): 548 of them, on the data buses between
+the hub and the outer banks (196 on ``u_hub/bank_fill_data``, 95 on ``u_bank0/ret_data``,
+85 on ``u_bank3/ret_data``), on the north-edge ring inputs (64) and a few others.
+Repair places a repeater on the line between driver and load, over an inner bank, and
+legalization then takes the nearest rows, the 7.7 um margin.
+
+The placement stage now closes those rows (a placement blockage between the rows' end
+caps beside each bank) and, before repair, buffers every net from a block's output to a
+load more than 120 um away: the far loads hang on a BUFx12f placed in the channel in
+front of the driver's pin, which drives the 190 um crossing on M7 alone. A first try
+with the blockage alone stopped in legalization (DPL-0036 on 285 repeaters, which could
+not move the 80 um to a channel within the placer's 100 rows); a second, with a
+blockage up to the core's edge, failed the row check on the end caps (DPL-0033). With
+the crossing buffers, 15 repeaters were left over the banks, on the ring ports' nets
+between the north and south edges and the band, and legalization now may move a cell
+up to 400 rows in every stage, so that they reach a channel (the tree stage failed on
+one such repeater before).
+
+    crossing buffers 1222
+    slack setup -0.7 ps, hold 19.6 ps, tns -0.7 ps
+    placed cells 20191, area 4228.7 um2, slvt 107 (0.5%)
+
+Against the placement before (21,403 cells, 4,402.8 um2, -1.0 ps), the 1,222 buffers
+took the place of 2,434 repeaters.
+
+Through the tree stage and global route (build folder of its own, flow of this change):
+
+    port registers at slow: mean 672.6 ps, 648.8 to 686.4 ps
+    port registers at fast: mean 342.9 ps, 328.8 to 360.5 ps
+    port registers: 111 moved to earlier nets, 395 delay buffers
+    scan chain 20: 6837 flops on 759 leaf nets, 69 unloaded buffers removed
+    slc_slice 5_groute
+    setup worst slack 4.5 ps at SS, tns 0.0 ps
+    hold worst slack 8.1 ps at FF, tns 0.0 ps
+    cells 25761 (RVT 23050, LVT 2333, SLVT 378), slvt share 1.5% of cells, limit 32%
+    buffers 8826 (clock 632, hold 2957), taps 13154, fill 0, decap 0, macros 5
+    overflow 0
+
+This database has not been routed in detail: whether the east margin's markers are gone
+is the next run's question. The repair stage after the route (``eco``, new, with the
+route's marker nets routed again) has not run either.

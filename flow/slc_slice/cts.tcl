@@ -537,7 +537,7 @@ set port_delays 0
 foreach round {0 1 2 3 4 5} {
   # Legalize the last round's buffers first, because at 86% utilization the placer
   # moves some of them several um from the register and delays it again
-  detailed_placement
+  detailed_placement -max_displacement $legal_displacement
   estimate_parasitics -placement
   set port_mean [mean_arrival $port_pins slow]
 
@@ -615,7 +615,7 @@ foreach round {0 1 2 3 4 5} {
     break
   }
 }
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set values [lsort -real [lmap iterm $port_pins { pin_arrival [iterm_name $iterm] $corner }]]
@@ -790,7 +790,7 @@ proc restitch_core_chain { clock_net bit } {
 restitch_core_chain $clock_net 20
 estimate_parasitics -placement
 
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
@@ -811,7 +811,7 @@ restrict_cells
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize the new cells
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 optimize_mirroring
 check_placement -verbose
 connect_supplies

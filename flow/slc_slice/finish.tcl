@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/slc_slice/corners.tcl
-open_tree_stage 6_route.odb
+open_tree_stage 7_eco.odb
 
 # Check the filled rows and connect every supply pin
 check_placement -verbose

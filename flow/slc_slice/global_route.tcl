@@ -53,7 +53,7 @@ report_stage 5_groute_initial [list "overflow 0"]
 # Repair slew and capacitance on routed wires
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 route_or_stop -end_incremental -resistance_aware
 
 # Repair setup, hold at FF, and setup again on routed wires
@@ -66,7 +66,7 @@ free_slvt
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 restrict_cells
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 route_or_stop -end_incremental -resistance_aware
 check_placement -verbose
 connect_supplies

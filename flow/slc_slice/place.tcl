@@ -14,6 +14,42 @@ slice_design_settings
 read_sdc $::env(SLICE_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Close the east margin's rows beside the banks
+# Repair buffered the data buses between the hub and the outer banks there, the only
+# rows beside the inner banks (548 repeaters), and each repeater brought a via stack from
+# M7 down beside a bank's edge: a third of the route's markers after its second
+# iteration stood there. With the rows closed, the repeaters go to the channels.
+# The rows' end caps stay outside the blockage, which spans the rows between them.
+set block [ord::get_db_block]
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "slc_bank"} {
+    continue
+  }
+  set box [$bank getBBox]
+  set left {}
+  set right {}
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cap [$inst getBBox]
+    if {[$cap xMin] < [$box xMax] || [$cap yMin] < [$box yMin] || [$cap yMax] > [$box yMax]} {
+      continue
+    }
+    if {[string match *_Left_* [$inst getName]]} {
+      lappend left [$cap xMax]
+    } elseif {[string match *_Right_* [$inst getName]]} {
+      lappend right [$cap xMin]
+    } else {
+      error "place: tap cell [$inst getName] inside the east margin beside [$bank getName]"
+    }
+  }
+  if {[llength $left] == 0 || [llength $right] == 0} {
+    error "place: no end caps in the east margin beside [$bank getName]"
+  }
+  odb::dbBlockage_create $block [tcl::mathfunc::max {*}$left] [$box yMin] [tcl::mathfunc::min {*}$right] [$box yMax]
+}
+
 # Keep SLVT for timing repair
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
@@ -40,20 +76,74 @@ slice_scan_stitch
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 
+# Buffer the long nets between the hub and the outer banks in the channels
+# These nets cross an inner bank, about 190 um on M7. Each far load now hangs on a buffer
+# placed in the channel in front of the driver's pin, which drives the crossing alone,
+# so that repair has no reason to put repeaters over the inner bank, where the only
+# rows are those of the closed east margin.
+set crossing_buffers 0
+set crossing [ord::microns_to_dbu 120]
+set side [ord::microns_to_dbu 5]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq {}} {
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x y
+  set far {}
+  foreach load $loads {
+    set load_y [lindex [$load getAvgXY] 2]
+    if {abs($load_y - $y) > $crossing} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set direction [expr {[lindex [[lindex $far 0] getAvgXY] 2] > $y ? 1 : -1}]
+  set name crossing_buffer_$crossing_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $buffer setLocation $x [expr {$y + $direction * $side}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach load $far {
+    $load disconnect
+    $load connect $output
+  }
+  incr crossing_buffers
+}
+puts "crossing buffers $crossing_buffers"
+
 # Buffer the ports and repair slew, capacitance and long wires
 # The margins leave room for extraction, because the nets between the blocks run
 # about 200 um over a bank with no buffer on the way.
 buffer_ports
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # Repair setup, with SLVT allowed
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 repair_timing -setup -setup_margin 0
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 
 # Connect the supplies of new cells

@@ -17,6 +17,9 @@ set supply_layers {M8 M9}
 
 # Placement
 set place_density 0.55
+# Legalization may move a cell up to 400 rows, because the rows beside the banks'
+# east edges are closed and a repeater over a bank must reach a channel
+set legal_displacement {500 400}
 
 # No SRAM at the top, the blocks hold all of them
 set macro_masters {}
