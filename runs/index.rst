@@ -487,7 +487,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 25,761
      -
-     - this commit's flow
+     - 1dc58cf
      - Top closure
    * - Bank hold buffers by path, final database read at FF
      - ``slc_bank``
