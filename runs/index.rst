@@ -530,5 +530,6 @@ The records:
    partition-clock-tree-and-route
    top-clock-tree-and-route
    top-closure
+   earlier-status
    bank-hold-buffers
    late-change-bench
