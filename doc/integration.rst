@@ -531,3 +531,75 @@ sign-off failed (slack, clock skew, IR drop, drc and LVS among others). Its GDS 
 hub of that run (commit 7b2b5e0) rather than the signed-off hub, and its timing views and
 resolved constraints read the signed-off hub's and bank's views. Use this set for trial
 integration only, until the top has been built again and has passed its sign-off.
+
+Late change
+-----------
+
+The late change (a lookup answered from the fill buffer, patch ``eco/01-bank-fill-answer.patch``)
+is built as a functional ECO on the signed-off bank, not as a new layout. The four bank
+instances and the hand-off take the patched bank as one view, as before.
+
+Status: the stages below are written; the planning, repair on estimated wires and
+legalization by free area in this version have not been run to the end on the final patch,
+so nothing of the patched bank below is a measured result.
+
+To build it, run ``make eco-sources`` and then ``make final-slc_bank_eco``. The flow keys every
+stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``synth-slc_bank_eco``
+     - Synthesis of the patched RTL with the bank's own settings (``flow/slc_bank/config.mk``),
+       from a copy of ``build/eco/rtl``, into ``1_synth.v``
+   * - ``frozen/final.odb``
+     - Copy of the signed-off database ``build/slc_bank/final.odb``, refused unless its md5 is
+       that of the signed-off one. It is the start of the ECO and of sign-off's frozen check.
+   * - ``plan-slc_bank_eco``
+     - ``flow/slc_bank_eco/plan.py``: compares the database's netlist and the signed-off
+       synthesis netlist with the new one register by register, finds the endpoints whose
+       next state changed, and plans the gates that build them
+   * - ``patch-slc_bank_eco``
+     - ``flow/slc_bank_eco/eco.tcl``: applies the plan, legalizes the new cells with every
+       other cell held, and routes the changed nets
+   * - ``eco-slc_bank_eco``, then the swaps and final stages
+     - The partition's own timing ECO (``flow/common/eco.tcl``), flavour swaps
+       (``flow/common/swaps.tcl``) and final views (``flow/common/finish.tcl``) on the patched
+       database
+   * - ``final-slc_bank_eco``
+     - GDS, LEF, Liberty at SS, TT and FF (one session each), ``final.v``, and the two checks
+       below, with the counts in ``reports/eco_counts.txt``
+
+The plan matches registers by name. Where the new synthesis renamed a register (the tag
+write's ``pending_way`` is now ``written_way``) it pairs them by their next-state function,
+and the patch renames the database's register. An endpoint is changed when a simulation
+pattern tells the two netlists apart, and equal only when ABC proves it. The gates of a
+changed cone are built from the new netlist down to nets that the database already has,
+in the nearest free cell of the same function within 30 um: a gate that the patch leaves
+dead, or a spare of the bank's clusters. The rest are new cells. Gates left dead are
+removed. The new register ``u_scheduler.s1_answer`` takes a spare flop.
+
+The new synthesis also built the SECDED trees of the data read and the fill buffer with
+another grouping of the same XORs. Sign-off's equivalence check cannot prove such trees
+equal within its effort, so the plan builds these cones with the new netlist's structure
+too, and proves the patched netlist against the new one at that effort before it writes the
+plan. The final netlist is checked the same way (``reports/check.txt``).
+
+The ECO keeps:
+
+- the outline, the pins and the macros. The flow compares the new LEF's pins and outline
+  with the signed-off LEF's and stops on any difference (``reports/lef_check.txt``).
+- every standard cell of the signed-off bank in its place. Legalization moves only the new
+  cells, and the patch stage fails if any other cell moved.
+- the clock tree and the scan chains. ``u_scheduler.s1_answer`` is on no scan chain: it is
+  a plain ``DFFHQNx1`` spare, so scan can neither load nor observe it. The chain lengths of
+  the bank stay as given in Scan.
+
+What changes is the bank's netlist, the routing of the changed nets, and the filler. Every
+view of the bank is written again: GDS, netlist, SPEF, LEF and the three Liberty files. To
+hand off the patched bank, run ``make handoff HANDOFF_BANK=build/slc_bank_eco``. The
+partition's sign-off for the patched bank is ``signoff run signoff/slc_bank_eco.toml``.
+``make bank-eco-bad`` shows that the netlist check, the LEF comparison and the start
+database's guard fail on bad inputs.

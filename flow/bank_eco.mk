@@ -15,8 +15,10 @@ BANK_ECO_SOURCES := $(ECO_BUILD)/rtl
 BANK_ECO_SPARE_REACH := 30
 # Nets routed again from scratch besides those whose pins change (names, or INSTANCE/PIN)
 BANK_ECO_FREE :=
-# Hold and setup repair by clock buffer flavour swaps after the ECO (flow/common/swaps.tcl)
-BANK_ECO_SWAPS :=
+# The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
+# set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
+BANK_ECO_TIMING_ECO :=
+BANK_ECO_SWAPS := 1
 
 .PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
   bank-eco-bad bank-eco-always
@@ -137,11 +139,11 @@ $(BANK_ECO)/9_route.odb: $(BANK_ECO)/keys/patch
 # Timing ECO and flavour swaps of the partition flow, on the patched database
 $(BANK_ECO)/keys/eco: bank-eco-always $(BANK_ECO)/9_route.odb
 	$(call bank_eco_key,$(BANK_ECO)/9_route.odb $(BANK_ECO)/9_route.spef $(BANK_ECO)/reports/9_route_summary.txt \
-	  $(BANK_ECO_CORNERS) flow/common/eco.tcl,)
+	  $(BANK_ECO_CORNERS) flow/common/eco.tcl,$(if $(BANK_ECO_TIMING_ECO),timing_eco))
 
 $(BANK_ECO)/9_eco.odb: $(BANK_ECO)/keys/eco
 	$(call bank_eco_stage,eco,timing ECO on the patched database,flow/common/eco.tcl,\
-	  ECO_END_ITER= ECO_SKIP= ECO_FREE= ECO_VT_ONLY=)
+	  ECO_END_ITER= ECO_SKIP=$(if $(BANK_ECO_TIMING_ECO),,1) ECO_FREE= ECO_VT_ONLY=)
 	@cat $(BANK_ECO)/reports/9_eco_summary.txt
 
 $(BANK_ECO)/keys/swaps: bank-eco-always $(BANK_ECO)/9_eco.odb

@@ -256,17 +256,57 @@ connect_supplies
 
 # Legalize the new cells with every other cell held in place
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+proc legalize_new { } {
+  global places
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $places [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+legalize_new
+
+# Repair slew, setup and hold of the patch on estimated wires. Only new cells, and nets that
+# the patch made or changed, may be touched: every other cell and net is held by dont_touch
+# for the repair and set back after.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [dict exists $places [$inst getId]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
 }
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net isDoNotTouch] } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+free_slvt
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+restrict_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+legalize_new
+puts "patch: repaired on estimated wires with [llength $held_cells] cells and [llength $held_nets] nets held"
 
 # Count what changed, as the frozen check of sign-off counts cells: fill, decap and taps
 # aside

@@ -27,22 +27,30 @@ class Placement:
     def __init__(self, path):
         self.cells = {}
         self.ports = {}
+        self.areas = {}
         with open(path) as handle:
             for line in handle:
                 parts = line.split()
                 if parts and parts[0] == "port":
                     self.ports[parts[1]] = (float(parts[2]), float(parts[3]))
                     continue
+                if parts and parts[0] == "master":
+                    self.areas[parts[1]] = float(parts[2])
+                    continue
                 if not parts or parts[0] != "cell":
                     continue
-                name, master, x, y, status, dont_touch = parts[1], parts[2], float(parts[3]), float(parts[4]), \
-                    parts[5], parts[6]
-                self.cells[name] = {"master": master, "x": x, "y": y, "status": status, "dont_touch": dont_touch == "1"}
+                name, master, x, y, area = parts[1], parts[2], float(parts[3]), float(parts[4]), float(parts[5])
+                self.cells[name] = {"master": master, "x": x, "y": y, "area": area}
         if not self.cells or not self.ports:
             raise ConeError(f"{path}: no cell or no port")
         xs = [cell["x"] for cell in self.cells.values()]
         ys = [cell["y"] for cell in self.cells.values()]
         self.center = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+
+    def area(self, master):
+        if master not in self.areas:
+            raise ConeError(f"no area known for {master}")
+        return self.areas[master]
 
     def at(self, name):
         cell = self.cells.get(name)
@@ -53,6 +61,11 @@ class Placement:
 
 class Planner:
     def __init__(self, comparison, placement, reach):
+        self.fixes = []
+        self.fix_targets = []
+        self.muxes = {}
+        self.mux_targets = {}
+        self.preset = {}
         self.c = comparison
         self.a = comparison.a
         self.b = comparison.b
@@ -64,7 +77,7 @@ class Planner:
     # Target endpoints: changed, hard to prove, and those of new registers
     def targets(self):
         keys = list(self.c.changed) + list(self.c.hard) + [key for key in self.c.new if ":kind:" not in key]
-        return sorted(set(keys))
+        return sorted(set(keys) | set(self.mux_targets))
 
     def endpoint_nets(self, design, key):
         instance, pin = design.endpoint_pins[key]
@@ -187,6 +200,22 @@ class Planner:
             b_cone[key] = cone
         a_cone = {key: cone_nets(key) for key in changed}
 
+        # Gates that reach an endpoint which did not change keep their inputs
+        kept = set()
+        stack = [net for net, keys in endpoint_net.items() if any(key not in changed for key in keys)]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = a.drivers.get(net)
+            if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic":
+                kept.add(driver[1])
+                master, connections = a.netlist.instances[driver[1]]
+                for pin in self.cells[master].inputs:
+                    stack.extend(a.resolve(x) for x in connections.get(pin, []))
+
         for round_number in range(40):
             if not changed:
                 break
@@ -194,11 +223,14 @@ class Planner:
             for key in changed:
                 for bit in a_cone[key]:
                     driver = a.drivers.get(bit)
-                    if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic" \
+                    if driver and driver[0] == "pin" and a.kinds[driver[1]] in ("logic", "register") \
                             and not driver[1].startswith("spare_"):
                         fixes_for.setdefault(bit, set()).add(key)
             candidates = []
             for bit, keys in fixes_for.items():
+                loads = frozenset(name for name in fanout.get(bit, []) if name not in kept)
+                if not loads:
+                    continue
                 needed = 0
                 for key in keys:
                     needed |= value[a.resolve(self.database_pin(key)[1])] ^ wanted[key]
@@ -207,89 +239,271 @@ class Planner:
                 for key in keys:
                     pool |= b_cone[key]
                 for b_bit in pool:
-                    if b_values[b_bit] & needed == required:
-                        candidates.append((-len(keys), bit, b_bit))
-            candidates.sort()
+                    for polarity in (0, 1):
+                        if (b_values[b_bit] ^ (self.graph.mask if polarity else 0)) & needed == required:
+                            candidates.append((-len(keys), bit, b_bit, polarity, loads))
+            candidates.sort(key=lambda item: item[:4])
             tried = []
-            for _, bit, b_bit in candidates[:300]:
-                fixed, broken, reached = self.try_fix(bit, b_values[b_bit], value, fanout, endpoint_net, wanted,
-                                                      changed)
-                if fixed and not broken:
-                    tried.append((-len(fixed), bit, b_bit, fixed, reached))
-            tried.sort(key=lambda item: item[:3])
+            for _, bit, b_bit, polarity, loads in candidates[:300]:
+                new_value = b_values[b_bit] ^ (self.graph.mask if polarity else 0)
+                fixed, broken, reached, gain = self.try_fix(bit, new_value, loads, value, fanout, endpoint_net, wanted,
+                                                            changed)
+                if gain > 0 and not broken:
+                    tried.append((-gain, bit, b_bit, polarity, loads, fixed, reached))
+            tried.sort(key=lambda item: item[:4])
+            if os.environ.get("PLAN_DEBUG"):
+                say(f"rectify round {round_number}: {len(fixes_for)} nets, {len(candidates)} candidates, "
+                    f"{len(tried)} gain without breaking: {[(-t[0], len(t[5]), t[1], t[2]) for t in tried[:5]]}")
+                for entry in candidates[:5]:
+                    say(f"  candidate {entry[:4]} loads {len(entry[4])}")
             best = None
-            for _, bit, b_bit, fixed, reached in tried[:10]:
-                if self.prove_fix(bit, b_bit, reached - (changed - fixed)):
-                    best = (bit, b_bit, fixed)
+            for _, bit, b_bit, polarity, loads, fixed, reached in tried[:10]:
+                if self.prove_fix((bit, loads, b_bit, polarity), reached - (changed - fixed)):
+                    best = (bit, loads, b_bit, polarity, fixed)
                     break
             if best is None:
                 break
-            bit, b_bit, fixed = best
-            self.apply_fix(bit, b_values[b_bit], value, fanout)
+            bit, loads, b_bit, polarity, fixed = best
+            value.update(self.cone_values(bit, b_values[b_bit] ^ (self.graph.mask if polarity else 0), loads, value,
+                                          fanout))
             changed -= fixed
-            self.fixes.append((bit, b_bit, sorted(fixed)))
-            say(f"rectify: loads of {bit} move to {b_bit} of the new netlist, {len(fixed)} endpoints fixed, "
-                f"{len(changed)} left")
+            self.fixes.append((bit, loads, b_bit, polarity, sorted(fixed)))
+            if not fixed and os.environ.get("PLAN_DEBUG"):
+                say("rectify: partial fix")
+            say(f"rectify: {len(loads)} loads of {bit} move to {'the inverse of ' if polarity else ''}{b_bit} of the "
+                f"new netlist, {len(fixed)} endpoints fixed, {len(changed)} left")
         self.c.changed = sorted(changed)
 
-    def cone_values(self, bit, new_value, value, fanout):
+    # Endpoint multiplexers: an endpoint whose new next state is the old one but where a
+    # net of the new netlist selects another net of it becomes a multiplexer of the two in
+    # front of its old net. It holds only where ABC proves it at sign-off's effort.
+    def multiplex(self):
+        a, b, graph = self.a, self.b, self.graph
+        self.muxes = {}
+        candidates = []
+        for key in sorted(self.c.changed):
+            if not (key.endswith(":next") or key.startswith("macro:")):
+                continue
+            found = self.database_pin(key)
+            if found is None:
+                continue
+            a_bit = a.resolve(found[1])
+            old, new = graph.value(a.literal(a_bit)), graph.value(b.endpoints[key])
+            differ = old ^ new
+            cone = []
+            stack = [b.resolve(x[2]) for x in self.endpoint_nets(b, key)]
+            seen = set()
+            while stack and len(cone) < 400:
+                bit = stack.pop()
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                cone.append(bit)
+                driver = b.drivers.get(bit)
+                if driver and driver[0] == "pin" and b.kinds[driver[1]] == "logic":
+                    master, connections = b.netlist.instances[driver[1]]
+                    for pin in self.cells[master].inputs:
+                        stack.extend(b.resolve(x) for x in connections.get(pin, []))
+            values = {bit: graph.value(b.literal(bit)) for bit in cone}
+            cone.sort(key=lambda bit: (self.build_cost(bit), bit))
+            best = None
+            for select in cone:
+                select_cost = self.build_cost(select)
+                if best is not None and select_cost >= best[0]:
+                    break
+                for polarity in (0, 1):
+                    chosen = values[select] ^ (graph.mask if polarity else 0)
+                    if differ & ~chosen or not chosen:
+                        continue
+                    for data in cone:
+                        if data == select or values[data] == new:
+                            continue
+                        cost = select_cost + self.build_cost(data)
+                        if best is not None and cost >= best[0]:
+                            break
+                        if (values[data] ^ new) & chosen == 0:
+                            best = (cost, select, polarity, data, 0)
+                            break
+                        if (values[data] ^ new ^ graph.mask) & chosen == 0 and values[data] != new ^ graph.mask:
+                            best = (cost + 1, select, polarity, data, 1)
+                            break
+            if best is None:
+                continue
+            _, select, polarity, data, inverted = best
+            s_literal = b.literal(select) ^ polarity
+            mux = graph.disjoin(graph.conjoin(s_literal, b.literal(data) ^ inverted),
+                                graph.conjoin(s_literal ^ 1, a.literal(a_bit)))
+            candidates.append((key, mux, b.endpoints[key], (a_bit, select, polarity, data, inverted)))
+            if os.environ.get("PLAN_DEBUG"):
+                say(f"candidate {key}: {best}")
+        if not candidates:
+            return
+        proved, left = cones.prove_pairs(graph, [(key, mux, new) for key, mux, new, _ in candidates], self.c.work,
+                                         "multiplexers")
+        for key, mux, new, entry in candidates:
+            if key in proved:
+                self.muxes[key] = entry
+        self.c.changed = sorted(set(self.c.changed) - set(self.muxes))
+        say(f"multiplex: {len(self.muxes)} endpoints take a multiplexer in front of their old net, "
+            f"{len(self.c.changed)} changed endpoints left")
+
+    # Gates of the new netlist that building a net takes, counted down to nets that the
+    # database already has
+    def build_cost(self, bit):
+        if not hasattr(self, "costs"):
+            self.costs = {}
+        cost = self.costs.get(bit)
+        if cost is not None:
+            return cost
+        b = self.b
+        driver = b.drivers.get(bit)
+        if driver is None or driver[0] == "port" or b.kinds[driver[1]] != "logic" \
+                or b.literal(bit) in self.by_literal:
+            cost = 0
+        else:
+            self.costs[bit] = 10000
+            master, connections = b.netlist.instances[driver[1]]
+            cost = 1
+            for pin in self.cells[master].inputs:
+                for source in connections.get(pin, []):
+                    cost = min(10000, cost + self.build_cost(b.resolve(source)))
+        self.costs[bit] = cost
+        return cost
+
+    # Gates of the multiplexers, as cells of the new netlist, so that the walk builds them
+    def add_multiplexers(self):
+        b = self.b
+        self.fix_targets = []
+        for number, (bit, loads, b_bit, polarity, fixed) in enumerate(self.fixes):
+            target = b_bit
+            if polarity:
+                target = f"eco_fix_{number}_n"
+                b.netlist.instances[f"eco_fix_invert_{number}"] = ("INVx2_ASAP7_75t_R", {"A": [b_bit], "Y": [target]})
+                b.drivers[target] = ("pin", f"eco_fix_invert_{number}", "Y", 0, 1)
+                b.kinds[f"eco_fix_invert_{number}"] = "logic"
+            self.fix_targets.append((bit, loads, target))
+        selects = {}
+        for key, (a_bit, select, polarity, data, data_inverted) in sorted(self.muxes.items()):
+            index = len(selects)
+            if (select, polarity) not in selects:
+                inverted = f"eco_mux_select_{index}_n"
+                plain = select
+                if polarity:
+                    plain, inverted = f"eco_mux_select_{index}", select
+                    b.netlist.instances[f"eco_mux_invert_{index}"] = ("INVx2_ASAP7_75t_R", {"A": [select], "Y": [plain]})
+                    b.drivers[plain] = ("pin", f"eco_mux_invert_{index}", "Y", 0, 1)
+                    b.kinds[f"eco_mux_invert_{index}"] = "logic"
+                else:
+                    b.netlist.instances[f"eco_mux_invert_{index}"] = ("INVx2_ASAP7_75t_R", {"A": [select], "Y": [inverted]})
+                    b.drivers[inverted] = ("pin", f"eco_mux_invert_{index}", "Y", 0, 1)
+                    b.kinds[f"eco_mux_invert_{index}"] = "logic"
+                selects[(select, polarity)] = (plain, inverted)
+            plain, inverted = selects[(select, polarity)]
+            name = f"eco_mux_{len(self.mux_targets)}"
+            if data_inverted:
+                b.netlist.instances[f"{name}_invert"] = ("INVx1_ASAP7_75t_R", {"A": [data], "Y": [f"{name}_data"]})
+                b.drivers[f"{name}_data"] = ("pin", f"{name}_invert", "Y", 0, 1)
+                b.kinds[f"{name}_invert"] = "logic"
+                data = f"{name}_data"
+            old = f"{name}_old"
+            out = f"{name}_y"
+            b.netlist.instances[name] = ("AO22x1_ASAP7_75t_R", {"A1": [plain], "A2": [data], "B1": [inverted],
+                                                                 "B2": [old], "Y": [out]})
+            b.drivers[out] = ("pin", name, "Y", 0, 1)
+            b.kinds[name] = "logic"
+            self.preset[old] = a_bit
+            b.literals[old] = self.a.literal(a_bit)
+            self.mux_targets[key] = out
+        for bit in list(self.mux_targets.values()):
+            b.literal(bit)
+        self.graph.simulate(self.c.words, 1, self.c.patterns)
+
+    def cone_values(self, bit, new_value, loads, value, fanout):
         a = self.a
-        updated = {bit: new_value}
+        updated = {}
         order = []
-        stack = [bit]
+        stack = []
         reached = set()
+        for name in loads:
+            reached.add(name)
+            order.append(name)
+        stack.extend(loads)
         while stack:
-            net = stack.pop()
-            for name in fanout.get(net, []):
-                if name not in reached:
-                    reached.add(name)
-                    order.append(name)
-                    master, connections = a.netlist.instances[name]
-                    for pin in self.cells[master].outputs:
-                        for out in connections.get(pin, []):
-                            stack.append(a.resolve(out))
+            name = stack.pop()
+            master, connections = a.netlist.instances[name]
+            for pin in self.cells[master].outputs:
+                for out in connections.get(pin, []):
+                    for reader in fanout.get(a.resolve(out), []):
+                        if reader not in reached:
+                            reached.add(reader)
+                            order.append(reader)
+                            stack.append(reader)
         order.sort(key=lambda name: self.level[name])
         for name in order:
             master, connections = a.netlist.instances[name]
             cell = self.cells[master]
-            inputs = {pin: updated.get(a.resolve(connections[pin][0]), value[a.resolve(connections[pin][0])])
-                      for pin in cell.inputs if connections.get(pin)}
+            inputs = {}
+            for pin in cell.inputs:
+                if not connections.get(pin):
+                    continue
+                net = a.resolve(connections[pin][0])
+                if net == bit and name in loads:
+                    inputs[pin] = new_value
+                else:
+                    inputs[pin] = updated.get(net, value[net])
             for pin, function in cell.outputs.items():
                 for out in connections.get(pin, []):
                     updated[a.resolve(out)] = self.evaluate(cones.parse_cached(function), inputs)
         return updated
 
-    def try_fix(self, bit, new_value, value, fanout, endpoint_net, wanted, changed):
-        updated = self.cone_values(bit, new_value, value, fanout)
+    def try_fix(self, bit, new_value, loads, value, fanout, endpoint_net, wanted, changed):
+        updated = self.cone_values(bit, new_value, loads, value, fanout)
         fixed, broken, reached = set(), set(), set()
+        gain = 0
         for net, result in updated.items():
             for key in endpoint_net.get(net, []):
                 reached.add(key)
                 equal = result == wanted[key]
-                if key in changed and equal:
-                    fixed.add(key)
-                elif key not in changed and not equal:
+                if key in changed:
+                    before = bin(value[net] ^ wanted[key]).count("1")
+                    after = bin(result ^ wanted[key]).count("1")
+                    gain += before - after
+                    if after > before:
+                        broken.add(key)
+                    if equal:
+                        fixed.add(key)
+                elif not equal:
                     broken.add(key)
-        return fixed, broken, reached
+        return fixed, broken, reached, gain
+
+    # The database's netlist with the loads of each fix moved onto a net of its own
+    def fixed_netlist(self, fixes):
+        netlist = self.a.netlist.copy("fixed netlist")
+        presets = {}
+        for number, (bit, loads, b_bit, polarity) in enumerate(fixes):
+            net = f"eco_fix_{number}"
+            presets[net] = self.b.literal(b_bit) ^ polarity
+            for name in loads:
+                master, connections = netlist.instances[name]
+                for pin in self.cells[master].inputs:
+                    connections[pin] = [net if self.a.resolve(x) == bit else x for x in connections.get(pin, [])]
+        return netlist, presets
 
     # A fix stands once ABC proves, at sign-off's effort, every endpoint that it reaches
     # equal to the new netlist's, with the fixes before it in place
-    def prove_fix(self, bit, b_bit, reached):
-        a, b = self.a, self.b
-        design = cones.Design(a.netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
-        for database_bit, new_bit, _ in self.fixes + [(bit, b_bit, None)]:
-            design.literals[database_bit] = b.literal(new_bit)
+    def prove_fix(self, fix, reached):
+        b = self.b
+        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes] + [fix])
+        design = cones.Design(netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
+        design.literals.update(presets)
         design.collect_endpoints()
         pairs = [(key, design.endpoints[key], b.endpoints[key]) for key in sorted(reached)]
         self.attempts = getattr(self, "attempts", 0) + 1
         proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"fix{self.attempts}")
         if left:
-            say(f"rectify: {bit} to {b_bit} holds on the patterns but not in proof at {left[0][0]}")
+            say(f"rectify: {fix[0]} to {fix[2]} holds on the patterns but not in proof at {left[0][0]}")
             return False
         return True
-
-    def apply_fix(self, bit, new_value, value, fanout):
-        value.update(self.cone_values(bit, new_value, value, fanout))
 
     def levelize(self):
         a = self.a
@@ -347,11 +561,16 @@ class Planner:
         stack = []
         hard = set(self.c.hard)
         for key in targets:
+            if key in self.mux_targets:
+                continue
             for instance, pin, bit in self.endpoint_nets(b, key):
                 self.target_nets[key] = bit
                 (strict_stack if key in hard else stack).append(bit)
-        for database_bit, b_bit, fixed in self.fixes:
-            stack.append(b.resolve(b_bit))
+        for key, bit in self.mux_targets.items():
+            self.target_nets[key] = bit
+            stack.append(bit)
+        for database_bit, loads, target in self.fix_targets:
+            stack.append(target)
         seen = set()
         for strict, pending in ((True, strict_stack), (False, stack)):
             while pending:
@@ -359,6 +578,9 @@ class Planner:
                 if bit in seen:
                     continue
                 seen.add(bit)
+                if bit in self.preset:
+                    boundary[bit] = ("net", self.preset[bit])
+                    continue
                 driver = b.drivers.get(bit)
                 if driver is None:
                     raise ConeError(f"net {bit} of the new netlist has no driver")
@@ -459,18 +681,11 @@ class Planner:
 
     def plan(self):
         a, b = self.a, self.b
-        # Collapse the new netlist's buffers into their inputs
+        # The new netlist's buffers are kept: they carry its fanout
         alias = {}
-        for name, master in list(self.gates.items()):
-            if family(master) == "BUF":
-                alias[b.netlist.instances[name][1]["Y"][0]] = b.resolve(b.netlist.instances[name][1]["A"][0])
-                del self.gates[name]
 
         def source(bit):
-            bit = b.resolve(bit)
-            while bit in alias:
-                bit = alias[bit]
-            return bit
+            return b.resolve(bit)
 
         new_registers = sorted({key.split(":")[1] for key in self.c.new if key.startswith("reg:")})
         # Endpoints moved in the database
@@ -487,10 +702,13 @@ class Planner:
                 moved[("port", reference[1])] = target
             else:
                 moved[(reference[1], reference[2], reference[3])] = target
-        for database_bit, b_bit, fixed in self.fixes:
-            for load in a.loads.get(database_bit, []):
-                key = ("port", load[1]) if load[0] == "port" else (load[1], load[2], load[3])
-                moved.setdefault(key, source(b_bit))
+        for database_bit, loads, target in self.fix_targets:
+            for name in loads:
+                master, connections = a.netlist.instances[name]
+                for pin in self.cells[master].inputs:
+                    for offset, bit in enumerate(connections.get(pin, [])):
+                        if a.resolve(bit) == database_bit:
+                            moved.setdefault((name, pin, offset), source(target))
         roots = [self.boundary[bit][1] for bit in self.boundary if self.boundary[bit][0] == "net"]
         live_before = self.live_gates({}, [])
         live_after = self.live_gates(moved, roots)
@@ -662,6 +880,7 @@ class Planner:
         for name in sorted(self.gates):
             if name not in self.cell_of:
                 self.cell_of[name] = ("new", fresh(name), 0.0)
+        self.spread(places)
         # New registers take the nearest spare flop of their kind
         self.register_cell = {}
         for register in self.new_registers:
@@ -732,7 +951,8 @@ class Planner:
     def write_report(self, path):
         hows = self.counts()
         lines = [
-            f"endpoints changed {len(self.c.changed) + sum(len(fixed) for _, _, fixed in self.fixes)}",
+            f"endpoints changed {len(self.c.changed) + len(self.muxes) + sum(len(entry[4]) for entry in self.fixes)}",
+            f"endpoints given a multiplexer {len(self.muxes)}",
             f"endpoints hard to prove {len(self.c.hard)}",
             f"endpoints new {len([key for key in self.c.new if ':kind:' not in key])}",
             f"registers renamed {len(self.c.renames)}",
@@ -748,12 +968,55 @@ class Planner:
             lines.append(f"new register {register} on spare {spare}")
         for original, new in sorted(self.c.renames.items()):
             lines.append(f"register {original} renamed {new}")
-        for database_bit, b_bit, fixed in self.fixes:
-            lines.append(f"rectified {database_bit} by {b_bit}, {len(fixed)} endpoints")
+        for database_bit, loads, b_bit, polarity, fixed in self.fixes:
+            lines.append(f"rectified {len(loads)} loads of {database_bit} by {'the inverse of ' if polarity else ''}"
+                         f"{b_bit}, {len(fixed)} endpoints")
         with open(path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
         for line in lines:
             say(line)
+
+    # Move new cells out of crowded places: each bin of the grid takes new cells up to half
+    # of its free area, and the rest go to the nearest bins with room
+    def spread(self, places, size=5.0):
+        a = self.a
+        free = {}
+        for name, cell in self.placement.cells.items():
+            key = (int(cell["x"] // size), int(cell["y"] // size))
+            free.setdefault(key, size * size)
+            if not re.match(r"^(FILLER|DECAP)", cell["master"]):
+                free[key] -= cell["area"]
+        area_of = {}
+        for name in self.gates:
+            area_of[name] = self.placement.area(self.gates[name])
+        room = {key: max(0.0, 0.5 * value) for key, value in free.items()}
+        moved = 0
+        for name in sorted(self.gates, key=lambda name: places[name]):
+            if self.cell_of[name][0] != "new":
+                continue
+            x, y = places[name]
+            home = (int(x // size), int(y // size))
+            best = None
+            for radius in range(0, 40):
+                for dx in range(-radius, radius + 1):
+                    for dy in range(-radius, radius + 1):
+                        if max(abs(dx), abs(dy)) != radius:
+                            continue
+                        key = (home[0] + dx, home[1] + dy)
+                        if room.get(key, 0.0) >= area_of[name]:
+                            candidate = (abs(dx) + abs(dy), key)
+                            if best is None or candidate < best:
+                                best = candidate
+                if best is not None:
+                    break
+            if best is None:
+                raise ConeError(f"no room for the new cell of {name} near {x:.1f} {y:.1f}")
+            key = best[1]
+            room[key] -= area_of[name]
+            if key != home:
+                places[name] = ((key[0] + 0.5) * size, (key[1] + 0.5) * size)
+                moved += 1
+        say(f"{moved} new cells placed away from crowded bins")
 
     def counts(self):
         hows = {}
@@ -858,6 +1121,8 @@ def main():
     planner.levelize()
     planner.rectify()
     planner.index_database()
+    planner.multiplex()
+    planner.add_multiplexers()
 
     # Build, then prove the patched netlist against the new one at sign-off's effort. An
     # endpoint left open there is built from the new netlist's structure in the next round.
@@ -866,7 +1131,7 @@ def main():
         planner.plan()
         planner.assign()
         say(f"round {attempt}: {len(planner.gates)} gates: {planner.counts()}, {len(planner.removed)} removed")
-        check = cones.Comparison(planner.patched_netlist(), comparison.b_netlist, cells, args.work, HELD,
+        check = cones.Comparison(planner.patched_netlist(), cones.Netlist(args.new), cells, args.work, HELD,
                                  EXCLUDED_OUTPUTS, SPARES, retry=False, name=f"patched{attempt}")
         if check.changed or check.new or check.gone:
             raise ConeError(f"the patched netlist differs from the new one: {(check.changed + check.new + check.gone)[:5]}")

@@ -12,14 +12,21 @@ set half [expr { 2.0 * [$block getDbUnitsPerMicron] }]
 write_verilog $out/start.v
 puts "start: wrote $out/start.v"
 
-# List every cell's master, centre, status and dont_touch flag, and every port's centre
+# List every master's area, every cell's master, centre and area, and every port's centre
 set channel [open $out/start_cells.txt w]
+set square [expr { double([$block getDbUnitsPerMicron]) * [$block getDbUnitsPerMicron] }]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    puts $channel [format "master %s %.5f" [$master getName] [expr { [$master getWidth] * [$master getHeight] / $square }]]
+  }
+}
 set count 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  puts $channel [format "cell %s %s %.3f %.3f %s %d" [string map {"\\" ""} [$inst getName]] [[$inst getMaster] getName] \
+  set master [$inst getMaster]
+  puts $channel [format "cell %s %s %.3f %.3f %.5f" [string map {"\\" ""} [$inst getName]] [$master getName] \
     [expr { ([$box xMin] + [$box xMax]) / $half }] [expr { ([$box yMin] + [$box yMax]) / $half }] \
-    [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    [expr { [$master getWidth] * [$master getHeight] / $square }]]
   incr count
 }
 set ports 0
