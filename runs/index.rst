@@ -513,6 +513,30 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 0795c39
      - Bank late change: bench, coverage and mutants
+   * - Bank rebuilt on a new machine, signed off again
+     - ``slc_bank``
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +9.6 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0
+     - 26,571
+     -
+     - e361fa8
+     - Rebuild on a new machine
+   * - Top on the partitions' global-route views
+     - ``slc_slice``
+     - global route (detailed route unfinished)
+     - +5.6 (SS, estimated wires)
+     -
+     - +7.6 (FF)
+     - 0
+     -
+     - 25,657
+     -
+     - e361fa8
+     - Rebuild on a new machine
 
 The records:
 
@@ -533,3 +557,4 @@ The records:
    earlier-status
    bank-hold-buffers
    late-change-bench
+   rebuild-new-machine

@@ -1,0 +1,82 @@
+Rebuild on a new machine
+========================
+
+The build folder does not survive a change of machine, so every level was built again
+from the committed files with ``make final-slc_bank abstract-slc_bank``,
+``make final-slc_hub abstract-slc_hub`` and ``make synth-slc_slice``, side by side
+(flow of commit e361fa8, the same flow as the earlier builds of the partitions; stage threads
+4, detailed routing and ECO 8). Times are from each build's ``reports/runtime.txt``.
+
+Bank
+----
+
+Every figure of the flow's summaries equals the earlier build's::
+
+    slc_bank 8_groute   setup worst slack 3.5 ps at SS, hold 7.3 ps at FF, cells 26369, overflow 0
+    slc_bank 9_route    setup worst slack 9.2 ps at SS, hold -11.7 ps at FF, router markers 0
+    slc_bank 9_eco      setup worst slack 9.6 ps at SS, hold -0.1 ps at FF, cells 26571
+                        cells added 202, resized 0, moved 0, nets rerouted 404, router markers 0
+
+Stage times: synthesis 45 s, placement stages 131 s, clock tree 134 s, global route 384 s,
+detailed route 2,785 s, ECO 2,416 s, swaps 31 s, final 46 s, GDS 6 s, each timing view
+17 to 19 s.
+
+``signoff run signoff/slc_bank.toml -j 4 --out build/signoff/slc_bank`` on this database::
+
+    SIGNOFF PASS slc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... setup_slack_ns=0.009589 hold_slack_ns=0.003669 ... synth_cells=19973
+
+The database's bytes differ from the earlier build's: its md5 is
+6adbe2a4911a3032109b3ff50897c909, against c645df30ceb755be160c338c10ea6a58 that the late
+change's start guard (``BANK_ECO_START_MD5`` in the late change's make file) names. The
+guard therefore refuses this signed-off database; it should name a property that a
+rebuild keeps. This is open.
+
+Hub
+---
+
+Global route and the bounded detailed route repeat the earlier figures exactly::
+
+    slc_hub 8_groute    setup worst slack -12.4 ps at SS, hold 3.6 ps at FF, cells 49417, overflow 0
+    slc_hub 9_route     setup worst slack -38.6 ps at SS, hold -9.0 ps at FF, router markers 45
+
+Stage times: synthesis 84 s, placement stages 209 s, clock tree 449 s, global route 1,014 s,
+detailed route (iterations 0 to 7) 7,853 s. Its ECO stage was running when this record was
+written; its final views and sign-off have not run on this machine.
+
+Top, on the partitions' global-route views
+------------------------------------------
+
+So that the top's route could start before the partitions were final, the top was built
+into a folder of its own (``build/slc_slice_exp``) with the partitions' views of the
+global route (``make tree-views-slc_bank tree-views-slc_hub``, one session a corner),
+overriding the ``SLICE_BLOCK_*`` views on make's command line::
+
+    place-slc_slice     slack setup -0.7 ps, hold 19.6 ps; placed cells 20185
+    slc_slice 4_cts     setup worst slack -50.9 ps at SS, hold -2.0 ps at FF, cells 24648 (hold 2805)
+    slc_slice 5_groute  setup worst slack 5.6 ps at SS, hold 7.6 ps at FF, cells 25657 (hold 2886), overflow 0
+
+This is the first global route of the flow with the east margin closed on these views. Its
+detailed route was in its first iteration when this record was written; no marker count
+of it is recorded. These views are not the sign-off views, so none of its figures stands
+for the top.
+
+Late change on the rebuilt bank
+-------------------------------
+
+``make final-slc_bank_eco`` (start guard given the rebuilt database's md5 on the command
+line) synthesized the patched RTL and planned the patch, and the patch stage stopped::
+
+    rectified nets 3, gates built 6203, cells reused 1090, spares used 68,
+    cells added 5048, cells removed 954, pins moved 1038
+    register _32470_ renamed _35904_
+    Error: eco.tcl, 194 patch: no instance _32470_
+
+The plan both renames register ``_32470_`` and lists it among the gates to remove, and
+the patch removes after renaming. Apart from that fault, the plan adds far more cells than
+the earlier pass (926): rebuilding the SECDED trees with the new netlist's structure
+accounts for most of them. By the goal's own formula, 5,048 added and 954 removed give
+at most 96.4% of the cells unmoved, under the 97% goal, before any cell is moved. The
+plan's version at this commit is therefore not the way to the goal; the earlier pass's
+approach (reuse the existing trees, 97.92% unmoved) missed setup by 650 ps instead. Both
+are open.

@@ -14,6 +14,10 @@ macros in all.
 
 - Bank: `SIGNOFF PASS slc_bank`, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).
+  Rebuilt from the committed files on a new machine at e361fa8 and signed off again:
+  `SIGNOFF PASS slc_bank`, 28 checks, the same slacks (runs/ Rebuild on a new machine).
+  The hub's rebuild repeated its global and detailed route figures exactly; its ECO,
+  views and sign-off did not finish on that machine.
 - Hub: `SIGNOFF PASS slc_hub`, 27 checks: +2.2 ps setup, +0.7 ps hold, 0.376% IR drop
   (flow of 09fa315).
 - Top: rebuilt from synthesis with the present flow, to global route (+4.5 ps setup,
@@ -22,15 +26,17 @@ macros in all.
   to about 2,950), and its placement keeps repeaters out of the east margin beside the
   banks. Its detailed route runs without a bound at about an hour an iteration; the
   earlier builds reached 1,714 and 1,791 markers after two iterations, and the present
-  flow has not been routed, so the top's only full sign-off is still its first
+  flow has not been routed to a marker count (a build on the partitions' global-route
+  views reached global route at +5.6 ps setup, +7.6 ps hold, overflow 0, at e361fa8), so the top's only full sign-off is still its first
   (`SIGNOFF FAIL`, 18 checks passed).
 - Late change: the RTL change, the reference model and the bench are patches in `eco/`
   (`make bench-eco`: 12 runs pass, lookups answered from the fill buffer in 12 to 13
   cycles in every bank). Its functional ECO on the signed-off bank database
   (`make final-slc_bank_eco`) is written; a first pass, on an earlier version of the RTL
   patch, routed with 0 markers and 97.92% of the cells unmoved but missed setup by
-  650 ps at SS, and the ECO on the final patch had not finished at this commit. Nothing
-  of the late change is signed off.
+  650 ps at SS, and the ECO on the final patch stopped in its patch stage at e361fa8 (a register both
+  renamed and removed); its plan would add 5,048 cells, at most 96.4% unmoved against
+  the 97% goal (runs/ Rebuild on a new machine). Nothing of the late change is signed off.
 - Hand-off views: `make handoff` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   `build/handoff` (doc/integration.rst). Until the top is routed again they come from
@@ -94,6 +100,11 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   blocks' own 320 ps) sets the derates on its paths; a faster feed was not tried.
 - The late change's ECO on the bank and its sign-off, the four banks and the top closed
   with it, and release 1.0.
+- The late change's start guard names the md5 of one build of the signed-off bank; a
+  rebuild from the same files on another machine gives other bytes (same figures, same
+  sign-off), so the guard refuses it.
+- A build from an empty folder takes longer than a working session here: bank about 2.2
+  hours, hub route alone 2.2 hours, and the top's detailed route after both.
 - Why the ECO router loses access to scan pins on a routed database (DRT-1231) was not
   found; the hub's ECO routes those nets again instead.
 - At power-up the hub's reuse SRAM takes one write at an unknown row during reset (four-
