@@ -57,8 +57,9 @@ overriding the ``SLICE_BLOCK_*`` views on make's command line::
     slc_slice 5_groute  setup worst slack 5.6 ps at SS, hold 7.6 ps at FF, cells 25657 (hold 2886), overflow 0
 
 This is the first global route of the flow with the east margin closed on these views. Its
-detailed route was in its first iteration when this record was written; no marker count
-of it is recorded. These views are not the sign-off views, so none of its figures stands
+detailed route (8 threads) left 16,507 markers after iteration 0, against 14,884 and
+15,507 for the earlier builds; iteration 0 does not tell whether the east margin's
+markers are gone, and the run did not reach iteration 1 before the session's end. These views are not the sign-off views, so none of its figures stands
 for the top.
 
 Late change on the rebuilt bank
