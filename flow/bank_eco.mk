@@ -6,13 +6,19 @@ BANK_ECO_SCRIPTS := flow/slc_bank_eco
 BANK_ECO_PYTHON := /opt/eda/bin/python3
 # The signed-off bank database that the ECO starts from
 BANK_ECO_START := build/slc_bank/final.odb
-BANK_ECO_START_MD5 := c645df30ceb755be160c338c10ea6a58
+# Its fingerprint (flow/slc_bank_eco/fingerprint.tcl): the sha256 of its DEF without comment
+# lines. A database file's own bytes differ between builds of the same design in other
+# folders or on other machines; the DEF's cells, places, nets and wires do not.
+BANK_ECO_START_FINGERPRINT := FILLED_BELOW
 # Patched bank RTL: the bank's own file list, taken from the patched copy
 BANK_ECO_RTL_NAMES = $(notdir $(slc_bank_RTL))
 BANK_ECO_SOURCES := $(ECO_BUILD)/rtl
-# A spare cell serves a gate of the patch only within this distance of the gate's pins,
-# in um; farther away a new cell is placed
-BANK_ECO_SPARE_REACH := 30
+# A spare cell or a gate that the patch frees serves a gate of the patch only within this
+# distance of the gate's place, in um; farther away a new cell is placed. At 30 um the
+# plan on the bank's global-route database left 706 freed gates unused (removed), at
+# 60 um 258 and at 100 um 46; 60 um keeps the detour of a reused gate under a third of
+# the bank's width.
+BANK_ECO_SPARE_REACH := 60
 # Nets routed again from scratch besides those whose pins change (names, or INSTANCE/PIN)
 BANK_ECO_FREE :=
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
@@ -93,8 +99,12 @@ $(BANK_ECO)/keys/frozen: bank-eco-always
 
 $(BANK_ECO)/frozen/final.odb: $(BANK_ECO)/keys/frozen
 	@mkdir -p $(@D)
-	@md5=$$(md5sum < $(BANK_ECO_START) | cut -c1-32); if [ "$$md5" != "$(BANK_ECO_START_MD5)" ]; then \
-	  echo "frozen-slc_bank_eco: $(BANK_ECO_START) has md5 $$md5, not the signed-off $(BANK_ECO_START_MD5)"; exit 1; fi
+	@FINGERPRINT_DB=$(BANK_ECO_START) FINGERPRINT_OUT=$(@D)/start_fingerprint openroad -no_init -no_splash -exit \
+	  $(BANK_ECO_SCRIPTS)/fingerprint.tcl > $(@D)/fingerprint.log 2>&1 || { tail -5 $(@D)/fingerprint.log; exit 1; }
+	@sum=$$(sha256sum < $(@D)/start_fingerprint.txt | cut -c1-64); rm -f $(@D)/start_fingerprint.txt; \
+	if [ "$$sum" != "$(BANK_ECO_START_FINGERPRINT)" ]; then \
+	  echo "frozen-slc_bank_eco: $(BANK_ECO_START) has fingerprint $$sum, not the signed-off $(BANK_ECO_START_FINGERPRINT)"; \
+	  exit 1; fi
 	cp build/slc_bank/final.spef build/slc_bank/1_synth.v $(@D)/
 	cp $(BANK_ECO_START) $@.tmp && mv $@.tmp $@
 
@@ -210,7 +220,7 @@ $(BANK_ECO)/reports/lef_check.txt: $(BANK_ECO)/abstract/lef.done build/slc_bank/
 
 # Counts of the whole ECO in one report
 $(BANK_ECO)/reports/eco_counts.txt: $(BANK_ECO)/reports/check.txt $(BANK_ECO)/reports/lef_check.txt
-	@{ echo "slc_bank_eco: functional ECO on build/slc_bank/final.odb (md5 $(BANK_ECO_START_MD5))"; \
+	@{ echo "slc_bank_eco: functional ECO on build/slc_bank/final.odb (fingerprint $(BANK_ECO_START_FINGERPRINT))"; \
 	  sed 's/^/plan: /' $(BANK_ECO)/reports/plan.txt; \
 	  sed 's/^/patch: /' $(BANK_ECO)/reports/patch_counts.txt; \
 	  grep -E '^(setup|hold)' $(BANK_ECO)/reports/9_patch_before_summary.txt | sed 's/^/signed off: /'; \

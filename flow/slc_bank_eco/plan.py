@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -143,9 +144,13 @@ class Planner:
     # netlist, make changed endpoints equal and break none, on the random patterns. The
     # change then costs that net's cone instead of every endpoint's. The patched netlist is
     # proved against the new one in the check stage.
-    def rectify(self):
+    def rectify_setup(self):
         a, b, graph = self.a, self.b, self.graph
         self.fixes = []
+        # Inputs of database gates that an earlier fix moved: (gate, database net) to the
+        # value of the fix's net, so that later fixes see the patched values
+        self.overrides = {}
+        self.fixed_bits = set()
         endpoint_net = {}
         for key in a.endpoints:
             if key.startswith("reg:") and (key.endswith(":clock") or ":kind:" in key):
@@ -160,47 +165,13 @@ class Planner:
             for pin in self.cells[master].inputs:
                 for bit in connections.get(pin, []):
                     fanout.setdefault(a.resolve(bit), []).append(name)
-        value = {bit: graph.value(a.literal(bit)) for bit in a.drivers}
-        wanted = {key: graph.value(b.endpoints[key]) for key in b.endpoints}
-        changed = set(self.c.changed)
-
-        def cone_nets(key):
-            nets = set()
-            stack = [a.resolve(self.database_pin(key)[1])]
-            while stack:
-                bit = stack.pop()
-                if bit in nets:
-                    continue
-                nets.add(bit)
-                driver = a.drivers.get(bit)
-                if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic":
-                    master, connections = a.netlist.instances[driver[1]]
-                    for pin in self.cells[master].inputs:
-                        stack.extend(a.resolve(x) for x in connections.get(pin, []))
-            return nets
-
-        # Candidate nets of the new netlist: those in each changed endpoint's cone
-        b_values = {}
-        b_cone = {}
-        for key in changed:
-            cone = set()
-            stack = [self.b.resolve(x[2]) for x in self.endpoint_nets(b, key)]
-            while stack:
-                bit = stack.pop()
-                if bit in cone:
-                    continue
-                cone.add(bit)
-                if bit not in b_values:
-                    b_values[bit] = graph.value(b.literal(bit))
-                driver = b.drivers.get(bit)
-                if driver and driver[0] == "pin" and b.kinds[driver[1]] == "logic":
-                    master, connections = b.netlist.instances[driver[1]]
-                    for pin in self.cells[master].inputs:
-                        stack.extend(b.resolve(x) for x in connections.get(pin, []))
-            b_cone[key] = cone
-        a_cone = {key: cone_nets(key) for key in changed}
+        self.endpoint_net = endpoint_net
+        self.fanout = fanout
+        self.value = {bit: graph.value(a.literal(bit)) for bit in a.drivers}
+        self.wanted = {key: graph.value(b.endpoints[key]) for key in b.endpoints}
 
         # Gates that reach an endpoint which did not change keep their inputs
+        changed = set(self.c.changed)
         kept = set()
         stack = [net for net, keys in endpoint_net.items() if any(key not in changed for key in keys)]
         seen = set()
@@ -215,64 +186,125 @@ class Planner:
                 master, connections = a.netlist.instances[driver[1]]
                 for pin in self.cells[master].inputs:
                     stack.extend(a.resolve(x) for x in connections.get(pin, []))
+        self.kept = kept
 
-        for round_number in range(40):
+    def a_cone(self, key):
+        a = self.a
+        nets = set()
+        stack = [a.resolve(self.database_pin(key)[1])]
+        while stack:
+            bit = stack.pop()
+            if bit in nets:
+                continue
+            nets.add(bit)
+            driver = a.drivers.get(bit)
+            if driver and driver[0] == "pin" and a.kinds[driver[1]] == "logic":
+                master, connections = a.netlist.instances[driver[1]]
+                for pin in self.cells[master].inputs:
+                    stack.extend(a.resolve(x) for x in connections.get(pin, []))
+        return nets
+
+    def b_cone(self, key):
+        b = self.b
+        cone = set()
+        stack = [b.resolve(x[2]) for x in self.endpoint_nets(b, key)]
+        while stack:
+            bit = stack.pop()
+            if bit in cone:
+                continue
+            cone.add(bit)
+            driver = b.drivers.get(bit)
+            if driver and driver[0] == "pin" and b.kinds[driver[1]] == "logic":
+                master, connections = b.netlist.instances[driver[1]]
+                for pin in self.cells[master].inputs:
+                    stack.extend(b.resolve(x) for x in connections.get(pin, []))
+        return cone
+
+    # Take a fix: its loads read the new net from now on
+    def apply_fix(self, bit, loads, b_bit, polarity, fixed, new_value):
+        self.value.update(self.cone_values(bit, new_value, loads, self.value, self.fanout))
+        for name in loads:
+            self.overrides[(name, bit)] = new_value
+        self.fixed_bits.add(bit)
+        self.fixes.append((bit, loads, b_bit, polarity, sorted(fixed)))
+        self.c.changed = sorted(set(self.c.changed) - set(fixed))
+
+    # Rounds of rectification. Candidates are tried in chunks, a database net with a few
+    # candidates at most, until one holds in proof or none is left.
+    def rectify(self, rounds=200, label="rectify"):
+        a, b, graph = self.a, self.b, self.graph
+        started = time.time()
+        for round_number in range(rounds):
+            changed = set(self.c.changed)
             if not changed:
                 break
+            a_cone = {key: self.a_cone(key) for key in changed}
+            b_values = {}
+            b_cone = {}
+            for key in changed:
+                b_cone[key] = self.b_cone(key)
+                for bit in b_cone[key]:
+                    if bit not in b_values:
+                        b_values[bit] = graph.value(b.literal(bit))
             fixes_for = {}
             for key in changed:
                 for bit in a_cone[key]:
+                    if bit in self.fixed_bits:
+                        continue
                     driver = a.drivers.get(bit)
                     if driver and driver[0] == "pin" and a.kinds[driver[1]] in ("logic", "register") \
                             and not driver[1].startswith("spare_"):
                         fixes_for.setdefault(bit, set()).add(key)
             candidates = []
             for bit, keys in fixes_for.items():
-                loads = frozenset(name for name in fanout.get(bit, []) if name not in kept)
+                loads = frozenset(name for name in self.fanout.get(bit, []) if name not in self.kept)
                 if not loads:
                     continue
                 needed = 0
                 for key in keys:
-                    needed |= value[a.resolve(self.database_pin(key)[1])] ^ wanted[key]
-                required = (value[bit] ^ self.graph.mask) & needed
+                    needed |= self.value[a.resolve(self.database_pin(key)[1])] ^ self.wanted[key]
+                if not needed:
+                    continue
+                required = (self.value[bit] ^ graph.mask) & needed
                 pool = set()
                 for key in keys:
                     pool |= b_cone[key]
-                for b_bit in pool:
+                found = []
+                for b_bit in sorted(pool):
                     for polarity in (0, 1):
-                        if (b_values[b_bit] ^ (self.graph.mask if polarity else 0)) & needed == required:
-                            candidates.append((-len(keys), bit, b_bit, polarity, loads))
+                        if (b_values[b_bit] ^ (graph.mask if polarity else 0)) & needed == required:
+                            found.append((-len(keys), bit, b_bit, polarity, loads))
+                found.sort(key=lambda item: item[:4])
+                candidates.extend(found[:3])
             candidates.sort(key=lambda item: item[:4])
-            tried = []
-            for _, bit, b_bit, polarity, loads in candidates[:300]:
-                new_value = b_values[b_bit] ^ (self.graph.mask if polarity else 0)
-                fixed, broken, reached, gain = self.try_fix(bit, new_value, loads, value, fanout, endpoint_net, wanted,
-                                                            changed)
-                if gain > 0 and not broken:
-                    tried.append((-gain, bit, b_bit, polarity, loads, fixed, reached))
-            tried.sort(key=lambda item: item[:4])
-            if os.environ.get("PLAN_DEBUG"):
-                say(f"rectify round {round_number}: {len(fixes_for)} nets, {len(candidates)} candidates, "
-                    f"{len(tried)} gain without breaking: {[(-t[0], len(t[5]), t[1], t[2]) for t in tried[:5]]}")
-                for entry in candidates[:5]:
-                    say(f"  candidate {entry[:4]} loads {len(entry[4])}")
             best = None
-            for _, bit, b_bit, polarity, loads, fixed, reached in tried[:10]:
-                if self.prove_fix((bit, loads, b_bit, polarity), reached - (changed - fixed)):
-                    best = (bit, loads, b_bit, polarity, fixed)
+            tried_count = 0
+            for start in range(0, len(candidates), 200):
+                tried = []
+                for _, bit, b_bit, polarity, loads in candidates[start:start + 200]:
+                    new_value = b_values[b_bit] ^ (graph.mask if polarity else 0)
+                    fixed, broken, reached, gain = self.try_fix(bit, new_value, loads, self.value, self.fanout,
+                                                                self.endpoint_net, self.wanted, changed)
+                    tried_count += 1
+                    if gain > 0 and not broken:
+                        tried.append((-len(fixed), -gain, bit, b_bit, polarity, loads, fixed, reached, new_value))
+                tried.sort(key=lambda item: item[:5])
+                for entry in tried[:10]:
+                    _, _, bit, b_bit, polarity, loads, fixed, reached, new_value = entry
+                    if self.prove_fix((bit, loads, b_bit, polarity), reached - (changed - fixed)):
+                        best = (bit, loads, b_bit, polarity, fixed, new_value)
+                        break
+                if best is not None:
                     break
             if best is None:
+                say(f"{label}: round {round_number}: none of {len(candidates)} candidates holds "
+                    f"({tried_count} tried), {len(changed)} changed endpoints left")
                 break
-            bit, loads, b_bit, polarity, fixed = best
-            value.update(self.cone_values(bit, b_values[b_bit] ^ (self.graph.mask if polarity else 0), loads, value,
-                                          fanout))
-            changed -= fixed
-            self.fixes.append((bit, loads, b_bit, polarity, sorted(fixed)))
-            if not fixed and os.environ.get("PLAN_DEBUG"):
-                say("rectify: partial fix")
-            say(f"rectify: {len(loads)} loads of {bit} move to {'the inverse of ' if polarity else ''}{b_bit} of the "
-                f"new netlist, {len(fixed)} endpoints fixed, {len(changed)} left")
-        self.c.changed = sorted(changed)
+            bit, loads, b_bit, polarity, fixed, new_value = best
+            self.apply_fix(bit, loads, b_bit, polarity, fixed, new_value)
+            say(f"{label}: {len(loads)} loads of {bit} move to {'the inverse of ' if polarity else ''}{b_bit} of "
+                f"the new netlist, {len(fixed)} endpoints fixed, {len(self.c.changed)} left "
+                f"({tried_count} tried, {time.time() - started:.0f} s)")
 
     # Endpoint multiplexers: an endpoint whose new next state is the old one but where a
     # net of the new netlist selects another net of it becomes a multiplexer of the two in
@@ -281,6 +313,18 @@ class Planner:
         a, b, graph = self.a, self.b, self.graph
         self.muxes = {}
         candidates = []
+        # The old net's function with the fixes so far in place: a fix upstream of it
+        # changes what the multiplexer's old input carries
+        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes])
+        patched = cones.Design(netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
+        patched.literals.update(presets)
+        self.old_literal = {}
+        for key in sorted(self.c.changed):
+            found = self.database_pin(key) if (key.endswith(":next") or key.startswith("macro:")) else None
+            if found is not None:
+                a_bit = a.resolve(found[1])
+                self.old_literal[a_bit] = patched.literal(a_bit)
+        graph.simulate(self.c.words, 1, self.c.patterns)
         for key in sorted(self.c.changed):
             if not (key.endswith(":next") or key.startswith("macro:")):
                 continue
@@ -288,7 +332,7 @@ class Planner:
             if found is None:
                 continue
             a_bit = a.resolve(found[1])
-            old, new = graph.value(a.literal(a_bit)), graph.value(b.endpoints[key])
+            old, new = graph.value(self.old_literal[a_bit]), graph.value(b.endpoints[key])
             differ = old ^ new
             cone = []
             stack = [b.resolve(x[2]) for x in self.endpoint_nets(b, key)]
@@ -332,7 +376,7 @@ class Planner:
             _, select, polarity, data, inverted = best
             s_literal = b.literal(select) ^ polarity
             mux = graph.disjoin(graph.conjoin(s_literal, b.literal(data) ^ inverted),
-                                graph.conjoin(s_literal ^ 1, a.literal(a_bit)))
+                                graph.conjoin(s_literal ^ 1, self.old_literal[a_bit]))
             candidates.append((key, mux, b.endpoints[key], (a_bit, select, polarity, data, inverted)))
             if os.environ.get("PLAN_DEBUG"):
                 say(f"candidate {key}: {best}")
@@ -346,6 +390,70 @@ class Planner:
         self.c.changed = sorted(set(self.c.changed) - set(self.muxes))
         say(f"multiplex: {len(self.muxes)} endpoints take a multiplexer in front of their old net, "
             f"{len(self.c.changed)} changed endpoints left")
+
+    # An endpoint multiplexer whose old net also feeds other changed cones (the line read
+    # from the data array feeds both the raw line register and the check-bit trees) takes
+    # every load of that net instead of the endpoint's pin alone, so that those cones see
+    # the new line too and their own gates stay in place.
+    def promote_multiplexers(self):
+        a, b, graph = self.a, self.b, self.graph
+        selects = {}
+        promoted = 0
+        for key, (a_bit, select, polarity, data, inverted) in sorted(self.muxes.items()):
+            reference, old_net = self.database_pin(key)
+            if a.resolve(old_net) != a_bit or a_bit in self.fixed_bits:
+                continue
+            own = reference[1] if reference[0] == "pin" else None
+            others = [name for name in self.fanout.get(a_bit, []) if name not in self.kept and name != own]
+            if not others:
+                continue
+            if (select, polarity) not in selects:
+                index = len(selects)
+                inverted_select = f"eco_netmux_select_{index}_n"
+                plain = select
+                if polarity:
+                    plain, inverted_select = f"eco_netmux_select_{index}", select
+                    made = plain
+                else:
+                    made = inverted_select
+                b.netlist.instances[f"eco_netmux_invert_{index}"] = ("INVx2_ASAP7_75t_R",
+                                                                     {"A": [select], "Y": [made]})
+                b.drivers[made] = ("pin", f"eco_netmux_invert_{index}", "Y", 0, 1)
+                b.kinds[f"eco_netmux_invert_{index}"] = "logic"
+                selects[(select, polarity)] = (plain, inverted_select)
+            plain, inverted_select = selects[(select, polarity)]
+            name = f"eco_netmux_{promoted}"
+            if inverted:
+                b.netlist.instances[f"{name}_invert"] = ("INVx1_ASAP7_75t_R", {"A": [data], "Y": [f"{name}_data"]})
+                b.drivers[f"{name}_data"] = ("pin", f"{name}_invert", "Y", 0, 1)
+                b.kinds[f"{name}_invert"] = "logic"
+                data = f"{name}_data"
+            old = f"{name}_old"
+            out = f"{name}_y"
+            b.netlist.instances[name] = ("AO22x1_ASAP7_75t_R", {"A1": [plain], "A2": [data], "B1": [inverted_select],
+                                                                 "B2": [old], "Y": [out]})
+            b.drivers[out] = ("pin", name, "Y", 0, 1)
+            b.kinds[name] = "logic"
+            self.preset[old] = a_bit
+            b.literals[old] = self.old_literal[a_bit]
+            b.literal(out)
+            loads = frozenset(others + ([own] if own else []))
+            self.pending_promotions = getattr(self, "pending_promotions", [])
+            self.pending_promotions.append((key, a_bit, loads, out))
+            promoted += 1
+        if not promoted:
+            say("promote: no endpoint multiplexer feeds other changed cones")
+            return
+        self.graph.simulate(self.c.words, 1, self.c.patterns)
+        self.promoted_value = {}
+        for key, a_bit, loads, out in self.pending_promotions:
+            self.promoted_value.setdefault(graph.value(b.literal(out)), out)
+        for key, a_bit, loads, out in self.pending_promotions:
+            del self.muxes[key]
+            self.apply_fix(a_bit, loads, out, 0, [key], graph.value(b.literal(out)))
+        self.pending_promotions = []
+        say(f"promote: {promoted} endpoint multiplexers take every load of their old net, "
+            f"{len(self.muxes)} stay at their endpoint")
 
     # Gates of the new netlist that building a net takes, counted down to nets that the
     # database already has
@@ -412,7 +520,7 @@ class Planner:
             b.drivers[out] = ("pin", name, "Y", 0, 1)
             b.kinds[name] = "logic"
             self.preset[old] = a_bit
-            b.literals[old] = self.a.literal(a_bit)
+            b.literals[old] = self.old_literal[a_bit]
             self.mux_targets[key] = out
         for bit in list(self.mux_targets.values()):
             b.literal(bit)
@@ -424,6 +532,8 @@ class Planner:
         order = []
         stack = []
         reached = set()
+        loads = [name for name in loads if a.kinds[name] == "logic"]
+        load_set = set(loads)
         for name in loads:
             reached.add(name)
             order.append(name)
@@ -447,8 +557,10 @@ class Planner:
                 if not connections.get(pin):
                     continue
                 net = a.resolve(connections[pin][0])
-                if net == bit and name in loads:
+                if net == bit and name in load_set:
                     inputs[pin] = new_value
+                elif (name, net) in self.overrides:
+                    inputs[pin] = self.overrides[(name, net)]
                 else:
                     inputs[pin] = updated.get(net, value[net])
             for pin, function in cell.outputs.items():
@@ -505,6 +617,43 @@ class Planner:
             return False
         return True
 
+    # Debugging aid (PLAN_CHECK_FIXES): the database with every fix so far in place, against
+    # the new netlist, on every endpoint that no longer counts as changed
+    def check_fixes(self, label):
+        if not os.environ.get("PLAN_CHECK_FIXES"):
+            return
+        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes])
+        design = cones.Design(netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
+        design.literals.update(presets)
+        design.collect_endpoints()
+        skip = set(self.c.changed) | set(self.muxes) | set(self.c.hard) | set(self.c.new)
+        pairs = [(key, design.endpoints[key], self.b.endpoints[key]) for key in sorted(self.b.endpoints)
+                 if key in design.endpoints and key not in skip and ":kind:" not in key]
+        proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"check_{label}")
+        say(f"check {label}: {len(proved)} of {len(pairs)} endpoints equal, open: {[key for key, _ in left[:6]]}")
+
+    # Database nets whose function the fixes change: every net after a moved pin. The walk
+    # takes none of them for a net of the new netlist, whose literal is the database's
+    # function before the fixes.
+    def find_touched(self):
+        a = self.a
+        touched = set()
+        stack = [name for entry in self.fixes for name in entry[1]]
+        seen = set()
+        while stack:
+            name = stack.pop()
+            if name in seen or a.kinds.get(name) != "logic":
+                continue
+            seen.add(name)
+            master, connections = a.netlist.instances[name]
+            for pin in self.cells[master].outputs:
+                for out in connections.get(pin, []):
+                    bit = a.resolve(out)
+                    touched.add(bit)
+                    stack.extend(self.fanout.get(bit, []))
+        self.touched = touched
+        say(f"{len(touched)} database nets carry a function that the fixes change")
+
     def levelize(self):
         a = self.a
         self.level = {}
@@ -533,12 +682,18 @@ class Planner:
     # effort that sign-off's equivalence check spends, so that the patched netlist stays
     # provable against the new one.
     def cones(self):
+        self.find_touched()
         targets = self.targets()
         easy = set()
         failed = set()
         for attempt in range(20):
             boundary, gates, candidates = self.walk(targets, easy, failed)
-            pairs = [((a_bit, b_bit), self.a.literal(a_bit), self.b.literal(b_bit)) for a_bit, b_bit in candidates]
+            pairs = []
+            for candidate in sorted(candidates):
+                if candidate[0] == "alias":
+                    pairs.append((candidate, self.b.literal(candidate[1]), self.b.literal(candidate[2])))
+                else:
+                    pairs.append((candidate, self.a.literal(candidate[0]), self.b.literal(candidate[1])))
             if not pairs:
                 break
             proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"boundary{attempt}")
@@ -587,11 +742,24 @@ class Planner:
                 if driver[0] == "port" or b.kinds[driver[1]] != "logic":
                     boundary[bit] = ("cut", driver)
                     continue
+                # A net of the new netlist that equals a promoted multiplexer's output
+                # is taken from that multiplexer once ABC proves them equal
+                alias = getattr(self, "promoted_value", {}).get(self.graph.value(b.literal(bit)))
+                if alias is not None and alias != bit:
+                    pair = ("alias", alias, bit)
+                    if pair in easy:
+                        boundary[bit] = ("alias", alias)
+                        pending.append(alias)
+                        continue
+                    if pair not in failed:
+                        candidates.add(pair)
                 found = self.by_literal.get(b.literal(bit))
-                if found:
+                if found and found[1] not in self.touched:
                     boundary[bit] = ("net", found[1])
                     continue
                 signature = None if strict else self.by_signature.get(self.graph.value(b.literal(bit)))
+                if signature and signature[1] in self.touched:
+                    signature = None
                 if signature:
                     pair = (signature[1], bit)
                     if pair in easy:
@@ -713,6 +881,9 @@ class Planner:
         live_before = self.live_gates({}, [])
         live_after = self.live_gates(moved, roots)
         dead = sorted(live_before - live_after)
+        # A gate that falls dead keeps its pins: a fix's move on it is dropped
+        dead_set = set(dead)
+        moved = {key: target for key, target in moved.items() if key[0] == "port" or key[0] not in dead_set}
         say(f"{len(moved)} database pins move to new sources; {len(dead)} database gates fall dead")
         self.moved, self.dead, self.alias, self.source = moved, dead, alias, source
         self.new_registers = new_registers
@@ -725,6 +896,8 @@ class Planner:
         if bit in self.gate_outputs:
             return ("new", self.net_names[bit])
         entry = self.boundary.get(bit)
+        if entry is not None and entry[0] == "alias":
+            return self.implementation(entry[1])
         if entry is None:
             raise ConeError(f"net {bit} of the new netlist is neither built nor found in the database")
         if entry[0] == "net":
@@ -1074,8 +1247,10 @@ class Planner:
             if key[0] == "port":
                 lines.append(f"  {{port {{{key[1]}}} {ref(reference)}}}")
             else:
+                # The patch renames registers before it moves pins
                 label = a.pin_label(key[0], key[1], key[2], len(a.netlist.instances[key[0]][1][key[1]]))
-                lines.append(f"  {{pin {{{key[0]}}} {{{label}}} {ref(reference)}}}")
+                name = self.c.renames.get(key[0], key[0])
+                lines.append(f"  {{pin {{{name}}} {{{label}}} {ref(reference)}}}")
         lines.append("}")
         lines.append("set eco_removed {")
         for name in self.removed:
@@ -1119,11 +1294,35 @@ def main():
     placement = Placement(args.cells)
     planner = Planner(comparison, placement, args.reach)
     planner.levelize()
+    if os.environ.get("PLAN_LOAD"):
+        import pickle
+        with open(os.environ["PLAN_LOAD"], "rb") as handle:
+            planner = pickle.load(handle)
+        comparison = planner.c
+    else:
+        planner_rectify(planner)
+        if os.environ.get("PLAN_SAVE"):
+            import pickle
+            sys.setrecursionlimit(1000000)
+            with open(os.environ["PLAN_SAVE"], "wb") as handle:
+                pickle.dump(planner, handle)
+    planner_build(planner, comparison, cells, args)
+
+
+def planner_rectify(planner):
+    planner.rectify_setup()
     planner.rectify()
+    planner.check_fixes("rectify")
     planner.index_database()
     planner.multiplex()
+    planner.promote_multiplexers()
+    planner.check_fixes("promote")
+    planner.rectify(label="rectify after multiplexers")
+    planner.check_fixes("rectify2")
     planner.add_multiplexers()
 
+
+def planner_build(planner, comparison, cells, args):
     # Build, then prove the patched netlist against the new one at sign-off's effort. An
     # endpoint left open there is built from the new netlist's structure in the next round.
     for attempt in range(6):
