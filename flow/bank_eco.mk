@@ -9,7 +9,7 @@ BANK_ECO_START := build/slc_bank/final.odb
 # Its fingerprint (flow/slc_bank_eco/fingerprint.tcl): the sha256 of its DEF without comment
 # lines. A database file's own bytes differ between builds of the same design in other
 # folders or on other machines; the DEF's cells, places, nets and wires do not.
-BANK_ECO_START_FINGERPRINT := FILLED_BELOW
+BANK_ECO_START_FINGERPRINT := d77fac50d80dbaed665cffbdc4160a01af86712a558a7ea726781624b5fc2fdf
 # Patched bank RTL: the bank's own file list, taken from the patched copy
 BANK_ECO_RTL_NAMES = $(notdir $(slc_bank_RTL))
 BANK_ECO_SOURCES := $(ECO_BUILD)/rtl

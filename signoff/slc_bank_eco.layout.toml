@@ -1,9 +1,10 @@
 # slc_bank_eco: the functional ECO's part of the sign-off, against the signed-off bank
 
-# The start is build/slc_bank/final.odb (md5 c645df30ceb755be160c338c10ea6a58), as make
-# final-slc_bank_eco copies it. The ECO keeps the ports, their pins, the outline and the
-# clock tree. Its cells are not held by a kind here: the patch frees, adds and removes
-# gates by the hundred, and the goal below bounds what moved.
+# The start is build/slc_bank/final.odb, as make final-slc_bank_eco copies it once its DEF
+# fingerprint matches the signed-off one (BANK_ECO_START_FINGERPRINT in the make file).
+# The ECO keeps the ports, their pins, the outline and the clock tree. Its cells are not
+# held by a kind here: the patch frees, adds and removes gates by the hundred, and the
+# goal below bounds what moved.
 [frozen]
 start = "build/slc_bank_eco/frozen/final.odb"
 keep = ["ports", "pins", "outline", "clock_tree"]
