@@ -8,15 +8,22 @@ the data array. The fill still runs and evicts its victim way, but its tag write
 its way invalid and its age move is dropped. A lookup goes ahead of a fill that becomes
 ready after a free cycle of the tag port, so that it does not wait for its own fill.
 
-Cost: three flops (s1_answer in slc_bank_scheduler and a cancel flag for each of the
-two fill buffer lines in slc_bank_fill_buffer), a 2:1 multiplexer on the 512 data and
-64 check bits in front of the check-bit decoders in slc_bank_data_path, and about 30
-gates of control in slc_bank_scheduler, slc_bank_fill_buffer, slc_bank_tag_match,
-slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
+The answered lookup's mark in the stage after the compare is a register of its own
+(s2_answer in slc_bank_tag_match), set where s2_valid, s2_hit and not s2_write would be,
+so that the multiplexers that it steers start from a register: the first ECO on the
+routed bank, with the mark decoded from the stage's registers, missed setup at SS by
+696 ps on that select.
+
+Cost: four flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match and a
+cancel flag for each of the two fill buffer lines in slc_bank_fill_buffer), a 2:1
+multiplexer on the 512 data and 64 check bits in front of the check-bit decoders in
+slc_bank_data_path, and about 30 gates of control in slc_bank_scheduler,
+slc_bank_fill_buffer, slc_bank_tag_match, slc_bank_tag_write, slc_bank_ages and slc_bank.
+No port of slc_bank changes.
 
 --- a/rtl/slc_bank.sv
 +++ b/rtl/slc_bank.sv
-@@ -85,6 +85,7 @@
+@@ -85,6 +85,7 @@ module slc_bank
    logic                   s1_dirty;
    logic [AGE_W-1:0]       s1_pos;
    logic [2:0]             s1_oldest;
@@ -24,7 +31,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic [WAYS*AGE_W-1:0]  s1_ages;
  
    // Way chosen, line on the data SRAM output
-@@ -105,6 +106,14 @@
+@@ -105,6 +106,14 @@ module slc_bank
    logic [WAYS*AGE_W-1:0]  s2_ages;
    logic [WAYS*32-1:0]     s2_row;
  
@@ -39,18 +46,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    // Data arrays
    logic [1:0]             data_read_en;
    logic [SET_W+1:0]       data_read_row;
-@@ -114,6 +123,10 @@
-   // Leave the chains to scan insertion
-   assign scan_out = '0;
- 
-+  // Mark an answered lookup in the stage after the compare, where it is the only
-+  // hit that writes no row
-+  assign s2_answer = s2_valid && s2_hit && !s2_write;
-+
-   // Register the command at the pin
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -170,7 +183,13 @@
+@@ -170,7 +179,13 @@ module slc_bank
      .issue       (fill_issue),
      .lookup_line (in_line),
      .lookup_match(in_match),
@@ -64,7 +60,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .fill_done   (fill_done),
-@@ -215,6 +234,9 @@
+@@ -215,6 +230,9 @@ module slc_bank
      .s1_dirty      (s1_dirty),
      .s1_pos        (s1_pos),
      .s1_oldest     (s1_oldest),
@@ -74,7 +70,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
      .cmd_credit    (cmd_credit)
    );
  
-@@ -243,6 +265,8 @@
+@@ -243,6 +261,8 @@ module slc_bank
      .s1_oldest      (s1_oldest),
      .tag_row        (tag_row),
      .set_ages       (s1_ages),
@@ -83,7 +79,15 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
      .data_read_en   (data_read_en),
      .data_read_row  (data_read_row),
      .s2_valid       (s2_valid),
-@@ -276,7 +300,8 @@
+@@ -254,6 +274,7 @@ module slc_bank
+     .s2_pos         (s2_pos),
+     .s2_write       (s2_write),
+     .s2_hit         (s2_hit),
++    .s2_answer      (s2_answer),
+     .s2_evict       (s2_evict),
+     .s2_way         (s2_way),
+     .s2_match_dirty (s2_match_dirty),
+@@ -276,7 +297,8 @@ module slc_bank
      .update_set (s2_line[SET_W-1:0]),
      .update_ages(s2_ages),
      .update_way (s2_way),
@@ -93,7 +97,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    );
  
    // Write the tag row back
-@@ -294,10 +319,12 @@
+@@ -294,10 +316,12 @@ module slc_bank
      .s2_match_dirty(s2_match_dirty),
      .s2_way        (s2_way),
      .s2_row        (s2_row),
@@ -106,7 +110,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
      .fill_done     (fill_done)
    );
  
-@@ -314,6 +341,7 @@
+@@ -314,6 +338,7 @@ module slc_bank
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .err_inject  (inject),
@@ -116,7 +120,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    );
 --- a/rtl/slc_bank_ages.sv
 +++ b/rtl/slc_bank_ages.sv
-@@ -15,7 +15,8 @@
+@@ -15,7 +15,8 @@ module slc_bank_ages
    input  logic [SET_W-1:0]      update_set,
    input  logic [WAYS*AGE_W-1:0] update_ages,
    input  logic [2:0]            update_way,
@@ -126,7 +130,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  );
  
    localparam int SETS = 1 << SET_W;
-@@ -28,6 +29,7 @@
+@@ -28,6 +29,7 @@ module slc_bank_ages
    logic [AGE_W-1:0]      way_age;
    logic                  reset_q;
    logic                  write_pending;
@@ -134,7 +138,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic [SET_W-1:0]      write_set;
    logic [WAYS*AGE_W-1:0] write_ages;
    logic [2:0]            write_oldest;
-@@ -91,6 +93,9 @@
+@@ -91,6 +93,9 @@ module slc_bank_ages
      end
    end
  
@@ -144,7 +148,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    // Write the set through its own clock gate
    for (genvar set = 0; set < SETS; set++) begin : g_set
      logic                  gated_clk;
-@@ -99,7 +104,7 @@
+@@ -99,7 +104,7 @@ module slc_bank_ages
  
      slc_clock_gate u_gate (
        .clk        (clk),
@@ -155,7 +159,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
      );
 --- a/rtl/slc_bank_data_path.sv
 +++ b/rtl/slc_bank_data_path.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,7 @@ module slc_bank_data_path
    input  logic [2*BEAT_W-1:0]   write_line,
    input  logic [2*BEAT_W/8-1:0] write_check,
    input  logic [1:0]            err_inject,
@@ -163,7 +167,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
    output logic [2*BEAT_W-1:0]   raw_data,
    output logic [2*BEAT_W/8-1:0] raw_syndrome
-@@ -85,8 +86,10 @@
+@@ -85,8 +86,10 @@ module slc_bank_data_path
      end
    end
  
@@ -176,7 +180,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
    // Compute the syndromes
    for (genvar word = 0; word < WORDS; word++) begin : g_syndrome
-@@ -103,7 +106,7 @@
+@@ -103,7 +106,7 @@ module slc_bank_data_path
    // Hold the raw line for the two return beats
    slc_clock_gate u_raw_gate (
      .clk        (clk),
@@ -187,7 +191,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    );
 --- a/rtl/slc_bank_fill_buffer.sv
 +++ b/rtl/slc_bank_fill_buffer.sv
-@@ -25,8 +25,14 @@
+@@ -25,8 +25,14 @@ module slc_bank_fill_buffer
  
    input  logic [BANK_LINE_W-1:0] lookup_line,
    output logic [FILL_SLOTS-1:0]  lookup_match,
@@ -202,7 +206,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    output logic [2*BEAT_W-1:0]    write_line,
    output logic [2*BEAT_W/8-1:0]  write_check,
  
-@@ -45,6 +51,7 @@
+@@ -45,6 +51,7 @@ module slc_bank_fill_buffer
    logic                   beat_slot_ptr;
    logic                   beat_half_ptr;
    logic                   write_ptr;
@@ -210,7 +214,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic [FILL_SLOTS-1:0]  present;
    logic [FILL_SLOTS-1:0]  issued;
    logic [1:0]             beat_in [FILL_SLOTS];
-@@ -118,16 +125,18 @@
+@@ -118,16 +125,18 @@ module slc_bank_fill_buffer
  
      assign load = alloc && alloc_ptr == 1'(slot);
  
@@ -230,7 +234,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
        end else begin
          if (load) begin
            present[slot] <= 1'b1;
-@@ -138,6 +147,9 @@
+@@ -138,6 +147,9 @@ module slc_bank_fill_buffer
          if (beat_valid && beat_slot_ptr == 1'(slot)) begin
            beat_in[slot][beat_half_ptr] <= 1'b1;
          end
@@ -240,7 +244,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
        end
      end
  
-@@ -160,6 +172,7 @@
+@@ -160,6 +172,7 @@ module slc_bank_fill_buffer
      assign slot_line[slot] = line;
      assign slot_dirty[slot] = dirty;
      assign slot_pos[slot] = pos;
@@ -248,7 +252,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
      // Store the beats with their check bits
      for (genvar half = 0; half < 2; half++) begin : g_half
-@@ -184,7 +197,7 @@
+@@ -184,7 +197,7 @@ module slc_bank_fill_buffer
      end
  
      // Match a lookup against a fill whose tag row is not yet written
@@ -257,7 +261,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    end
  
    // Offer the oldest fill once both beats are in
-@@ -195,9 +208,11 @@
+@@ -195,9 +208,11 @@ module slc_bank_fill_buffer
    assign head_dirty = slot_dirty[issue_ptr];
    assign head_pos = slot_pos[issue_ptr];
  
@@ -274,7 +278,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    always_ff @(posedge clk) begin
 --- a/rtl/slc_bank_scheduler.sv
 +++ b/rtl/slc_bank_scheduler.sv
-@@ -44,6 +44,9 @@
+@@ -44,6 +44,9 @@ module slc_bank_scheduler
    output logic                   s1_dirty,
    output logic [AGE_W-1:0]       s1_pos,
    output logic [2:0]             s1_oldest,
@@ -284,7 +288,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
    output logic                   cmd_credit
  );
-@@ -55,7 +58,8 @@
+@@ -55,7 +58,8 @@ module slc_bank_scheduler
    logic                   lookup_offered;
    logic [ENTRY_W-1:0]     lookup_entry;
    logic [BANK_LINE_W-1:0] lookup_line;
@@ -294,7 +298,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic                   lookup_hazard;
    logic                   lookup_ok;
    logic                   fill_ok;
-@@ -86,28 +90,42 @@
+@@ -86,28 +90,42 @@ module slc_bank_scheduler
    assign lookup_present = head_valid || (in_valid && !in_fill);
    assign lookup_entry = head_valid ? head_entry : in_entry;
    assign lookup_line = head_valid ? head_line : in_line;
@@ -343,7 +347,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
        prefer_fill <= 1'b0;
      end
    end
-@@ -116,6 +134,7 @@
+@@ -116,6 +134,7 @@ module slc_bank_scheduler
    assign queue_pop = go_lookup && head_valid;
    assign queue_push = in_valid && !in_fill && !(go_lookup && !head_valid);
    assign fill_issue = go_fill;
@@ -351,7 +355,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
    // Read the tag row
    assign read_en = go_lookup || go_fill;
-@@ -136,10 +155,11 @@
+@@ -136,10 +155,11 @@ module slc_bank_scheduler
      s1_fill <= choose_fill;
      s1_entry <= choose_fill ? fill_entry : lookup_entry;
      s1_line <= choose_fill ? fill_line : lookup_line;
@@ -366,7 +370,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  endmodule
 --- a/rtl/slc_bank_tag_match.sv
 +++ b/rtl/slc_bank_tag_match.sv
-@@ -16,6 +16,8 @@
+@@ -16,6 +16,8 @@ module slc_bank_tag_match
    input  logic [2:0]               s1_oldest,
    input  logic [WAYS*32-1:0]       tag_row,
    input  logic [WAYS*AGE_W-1:0]    set_ages,
@@ -375,7 +379,15 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
  
    output logic [1:0]               data_read_en,
    output logic [SET_W+1:0]         data_read_row,
-@@ -48,6 +50,7 @@
+@@ -29,6 +31,7 @@ module slc_bank_tag_match
+   output logic [AGE_W-1:0]         s2_pos,
+   output logic                     s2_write,
+   output logic                     s2_hit,
++  output logic                     s2_answer,
+   output logic                     s2_evict,
+   output logic [2:0]               s2_way,
+   output logic                     s2_match_dirty,
+@@ -48,6 +51,7 @@ module slc_bank_tag_match
    logic [WAYS-1:0]  oldest;
    logic [WAYS-1:0]  first_invalid;
    logic             any_match;
@@ -383,7 +395,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic             any_invalid;
    logic [2:0]       match_way;
    logic [2:0]       invalid_way;
-@@ -69,6 +72,9 @@
+@@ -69,6 +73,9 @@ module slc_bank_tag_match
    assign any_match = |match;
    assign any_invalid = !(&way_valid);
  
@@ -393,7 +405,25 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    // Find the lowest invalid way
    always_comb begin
      first_invalid = '0;
-@@ -122,11 +128,11 @@
+@@ -114,6 +121,17 @@ module slc_bank_tag_match
+     end
+   end
+ 
++  // Mark an answered lookup in its own register, so that the 576 multiplexers that it
++  // steers in the data path and the fill buffer start from a register. It is set exactly
++  // where s2_valid && s2_hit && !s2_write would be.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      s2_answer <= 1'b0;
++    end else begin
++      s2_answer <= s1_valid && s1_answer && !s1_fill;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (s1_valid) begin
+       s2_fill <= s1_fill;
+@@ -122,11 +140,11 @@ module slc_bank_tag_match
        s2_index <= s1_index;
        s2_dirty <= s1_dirty;
        s2_pos <= s1_pos;
@@ -410,7 +440,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
        s2_ages <= set_ages;
 --- a/rtl/slc_bank_tag_write.sv
 +++ b/rtl/slc_bank_tag_write.sv
-@@ -17,11 +17,13 @@
+@@ -17,11 +17,13 @@ module slc_bank_tag_write
    input  logic                   s2_match_dirty,
    input  logic [2:0]             s2_way,
    input  logic [WAYS*32-1:0]     s2_row,
@@ -424,7 +454,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    output logic [FILL_SLOTS-1:0]  fill_done
  );
  
-@@ -29,6 +31,7 @@
+@@ -29,6 +31,7 @@ module slc_bank_tag_write
    logic [2:0]       pending_way;
    logic [SET_W-1:0] pending_set;
    logic [31:0]      pending_word;
@@ -432,7 +462,7 @@ slc_bank_tag_write, slc_bank_ages and slc_bank. No port of slc_bank changes.
    logic             pending_fill;
    logic             pending_index;
  
-@@ -54,10 +57,14 @@
+@@ -54,10 +57,14 @@ module slc_bank_tag_write
      end
    end
  

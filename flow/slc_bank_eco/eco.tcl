@@ -275,14 +275,8 @@ legalize_new
 # Repair slew, setup and hold of the patch on estimated wires. Only new cells, and nets that
 # the patch made or changed, may be touched: every other cell and net is held by dont_touch
 # for the repair and set back after.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if { [dict exists $places [$inst getId]] && ![$inst isDoNotTouch] } {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
 set held_nets {}
+set open_nets {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net isDoNotTouch] } {
     continue
@@ -291,7 +285,46 @@ foreach net [$block getNets] {
   if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net] } {
     $net setDoNotTouch 1
     lappend held_nets $net
+  } else {
+    dict set open_nets $name 1
   }
+}
+# A held cell with a pin on a net that the patch made or changed stays free of dont_touch,
+# so that the repair can buffer that net in front of it; its master is kept (a resize is
+# undone after the repair) and its place is locked by the legalization.
+set held_cells {}
+set open_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $places [$inst getId]] || [$inst isDoNotTouch] } {
+    continue
+  }
+  set on_open 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [dict exists $open_nets [$net getName]] } {
+      set on_open 1
+      break
+    }
+  }
+  if { $on_open } {
+    lappend open_cells [list $inst [[$inst getMaster] getName]]
+  } else {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+puts "patch: [llength $open_cells] held cells on changed nets left free for buffering"
+proc restore_open_masters { } {
+  global open_cells db
+  set restored 0
+  foreach entry $open_cells {
+    lassign $entry inst master
+    if { [[$inst getMaster] getName] ne $master } {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+    }
+  }
+  puts "patch: $restored held cells resized by the repair set back to their masters"
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -299,6 +332,7 @@ free_slvt
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 restrict_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+restore_open_masters
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
