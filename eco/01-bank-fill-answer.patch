@@ -206,15 +206,17 @@ No port of slc_bank changes.
    output logic [2*BEAT_W-1:0]    write_line,
    output logic [2*BEAT_W/8-1:0]  write_check,
  
-@@ -45,6 +51,7 @@ module slc_bank_fill_buffer
+@@ -45,6 +51,9 @@ module slc_bank_fill_buffer
    logic                   beat_slot_ptr;
    logic                   beat_half_ptr;
    logic                   write_ptr;
-+  logic                   line_slot;
++  // Kept as a net of its own, so that the ECO on the routed bank can steer the existing
++  // read multiplexers from it
++  (* keep *) logic        line_slot;
    logic [FILL_SLOTS-1:0]  present;
    logic [FILL_SLOTS-1:0]  issued;
    logic [1:0]             beat_in [FILL_SLOTS];
-@@ -118,16 +125,18 @@ module slc_bank_fill_buffer
+@@ -118,16 +127,18 @@ module slc_bank_fill_buffer
  
      assign load = alloc && alloc_ptr == 1'(slot);
  
@@ -234,7 +236,7 @@ No port of slc_bank changes.
        end else begin
          if (load) begin
            present[slot] <= 1'b1;
-@@ -138,6 +147,9 @@ module slc_bank_fill_buffer
+@@ -138,6 +149,9 @@ module slc_bank_fill_buffer
          if (beat_valid && beat_slot_ptr == 1'(slot)) begin
            beat_in[slot][beat_half_ptr] <= 1'b1;
          end
@@ -244,7 +246,7 @@ No port of slc_bank changes.
        end
      end
  
-@@ -160,6 +172,7 @@ module slc_bank_fill_buffer
+@@ -160,6 +174,7 @@ module slc_bank_fill_buffer
      assign slot_line[slot] = line;
      assign slot_dirty[slot] = dirty;
      assign slot_pos[slot] = pos;
@@ -252,7 +254,7 @@ No port of slc_bank changes.
  
      // Store the beats with their check bits
      for (genvar half = 0; half < 2; half++) begin : g_half
-@@ -184,7 +197,7 @@ module slc_bank_fill_buffer
+@@ -184,7 +199,7 @@ module slc_bank_fill_buffer
      end
  
      // Match a lookup against a fill whose tag row is not yet written
@@ -261,7 +263,7 @@ No port of slc_bank changes.
    end
  
    // Offer the oldest fill once both beats are in
-@@ -195,9 +208,11 @@ module slc_bank_fill_buffer
+@@ -195,9 +210,11 @@ module slc_bank_fill_buffer
    assign head_dirty = slot_dirty[issue_ptr];
    assign head_pos = slot_pos[issue_ptr];
  
