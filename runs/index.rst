@@ -537,6 +537,54 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - e361fa8
      - Rebuild on a new machine
+   * - Top on the partitions' global-route views, again on another machine
+     - ``slc_slice``
+     - detailed route, iteration 0 (16,507 markers, as before)
+     - +5.6 (SS, global route)
+     -
+     - +7.6 (FF, global route)
+     - 0
+     - 16,507 (iteration 0)
+     - 25,657
+     -
+     - 53fd99a
+     - Rebuild on a new machine
+   * - Bank rebuilt again (same bytes as the signed-off build)
+     - ``slc_bank``
+     - final views
+     - +9.6 (SS)
+     - 0
+     - -0.1 (FF, flow summary)
+     - 0
+     - 0
+     - 26,571
+     -
+     - c847d18
+     - Bank late change, ECO
+   * - Late-change ECO, mark decoded from the stage's registers
+     - ``slc_bank``
+     - patch stage, stopped in its timing repair
+     - -696.1 (SS, estimated wires)
+     -
+     -
+     -
+     -
+     - 4,232 added, 305 removed
+     -
+     - 2057cfe
+     - Bank late change, ECO
+   * - Late-change ECO, mark in its own register, line select kept
+     - ``slc_bank``
+     - patch stage, stopped in its timing repair
+     - -643.6 (SS, estimated wires)
+     -
+     -
+     -
+     -
+     - 4,608 added, 407 removed
+     -
+     - 53fd99a
+     - Bank late change, ECO
 
 The records:
 
@@ -558,3 +606,4 @@ The records:
    bank-hold-buffers
    late-change-bench
    rebuild-new-machine
+   late-change-eco

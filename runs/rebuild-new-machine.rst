@@ -81,3 +81,23 @@ at most 96.4% of the cells unmoved, under the 97% goal, before any cell is moved
 plan's version at this commit is therefore not the way to the goal; the earlier pass's
 approach (reuse the existing trees, 97.92% unmoved) missed setup by 650 ps instead. Both
 are open.
+
+A second new machine
+--------------------
+
+The next machine started from an empty build folder again (flow of 584d1ae, then of
+c847d18 for the late change). Stage times with the top, the hub and the late change's plan
+running beside each other:
+
+- Bank: synthesis to global route in about 11 minutes, global route +3.5 ps setup,
+  detailed route 0 markers, timing ECO +9.6 ps setup, -0.1 ps hold in its summary, 26,571
+  cells; ``final.odb`` has md5 c645df30ceb755be160c338c10ea6a58, the bytes of the build
+  that was signed off (the first new machine's build had 6adbe2a4...). The bank was not
+  signed off again.
+- Hub: rebuilt to global route, then its detailed route was stopped after about 40
+  minutes (at 19.7 GB it left too little memory for the top's route beside the bank's).
+- Top on the partitions' global-route views: placement, clock tree and global route gave
+  the same figures as on the first new machine (global route +5.6 ps setup, +7.6 ps hold,
+  overflow 0, 25,657 cells), and the router's first iteration again left 16,507 markers,
+  after 2 h 40 min (the router used about 4 of its 8 threads for most of the iteration).
+  The second iteration had not finished when this record was written.

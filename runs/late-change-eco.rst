@@ -1,0 +1,210 @@
+Bank late change: the ECO on the signed-off bank
+================================================
+
+The late change (Specification, section Late change: answer from the fill buffer) lands on
+the signed-off bank database as a functional ECO: ``make final-slc_bank_eco`` synthesizes
+the patched RTL with the bank's settings, compares the database's netlist with the new one
+register by register, plans the smallest set of gates that makes the database equal to the
+new netlist, and patches the database (flow/slc_bank_eco). This record covers the plan's
+third version and its runs on this machine.
+
+Why the plan changed
+--------------------
+
+Two earlier versions missed:
+
+- The first reused the database's trees and put a multiplexer in front of every changed
+  endpoint: 926 cells, 97.92% of the cells unmoved, 0 router markers, but -650.2 ps of
+  setup at SS (not recorded in more detail here; the database is gone).
+- The second built every changed or hard-to-prove cone with the new netlist's structure:
+  6,203 gates built, 5,048 cells added and 954 removed, which allows at most 96.4% unmoved,
+  and its patch stage stopped on a register that it both renamed and moved (runs/ Rebuild
+  on a new machine).
+
+Reading the second version's plan on the bank's global-route database (the same netlist
+as the signed-off one, without the timing ECO's cells) showed where the gates came from:
+
+- Rectification (moving the loads of one database net onto a net of the new netlist) tried
+  only the first 300 candidates and stopped at the first round without a hit. The
+  candidates were sorted by the number of endpoints that they reach, so the check-bit
+  trees' nets filled the list, and the age and queue enables were never tried: after 3
+  fixes, 957 endpoints were left.
+- Each of the 512 lines read from the data arrays feeds both the raw line register and the
+  check-bit trees. A multiplexer on the register's pin alone fixes the register but leaves
+  the syndromes changed, and the syndromes were then rebuilt with the new netlist's
+  structure, down to the arrays' outputs.
+- A multiplexer's old input took the database net's function before the fixes; where a fix
+  lay upstream, the patched netlist differed from the new one at the tag array's enable,
+  the fill issue flags and the first stage's entry.
+
+The third version (commit 2057cfe):
+
+- rectifies in rounds over every candidate, in chunks of 200, a database net with three
+  candidates at most, and keeps the values of earlier fixes for the later ones;
+- gives a multiplexer the old net's function with the fixes in place;
+- moves every load of the old net onto a multiplexer whose old net feeds other changed
+  cones (the 512 data lines), so the check-bit trees keep their own gates and inputs;
+- takes no database net downstream of a fix for a net of the new netlist;
+- names a moved register's pin by its new name, since the patch renames first;
+- reuses a gate that the patch frees within 60 um instead of 30 um.
+
+What the equivalence check asks of the plan
+-------------------------------------------
+
+The plan proves its fixes with ABC at 1,000 conflicts, and builds with the new netlist's
+structure every endpoint that stays undecided there. To see what sign-off's own ``equiv``
+does with such endpoints, the bank's signed-off synthesis netlist (the frozen RTL) was read
+into a database of its own and compared with the patched RTL's synthesis
+(``signoff run --only equiv`` on a copy of ``signoff/slc_bank_eco.toml`` under
+``build/equivtry``, not kept)::
+
+    fail registers: 2530 of 4894 registers' next states differ from the synthesised netlist
+    fail macros: 1175 of 1527 macro inputs differ from the synthesised netlist
+    points.txt: 1731 unmatched registers, 1159 differs macros, 799 differs registers,
+                41 undecided registers, 16 unmatched macros, 4 only in
+
+The 41 undecided points are all check-bit registers of the fill buffer
+(``u_fill.g_slot[*].g_half[*].check[*]``): their function is the same in both RTL versions,
+but the two syntheses built their check-bit trees from different XOR groupings, and sign-off
+does not decide them. An ECO that keeps the database's trees there fails ``equiv`` on them,
+so the plan rebuilds them (and any other endpoint that it cannot prove at 1,000 conflicts)
+with the new netlist's structure. That costs gates, and reusing the freed gates in place is
+what keeps the unmoved share.
+
+Plan on the global-route database (stand-in)
+--------------------------------------------
+
+The plan ran on ``build/slc_bank/8_groute.odb`` while the bank's detailed route ran. Freed
+gates removed for each reuse distance, from one plan (``BANK_ECO_SPARE_REACH``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach (um)
+     - Gates freed
+     - Reused
+     - Spares
+     - New cells
+     - Removed
+   * - 30
+     - 1,603
+     - 897
+     - 65
+     - 5,050
+     - 706
+   * - 60
+     - 1,603
+     - 1,345
+     - 89
+     - 4,578
+     - 258
+   * - 100
+     - 1,603
+     - 1,557
+     - 101
+     - 4,354
+     - 46
+
+Most removed gates are XNOR2 and XOR2 of the rebuilt check-bit trees. With the data lines'
+multiplexers taken as the rebuilt syndromes' inputs where ABC proves them equal (210 of
+246 tried), the plan at 60 um built 4,280 new cells and removed 220. The syndromes are
+still rebuilt (3,470 of the gates): the new netlist merges the data multiplexers into the
+first level of its trees, so few of its nets equal the database's lines.
+
+Runs on the signed-off bank
+---------------------------
+
+The bank was rebuilt here from the committed files (``make final-slc_bank
+abstract-slc_bank``): its ``final.odb`` has md5 c645df30ceb755be160c338c10ea6a58, the
+same bytes as the build that was signed off, with 26,571 cells, +9.6 ps setup and 0 router
+markers. The start guard now compares the database's DEF fingerprint (the sha256 of its DEF
+without comment lines, flow/slc_bank_eco/fingerprint.tcl) instead of the file's md5:
+d77fac50d80dbaed665cffbdc4160a01af86712a558a7ea726781624b5fc2fdf. Given the placed
+database instead, the guard stops with its own fingerprint (752ef94d...).
+
+Patch of commit 2057cfe, mark decoded from the stage's registers. Plan::
+
+    endpoints changed 2047, given a multiplexer 122, hard to prove 76, new 6
+    rectified nets 536, gates built 5855, cells reused 1534, spares used 92
+    cells added 4232, cells removed 305, pins moved 999
+
+The patch stage's repair stopped twice. First ``repair_design`` could not buffer a new net
+in front of a held cell (``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+eco_06097``, the held load's instance carried dont_touch); the patch now leaves such cells
+free, locks their places and sets any resize back. Then, before ``repair_timing`` changed
+anything, setup on the estimated wires stood at -696.1 ps at SS, on
+``u_data.raw_syndrome[36]``. The path (a report before the timing repair, in a copy of the
+patch script that stops there)::
+
+    u_match.s2_valid/QN        485.4   (clock 372.4)
+    place7262, place7261       714.7   database buffers of s2_valid, fanout 16 and 41
+    _26948_ INVx4              794.3
+    eco_19275 AND3x4           939.2   the answered lookup's mark, s2_valid & s2_hit & !s2_write
+    load_slew13051, 13050     1048.9   repair's buffers, fanout 57 and 55
+    eco_19318 ... eco_19549   1357.6   five buffers of the new netlist's fanout tree, in a chain
+    eco_22516 AOI21x1         1447.1   first level of the rebuilt check-bit tree
+    five XNOR2 and XOR2       1944.4
+    raw_syndrome[36]/D        1947.3   required 1251.1, slack -696.1
+
+The mark fans out to the 576 data multiplexers and the fill buffer's line select, and it
+was decoded from three registers behind the database's own buffer tree of ``s2_valid``. The
+RTL patch now gives the mark a register of its own (``s2_answer`` in
+``slc_bank_tag_match``, set where ``s2_valid && s2_hit && !s2_write`` would be; commit
+b906c16). On that patch the new synthesis folded the fill buffer's line select into each of
+its read multiplexers, and the plan fixed the 1,100 write-data pins of the arrays two at a
+time (20 s a fix); the select is now kept as a net (``keep`` attribute, commit 53fd99a),
+and one fix moves the line select's buffer tree again. ``make bench-eco`` passes 15 of 15
+bench items on both versions (hit 12 cycles, answer from the fill buffer 13),
+``coverage-eco`` gives 100% of lines and branches and ``mutants-eco`` passes with the same
+four survivors as before.
+
+Patch of commit 53fd99a. Plan::
+
+    endpoints changed 2047, given a multiplexer 81, hard to prove 78, new 8
+    rectified nets 528, gates built 6335, cells reused 1645, spares used 86
+    cells added 4608, cells removed 407, pins moved 1013
+
+By the goal's formula, 407 removed of the 26,571 signed-off cells leave at most 98.47%
+unmoved, before the legalization moves anything (it moves only new cells; held cells are
+locked). The patch stage again reached ``repair_timing`` with setup at -643.6 ps on the
+estimated wires, now on the data arrays' write data (``u_data.g_group[0].g_macro[3]``
+``wd_in``), and ``repair_timing`` stopped on a held net (``[ERROR ODB-0372] Attempt to
+disconnect iterm _21256_/A of dont_touch net net7278``).
+
+The path, from a report before the timing repair in the same copy of the patch script::
+
+    u_match.s2_answer/QN                566.3  (clock 418.1)
+    four repair buffers                 790.4  the mark's fanout to the 576 multiplexers
+    eco_19115 AND2, eco_19116 AO21      874.3  the fill buffer's line select
+    eco_19117, 19136, 19307            1031.5  the new netlist's own buffers of that select
+    spare_fill_0_bufx2_0, load_slew    1194.5
+    _21187_, place7010, place7009      1550.4  the database's buffer tree of the old select
+    _22519_ AOI21                      1589.2  the fill buffer's read multiplexer
+    hold9408, place6052, hold12782,    1871.1  the write data's hold buffers (HB4 129 ps)
+      hold9409
+    wd_in[40]                          1883.9  required 1240.3, slack -643.6
+
+Diagnosis: the line select reaches the database's own tree about 480 ps later than the old
+select did, behind three buffer trees in a row: the repair's tree of the mark (shared with
+the 576 data multiplexers), the new netlist's buffers, which the plan copies with the
+select's gates, and the database's tree, which the fix feeds at its second level. Under
+the select the write data keeps its hold buffers (3,427 of the bank's 4,712 hold buffers
+sit on the arrays' write data, runs/ Bank hold buffers), which used most of the old
+path's margin. Fixes not yet run: the line select from a register of its own (or a copy of
+the mark's register) placed beside the old tree's root; no copy of the new netlist's
+buffers where a fix feeds a held tree; and a timing repair that may buffer and resize the
+patch's own cells without stopping on held nets (``repair_timing`` does not skip a
+dont_touch net, it stops).
+
+Status
+------
+
+Three plans on the signed-off database have now been tried: endpoint multiplexers on the
+old trees (97.92% unmoved, -650.2 ps), the cones rebuilt with the new structure (at most
+96.4% unmoved, patch failed) and the present plan (at most 98.47% unmoved, -643.6 ps on
+estimated wires before timing repair, patch stopped in the repair). None has been routed
+to a final database on this machine, and nothing of the late change is signed off: its
+sign-off configuration (``signoff/slc_bank_eco.toml``) has not run past the bench,
+coverage and mutants. The patched netlist is proved equal to the new synthesis by the
+plan's own check at 1,000 conflicts (16,764 endpoints proved, 0 changed, 0 undecided, commit 53fd99a),
+which is not sign-off's ``equiv``.

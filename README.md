@@ -17,26 +17,32 @@ macros in all.
   Rebuilt from the committed files on a new machine at e361fa8 and signed off again:
   `SIGNOFF PASS slc_bank`, 28 checks, the same slacks (runs/ Rebuild on a new machine).
   The hub's rebuild repeated its global and detailed route figures exactly; its ECO,
-  views and sign-off did not finish on that machine.
+  views and sign-off did not finish on that machine. Rebuilt once more with the flow of
+  c847d18 on another machine: the bank's `final.odb` has the same bytes as the signed-off
+  build (md5 c645df30...), not signed off again; the hub was rebuilt to global route only.
 - Hub: `SIGNOFF PASS slc_hub`, 27 checks: +2.2 ps setup, +0.7 ps hold, 0.376% IR drop
   (flow of 09fa315).
 - Top: rebuilt from synthesis with the present flow, to global route (+4.5 ps setup,
   +8.1 ps hold, overflow 0, 25,761 cells, flow of 1dc58cf). Its tree stage now aligns
   the port registers and stitches its scan chain by leaf clock net (hold buffers 7,577
   to about 2,950), and its placement keeps repeaters out of the east margin beside the
-  banks. Its detailed route runs without a bound at about an hour an iteration; the
-  earlier builds reached 1,714 and 1,791 markers after two iterations, and the present
-  flow has not been routed to a marker count (a build on the partitions' global-route
-  views reached global route at +5.6 ps setup, +7.6 ps hold, overflow 0, at e361fa8), so the top's only full sign-off is still its first
-  (`SIGNOFF FAIL`, 18 checks passed).
+  banks. Its detailed route runs without a bound; the earlier builds reached 1,714 and
+  1,791 markers after two iterations. A build on the partitions' global-route views
+  (global route +5.6 ps setup, +7.6 ps hold, overflow 0) left 16,507 markers after the
+  router's first iteration, the same count on two machines (at e361fa8 and at 53fd99a,
+  2 h 40 min the second time); no later iteration has finished. The top's only full
+  sign-off is still its first (`SIGNOFF FAIL`, 18 checks passed).
 - Late change: the RTL change, the reference model and the bench are patches in `eco/`
-  (`make bench-eco`: 12 runs pass, lookups answered from the fill buffer in 12 to 13
-  cycles in every bank). Its functional ECO on the signed-off bank database
-  (`make final-slc_bank_eco`) is written; a first pass, on an earlier version of the RTL
-  patch, routed with 0 markers and 97.92% of the cells unmoved but missed setup by
-  650 ps at SS, and the ECO on the final patch stopped in its patch stage at e361fa8 (a register both
-  renamed and removed); its plan would add 5,048 cells, at most 96.4% unmoved against
-  the 97% goal (runs/ Rebuild on a new machine). Nothing of the late change is signed off.
+  (`make bench-eco`: 15 of 15 bench items pass, lookups answered from the fill buffer in
+  12 to 13 cycles in every bank). Its functional ECO on the signed-off bank
+  (`make final-slc_bank_eco`) has had three plans: multiplexers on the old trees (97.92%
+  unmoved, -650 ps setup), cones rebuilt with the new structure (at most 96.4% unmoved,
+  patch failed) and, at 53fd99a, data multiplexers on every load of the array lines with
+  freed gates reused in place: proved equal to the new synthesis, 407 cells removed (at
+  most 98.47% unmoved), but -643.6 ps of setup on estimated wires on the arrays' write
+  data behind the fill buffer's new line select, and the patch's timing repair stops on a
+  held net (runs/ Bank late change, ECO). Nothing of the late change is routed or signed
+  off.
 - Hand-off views: `make handoff` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   `build/handoff` (doc/integration.rst). Until the top is routed again they come from
@@ -64,7 +70,7 @@ made it. Records of every run are in runs/, listed in runs/index.rst.
 | Static IR drop, partition | at most 0.5% a rail | bank 0.250% and 0.249%, hub 0.376% | bank and hub sign-off (hub: 09fa315); `make targets` |
 | Static IR drop, sum | at most 3% a rail | VDD 4.647%, VSS 9.119%: not met, from the top's own 4.271% and 8.743% (limit 2.5%) | top's first sign-off; `make targets` |
 | DRC and LVS | clean | bank clean; hub clean (its ECO's router cleared the route's 45 markers and 9 shorts); top 3,938 drc findings and 378 LVS shorts after one router iteration | sign-off runs |
-| Late change (fill-buffer answer) | ECO on the signed-off bank, 97% of cells unmoved, equivalent to the patched RTL | RTL, model and bench as patches in `eco/`: 12 runs pass, lookups answered in 12 to 13 cycles in every bank, coverage 280/280 lines and 133/133 branches, mutants 28/30 and 18/20 in control; the ECO on the bank database: written, first pass on an earlier patch 97.92% unmoved, 0 router markers, -650.2 ps setup; not signed off | runs/ Bank late change, bench; Bank late change, ECO |
+| Late change (fill-buffer answer) | ECO on the signed-off bank, 97% of cells unmoved, equivalent to the patched RTL | RTL, model and bench as patches in `eco/`: 15 of 15 bench items pass, lookups answered in 12 to 13 cycles in every bank, coverage 100% of lines and branches, mutants pass (4 survivors); the ECO on the bank database: plan of 53fd99a proved equal to the new synthesis (plan's own check), 407 cells removed, at most 98.47% unmoved, -643.6 ps setup on estimated wires before repair; not routed, not signed off | runs/ Bank late change, bench; Bank late change, ECO |
 
 ## RTL freeze
 
@@ -98,11 +104,12 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   (commit 1dc58cf), which has not been routed yet.
 - The top's clock latency (about 650 ps at SS, the block feeds' 320 to 346 ps and the
   blocks' own 320 ps) sets the derates on its paths; a faster feed was not tried.
-- The late change's ECO on the bank and its sign-off, the four banks and the top closed
-  with it, and release 1.0.
-- The late change's start guard names the md5 of one build of the signed-off bank; a
-  rebuild from the same files on another machine gives other bytes (same figures, same
-  sign-off), so the guard refuses it.
+- The late change's ECO on the bank: setup on the fill buffer's line select and the
+  patch's timing repair (causes and next fixes in runs/ Bank late change, ECO), then its
+  route and sign-off, the four banks and the top closed with it, and release 1.0.
+- Sign-off's `equiv` leaves functionally equal check-bit trees with other XOR groupings
+  undecided (41 fill-buffer check registers between the two syntheses), so the ECO must
+  rebuild such cones with the new synthesis' structure.
 - A build from an empty folder takes longer than a working session here: bank about 2.2
   hours, hub route alone 2.2 hours, and the top's detailed route after both.
 - Why the ECO router loses access to scan pins on a routed database (DRT-1231) was not
