@@ -208,3 +208,23 @@ sign-off configuration (``signoff/slc_bank_eco.toml``) has not run past the benc
 coverage and mutants. The patched netlist is proved equal to the new synthesis by the
 plan's own check at 1,000 conflicts (16,764 endpoints proved, 0 changed, 0 undecided, commit 53fd99a),
 which is not sign-off's ``equiv``.
+
+Patch with the new netlist's buffers left out in front of the fixes (commit of this
+record's last update; plan otherwise as at 53fd99a: 409 removed, 4,610 new cells). Setup
+on the estimated wires stood at -765.1 ps before the timing repair (on
+``u_data.raw_syndrome[27]``), and this time ``repair_timing`` ran to its end::
+
+    setup  iteration 0   WNS -765.118  TNS -44250.2  2025 violating endpoints
+           final         WNS -100.827  TNS  -1289.9   425 violating endpoints (wd_in of
+                         u_data.g_group[0].g_macro[3]), 3,941 resizes of the patch's
+                         cells, 141 buffers, 6 clones, 146 pin swaps
+    hold   final         +2.256 ps
+    patch: 4917 cells added, 0 moved, 0 resized, 419 removed (10 of them renamed),
+           unmoved 98.42% of 26571
+
+The stage then stopped at its placement check after the fillers (``[WARNING DPL-0006]
+Site aligned check failed (297)``, ``[ERROR DPL-0033] detailed placement checks
+failed``): 297 cells, among them the repair's ``wire`` buffers, are off the site grid
+after the second legalization. Not yet traced. So the best figures of the late change so
+far are an unrouted patch at -100.8 ps of setup on estimated wires with 98.42% of the
+cells unmoved.

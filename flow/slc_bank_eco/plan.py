@@ -483,6 +483,17 @@ class Planner:
         b = self.b
         self.fix_targets = []
         for number, (bit, loads, b_bit, polarity, fixed) in enumerate(self.fixes):
+            # A fix feeds the database's own loads, often the root of a held buffer tree:
+            # the new netlist's buffers in front of its net are left out, so that the fix's
+            # gate drives those loads directly and the repair buffers what it must
+            while True:
+                driver = b.drivers.get(b_bit)
+                if not driver or driver[0] != "pin" or b.kinds.get(driver[1]) != "logic":
+                    break
+                master, connections = b.netlist.instances[driver[1]]
+                if not BUFFER.match(master) or not connections.get("A"):
+                    break
+                b_bit = b.resolve(connections["A"][0])
             target = b_bit
             if polarity:
                 target = f"eco_fix_{number}_n"
