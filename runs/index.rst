@@ -585,6 +585,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 53fd99a
      - Bank late change, ECO
+   * - Late-change ECO, new netlist's buffers left out in front of the fixes
+     - ``slc_bank``
+     - patch stage, timing repair done, stopped at the placement check
+     - -100.8 (SS, estimated wires)
+     - -1,289.9
+     - +2.3
+     -
+     -
+     - 4,917 added, 419 removed
+     -
+     - 79a2d69
+     - Bank late change, ECO
 
 The records:
 

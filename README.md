@@ -38,11 +38,12 @@ macros in all.
   (`make final-slc_bank_eco`) has had three plans: multiplexers on the old trees (97.92%
   unmoved, -650 ps setup), cones rebuilt with the new structure (at most 96.4% unmoved,
   patch failed) and, at 53fd99a, data multiplexers on every load of the array lines with
-  freed gates reused in place: proved equal to the new synthesis, 407 cells removed (at
-  most 98.47% unmoved), but -643.6 ps of setup on estimated wires on the arrays' write
-  data behind the fill buffer's new line select, and the patch's timing repair stops on a
-  held net (runs/ Bank late change, ECO). Nothing of the late change is routed or signed
-  off.
+  freed gates reused in place: proved equal to the new synthesis by the plan's own check.
+  Its best patch (79a2d69): 4,917 cells added, 0 moved, 419 removed, 98.42% unmoved,
+  setup -100.8 ps on estimated wires after the patch's timing repair (from -765.1 ps; the
+  arrays' write data behind the fill buffer's new line select), hold +2.3 ps; the stage
+  then stopped at its placement check, 297 cells off the site grid (runs/ Bank late
+  change, ECO). Nothing of the late change is routed or signed off.
 - Hand-off views: `make handoff` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   `build/handoff` (doc/integration.rst). Until the top is routed again they come from
@@ -70,7 +71,7 @@ made it. Records of every run are in runs/, listed in runs/index.rst.
 | Static IR drop, partition | at most 0.5% a rail | bank 0.250% and 0.249%, hub 0.376% | bank and hub sign-off (hub: 09fa315); `make targets` |
 | Static IR drop, sum | at most 3% a rail | VDD 4.647%, VSS 9.119%: not met, from the top's own 4.271% and 8.743% (limit 2.5%) | top's first sign-off; `make targets` |
 | DRC and LVS | clean | bank clean; hub clean (its ECO's router cleared the route's 45 markers and 9 shorts); top 3,938 drc findings and 378 LVS shorts after one router iteration | sign-off runs |
-| Late change (fill-buffer answer) | ECO on the signed-off bank, 97% of cells unmoved, equivalent to the patched RTL | RTL, model and bench as patches in `eco/`: 15 of 15 bench items pass, lookups answered in 12 to 13 cycles in every bank, coverage 100% of lines and branches, mutants pass (4 survivors); the ECO on the bank database: plan of 53fd99a proved equal to the new synthesis (plan's own check), 407 cells removed, at most 98.47% unmoved, -643.6 ps setup on estimated wires before repair; not routed, not signed off | runs/ Bank late change, bench; Bank late change, ECO |
+| Late change (fill-buffer answer) | ECO on the signed-off bank, 97% of cells unmoved, equivalent to the patched RTL | RTL, model and bench as patches in `eco/`: 15 of 15 bench items pass, lookups answered in 12 to 13 cycles in every bank, coverage 100% of lines and branches, mutants pass (4 survivors); the ECO on the bank database (79a2d69): proved equal to the new synthesis by the plan's own check, 4,917 cells added, 419 removed, 0 moved, 98.42% unmoved, -100.8 ps setup on estimated wires after the patch's repair; not routed, not signed off | runs/ Bank late change, bench; Bank late change, ECO |
 
 ## RTL freeze
 
@@ -104,8 +105,9 @@ Open, each sign-off miss with its figure in `signoff/pending`:
   (commit 1dc58cf), which has not been routed yet.
 - The top's clock latency (about 650 ps at SS, the block feeds' 320 to 346 ps and the
   blocks' own 320 ps) sets the derates on its paths; a faster feed was not tried.
-- The late change's ECO on the bank: setup on the fill buffer's line select and the
-  patch's timing repair (causes and next fixes in runs/ Bank late change, ECO), then its
+- The late change's ECO on the bank: setup on the fill buffer's line select (-100.8 ps on
+  estimated wires) and the patch's placement check (causes and next fixes in runs/ Bank
+  late change, ECO), then its
   route and sign-off, the four banks and the top closed with it, and release 1.0.
 - Sign-off's `equiv` leaves functionally equal check-bit trees with other XOR groupings
   undecided (41 fill-buffer check registers between the two syntheses), so the ECO must
