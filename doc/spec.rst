@@ -331,10 +331,15 @@ took no read, not only after reset. A lookup that arrives as its own fill become
 then goes ahead of that fill instead of waiting two cycles behind it. A fill still waits
 for one lookup at most.
 
-The change adds four flops: ``s1_answer`` in ``slc_bank_scheduler``, which marks an
+The change adds five flops: ``s1_answer`` in ``slc_bank_scheduler``, which marks an
 answered lookup in the compare stage, ``s2_answer`` in ``slc_bank_tag_match``, which marks
-it in the stage after the compare and steers the multiplexers below from a register, and a
-cancel flag for each of the two fill buffer lines in ``slc_bank_fill_buffer``. It adds a 2:1 multiplexer on 512 data bits and 64 check
+it in the stage after the compare and steers the multiplexers below from a register, and in
+``slc_bank_fill_buffer`` a cancel flag for each of the two fill buffer lines and the read
+select ``line_slot``. The read select replaces the write pointer on the fill buffer's read
+multiplexers: it is loaded from the next values of the answer, its slot and the write
+pointer, so that it holds the answered lookup's slot while the answer stands in the stage
+after the compare and the write pointer at every other time, and the multiplexers' select
+still starts from a register. It adds a 2:1 multiplexer on 512 data bits and 64 check
 bits in front of the check-bit decoders in ``slc_bank_data_path``, and about 30 gates of
 control in ``slc_bank_scheduler``, ``slc_bank_fill_buffer``, ``slc_bank_tag_match``,
 ``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes. A

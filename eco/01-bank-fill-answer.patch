@@ -12,10 +12,15 @@ The answered lookup's mark in the stage after the compare is a register of its o
 (s2_answer in slc_bank_tag_match), set where s2_valid, s2_hit and not s2_write would be,
 so that the multiplexers that it steers start from a register: the first ECO on the
 routed bank, with the mark decoded from the stage's registers, missed setup at SS by
-696 ps on that select.
+696 ps on that select. For the same reason the fill buffer's read select (line_slot),
+which the write pointer drove before, is a register of its own, loaded from the next
+values of the answer, its slot and the write pointer: an ECO that decoded it from
+s2_answer, s2_index and the write pointer missed setup at SS by 101 ps on estimated wires
+at the data arrays' write data, behind the select's existing buffer tree.
 
-Cost: four flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match and a
-cancel flag for each of the two fill buffer lines in slc_bank_fill_buffer), a 2:1
+Cost: five flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match, and
+the read select and a cancel flag for each of the two fill buffer lines in
+slc_bank_fill_buffer), a 2:1
 multiplexer on the 512 data and 64 check bits in front of the check-bit decoders in
 slc_bank_data_path, and about 30 gates of control in slc_bank_scheduler,
 slc_bank_fill_buffer, slc_bank_tag_match, slc_bank_tag_write, slc_bank_ages and slc_bank.
@@ -23,7 +28,7 @@ No port of slc_bank changes.
 
 --- a/rtl/slc_bank.sv
 +++ b/rtl/slc_bank.sv
-@@ -85,6 +85,7 @@ module slc_bank
+@@ -85,6 +85,7 @@
    logic                   s1_dirty;
    logic [AGE_W-1:0]       s1_pos;
    logic [2:0]             s1_oldest;
@@ -31,7 +36,7 @@ No port of slc_bank changes.
    logic [WAYS*AGE_W-1:0]  s1_ages;
  
    // Way chosen, line on the data SRAM output
-@@ -105,6 +106,14 @@ module slc_bank
+@@ -105,6 +106,15 @@
    logic [WAYS*AGE_W-1:0]  s2_ages;
    logic [WAYS*32-1:0]     s2_row;
  
@@ -41,12 +46,13 @@ No port of slc_bank changes.
 +  logic [FILL_SLOTS-1:0]  fill_cancelled;
 +  logic [FILL_SLOTS-1:0]  fill_line_dirty;
 +  logic                   s2_answer;
++  logic                   s2_answer_next;
 +  logic                   install_cancelled;
 +
    // Data arrays
    logic [1:0]             data_read_en;
    logic [SET_W+1:0]       data_read_row;
-@@ -170,7 +179,13 @@ module slc_bank
+@@ -170,7 +180,13 @@
      .issue       (fill_issue),
      .lookup_line (in_line),
      .lookup_match(in_match),
@@ -55,12 +61,12 @@ No port of slc_bank changes.
 +    .cancelled   (fill_cancelled),
 +    .line_dirty  (fill_line_dirty),
      .line_written(s2_valid && s2_fill),
-+    .line_answered(s2_answer),
-+    .answered_slot(s2_index),
++    .line_answering(s2_answer_next),
++    .answering_slot(s1_index),
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .fill_done   (fill_done),
-@@ -215,6 +230,9 @@ module slc_bank
+@@ -215,6 +231,9 @@
      .s1_dirty      (s1_dirty),
      .s1_pos        (s1_pos),
      .s1_oldest     (s1_oldest),
@@ -70,7 +76,7 @@ No port of slc_bank changes.
      .cmd_credit    (cmd_credit)
    );
  
-@@ -243,6 +261,8 @@ module slc_bank
+@@ -243,6 +262,8 @@
      .s1_oldest      (s1_oldest),
      .tag_row        (tag_row),
      .set_ages       (s1_ages),
@@ -79,15 +85,16 @@ No port of slc_bank changes.
      .data_read_en   (data_read_en),
      .data_read_row  (data_read_row),
      .s2_valid       (s2_valid),
-@@ -254,6 +274,7 @@ module slc_bank
+@@ -254,6 +275,8 @@
      .s2_pos         (s2_pos),
      .s2_write       (s2_write),
      .s2_hit         (s2_hit),
 +    .s2_answer      (s2_answer),
++    .s2_answer_next (s2_answer_next),
      .s2_evict       (s2_evict),
      .s2_way         (s2_way),
      .s2_match_dirty (s2_match_dirty),
-@@ -276,7 +297,8 @@ module slc_bank
+@@ -276,7 +299,8 @@
      .update_set (s2_line[SET_W-1:0]),
      .update_ages(s2_ages),
      .update_way (s2_way),
@@ -97,7 +104,7 @@ No port of slc_bank changes.
    );
  
    // Write the tag row back
-@@ -294,10 +316,12 @@ module slc_bank
+@@ -294,10 +318,12 @@
      .s2_match_dirty(s2_match_dirty),
      .s2_way        (s2_way),
      .s2_row        (s2_row),
@@ -110,7 +117,7 @@ No port of slc_bank changes.
      .fill_done     (fill_done)
    );
  
-@@ -314,6 +338,7 @@ module slc_bank
+@@ -314,6 +340,7 @@
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .err_inject  (inject),
@@ -120,7 +127,7 @@ No port of slc_bank changes.
    );
 --- a/rtl/slc_bank_ages.sv
 +++ b/rtl/slc_bank_ages.sv
-@@ -15,7 +15,8 @@ module slc_bank_ages
+@@ -15,7 +15,8 @@
    input  logic [SET_W-1:0]      update_set,
    input  logic [WAYS*AGE_W-1:0] update_ages,
    input  logic [2:0]            update_way,
@@ -130,7 +137,7 @@ No port of slc_bank changes.
  );
  
    localparam int SETS = 1 << SET_W;
-@@ -28,6 +29,7 @@ module slc_bank_ages
+@@ -28,6 +29,7 @@
    logic [AGE_W-1:0]      way_age;
    logic                  reset_q;
    logic                  write_pending;
@@ -138,7 +145,7 @@ No port of slc_bank changes.
    logic [SET_W-1:0]      write_set;
    logic [WAYS*AGE_W-1:0] write_ages;
    logic [2:0]            write_oldest;
-@@ -91,6 +93,9 @@ module slc_bank_ages
+@@ -91,6 +93,9 @@
      end
    end
  
@@ -148,7 +155,7 @@ No port of slc_bank changes.
    // Write the set through its own clock gate
    for (genvar set = 0; set < SETS; set++) begin : g_set
      logic                  gated_clk;
-@@ -99,7 +104,7 @@ module slc_bank_ages
+@@ -99,7 +104,7 @@
  
      slc_clock_gate u_gate (
        .clk        (clk),
@@ -159,7 +166,7 @@ No port of slc_bank changes.
      );
 --- a/rtl/slc_bank_data_path.sv
 +++ b/rtl/slc_bank_data_path.sv
-@@ -15,6 +15,7 @@ module slc_bank_data_path
+@@ -15,6 +15,7 @@
    input  logic [2*BEAT_W-1:0]   write_line,
    input  logic [2*BEAT_W/8-1:0] write_check,
    input  logic [1:0]            err_inject,
@@ -167,7 +174,7 @@ No port of slc_bank changes.
  
    output logic [2*BEAT_W-1:0]   raw_data,
    output logic [2*BEAT_W/8-1:0] raw_syndrome
-@@ -85,8 +86,10 @@ module slc_bank_data_path
+@@ -85,8 +86,10 @@
      end
    end
  
@@ -180,7 +187,7 @@ No port of slc_bank changes.
  
    // Compute the syndromes
    for (genvar word = 0; word < WORDS; word++) begin : g_syndrome
-@@ -103,7 +106,7 @@ module slc_bank_data_path
+@@ -103,7 +106,7 @@
    // Hold the raw line for the two return beats
    slc_clock_gate u_raw_gate (
      .clk        (clk),
@@ -191,7 +198,7 @@ No port of slc_bank changes.
    );
 --- a/rtl/slc_bank_fill_buffer.sv
 +++ b/rtl/slc_bank_fill_buffer.sv
-@@ -25,8 +25,14 @@ module slc_bank_fill_buffer
+@@ -25,8 +25,14 @@
  
    input  logic [BANK_LINE_W-1:0] lookup_line,
    output logic [FILL_SLOTS-1:0]  lookup_match,
@@ -201,22 +208,23 @@ No port of slc_bank changes.
 +  output logic [FILL_SLOTS-1:0]  line_dirty,
  
    input  logic                   line_written,
-+  input  logic                   line_answered,
-+  input  logic                   answered_slot,
++  input  logic                   line_answering,
++  input  logic                   answering_slot,
    output logic [2*BEAT_W-1:0]    write_line,
    output logic [2*BEAT_W/8-1:0]  write_check,
  
-@@ -45,6 +51,9 @@ module slc_bank_fill_buffer
+@@ -45,6 +51,10 @@
    logic                   beat_slot_ptr;
    logic                   beat_half_ptr;
    logic                   write_ptr;
-+  // Kept as a net of its own, so that the ECO on the routed bank can steer the existing
-+  // read multiplexers from it
++  // The read multiplexers' select, a register of its own like the write pointer that it
++  // replaces, so that the ECO on the routed bank can drive the existing select tree from
++  // a flop
 +  (* keep *) logic        line_slot;
    logic [FILL_SLOTS-1:0]  present;
    logic [FILL_SLOTS-1:0]  issued;
    logic [1:0]             beat_in [FILL_SLOTS];
-@@ -118,16 +127,18 @@ module slc_bank_fill_buffer
+@@ -118,16 +128,18 @@
  
      assign load = alloc && alloc_ptr == 1'(slot);
  
@@ -236,7 +244,7 @@ No port of slc_bank changes.
        end else begin
          if (load) begin
            present[slot] <= 1'b1;
-@@ -138,6 +149,9 @@ module slc_bank_fill_buffer
+@@ -138,6 +150,9 @@
          if (beat_valid && beat_slot_ptr == 1'(slot)) begin
            beat_in[slot][beat_half_ptr] <= 1'b1;
          end
@@ -246,7 +254,7 @@ No port of slc_bank changes.
        end
      end
  
-@@ -160,6 +174,7 @@ module slc_bank_fill_buffer
+@@ -160,6 +175,7 @@
      assign slot_line[slot] = line;
      assign slot_dirty[slot] = dirty;
      assign slot_pos[slot] = pos;
@@ -254,7 +262,7 @@ No port of slc_bank changes.
  
      // Store the beats with their check bits
      for (genvar half = 0; half < 2; half++) begin : g_half
-@@ -184,7 +199,7 @@ module slc_bank_fill_buffer
+@@ -184,7 +200,7 @@
      end
  
      // Match a lookup against a fill whose tag row is not yet written
@@ -263,7 +271,7 @@ No port of slc_bank changes.
    end
  
    // Offer the oldest fill once both beats are in
-@@ -195,9 +210,11 @@ module slc_bank_fill_buffer
+@@ -195,9 +211,22 @@
    assign head_dirty = slot_dirty[issue_ptr];
    assign head_pos = slot_pos[issue_ptr];
  
@@ -271,8 +279,19 @@ No port of slc_bank changes.
 -  assign write_line = {slot_data[write_ptr][1], slot_data[write_ptr][0]};
 -  assign write_check = {slot_check[write_ptr][1], slot_check[write_ptr][0]};
 +  // Read the oldest line not yet written, or the line that answers a lookup. The two
-+  // never fall in one cycle, because both take the stage after the compare.
-+  assign line_slot = line_answered ? answered_slot : write_ptr;
++  // never fall in one cycle, because both take the stage after the compare. The select
++  // is registered from the next values: it equals the answered lookup's slot while the
++  // answer stands in the stage after the compare, and the write pointer otherwise.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      line_slot <= 1'b0;
++    end else if (line_answering) begin
++      line_slot <= answering_slot;
++    end else begin
++      line_slot <= line_written ? !write_ptr : write_ptr;
++    end
++  end
++
 +  assign write_line = {slot_data[line_slot][1], slot_data[line_slot][0]};
 +  assign write_check = {slot_check[line_slot][1], slot_check[line_slot][0]};
  
@@ -280,7 +299,7 @@ No port of slc_bank changes.
    always_ff @(posedge clk) begin
 --- a/rtl/slc_bank_scheduler.sv
 +++ b/rtl/slc_bank_scheduler.sv
-@@ -44,6 +44,9 @@ module slc_bank_scheduler
+@@ -44,6 +44,9 @@
    output logic                   s1_dirty,
    output logic [AGE_W-1:0]       s1_pos,
    output logic [2:0]             s1_oldest,
@@ -290,7 +309,7 @@ No port of slc_bank changes.
  
    output logic                   cmd_credit
  );
-@@ -55,7 +58,8 @@ module slc_bank_scheduler
+@@ -55,7 +58,8 @@
    logic                   lookup_offered;
    logic [ENTRY_W-1:0]     lookup_entry;
    logic [BANK_LINE_W-1:0] lookup_line;
@@ -300,7 +319,7 @@ No port of slc_bank changes.
    logic                   lookup_hazard;
    logic                   lookup_ok;
    logic                   fill_ok;
-@@ -86,28 +90,42 @@ module slc_bank_scheduler
+@@ -86,28 +90,42 @@
    assign lookup_present = head_valid || (in_valid && !in_fill);
    assign lookup_entry = head_valid ? head_entry : in_entry;
    assign lookup_line = head_valid ? head_line : in_line;
@@ -349,7 +368,7 @@ No port of slc_bank changes.
        prefer_fill <= 1'b0;
      end
    end
-@@ -116,6 +134,7 @@ module slc_bank_scheduler
+@@ -116,6 +134,7 @@
    assign queue_pop = go_lookup && head_valid;
    assign queue_push = in_valid && !in_fill && !(go_lookup && !head_valid);
    assign fill_issue = go_fill;
@@ -357,7 +376,7 @@ No port of slc_bank changes.
  
    // Read the tag row
    assign read_en = go_lookup || go_fill;
-@@ -136,10 +155,11 @@ module slc_bank_scheduler
+@@ -136,10 +155,11 @@
      s1_fill <= choose_fill;
      s1_entry <= choose_fill ? fill_entry : lookup_entry;
      s1_line <= choose_fill ? fill_line : lookup_line;
@@ -372,7 +391,7 @@ No port of slc_bank changes.
  endmodule
 --- a/rtl/slc_bank_tag_match.sv
 +++ b/rtl/slc_bank_tag_match.sv
-@@ -16,6 +16,8 @@ module slc_bank_tag_match
+@@ -16,6 +16,8 @@
    input  logic [2:0]               s1_oldest,
    input  logic [WAYS*32-1:0]       tag_row,
    input  logic [WAYS*AGE_W-1:0]    set_ages,
@@ -381,15 +400,16 @@ No port of slc_bank changes.
  
    output logic [1:0]               data_read_en,
    output logic [SET_W+1:0]         data_read_row,
-@@ -29,6 +31,7 @@ module slc_bank_tag_match
+@@ -29,6 +31,8 @@
    output logic [AGE_W-1:0]         s2_pos,
    output logic                     s2_write,
    output logic                     s2_hit,
 +  output logic                     s2_answer,
++  output logic                     s2_answer_next,
    output logic                     s2_evict,
    output logic [2:0]               s2_way,
    output logic                     s2_match_dirty,
-@@ -48,6 +51,7 @@ module slc_bank_tag_match
+@@ -48,6 +52,7 @@
    logic [WAYS-1:0]  oldest;
    logic [WAYS-1:0]  first_invalid;
    logic             any_match;
@@ -397,7 +417,7 @@ No port of slc_bank changes.
    logic             any_invalid;
    logic [2:0]       match_way;
    logic [2:0]       invalid_way;
-@@ -69,6 +73,9 @@ module slc_bank_tag_match
+@@ -69,6 +74,9 @@
    assign any_match = |match;
    assign any_invalid = !(&way_valid);
  
@@ -407,25 +427,28 @@ No port of slc_bank changes.
    // Find the lowest invalid way
    always_comb begin
      first_invalid = '0;
-@@ -114,6 +121,17 @@ module slc_bank_tag_match
+@@ -114,6 +122,20 @@
      end
    end
  
 +  // Mark an answered lookup in its own register, so that the 576 multiplexers that it
-+  // steers in the data path and the fill buffer start from a register. It is set exactly
-+  // where s2_valid && s2_hit && !s2_write would be.
++  // steers in the data path start from a register. It is set exactly where
++  // s2_valid && s2_hit && !s2_write would be. Its next value also goes to the fill
++  // buffer, which registers its line select from it.
++  assign s2_answer_next = s1_valid && s1_answer && !s1_fill;
++
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      s2_answer <= 1'b0;
 +    end else begin
-+      s2_answer <= s1_valid && s1_answer && !s1_fill;
++      s2_answer <= s2_answer_next;
 +    end
 +  end
 +
    always_ff @(posedge clk) begin
      if (s1_valid) begin
        s2_fill <= s1_fill;
-@@ -122,11 +140,11 @@ module slc_bank_tag_match
+@@ -122,11 +144,11 @@
        s2_index <= s1_index;
        s2_dirty <= s1_dirty;
        s2_pos <= s1_pos;
@@ -442,7 +465,7 @@ No port of slc_bank changes.
        s2_ages <= set_ages;
 --- a/rtl/slc_bank_tag_write.sv
 +++ b/rtl/slc_bank_tag_write.sv
-@@ -17,11 +17,13 @@ module slc_bank_tag_write
+@@ -17,11 +17,13 @@
    input  logic                   s2_match_dirty,
    input  logic [2:0]             s2_way,
    input  logic [WAYS*32-1:0]     s2_row,
@@ -456,7 +479,7 @@ No port of slc_bank changes.
    output logic [FILL_SLOTS-1:0]  fill_done
  );
  
-@@ -29,6 +31,7 @@ module slc_bank_tag_write
+@@ -29,6 +31,7 @@
    logic [2:0]       pending_way;
    logic [SET_W-1:0] pending_set;
    logic [31:0]      pending_word;
@@ -464,7 +487,7 @@ No port of slc_bank changes.
    logic             pending_fill;
    logic             pending_index;
  
-@@ -54,10 +57,14 @@ module slc_bank_tag_write
+@@ -54,10 +57,14 @@
      end
    end
  
