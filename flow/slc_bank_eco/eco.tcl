@@ -51,8 +51,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   dict set places [$inst getId] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# A cell of the start is named by its id, which a rename keeps; any other cell by its name
 proc net_pins { net } {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getId]/[[$iterm getMTerm] getName] }]
+  global places
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [dict exists $places [$inst getId]] } {
+      lappend pins [$inst getId]/[[$iterm getMTerm] getName]
+    } else {
+      lappend pins new:[$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
   }
@@ -212,8 +222,14 @@ foreach name $eco_removed {
     }
   }
 }
+# The database gives a destroyed instance's id to the next instance that it makes, so a
+# removed gate's id leaves the record of places: else a buffer of the repair that took the
+# id would count as a cell of the start, locked in the legalization and left off the site
+# grid (DPL-0006 at the placement check), and a net of it could look unchanged.
 foreach name $eco_removed {
-  odb::dbInst_destroy [find_inst $name]
+  set inst [find_inst $name]
+  dict unset places [$inst getId]
+  odb::dbInst_destroy $inst
   incr removed
 }
 
@@ -256,6 +272,17 @@ connect_supplies
 
 # Legalize the new cells with every other cell held in place
 remove_fillers
+# The fill is gone, and its ids go to the next instances that the database makes (the
+# repair's buffers): only the cells of the start that stand now stay in the record
+set live {}
+foreach inst [$block getInsts] {
+  dict set live [$inst getId] 1
+}
+foreach id [dict keys $places] {
+  if { ![dict exists $live $id] } {
+    dict unset places $id
+  }
+}
 proc legalize_new { } {
   global places
   set held {}
@@ -329,7 +356,9 @@ proc restore_open_masters { } {
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 free_slvt
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# A pin swap or a clone on a cell of the start moves a pin of a held net, which stops the
+# repair (ODB-0372, a dont_touch net): the repair sizes, swaps flavours and buffers only.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 restrict_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 restore_open_masters
