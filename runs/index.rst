@@ -597,6 +597,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 79a2d69
      - Bank late change, ECO
+   * - Late-change ECO, registered line select
+     - ``slc_bank``
+     - patch stage, timing repair done, placement check passed; global route stopped after 2 h 20 min
+     - -10.0 (SS, estimated wires)
+     - -1,027.4
+     - +2.3
+     - not finished
+     -
+     - 5,011 added, 386 removed
+     -
+     - 6199f9e
+     - Bank late change, ECO
 
 The records:
 
@@ -619,3 +631,4 @@ The records:
    late-change-bench
    rebuild-new-machine
    late-change-eco
+   status

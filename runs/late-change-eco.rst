@@ -228,3 +228,132 @@ failed``): 297 cells, among them the repair's ``wire`` buffers, are off the site
 after the second legalization. Not yet traced. So the best figures of the late change so
 far are an unrouted patch at -100.8 ps of setup on estimated wires with 98.42% of the
 cells unmoved.
+
+The placement check: ids taken again
+------------------------------------
+
+The 297 cells off the site grid were exactly the cells that the timing repair made (147
+buffers of ``repair_design``, 141 buffers and 6 clones of ``repair_timing`` and 3 hold
+buffers). The patch records the start's cells by their database id, and the database
+gives a destroyed instance's id to the next instance that it makes: the 419 removed gates
+and the 61,752 fill cells that ``remove_fillers`` takes out freed their ids before the
+repair ran, so every repair cell took the id of a cell of the start, was counted as held
+and locked in the second legalization, and stayed where the repair had put it. The patch
+stage (commit 6199f9e) now drops a removed gate's id and, after the fill is taken out,
+every id that no longer stands from its record, and compares a net's pins by id only for
+the start's cells. In the same commit the timing repair skips pin swaps and clones, which
+had stopped it before on a held net (``[ERROR ODB-0372] Attempt to disconnect iterm
+_18697_/A1 of dont_touch net net7049``, a pin swap on a held cell that also sits on a
+changed net).
+
+Registered line select
+----------------------
+
+The remaining -100.8 ps stood on the fill buffer's read select: decoded from
+``s2_answer``, ``s2_index`` and the write pointer, it reached the database's select tree a
+gate and a buffer tree later than the write pointer's flop had. The RTL patch now makes
+the select a register of its own (``line_slot`` in ``slc_bank_fill_buffer``, commit
+56536c4), loaded from the next values of the answer (``s2_answer_next``, exported by
+``slc_bank_tag_match``), of its slot (``s1_index``) and of the write pointer; it equals
+``s2_answer ? s2_index : write_ptr`` at every edge, and resets to 0 with both. On the
+patched copy, in this build folder::
+
+    make bench-eco      PASS bench 15 of 15 items (hit 12 cycles, answer from the fill buffer 13)
+    make coverage-eco   PASS coverage 3 of 3 items
+    make mutants-eco    PASS mutants 2 of 2 items, the same four survivors as before
+
+Plan (``make BANK_ECO=build/slc_bank_eco2 plan-slc_bank_eco``, flow of 56536c4, 2,331 s)::
+
+    endpoints changed 2047, given a multiplexer 126, hard to prove 96, new 10
+    rectified nets 565, gates built 6402, cells reused 1549, spares used 90
+    cells added 4768, cells removed 374, pins moved 1061
+    new register u_fill.line_slot$_SDFF_PN0_ on spare spare_fill_0_dffhqnx1_0
+    rectified 2 loads of net7280 by _00231_, 570 endpoints    (the select tree's root
+    rectified 4 loads of net7270 by _00231_, 520 endpoints     nets, now driven by the
+    rectified 31 loads of net7263 by _00231_, 62 endpoints     new register)
+
+Patch stage (flow of 6199f9e, 4 threads)::
+
+    patch: 1549 freed gates reused, 85 spares, 4768 new cells, 5 spare flops for new registers
+    setup  iteration 0   WNS -543.671  TNS -20547.8   323 violating endpoints (u_data.raw_syndrome[3])
+           final         WNS   -9.957  TNS  -1027.4     4 violating endpoints (u_return.ecc_corrected),
+                         1,815 resizes of the patch's cells, 74 buffers
+    hold   final         +2.275 ps
+    patch: 388 held cells resized by the repair set back to their masters
+    patch: 5011 cells added, 0 moved, 0 resized, 386 removed (12 of them renamed), unmoved 98.55% of 26571
+    [INFO DPL-0001] Placed 62159 filler instances.     (placement check passed)
+    patch: 10302 nets to route again
+
+The write data's paths are gone from the worst list: the tree under the new register
+times as it did under the write pointer. The figures are on estimated wires and before the
+388 resizes of held cells were set back, so they are not the routed figures.
+
+Sign-off's own ``equiv`` on this netlist (the patch stage's database written just before
+its global route, in a diagnostic copy of the stage that stops there; ``signoff run`` of a
+copy of ``signoff/slc_bank_eco.toml`` whose ``[files]`` name that database and this
+folder's synthesis, ``--only equiv``)::
+
+    PASS  equiv        6 of 6 items passed, 51 s
+      ports       the same port bits as the synthesised netlist
+      outputs     309 of 309 outputs proved equal to the synthesised netlist
+      registers   4899 of 4899 registers' next states proved equal to the synthesised netlist
+      clocks      4899 of 4899 registers' clocks and edges proved equal
+      resets      4899 of 4899 registers' resets and sets proved equal
+      macros      1527 of 1527 macro inputs proved equal to the synthesised netlist
+
+So the plan's rebuilt cones (96 endpoints hard to prove) leave sign-off nothing undecided.
+This is not the final netlist: the route and the swaps come after it.
+
+Global route after the patch
+----------------------------
+
+The stage's incremental global route (``global_route -end_incremental`` over the 10,302
+changed nets) had not ended after 2 h 20 min, in FastRoute's maze routing the whole time
+(stack samples), and was stopped. In a diagnostic session on the same database, a full
+global route with the flow's layer adjustments (0.25 on M2 to M4) ran FastRoute's extra
+iterations to remove overflow (``[INFO GRT-0101]``), at one to two minutes each:
+GR_RESULT
+
+The new cells crowd one place. Counted on that database in 20 um bins (cells named
+``eco_``, 4,768 of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin (x, y in um)
+     - New cells
+     - All cells
+   * - 60 to 80, 100 to 120
+     - 862
+     - 1,518
+   * - 60 to 80, 80 to 100
+     - 606
+     - 1,286
+   * - 60 to 80, 120 to 140
+     - 590
+     - 1,522
+   * - 120 to 140, 100 to 120
+     - 315
+     - 829
+   * - 100 to 120, 100 to 120
+     - 240
+     - 658
+
+Three bins at x 60 to 80 um hold 2,058 of the new cells, about four times the cell count
+of an average bin of the bank: the 2:1 multiplexers on the 576 lines from the data arrays
+and the check-bit trees that the plan rebuilt sit between the arrays' output pins. The
+plan's spreading (5 um bins, new cells up to half of a bin's free area, the rest to the
+nearest bins with room) limits cell area, not the wires: those gates' nets all run to the
+same array pins. Next fixes, not yet run: a lower limit for new cells in those bins and a
+spread along the arrays' pin edge, more
+freed gates reused there (the trees' own gates), and a global route check in the plan
+stage's output before the patch is routed.
+
+Status
+------
+
+Four plans on the signed-off database have now been tried. The present one (registered
+line select, commit 56536c4, patch stage of 6199f9e) is the first whose patch repaired
+timing to near zero on estimated wires (-10.0 ps, 4 endpoints) at 98.55% of the cells
+unmoved, with sign-off's ``equiv`` passing on its netlist; its global route has not
+finished, so it has no routed database, and nothing of the late change is signed off.
