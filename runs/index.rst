@@ -603,7 +603,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - -10.0 (SS, estimated wires)
      - -1,027.4
      - +2.3
-     - not finished
+     - 73,100 (changed nets, 2 iterations); 57,363 (all nets)
      -
      - 5,011 added, 386 removed
      -

@@ -311,8 +311,45 @@ The stage's incremental global route (``global_route -end_incremental`` over the
 changed nets) had not ended after 2 h 20 min, in FastRoute's maze routing the whole time
 (stack samples), and was stopped. In a diagnostic session on the same database, a full
 global route with the flow's layer adjustments (0.25 on M2 to M4) ran FastRoute's extra
-iterations to remove overflow (``[INFO GRT-0101]``), at one to two minutes each:
-GR_RESULT
+iterations to remove overflow (``[INFO GRT-0101]``), at one to three minutes each, and
+was stopped at its 17th of 50. The same session with two congestion iterations gives the
+figures below; beside them, all signal wires destroyed and every net routed globally, on the
+patched database and, as the baseline, on the signed-off one (same settings, diagnostic
+scripts outside the repository)::
+
+                                  nets    wirelength   overflow (total, max H / max V)
+    signed-off bank, all nets    27,860    405,081 um        0      0 /  0
+    patched, all nets            32,573    727,447 um   57,363     22 / 38
+    patched, changed nets only   10,300    368,957 um   73,100     27 / 36  (the rest keep
+                                                                            their wires)
+
+So the patched placement itself does not route: the patch adds 322,000 um of global-route
+wire (+80%) for 4,713 more nets. Half-perimeter wire length by net on the patched
+database: the 8,082 nets that touch a new cell carry 230,634 um (28.5 um a net, against
+15.2 um for the 22,594 nets of the start's cells alone), and 1,585 of them span more than
+50 um, up to 153 um: the arrays' read data (``u_data.g_group[0].g_macro[1].u_data.rdata[122]``,
+three pins, 126 um) runs to a new multiplexer placed far from the array, and the new
+netlist's buffer trees (11 pins) span 126 to 153 um. The plan's spreading moved 3,381 of the
+4,768 new cells away from their pins' centre, up to 40 bins of 5 um, because the rows
+beside the arrays' pins have little free area. Padding the new cells by two sites on each
+side and legalizing them again with the start's cells locked halved the overflow in the
+worst 20 um bin (12,794 to 6,218 in the router's report, whose list stops at 20,000
+edges) but raised the half-perimeter length by 17%: spreading alone does not shorten the
+wires.
+
+Placing the new cells with the global placer instead (``global_placement -density 0.8
+-pad_left 1 -pad_right 1`` with every cell of the start FIRM, then the legalization;
+diagnostic session on the same database, every net routed again as above; HPWL as the
+legalizer reports it)::
+
+                                  HPWL          wirelength   overflow (total, max H / max V)
+    plan's places (bins)          526,224 um    727,447 um   57,363     22 / 38
+    global placer, density 0.65   452,941 um    604,392 um    4,547      7 / 12
+    global placer, density 0.80   446,692 um    597,891 um    4,481      9 / 14
+
+The placer cuts the overflow by 92% after two congestion iterations, with the largest
+move of a new cell in the legalization 18 to 20 um. The patch stage now places the new
+cells this way (density 0.8) before its first legalization.
 
 The new cells crowd one place. Counted on that database in 20 um bins (cells named
 ``eco_``, 4,768 of them):
@@ -344,10 +381,10 @@ of an average bin of the bank: the 2:1 multiplexers on the 576 lines from the da
 and the check-bit trees that the plan rebuilt sit between the arrays' output pins. The
 plan's spreading (5 um bins, new cells up to half of a bin's free area, the rest to the
 nearest bins with room) limits cell area, not the wires: those gates' nets all run to the
-same array pins. Next fixes, not yet run: a lower limit for new cells in those bins and a
-spread along the arrays' pin edge, more
-freed gates reused there (the trees' own gates), and a global route check in the plan
-stage's output before the patch is routed.
+same array pins. Next fixes: the new cells placed by the global placer (below, in the patch stage now);
+not yet run: more freed gates of the old trees
+reused beside the arrays; and a global route with its overflow as a check of the patch
+before its detailed route, so that an unroutable patch stops in minutes.
 
 Status
 ------
@@ -355,5 +392,6 @@ Status
 Four plans on the signed-off database have now been tried. The present one (registered
 line select, commit 56536c4, patch stage of 6199f9e) is the first whose patch repaired
 timing to near zero on estimated wires (-10.0 ps, 4 endpoints) at 98.55% of the cells
-unmoved, with sign-off's ``equiv`` passing on its netlist; its global route has not
-finished, so it has no routed database, and nothing of the late change is signed off.
+unmoved, with sign-off's ``equiv`` passing on its netlist; its placement does not route
+(global-route overflow 57,363 with every net routed again, against 0 for the signed-off
+bank), so it has no routed database, and nothing of the late change is signed off.
