@@ -609,6 +609,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 6199f9e
      - Bank late change, ECO
+   * - Late-change ECO, new cells placed by the global placer
+     - ``slc_bank``
+     - patch stage, timing repair done, placement check passed; incremental global route not ended after 32 min
+     - -5.8 (SS, estimated wires)
+     - -1,023.3
+     - +2.3
+     - 4,481 (diagnostic, all nets, 2 iterations)
+     -
+     - 5,217 added, 386 removed
+     -
+     - a17ee05
+     - Bank late change, ECO
 
 The records:
 

@@ -349,7 +349,22 @@ legalizer reports it)::
 
 The placer cuts the overflow by 92% after two congestion iterations, with the largest
 move of a new cell in the legalization 18 to 20 um. The patch stage now places the new
-cells this way (density 0.8) before its first legalization.
+cells this way (density 0.8) before its first legalization. The patch stage of commit
+a17ee05 (plan as above)::
+
+    setup  iteration 0   WNS -480.435  TNS -18671.1   403 violating endpoints (u_data.raw_syndrome[38])
+           final         WNS   -5.796  TNS  -1023.3     5 violating endpoints (u_return.ecc_corrected),
+                         1,873 resizes of the patch's cells, 115 buffers
+    hold   final         +2.275 ps, 15 hold buffers
+    patch: 338 held cells resized by the repair set back to their masters
+    patch: 5217 cells added, 0 moved, 0 resized, 386 removed (12 of them renamed), unmoved 98.55% of 26571
+    patch: 10508 nets to route again
+
+Its incremental global route over the 10,508 changed nets had run for 32 minutes without
+ending when this record was written (the earlier patch's ran 2 h 20 min); whether it ends,
+and with what overflow, is the next run's question, and a global route check of the patch
+with a time limit (above) would answer it sooner. So this patch has no routed database
+either.
 
 The new cells crowd one place. Counted on that database in 20 um bins (cells named
 ``eco_``, 4,768 of them):

@@ -101,3 +101,23 @@ running beside each other:
   overflow 0, 25,657 cells), and the router's first iteration again left 16,507 markers,
   after 2 h 40 min (the router used about 4 of its 8 threads for most of the iteration).
   The second iteration had not finished when this record was written.
+
+The same machine, a later session
+---------------------------------
+
+With the build folder kept, the hub's route and the top's route on the partitions'
+global-route views ran again side by side at 8 threads each, beside the late change's
+runs (4 threads):
+
+- Hub: the bounded detailed route (iterations 0 to 7) repeated the earlier builds'
+  figures exactly, in 17,574 s against 7,853 s on the first new machine::
+
+      [INFO DRT-0199]   Number of violations = 35368 / 8329 / 6807 / 637 / 195 / 131 / 69 / 45
+      slc_hub 9_route   setup worst slack -38.6 ps at SS, hold -9.0 ps at FF, router markers 45
+
+  Its ECO stage was running when this record was written; its final views and sign-off
+  have not run on this machine.
+- Top: the router's first iteration left 16,507 markers again (2 h 39 min), the same count
+  as on both machines before. The second iteration stood at 5,445 markers at 80% of its
+  work after 2 h 31 min, and had not ended when this record was written, so the top
+  still has no routed database of its present flow.

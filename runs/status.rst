@@ -44,9 +44,12 @@ Levels
   repair's buffers took the ids of removed cells, patch stage of 6199f9e): 5,011 cells
   added, 0 moved, 386 removed, 98.55% unmoved, setup -10.0 ps on estimated wires after the
   repair (from -543.7 ps), hold +2.3 ps, sign-off's ``equiv`` passing on its netlist; its
-  incremental global route over 10,302 changed nets did not end in 2 h 20 min, with
-  overflow where the new cells crowd the data arrays' outputs (runs/ Bank late change,
-  ECO). Nothing of the late change is routed or signed off.
+  incremental global route over 10,302 changed nets did not end in 2 h 20 min: the
+  plan's places for the new cells gave 80% more wire and an overflow of 57,363 with every
+  net routed again (0 for the signed-off bank). With the new cells placed by the global
+  placer (a17ee05) the patch reached -5.8 ps on estimated wires, 5,217 cells added, 98.55%
+  unmoved (runs/ Bank late change, ECO). Nothing of the late change is routed or signed
+  off.
 - Hand-off views: ``make handoff`` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   ``build/handoff`` (doc/integration.rst). Until the top is routed again they come from
