@@ -539,9 +539,9 @@ The late change (a lookup answered from the fill buffer, patch ``eco/01-bank-fil
 is built as a functional ECO on the signed-off bank, not as a new layout. The four bank
 instances and the hand-off take the patched bank as one view, as before.
 
-Status: the stages below are written; the planning, repair on estimated wires and
-legalization by free area in this version have not been run to the end on the final patch,
-so nothing of the patched bank below is a measured result.
+Status: the stages below are written. The route of the patch, and every stage after it,
+has not yet been run to the end, so nothing of the routed patched bank below is a measured
+result; the figures that exist are in runs/ (Bank late change, ECO).
 
 To build it, run ``make eco-sources`` and then ``make final-slc_bank_eco``. The flow keys every
 stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
@@ -555,15 +555,21 @@ stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
      - Synthesis of the patched RTL with the bank's own settings (``flow/slc_bank/config.mk``),
        from a copy of ``build/eco/rtl``, into ``1_synth.v``
    * - ``frozen/final.odb``
-     - Copy of the signed-off database ``build/slc_bank/final.odb``, refused unless its md5 is
-       that of the signed-off one. It is the start of the ECO and of sign-off's frozen check.
+     - Copy of the signed-off database ``build/slc_bank/final.odb``, refused unless the sha256 of
+       its DEF without comment lines is that of the signed-off one (``BANK_ECO_START_FINGERPRINT``).
+       It is the start of the ECO and of sign-off's frozen check.
    * - ``plan-slc_bank_eco``
      - ``flow/slc_bank_eco/plan.py``: compares the database's netlist and the signed-off
        synthesis netlist with the new one register by register, finds the endpoints whose
        next state changed, and plans the gates that build them
    * - ``patch-slc_bank_eco``
-     - ``flow/slc_bank_eco/eco.tcl``: applies the plan, legalizes the new cells with every
-       other cell held, and routes the changed nets
+     - ``flow/slc_bank_eco/eco.tcl``: applies the plan, places the new cells by the global
+       placer and legalizes them with every other cell held, repairs the patch on estimated
+       wires, and takes the wires off the changed nets (``9_patch.odb``)
+   * - ``patch-route-slc_bank_eco``
+     - ``flow/slc_bank_eco/route.tcl``: global route of the nets without wires, with its
+       congestion iterations bounded (``BANK_ECO_GR_ITERATIONS``) and a stop on overflow, then
+       the detailed route (``9_route.odb``); every other net keeps its signed-off wires
    * - ``eco-slc_bank_eco``, then the swaps and final stages
      - The partition's own timing ECO (``flow/common/eco.tcl``), flavour swaps
        (``flow/common/swaps.tcl``) and final views (``flow/common/finish.tcl``) on the patched
@@ -577,7 +583,7 @@ write's ``pending_way`` is now ``written_way``) it pairs them by their next-stat
 and the patch renames the database's register. An endpoint is changed when a simulation
 pattern tells the two netlists apart, and equal only when ABC proves it. The gates of a
 changed cone are built from the new netlist down to nets that the database already has,
-in the nearest free cell of the same function within 30 um: a gate that the patch leaves
+in the nearest free cell of the same function within 60 um (``BANK_ECO_SPARE_REACH``): a gate that the patch leaves
 dead, or a spare of the bank's clusters. The rest are new cells. Gates left dead are
 removed. The new register ``u_scheduler.s1_answer`` takes a spare flop.
 

@@ -2,6 +2,8 @@
 
 BANK_ECO := build/slc_bank_eco
 BANK_ECO_THREADS := 4
+# The detailed route of the patch, as the partition's detailed route
+BANK_ECO_ROUTE_THREADS := 8
 BANK_ECO_SCRIPTS := flow/slc_bank_eco
 BANK_ECO_PYTHON := /opt/eda/bin/python3
 # The signed-off bank database that the ECO starts from
@@ -26,13 +28,14 @@ BANK_ECO_FREE :=
 BANK_ECO_TIMING_ECO :=
 BANK_ECO_SWAPS := 1
 
-.PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
+.PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco patch-route-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
   bank-eco-bad bank-eco-always
 bank-eco-always:
 
 synth-slc_bank_eco: $(BANK_ECO)/1_synth.v
 plan-slc_bank_eco: $(BANK_ECO)/patch/plan.tcl
-patch-slc_bank_eco: $(BANK_ECO)/9_route.odb
+patch-slc_bank_eco: $(BANK_ECO)/9_patch.odb
+patch-route-slc_bank_eco: $(BANK_ECO)/9_route.odb
 eco-slc_bank_eco: $(BANK_ECO)/9_eco.odb
 final-slc_bank_eco: $(BANK_ECO)/final.odb $(BANK_ECO)/final.gds $(BANK_ECO)/final.v $(BANK_ECO)/reports/eco_counts.txt \
   $(BANK_ECO)/abstract/slow.done $(BANK_ECO)/abstract/typical.done $(BANK_ECO)/abstract/fast.done
@@ -46,13 +49,14 @@ define bank_eco_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# Run one openroad session on the ECO's folder, log it and record its time
+# Run one openroad session on the ECO's folder, log it and record its time; the fifth
+# argument, where given, is the thread count
 define bank_eco_stage
 	@mkdir -p $(BANK_ECO)/logs $(BANK_ECO)/reports
 	@echo "$(1)-slc_bank_eco: $(2)"
 	@start=$$(date +%s); \
 	env DESIGN=slc_bank PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(BANK_ECO) FLOW_HOME=$(FLOW_HOME) \
-	  PARTITION_THREADS=$(BANK_ECO_THREADS) $(4) openroad -no_init -no_splash -threads $(BANK_ECO_THREADS) -exit $(3) \
+	  PARTITION_THREADS=$(or $(5),$(BANK_ECO_THREADS)) $(4) openroad -no_init -no_splash -threads $(or $(5),$(BANK_ECO_THREADS)) -exit $(3) \
 	  > $(BANK_ECO)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(BANK_ECO)/logs/$(1).log; echo "$(1)-slc_bank_eco: failed, see $(BANK_ECO)/logs/$(1).log"; exit 1; }; \
 	echo "$(1)-slc_bank_eco: $$(( $$(date +%s) - start )) s" | tee -a $(BANK_ECO)/reports/runtime.txt
@@ -132,18 +136,32 @@ $(BANK_ECO)/patch/plan.tcl: $(BANK_ECO)/keys/plan
 	@cp $(BANK_ECO)/patch/plan.txt $(BANK_ECO)/reports/plan.txt
 	@cat $(BANK_ECO)/reports/plan.txt
 
-# The patch on the database: cells freed, added and removed, new cells legalized with
-# every other cell held, and the changed nets routed. It writes 9_route.odb, so that the
-# partition's own timing ECO and flavour swaps run on it as on a routed bank.
+# The patch on the database: cells freed, added and removed, new cells placed and legalized
+# with every other cell held, and the changed nets' wires taken off (9_patch.odb). The
+# route stage then writes 9_route.odb, so that the partition's own timing ECO and flavour
+# swaps run on it as on a routed bank.
 BANK_ECO_CORNERS = flow/common/setup.tcl flow/slc_bank/settings.tcl constraints/slc_bank.sdc flow/common/corners.tcl
 
 $(BANK_ECO)/keys/patch: bank-eco-always $(BANK_ECO)/patch/plan.tcl
 	$(call bank_eco_key,$(BANK_ECO)/frozen/final.odb $(BANK_ECO)/frozen/final.spef $(BANK_ECO)/patch/plan.tcl \
 	  $(BANK_ECO_SCRIPTS)/eco.tcl $(BANK_ECO_CORNERS),free=$(BANK_ECO_FREE))
 
-$(BANK_ECO)/9_route.odb: $(BANK_ECO)/keys/patch
+$(BANK_ECO)/9_patch.odb: $(BANK_ECO)/keys/patch
 	$(call bank_eco_stage,patch,functional ECO on the signed-off database,$(BANK_ECO_SCRIPTS)/eco.tcl,\
 	  ECO_FREE="$(BANK_ECO_FREE)")
+	@cat $(BANK_ECO)/reports/9_patch_summary.txt
+
+# Global and detailed route of the changed nets; the global route's congestion iterations
+# are bounded, and more congested edges than the limit left after them stop the stage
+BANK_ECO_GR_ITERATIONS := 30
+BANK_ECO_GR_OVERFLOW_LIMIT := 0
+$(BANK_ECO)/keys/patch_route: bank-eco-always $(BANK_ECO)/9_patch.odb
+	$(call bank_eco_key,$(BANK_ECO)/9_patch.odb $(BANK_ECO)/reports/patch_place_counts.txt \
+	  $(BANK_ECO_SCRIPTS)/route.tcl $(BANK_ECO_CORNERS),iterations=$(BANK_ECO_GR_ITERATIONS) limit=$(BANK_ECO_GR_OVERFLOW_LIMIT) threads=$(BANK_ECO_ROUTE_THREADS))
+
+$(BANK_ECO)/9_route.odb: $(BANK_ECO)/keys/patch_route
+	$(call bank_eco_stage,patch_route,route of the changed nets,$(BANK_ECO_SCRIPTS)/route.tcl,\
+	  ECO_GR_ITERATIONS=$(BANK_ECO_GR_ITERATIONS) ECO_GR_OVERFLOW_LIMIT=$(BANK_ECO_GR_OVERFLOW_LIMIT),$(BANK_ECO_ROUTE_THREADS))
 	@cat $(BANK_ECO)/reports/9_route_summary.txt
 
 # Timing ECO and flavour swaps of the partition flow, on the patched database

@@ -131,9 +131,6 @@ foreach connection $eco_connections {
   }
 }
 
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-global_route -start_incremental
-
 # Rename the registers whose names the new synthesis changed, and the spare flop that
 # takes a new register
 foreach rename $eco_renames {
@@ -233,9 +230,7 @@ foreach name $eco_removed {
   incr removed
 }
 
-# A net with loads and no driver fails the stage. The nets left empty are dropped once
-# the global router's incremental mode is closed: its list of changed nets still holds
-# them until then, and a net dropped before crashed the router.
+# A net with loads and no driver fails the stage; the nets left empty are dropped.
 set empty {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -268,6 +263,9 @@ foreach net [$block getNets] {
   }
 }
 puts "patch: $removed gates removed, [llength $empty] nets left empty"
+foreach net $empty {
+  odb::dbNet_destroy $net
+}
 connect_supplies
 
 # Legalize the new cells with every other cell held in place
@@ -494,27 +492,11 @@ foreach net [$block getNets] {
   }
 }
 puts "patch: $rerouted nets to route again"
-global_route -end_incremental
-foreach net $empty {
-  odb::dbNet_destroy $net
-}
 
-# Route. A stop on a pin without access point (DRT-1231) fails the stage: its net goes
-# into the flow's list of nets routed again (BANK_ECO_FREE) for the next run.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $reports/9_patch_drc.rpt -drc_report_iter_step 1 -verbose 1
-set markers [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/9_patch_antennas.rpt
-set antennas [ant::antenna_violation_count]
-if { $markers > 0 || $antennas > 0 } {
-  write_db $build/9_patch-failed.odb
-  error "patch: $markers router markers and $antennas antenna violations, database kept as 9_patch-failed.odb"
-}
-check_stage 9_route.odb
-write_stage 9_route.odb
-
-# Timing on the extracted wires, and the counts
-extract_corners $build/9_route.spef
+# The placed patch, its changed nets without wires, and the counts that the route stage
+# reports with its own
+check_stage 9_patch.odb
+write_stage 9_patch.odb
 set lines [list \
   "cells added $added ($renamed of them renamed registers)" \
   "cells moved $moved" \
@@ -523,10 +505,8 @@ set lines [list \
   "gates reused [dict get $counts reuse]" \
   "spares used [expr { [dict get $counts spare] + [dict get $counts register] }]" \
   [format "unmoved %.2f%% of %d cells" $unmoved $start_cells] \
-  "nets rerouted $rerouted" \
-  "router markers $markers" \
-  "antenna violations $antennas"]
-report_stage 9_route $lines
-set channel [open $reports/patch_counts.txt w]
+  "nets rerouted $rerouted"]
+report_stage 9_patch $lines
+set channel [open $reports/patch_place_counts.txt w]
 puts $channel [join $lines "\n"]
 close $channel
