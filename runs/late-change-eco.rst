@@ -401,6 +401,58 @@ not yet run: more freed gates of the old trees
 reused beside the arrays; and a global route with its overflow as a check of the patch
 before its detailed route, so that an unroutable patch stops in minutes.
 
+Route of the patch as a stage of its own
+----------------------------------------
+
+The patch stage now ends with ``9_patch.odb`` (new cells placed, repaired and legalized,
+the changed nets without wires) and a route stage of its own (``patch-route-slc_bank_eco``,
+``flow/slc_bank_eco/route.tcl``) routes it. It uses the global router's full mode instead
+of the incremental one. Two diagnostic sessions on the rebuilt bank's routed database
+(``build/slc_bank/9_route.odb``, scripts outside the repository) showed what that mode
+does with a database whose other nets keep their wires::
+
+    wires of every third net taken off   Routed nets: 9219    resources 2,623,213   13 s
+    wires of every net taken off         Routed nets: 27658   resources 3,097,847   26 s
+
+It routes only the nets without wires, and the kept wires come off the edges' capacity.
+A detailed route of such a database (every fiftieth net's wires taken off, 553 nets, 4
+threads, 14.5 GB) left 1,810 markers after its first iteration and 384 after its second
+(about 17 minutes each), and was stopped there by its time limit: routing a few nets again
+among kept wires gives the router work of its own in every region that they cross.
+
+On the patch of this machine (plan and patch as at a17ee05, figures below), the route
+stage's global route (30 congestion iterations, the partition's layer adjustments) took
+16 minutes::
+
+    patch route: 10506 nets without wires, 22273 nets keep their wires
+    Total          2537687        604135           23.81%            10 / 10 / 1426
+    [INFO GRT-0018] Total wirelength: 399035 um
+    patch route: 1148 congested edges after the global route
+
+against 73,100 with the plan's own places (above). The 1,148 edges of the router's 0.57 um
+grid carry 1 to 4 tracks too many, among the data arrays' read lines and the new
+multiplexers (for example ``u_data.g_group[1].g_macro[3].u_data.rdata[70]`` beside
+``eco_eco_netmux_373_y`` at (127.7, 102.0) um). The stage stopped there at its first limit
+(0 edges); the limit is now 2,000 edges, so that the detailed router, which sees every
+track, takes such an overflow while a placement like the plan's (73,100) still stops in
+minutes.
+
+The timing of the patch stage, corrected
+----------------------------------------
+
+The patch stage's own summary (``reports/9_patch_summary.txt``, on estimated wires) reads::
+
+    slc_bank 9_patch
+    setup worst slack -152.0 ps at SS, tns -10410.5 ps
+    hold worst slack -52.8 ps at FF, tns -363.7 ps
+
+The -5.8 ps given above for the patch of a17ee05 is the timing repair's last line, before
+the stage sets the 338 cells of the start that the repair had resized back to their
+masters (a larger master would have to move its locked neighbours); the worst path after
+that runs from the new register ``u_fill.line_slot`` through the select's buffer tree to
+``u_data.raw_syndrome[23]``. So the patch does not meet timing on estimated wires either;
+the routed figures are below.
+
 Status
 ------
 

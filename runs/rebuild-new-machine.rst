@@ -121,3 +121,32 @@ runs (4 threads):
   as on both machines before. The second iteration stood at 5,445 markers at 80% of its
   work after 2 h 31 min, and had not ended when this record was written, so the top
   still has no routed database of its present flow.
+
+A third new machine
+-------------------
+
+This session started again from an empty build folder (flow of c169441, then of f046da8 and
+later for the late change). Bank, hub and the top on the partitions' global-route views
+ran side by side; stage times are from each build's ``reports/runtime.txt``:
+
+- Bank: synthesis 49 s, placement stages 149 s, clock tree 168 s, global route 441 s,
+  detailed route 5,055 s, timing ECO 2,625 s (both beside the hub's and the top's runs),
+  final 38 s. The summaries repeat the earlier figures (global route +3.5 ps setup,
+  detailed route 0 markers, final +9.6 ps setup, -0.1 ps hold, 26,571 cells). The final
+  database's md5 is 6adbe2a4911a3032109b3ff50897c909, the bytes of the first new machine's
+  build, and its DEF fingerprint equals the signed-off one, so the late change's start
+  guard took it.
+- Hub: synthesis to global route as before (-12.4 ps setup, +3.6 ps hold, 49,417 cells,
+  overflow 0; global route 1,526 s). Its detailed route was killed by the kernel's
+  out-of-memory killer after 71 minutes, in the router's second iteration, at 21.5 GB::
+
+      Out of memory: Killed process 11988 (openroad.bin) total-vm:22401844kB, anon-rss:21484972kB
+
+  The bank's timing ECO (17.4 GB) and a diagnostic detailed route of the bank (14.5 GB, see
+  Bank late change, ECO) ran beside it on the 47 GB machine. The hub's route was not
+  started again in this session: its 21 GB and the late change's route (about 15 GB) do
+  not fit beside the top's route (12 to 13 GB), and the hub's route alone takes over two
+  hours. Three detailed routes of these sizes at once do not fit this machine.
+- Top on the partitions' global-route views (``build/slc_slice_exp``): global route +5.2 ps
+  setup, +7.5 ps hold, 25,672 cells, overflow 0 (against +5.6 ps, +7.6 ps and 25,657 on
+  the earlier machines); the router's first iteration left 16,773 markers (16,507 before).
