@@ -612,7 +612,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
    * - Late-change ECO, new cells placed by the global placer
      - ``slc_bank``
      - patch stage, timing repair done, placement check passed; incremental global route not ended after 32 min
-     - -5.8 (SS, estimated wires)
+     - -5.8 (SS, estimated wires, the repair's last line); -152.0 in the stage's summary, held cells' masters set back
      - -1,023.3
      - +2.3
      - 4,481 (diagnostic, all nets, 2 iterations)
@@ -620,6 +620,54 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 5,217 added, 386 removed
      -
      - a17ee05
+     - Bank late change, ECO
+   * - Bank rebuilt on a third new machine
+     - ``slc_bank``
+     - final, views
+     - +9.6 (SS, extracted)
+     - 0
+     - -0.1 (FF)
+     - 0
+     - 0
+     - 26,571
+     -
+     - c169441
+     - Rebuild on a new machine
+   * - Hub rebuilt on a third new machine
+     - ``slc_hub``
+     - global route; detailed route killed for memory in its second iteration
+     - -12.4 (SS, global route)
+     - -21.0
+     - +3.6 (FF)
+     - 0
+     -
+     - 49,417
+     -
+     - c169441
+     - Rebuild on a new machine
+   * - Top on the partitions' global-route views, third machine
+     - ``slc_slice``
+     - global route; detailed route, 16,773 markers after the first iteration, 136 after the fifteenth, not ended
+     - +5.2 (SS, global route)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 16,773 (first iteration)
+     - 25,672
+     -
+     - c169441
+     - Rebuild on a new machine
+   * - Late-change ECO, route as a stage of its own
+     - ``slc_bank``
+     - patch and global route; detailed route not ended
+     - -152.0 (SS, estimated wires)
+     - -10,410.5
+     - -52.8 (FF, estimated wires)
+     - 1,148 congested edges (1,426 overflow)
+     - 45,068 after the first iteration, 5,252 after the tenth
+     - 5,217 added, 386 removed
+     -
+     - 35d2187
      - Bank late change, ECO
 
 The records:

@@ -450,8 +450,35 @@ The -5.8 ps given above for the patch of a17ee05 is the timing repair's last lin
 the stage sets the 338 cells of the start that the repair had resized back to their
 masters (a larger master would have to move its locked neighbours); the worst path after
 that runs from the new register ``u_fill.line_slot`` through the select's buffer tree to
-``u_data.raw_syndrome[23]``. So the patch does not meet timing on estimated wires either;
-the routed figures are below.
+``u_data.raw_syndrome[23]``. A diagnostic copy of the patch stage (same plan and start, script outside the repository)
+timed the patch on fresh placement estimates right after that set-back: -295.2 ps setup
+(304 endpoints, ``u_data.raw_syndrome[3]``), +4.8 ps hold. A second repair with the start's
+cells all held by dont_touch could not buffer in front of them and stopped::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_18262_/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _02672_
+
+So the repair's resizes of the start's cells carry most of its gain. By the goal's formula
+(Sign-off, the ECO's goal) a resized cell is not a moved one; a resized cell that no longer
+fits between its locked neighbours has to move, and the 338 at most would take the share
+from 98.55% to no less than 97.28%. Keeping the resizes and legalizing those cells with
+the rest locked is the next change to the patch stage; it has not been run.
+
+Detailed route of the patch
+---------------------------
+
+With the limit at 2,000 edges, the route stage's global route repeated the figures above
+(1,148 edges) and the detailed route (8 threads, about 21 GB) gave after each iteration::
+
+    45068 11944 9744 7288 6622 6129 5834 5508 5372 5252
+
+It was still running in its eleventh iteration when this record was written: the markers
+fall by 2 to 5% an iteration after the fourth, so at this rate the route does not reach zero
+in a working session, and the changed bank has no routed database. The crowding of the
+data arrays' read lines and the new multiplexers (above) is the cause to take out: the
+candidates are a plan that keeps the check-bit trees and puts the answer's multiplexer
+after the correction (a change of the patched RTL's behaviour on injected errors, to be
+specified first), and the held cells' resizes kept (above).
 
 Status
 ------

@@ -149,4 +149,10 @@ ran side by side; stage times are from each build's ``reports/runtime.txt``:
   hours. Three detailed routes of these sizes at once do not fit this machine.
 - Top on the partitions' global-route views (``build/slc_slice_exp``): global route +5.2 ps
   setup, +7.5 ps hold, 25,672 cells, overflow 0 (against +5.6 ps, +7.6 ps and 25,657 on
-  the earlier machines); the router's first iteration left 16,773 markers (16,507 before).
+  the earlier machines); the router left after each iteration::
+
+      16773 1280 733 246 195 188 182 175 172 158 152 147 147 147 136
+
+  and was still running when this record was written; the last marker lists put most of the
+  remaining markers at the hub (58 of the sources named in the latest list). These views are
+  not the sign-off views, so none of its figures stands for the top.

@@ -47,9 +47,13 @@ Levels
   incremental global route over 10,302 changed nets did not end in 2 h 20 min: the
   plan's places for the new cells gave 80% more wire and an overflow of 57,363 with every
   net routed again (0 for the signed-off bank). With the new cells placed by the global
-  placer (a17ee05) the patch reached -5.8 ps on estimated wires, 5,217 cells added, 98.55%
-  unmoved (runs/ Bank late change, ECO). Nothing of the late change is routed or signed
-  off.
+  placer (a17ee05) the timing repair's last line read -5.8 ps on estimated wires, but the
+  stage's summary, once the 338 held cells that the repair resized are set back to their
+  masters, reads -152.0 ps setup and -52.8 ps hold; 5,217 cells added, 98.55% unmoved. The
+  route is now a stage of its own (35d2187): its global route leaves 1,148 congested edges,
+  and its detailed route fell from 45,068 markers to 5,252 in ten iterations and had not
+  ended when this was written (runs/ Bank late change, ECO). Nothing of the late change is
+  routed or signed off.
 - Hand-off views: ``make handoff`` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   ``build/handoff`` (doc/integration.rst). Until the top is routed again they come from

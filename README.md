@@ -20,18 +20,24 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 - Bank: `SIGNOFF PASS slc_bank`, +9.6 ps setup, +3.7 ps hold, 0.250% IR drop (flow of
   d9375f6; rebuilt to the same database bytes at c847d18).
 - Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop (flow of 09fa315).
-  Rebuilt on this machine through its detailed route, with the earlier figures exactly
-  (45 markers, -38.6 ps before its ECO); its ECO, views and sign-off have not run here.
-- Top: rebuilt from synthesis to global route (+4.5 ps setup, +8.1 ps hold, overflow 0,
-  flow of 1dc58cf); its detailed route has not converged in any run: the fewest markers were 1,714 after the
-  router's second iteration (earlier build); the build of this flow left 16,507 after its
-  first on the partitions' global-route views, and its second iteration (5,445 markers at
-  80% of its work) had not ended at this commit. Its only full
-  sign-off is its first run's (`SIGNOFF FAIL`).
+  On the latest machine it was rebuilt to global route with the earlier figures; its
+  detailed route was killed for memory (21.5 GB beside two other routes), so its ECO, views
+  and sign-off have not run on the present flow (runs/ Rebuild on a new machine).
+- Top: rebuilt from synthesis to global route on the partitions' global-route views (+5.2 ps
+  setup, +7.5 ps hold, overflow 0, flow of c169441); its detailed route has not converged in
+  any run: the fewest markers were 1,714 after the router's second iteration (earlier
+  build); this flow's route on those views fell from 16,773 after its first iteration to 136
+  after its fifteenth and had not ended at the commit that records it. Its only full sign-off is its first run's
+  (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patched (15 of 15 bench items, coverage and mutants
-  pass). The ECO on the signed-off bank reaches -5.8 ps setup on estimated wires at 98.55%
-  of the cells unmoved, and sign-off's `equiv` passes on its netlist (before the new cells'
-  placement by the global placer); it is not yet routed (runs/ Bank late change, ECO).
+  pass, and sign-off's bench, coverage and mutants pass on the patched RTL). The ECO on the
+  signed-off bank keeps 98.55% of the cells unmoved and sign-off's `equiv` passes on its
+  netlist before routing; on estimated wires it misses setup by 152.0 ps (the -5.8 ps
+  reported before was the repair's last line, before the held cells' masters were set
+  back). Its route is a stage of its own: the global route leaves 1,148 congested edges,
+  and the detailed route fell from 45,068 markers to 5,252 in ten iterations and had not
+  ended at the commit that records it, so the changed bank has no routed database
+  and is not signed off (runs/ Bank late change, ECO).
 
 ## Targets
 
@@ -48,7 +54,7 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.250%, hub 0.376%; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank, hub clean; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO (a17ee05): 5,217 cells added, 0 moved, 386 removed, 98.55% unmoved; -5.8 ps setup on estimated wires; sign-off `equiv` passes on the patch's netlist (6199f9e); not routed, not signed off | runs/ Bank late change, ECO |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 5,217 cells added, 0 moved, 386 removed, 98.55% unmoved; -152.0 ps setup, -52.8 ps hold on estimated wires; sign-off `equiv` passes on the patch's netlist (6199f9e); global route 1,148 congested edges; detailed route not converged (5,252 markers after ten iterations); not signed off | runs/ Bank late change, ECO; patch of a17ee05, route stage of 35d2187 |
 
 ## Closed and open
 
@@ -64,13 +70,14 @@ runs/ Status by level):
 - The top: detailed route to zero markers, repair after the route, GDS, sign-off, flat
   timing, the summed IR drop and the targets on the final set; its clock latency (about
   650 ps at SS) and a faster feed, not tried.
-- The late change: the patch's route (with the plan's own placement of the new cells it
-  overflowed; the global placer now places them, 92% less overflow in a diagnostic
-  route), its final views and sign-off, then the four banks and the top with it, and
-  release 1.0.
+- The late change: the patch's timing (the repair's resizes of held cells are set back,
+  -152.0 ps) and its detailed route (45,068 markers after the first iteration, among the
+  data arrays' read lines and the new multiplexers), its final views and sign-off, then the
+  four banks and the top with it, and release 1.0.
 - The hub's and the top's rebuild from an empty folder takes longer than one working
   session here (bank about 2.2 hours, hub route alone over 2 hours, the top's first router
-  iteration 2.5 hours).
+  iteration 2.5 hours), and three detailed routes (hub 21 GB, top 13 GB, bank or its ECO
+  15 to 21 GB) do not fit the 47 GB machine at once.
 - Known weaknesses: the ECO router's lost access to scan pins on a routed database
   (DRT-1231, routed again instead); one write at an unknown row of the hub's reuse SRAM
   during reset (frozen RTL, four-state finding); four surviving mutants of the patched
