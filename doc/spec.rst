@@ -306,9 +306,10 @@ and is answered from the fill buffer line:
      - Is taken as a hit that writes no row, with the dirty state of the fill (and of the
        old copy, when the set holds the line too)
    * - i+2
-     - The line and its check bits go from the fill buffer into the raw line register, as
-       a line read from the data array would, with the corruption that ``err_inject``
-       asks for
+     - The line goes from the fill buffer into the raw line register with the corruption
+       that ``err_inject`` asks for, and the syndrome register takes that corruption's
+       syndrome, which is what the check-bit decoders give for a line stored with the
+       fill buffer's check bits (they are the encoding of its line)
    * - From i+3
      - Corrected and returned in two beats, as a hit read from the data array is
 
@@ -339,11 +340,14 @@ select ``line_slot``. The read select replaces the write pointer on the fill buf
 multiplexers: it is loaded from the next values of the answer, its slot and the write
 pointer, so that it holds the answered lookup's slot while the answer stands in the stage
 after the compare and the write pointer at every other time, and the multiplexers' select
-still starts from a register. It adds a 2:1 multiplexer on 512 data bits and 64 check
-bits in front of the check-bit decoders in ``slc_bank_data_path``, and about 30 gates of
+still starts from a register. It adds a 2:1 multiplexer on 512 data bits and 64 syndrome
+bits in front of the raw line register in ``slc_bank_data_path``, after the check-bit
+decoders, so that the decoders and the data arrays' read lines stay as they are (a
+multiplexer in front of the decoders made the ECO rebuild their XOR trees; run record
+Bank late change: the ECO on the signed-off bank), and about 30 gates of
 control in ``slc_bank_scheduler``, ``slc_bank_fill_buffer``, ``slc_bank_tag_match``,
-``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes. A
-synthesis of each changed module alone with Yosys and ABC on the ASAP7 RVT cells, outside
+``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes. With the
+multiplexer still in front of the decoders, a synthesis of each changed module alone with Yosys and ABC on the ASAP7 RVT cells, outside
 the project's flow, gave 578 more cells in ``slc_bank_data_path``, 14 in
 ``slc_bank_fill_buffer``, 9 in ``slc_bank_scheduler``, 11 in ``slc_bank_tag_write`` and
 109 in ``slc_bank_tag_match``, where ABC rebuilt the compare differently. The multiplexer
@@ -351,7 +355,7 @@ cannot come from the spare cells alone (12 clusters of 13 cells), so the physica
 to place new cells for it.
 
 The new logic sits on three paths that the signed-off bank timed without it: the
-multiplexer between the data-array outputs and the check-bit decoders (one gate), the
+multiplexer between the check-bit decoders and the raw line register (one gate), the
 arriving lookup's compare with the fill buffer to the tag read enable, which now also
 drives the hazard exemption (one gate), and the tag port's alternation flop, whose enable
 now also takes the free port. None of them has been timed.

@@ -3,8 +3,14 @@ Bank: answer a lookup from the fill buffer (late change)
 A lookup whose line waits in the bank's fill buffer no longer waits for that fill's
 tag write. It reads the tag port like any lookup but does not use the row, and in the
 stage after the compare its line is taken from the fill buffer into the raw line
-register, through the same error injection and check-bit decoding as a line read from
-the data array. The fill still runs and evicts its victim way, but its tag write leaves
+register with the error that the injection register asks for, and the syndrome register
+takes that error's syndrome: the fill buffer's check bits are the encoding of its line,
+so this is what the check-bit decoders would compute for the stored line. The
+multiplexers sit in front of the raw line register, after the decoders, so that the
+decoders and the data arrays' read lines stay as the signed-off bank has them: with the
+multiplexers in front of the decoders, the ECO on the routed bank rebuilt the decoders'
+XOR trees (6,402 gates built, 5,217 cells added) and its detailed route did not
+converge. The fill still runs and evicts its victim way, but its tag write leaves
 its way invalid and its age move is dropped. A lookup goes ahead of a fill that becomes
 ready after a free cycle of the tag port, so that it does not wait for its own fill.
 
@@ -21,7 +27,7 @@ at the data arrays' write data, behind the select's existing buffer tree.
 Cost: five flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match, and
 the read select and a cancel flag for each of the two fill buffer lines in
 slc_bank_fill_buffer), a 2:1
-multiplexer on the 512 data and 64 check bits in front of the check-bit decoders in
+multiplexer on the 512 data and 64 syndrome bits in front of the raw line register in
 slc_bank_data_path, and about 30 gates of control in slc_bank_scheduler,
 slc_bank_fill_buffer, slc_bank_tag_match, slc_bank_tag_write, slc_bank_ages and slc_bank.
 No port of slc_bank changes.
@@ -174,20 +180,15 @@ No port of slc_bank changes.
  
    output logic [2*BEAT_W-1:0]   raw_data,
    output logic [2*BEAT_W/8-1:0] raw_syndrome
-@@ -85,8 +86,10 @@
-     end
-   end
+@@ -32,6 +33,7 @@
+   logic [2*BEAT_W-1:0] read_data;
+   logic [WORDS*8-1:0]  read_check;
+   logic [WORDS*8-1:0]  syndrome;
++  logic [7:0]          inject_syndrome;
+   logic                raw_clk;
  
--  assign read_data = read_group_q ? group_data[1] : group_data[0];
--  assign read_check = read_group_q ? group_check[1] : group_check[0];
-+  // Take an answered lookup's line from the fill buffer as it would be stored, so that
-+  // it shows the same injected error and check as a hit on the installed line
-+  assign read_data = answer ? stored_line : read_group_q ? group_data[1] : group_data[0];
-+  assign read_check = answer ? write_check : read_group_q ? group_check[1] : group_check[0];
- 
-   // Compute the syndromes
-   for (genvar word = 0; word < WORDS; word++) begin : g_syndrome
-@@ -103,7 +106,7 @@
+   // Corrupt the encoded line as the injection register asks
+@@ -103,14 +105,22 @@
    // Hold the raw line for the two return beats
    slc_clock_gate u_raw_gate (
      .clk        (clk),
@@ -196,6 +197,23 @@ No port of slc_bank changes.
      .test_enable(scan_en),
      .gated_clk  (raw_clk)
    );
+ 
++  // An answered lookup's line comes from the fill buffer as it would be stored, with the
++  // error that the injection register asks for. The fill buffer's check bits are the
++  // encoding of its line, so the syndromes that the decoders would compute for it are
++  // those of the injected error alone: bits 0 and 1 of word 0. The multiplexers sit in
++  // front of the raw line register, after the decoders, which stay as they are.
++  assign inject_syndrome = ({8{|err_inject}} & slc_bank_secded_pkg::data_column(0))
++                         ^ ({8{err_inject[1]}} & slc_bank_secded_pkg::data_column(1));
++
+   always_ff @(posedge raw_clk) begin
+-    raw_data <= read_data;
+-    raw_syndrome <= syndrome;
++    raw_data <= answer ? stored_line : read_data;
++    raw_syndrome <= answer ? {{(WORDS*8-8){1'b0}}, inject_syndrome} : syndrome;
+   end
+ 
+ endmodule
 --- a/rtl/slc_bank_fill_buffer.sv
 +++ b/rtl/slc_bank_fill_buffer.sv
 @@ -25,8 +25,14 @@

@@ -748,6 +748,23 @@ class Comparison:
     # unpaired register read as one shared input (so that a register's hold term matches its
     # twin's). A pair is taken only when its signature is unique on both sides.
     def match_registers(self):
+        # A register whose name differs only in the cell kind that synthesis appends (a
+        # flop whose next state became a constant under one input is named $_SDFF_ instead
+        # of $_DFF_) is the same register, where that name is unique on both sides
+        graph, a, b = self.designs(self.renames)
+        suffix = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+        only_a = sorted(name for name in set(a.registers) - set(b.registers) if not self.ignored_register(name))
+        only_b = sorted(set(b.registers) - set(a.registers))
+        stem_a, stem_b = {}, {}
+        for name in only_a:
+            stem_a.setdefault(suffix.sub("", name), []).append(name)
+        for name in only_b:
+            stem_b.setdefault(suffix.sub("", name), []).append(name)
+        for stem, names in sorted(stem_b.items()):
+            if stem != names[0] and len(names) == 1 and len(stem_a.get(stem, [])) == 1:
+                original = a.registers[stem_a[stem][0]]
+                self.renames[original] = names[0]
+                say(f"register {original} is {names[0]} in the new netlist (same name, other cell kind)")
         for round_number in range(10):
             graph, a, b = self.designs(self.renames)
             only_a = sorted(name for name in set(a.registers) - set(b.registers) if not self.ignored_register(name))

@@ -289,6 +289,15 @@ class Planner:
                     if gain > 0 and not broken:
                         tried.append((-len(fixed), -gain, bit, b_bit, polarity, loads, fixed, reached, new_value))
                 tried.sort(key=lambda item: item[:5])
+                # A fix that mends one endpoint alone copies that endpoint's cone of the
+                # new netlist, where a multiplexer in front of the old net (below) costs
+                # one gate: with the answer's multiplexers in front of the raw line
+                # register, the rounds after the line select's fixes each mended one of
+                # the 512 registers, at 35 s a round
+                if tried and -tried[0][0] == 1:
+                    say(f"{label}: round {round_number}: the best candidate mends one endpoint, "
+                        f"{len(changed)} changed endpoints left to the multiplexers and the build")
+                    return
                 for entry in tried[:10]:
                     _, _, bit, b_bit, polarity, loads, fixed, reached, new_value = entry
                     if self.prove_fix((bit, loads, b_bit, polarity), reached - (changed - fixed)):
@@ -448,12 +457,30 @@ class Planner:
         self.promoted_value = {}
         for key, a_bit, loads, out in self.pending_promotions:
             self.promoted_value.setdefault(graph.value(b.literal(out)), out)
+
+        # The promotions stand only where they mend other changed endpoints on the
+        # patterns. With the answer's multiplexers behind the check-bit decoders, the
+        # decoders' inputs keep the line read from the arrays, and moving them onto the
+        # multiplexers mends nothing (the decoders would see the fill buffer's line).
+        def mended():
+            changed = set(self.c.changed)
+            return sum(1 for net, keys in self.endpoint_net.items() for key in keys
+                       if key in changed and self.value[net] == self.wanted[key])
+        saved = (dict(self.value), dict(self.overrides), set(self.fixed_bits), list(self.fixes),
+                 list(self.c.changed), dict(self.muxes))
+        before = mended()
         for key, a_bit, loads, out in self.pending_promotions:
             del self.muxes[key]
             self.apply_fix(a_bit, loads, out, 0, [key], graph.value(b.literal(out)))
+        after = mended()
         self.pending_promotions = []
+        if after <= before:
+            self.value, self.overrides, self.fixed_bits, self.fixes, self.c.changed, self.muxes = saved
+            say(f"promote: {promoted} endpoint multiplexers could take every load of their old net, but that "
+                f"mends no other changed endpoint: none promoted")
+            return
         say(f"promote: {promoted} endpoint multiplexers take every load of their old net, "
-            f"{len(self.muxes)} stay at their endpoint")
+            f"{len(self.muxes)} stay at their endpoint ({after - before} other changed endpoints mended)")
 
     # Gates of the new netlist that building a net takes, counted down to nets that the
     # database already has
@@ -665,6 +692,33 @@ class Planner:
         self.touched = touched
         say(f"{len(touched)} database nets carry a function that the fixes change")
 
+    # Database nets that the fixes change, by their function with the fixes in place: the
+    # fill buffer's read multiplexers under the registered line select carry the new
+    # netlist's line, so a cone of the new netlist can take them instead of a copy (the
+    # answer's 512 data multiplexers read that line)
+    def index_fixed(self):
+        if getattr(self, "fixed_index_of", None) == len(self.fixes):
+            return
+        a = self.a
+        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes])
+        patched = cones.Design(netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
+        patched.literals.update(presets)
+        self.patched_literal = {}
+        for bit in sorted(self.touched):
+            if bit in a.drivers and a.drivers[bit][0] == "pin" and not a.drivers[bit][1].startswith("spare_"):
+                self.patched_literal[bit] = patched.literal(bit)
+        self.graph.simulate(self.c.words, 1, self.c.patterns)
+        self.by_fixed = {}
+        for bit, literal in self.patched_literal.items():
+            master = a.netlist.instances[a.drivers[bit][1]][0]
+            rank = 1 if BUFFER.match(master) else 0
+            key = self.graph.value(literal)
+            best = self.by_fixed.get(key)
+            if best is None or rank < best[0]:
+                self.by_fixed[key] = (rank, bit)
+        self.fixed_index_of = len(self.fixes)
+        say(f"{len(self.by_fixed)} functions of changed database nets indexed with the fixes in place")
+
     def levelize(self):
         a = self.a
         self.level = {}
@@ -694,6 +748,7 @@ class Planner:
     # provable against the new one.
     def cones(self):
         self.find_touched()
+        self.index_fixed()
         targets = self.targets()
         easy = set()
         failed = set()
@@ -703,6 +758,8 @@ class Planner:
             for candidate in sorted(candidates):
                 if candidate[0] == "alias":
                     pairs.append((candidate, self.b.literal(candidate[1]), self.b.literal(candidate[2])))
+                elif candidate[0] == "fixed":
+                    pairs.append((candidate, self.patched_literal[candidate[1]], self.b.literal(candidate[2])))
                 else:
                     pairs.append((candidate, self.a.literal(candidate[0]), self.b.literal(candidate[1])))
             if not pairs:
@@ -726,19 +783,26 @@ class Planner:
         strict_stack = []
         stack = []
         hard = set(self.c.hard)
+        # An endpoint multiplexer whose old input cannot be proved equal to the new
+        # netlist's cone (an XOR tree of the check bits grouped otherwise) gives way to
+        # the new netlist's structure, like any endpoint that is hard to prove
         for key in targets:
-            if key in self.mux_targets:
+            if key in self.mux_targets and key not in hard:
                 continue
             for instance, pin, bit in self.endpoint_nets(b, key):
                 self.target_nets[key] = bit
                 (strict_stack if key in hard else stack).append(bit)
         for key, bit in self.mux_targets.items():
+            if key in hard:
+                continue
             self.target_nets[key] = bit
             stack.append(bit)
-        for database_bit, loads, target in self.fix_targets:
-            stack.append(target)
+        # A fix's cone feeds database loads, so it takes no net that the fixes change:
+        # such a net can lie downstream of the fix (a combinational loop through the
+        # fix's own load). It is walked before the endpoints' cones.
+        fix_stack = [target for database_bit, loads, target in self.fix_targets]
         seen = set()
-        for strict, pending in ((True, strict_stack), (False, stack)):
+        for strict, pending in ((True, strict_stack), ("fix", fix_stack), (False, stack)):
             while pending:
                 bit = pending.pop()
                 if bit in seen:
@@ -768,13 +832,21 @@ class Planner:
                 if found and found[1] not in self.touched:
                     boundary[bit] = ("net", found[1])
                     continue
-                signature = None if strict else self.by_signature.get(self.graph.value(b.literal(bit)))
+                signature = None if strict is True else self.by_signature.get(self.graph.value(b.literal(bit)))
                 if signature and signature[1] in self.touched:
                     signature = None
                 if signature:
                     pair = (signature[1], bit)
                     if pair in easy:
                         boundary[bit] = ("net", signature[1])
+                        continue
+                    if pair not in failed:
+                        candidates.add(pair)
+                fixed = None if strict else self.by_fixed.get(self.graph.value(b.literal(bit)))
+                if fixed:
+                    pair = ("fixed", fixed[1], bit)
+                    if pair in easy:
+                        boundary[bit] = ("net", fixed[1])
                         continue
                     if pair not in failed:
                         candidates.add(pair)
@@ -1336,7 +1408,10 @@ def planner_rectify(planner):
 def planner_build(planner, comparison, cells, args):
     # Build, then prove the patched netlist against the new one at sign-off's effort. An
     # endpoint left open there is built from the new netlist's structure in the next round.
-    for attempt in range(6):
+    # Each round leaves fewer endpoints open (17, 10, 5, 2 on the fill-buffer answer
+    # plan), but one check bit of the fill buffer can stay open at 1,000 conflicts in a
+    # round after another
+    for attempt in range(12):
         planner.cones()
         planner.plan()
         planner.assign()
@@ -1348,7 +1423,8 @@ def planner_build(planner, comparison, cells, args):
         if not check.undecided:
             break
         comparison.hard = sorted(set(comparison.hard) | set(check.undecided))
-        say(f"round {attempt}: {len(check.undecided)} endpoints left open, built from the new structure next")
+        say(f"round {attempt}: {len(check.undecided)} endpoints left open, built from the new structure next: "
+            f"{', '.join(check.undecided[:6])}")
     else:
         raise ConeError("the patched netlist still has endpoints that are not proved")
     planner.write_tcl(os.path.join(args.work, "plan.tcl"))
