@@ -281,11 +281,12 @@ foreach id [dict keys $places] {
     dict unset places $id
   }
 }
-proc legalize_new { } {
+proc legalize_new { {free {}} } {
   global places
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [dict exists $places [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
+    if { [dict exists $places [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"
+         && ![dict exists $free [$inst getId]] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -335,8 +336,8 @@ foreach net [$block getNets] {
   }
 }
 # A held cell with a pin on a net that the patch made or changed stays free of dont_touch,
-# so that the repair can buffer that net in front of it; its master is kept (a resize is
-# undone after the repair) and its place is locked by the legalization.
+# so that the repair can buffer that net in front of it; a resize stays, and only a resized
+# cell may move in the second legalization.
 set held_cells {}
 set open_cells {}
 foreach inst [$block getInsts] {
@@ -359,17 +360,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "patch: [llength $open_cells] held cells on changed nets left free for buffering"
-proc restore_open_masters { } {
+# The repair's resizes of held cells stay. A cell that grew and no longer fits between its
+# neighbours is the only held cell that the second legalization may move. Setting the
+# resizes back cost most of the repair's gain: on the patch of the answer behind the
+# decoders, setup at SS on estimated wires went from -8.8 ps to -109.4 ps with all 226 set
+# back, and to -148.5 ps with only the 61 that changed width set back.
+# A clock gate or clock buffer keeps its master, since the clock tree is kept.
+proc resized_open_cells { } {
   global open_cells db
+  set free {}
   set restored 0
   foreach entry $open_cells {
     lassign $entry inst master
     if { [[$inst getMaster] getName] ne $master } {
-      $inst swapMaster [$db findMaster $master]
-      incr restored
+      if { [regexp {^ICG} $master] || [regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]] } {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+        continue
+      }
+      dict set free [$inst getId] 1
     }
   }
-  puts "patch: $restored held cells resized by the repair set back to their masters"
+  puts "patch: [dict size $free] held cells resized by the repair, free to move if they no longer fit;\
+    $restored clock cells set back"
+  return $free
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -379,14 +393,14 @@ free_slvt
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 restrict_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-restore_open_masters
+set resized_free [resized_open_cells]
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-legalize_new
+legalize_new $resized_free
 puts "patch: repaired on estimated wires with [llength $held_cells] cells and [llength $held_nets] nets held"
 
 # Count what changed, as the frozen check of sign-off counts cells: fill, decap and taps
@@ -396,6 +410,7 @@ proc is_logic { master } {
 }
 set added 0
 set moved 0
+set moved_unresized 0
 set resized 0
 set gone 0
 set start_cells 0
@@ -415,6 +430,9 @@ dict for {name entry} $before {
   }
   if { [$inst getLocation] ne $location } {
     incr moved
+    if { [[$inst getMaster] getName] eq $master } {
+      incr moved_unresized
+    }
     puts "patch: [$inst getName] moved"
   }
 }
@@ -428,8 +446,8 @@ set renamed [llength $eco_renames]
 set unmoved [expr { 100.0 * ($start_cells - $moved - $gone) / $start_cells }]
 puts [format "patch: %d cells added, %d moved, %d resized, %d removed (%d of them renamed), unmoved %.2f%% of %d" \
   $added $moved $resized $gone $renamed $unmoved $start_cells]
-if { $moved > 0 } {
-  error "patch: legalization moved $moved cells that were held"
+if { $moved_unresized > 0 } {
+  error "patch: legalization moved $moved_unresized cells that were held and not resized"
 }
 
 # Fill the rows again
@@ -476,7 +494,9 @@ foreach net [$block getNets] {
         break
       }
       set entry [dict get $places [$inst getId]]
-      if { [lindex $entry 0] ne [$inst getLocation] || [lindex $entry 1] ne [[$inst getMaster] getName] } {
+      # A swap of threshold voltage keeps the cell's pin shapes, so its wires stay
+      if { [lindex $entry 0] ne [$inst getLocation]
+           || [regsub {_(R|L|SL)$} [lindex $entry 1] {}] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}] } {
         set changed 1
         break
       }
