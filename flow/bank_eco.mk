@@ -21,8 +21,14 @@ BANK_ECO_SOURCES := $(ECO_BUILD)/rtl
 # 60 um 258 and at 100 um 46; 60 um keeps the detour of a reused gate under a third of
 # the bank's width.
 BANK_ECO_SPARE_REACH := 60
-# Nets routed again from scratch besides those whose pins change (names, or INSTANCE/PIN)
-BANK_ECO_FREE :=
+# Nets routed again from scratch besides those whose pins change (names, INSTANCE/PIN, or
+# MASTER:PIN for the nets on every such pin of cells whose master matches). The route of
+# the answer behind the decoders stopped in its third iteration on a scan data pin that
+# the patch had not touched ([ERROR DRT-1231] Pin u_fill.g_slot\[1\].g_half\[1\].data\[175\]
+# $_DFF_P_/SI does not have access point), as the hub's own ECO had on its scan enable and
+# scan data pins, so the nets on every scan flop's SI and SE pins are routed again, as on
+# the hub (flow/slc_hub/eco_free.tcl).
+BANK_ECO_FREE := SDF*:SI SDF*:SE
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
 # set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
 BANK_ECO_TIMING_ECO :=

@@ -489,3 +489,88 @@ timing to near zero on estimated wires (-10.0 ps, 4 endpoints) at 98.55% of the 
 unmoved, with sign-off's ``equiv`` passing on its netlist; its placement does not route
 (global-route overflow 57,363 with every net routed again, against 0 for the signed-off
 bank), so it has no routed database, and nothing of the late change is signed off.
+
+The answer behind the decoders
+------------------------------
+
+The crowding above had one cause in the RTL patch: its multiplexer sat between the data
+arrays' outputs and the check-bit decoders, so every syndrome bit changed, the new
+synthesis merged the multiplexers into the first level of its XOR trees, and the plan
+rebuilt those trees between the arrays' pins (3,470 of its 6,402 gates). The patch now puts
+the 2:1 multiplexers in front of the raw line register instead, after the decoders
+(commit 89f27ce): an answered lookup's line comes from the fill buffer with the error that
+``err_inject`` asks for, and the syndrome register takes that error's syndrome. Since the
+fill buffer's check bits are the encoding of its line (both are written from one beat
+register), this is what the decoders give for the stored line, so the ports see the same
+values as before. On the patched copy, in this build folder (``signoff run
+signoff/slc_bank_eco.toml --only lock,design,bench,coverage,mutants``)::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed   (the same four survivors as before)
+    figures: bench_hit_latency_cycles=12 bench_fill_answer_latency_cycles=13
+
+The plan then needed five changes, each seen on this patch's first plan runs:
+
+- Rectification went on one endpoint at a time (each of the 512 raw line registers moved
+  onto a copy of the new netlist's cone, at 35 s a round, 1,017 left after 1,500 s). It now
+  stops once the best candidate mends one endpoint and leaves the rest to the endpoint
+  multiplexers, which cost one gate each.
+- Promotion (an endpoint multiplexer that takes every load of its old net) moved the
+  decoders' inputs onto the multiplexers, which is right only for the old patch. It now
+  stands only where it mends another changed endpoint on the patterns: here it mends none,
+  and nothing is promoted.
+- Synthesis named 60 of the 64 syndrome registers ``$_SDFF_PP0_`` (a next state that is 0
+  while the answer stands), so the plan took them for new registers and ran out of spare
+  flops. Registers whose names differ only in the cell kind are now paired.
+- An endpoint multiplexer whose old input ABC cannot prove equal to the new cone at 1,000
+  conflicts (``u_data.raw_syndrome[50]``, an XOR tree grouped otherwise) gives way to the
+  new netlist's structure, as any hard endpoint does; and the build rounds go up to 12 (the
+  fill buffer's check-bit trees left 17, 10, 5, 2, 2, 2 endpoints open in six rounds).
+- The fill buffer's read multiplexers under the registered line select are database nets
+  whose function the fixes change, and the plan excluded every such net from reuse, so it
+  copied them (about 1,000 AND2 and AOI21). Such nets are now indexed by their function
+  with the fixes in place and taken after ABC proves the match; a fix's own cone takes none
+  of them (the first try made a combinational loop through ``_05466_``).
+
+Plan (``make patch-slc_bank_eco``, flow of this commit)::
+
+    endpoints changed 2047, given a multiplexer 603, hard to prove 84, new 10
+    rectified nets 9, gates built 3519, cells reused 1595, spares used 87
+    cells added 1842, cells removed 135, registers renamed 67
+
+against 6,402 gates built, 4,768 added and 386 removed before. The new cells are 587 AO22
+(the multiplexers), 465 XNOR2 of the check-bit trees that are hard to prove, and the rest
+control and buffers.
+
+The patch stage then set back every resize that its repair had made on held cells, and
+setup on estimated wires fell from -8.8 ps (the repair's last line) to -109.4 ps. Keeping
+the resizes of the same footprint only gave -148.5 ps, since the size-ups carry the rest.
+The stage now keeps every resize (the ``[frozen]`` table keeps ports, pins, outline and the
+clock tree, and the goal counts a resized cell as unmoved), lets only the resized cells
+move in the second legalization, and keeps a threshold-voltage swap's wires (its pin
+shapes are the same). Patch stage (commit 9ed3c88)::
+
+    setup  iteration 0   WNS -436.906  (u_queue.head_line[17])
+           final         WNS   -8.767  TNS -1026.2  4 violating endpoints (u_return.ecc_corrected)
+                         293 resizes (240 threshold-voltage swaps), 12 buffers
+    hold   final         -2.550 ps (u_data.g_group[0].u_check.u_macro/wd_in[44])
+    patch: 226 held cells resized by the repair, free to move if they no longer fit
+    slc_bank 9_patch
+    setup worst slack -8.8 ps at SS, tns -8.8 ps
+    hold worst slack -2.5 ps at FF, tns -2.5 ps
+    cells added 2114 (72 of them renamed registers)
+    cells moved 23
+    cells resized 222
+    cells removed 207 (135 gates swept, 72 registers renamed)
+    unmoved 99.13% of 26571 cells
+    nets rerouted 6774
+
+The route stage's global route of the 6,772 nets without wires (30 congestion iterations)::
+
+    Total          2536982        417165           16.44%             8 /  6 / 333
+    [INFO GRT-0018] Total wirelength: 269114 um
+    patch route: 302 congested edges after the global route
+
+against 1,148 edges and 399,035 um for the patch with the multiplexers in front of the
+decoders.

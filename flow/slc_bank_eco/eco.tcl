@@ -466,6 +466,25 @@ connect_supplies
 set free {}
 if { [info exists ::env(ECO_FREE)] } {
   foreach entry $::env(ECO_FREE) {
+    # MASTER:PIN, a glob of masters and a pin name: the nets on every such pin
+    if { [regexp {^([^/:]+):([^/:]+)$} $entry -> pattern pin] } {
+      set found 0
+      foreach inst [$block getInsts] {
+        if { ![string match $pattern [[$inst getMaster] getName]] } {
+          continue
+        }
+        set iterm [$inst findITerm $pin]
+        if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+          dict set free [[$iterm getNet] getName] 1
+          incr found
+        }
+      }
+      if { $found == 0 } {
+        error "patch: no net on pin $pin of a $pattern cell, listed to route again"
+      }
+      puts "patch: $found pins $pin of $pattern cells, their nets routed again"
+      continue
+    }
     if { [string first / $entry] > 0 } {
       set slash [string last / $entry]
       set net [[find_iterm [string range $entry 0 [expr { $slash - 1 }]] [string range $entry [expr { $slash + 1 }] end]] getNet]
