@@ -50,6 +50,25 @@ foreach bank [$block getInsts] {
   odb::dbBlockage_create $block [tcl::mathfunc::max {*}$left] [$box yMin] [tcl::mathfunc::min {*}$right] [$box yMax]
 }
 
+# Keep cells off a band beside the hub's west and east edges, where its pins on M4 and M6
+# end. On the top routed with the partitions' global-route views, 104 of the 111 markers
+# read from the router's report after its fifteenth iteration (135 in its count) stood at
+# the hub's east edge (x 168.3 to 169.5 um, y 370 to 450 um), most of them shorts with the
+# hub's obstruction: the writeback queue fills the band's east
+# side to 60 to 68% of its area (4,783 of its cells there), against 3 to 19% in the
+# middle of the west side, so the wires to the hub's east pins reach them in rows that
+# the queue's own cells and wires crowd. The band widens the blocks' halo there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "slc_hub"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set keepout [ord::microns_to_dbu $hub_pin_keepout]
+  set halo [ord::microns_to_dbu $block_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $keepout}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]
+  odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $halo + $keepout}] [$box yMax]
+}
+
 # Keep SLVT for timing repair
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 

@@ -5,6 +5,8 @@ set margin 5.0
 set channel 12.0
 set band_side 40.0
 set block_halo 1.0
+# Cells kept off this band beside the halo at the hub's west and east pin edges
+set hub_pin_keepout 2.0
 
 # Pins
 set pin_layers_across {M4 M6}
