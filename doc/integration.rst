@@ -561,11 +561,15 @@ stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
    * - ``plan-slc_bank_eco``
      - ``flow/slc_bank_eco/plan.py``: compares the database's netlist and the signed-off
        synthesis netlist with the new one register by register, finds the endpoints whose
-       next state changed, and plans the gates that build them
+       next state changed, and plans the gates that build them: first by moving loads of a
+       database net onto a net of the new netlist where that mends many endpoints, then by a
+       multiplexer in front of an endpoint's old net, and the rest from the new netlist's
+       cones
    * - ``patch-slc_bank_eco``
      - ``flow/slc_bank_eco/eco.tcl``: applies the plan, places the new cells by the global
        placer and legalizes them with every other cell held, repairs the patch on estimated
-       wires, and takes the wires off the changed nets (``9_patch.odb``)
+       wires, and takes the wires off the changed nets and the nets that ``BANK_ECO_FREE``
+       lists (``9_patch.odb``)
    * - ``patch-route-slc_bank_eco``
      - ``flow/slc_bank_eco/route.tcl``: global route of the nets without wires, with its
        congestion iterations bounded (``BANK_ECO_GR_ITERATIONS``) and a stop on overflow, then
@@ -578,17 +582,24 @@ stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
      - GDS, LEF, Liberty at SS, TT and FF (one session each), ``final.v``, and the two checks
        below, with the counts in ``reports/eco_counts.txt``
 
-The plan matches registers by name. Where the new synthesis renamed a register (the tag
-write's ``pending_way`` is now ``written_way``) it pairs them by their next-state function,
-and the patch renames the database's register. An endpoint is changed when a simulation
+The plan matches registers by name. A register whose name differs only in the cell kind
+that synthesis appends (60 syndrome registers are ``$_SDFF_PP0_`` in the new netlist, since
+their next state is 0 while an answer stands) is the same register. Where the new synthesis
+kept another of two equal registers (the tag write's ``pending_set`` bits became the return
+stage's ``s3_line`` bits) it pairs them by their next-state function, and the patch renames the database's register. An endpoint is changed when a simulation
 pattern tells the two netlists apart, and equal only when ABC proves it. The gates of a
 changed cone are built from the new netlist down to nets that the database already has,
 in the nearest free cell of the same function within 60 um (``BANK_ECO_SPARE_REACH``): a gate that the patch leaves
 dead, or a spare of the bank's clusters. The rest are new cells. Gates left dead are
-removed. The new register ``u_scheduler.s1_answer`` takes a spare flop.
+removed. Each of the five new registers (``s1_answer``, ``s2_answer``, ``line_slot`` and the two
+cancel flags) takes a spare flop. A database net whose function the plan's own load moves
+change (the fill buffer's read multiplexers under the new ``line_slot`` select) is reused
+by that new function once ABC proves the match, except in the cone of such a move itself.
 
-The new synthesis also built the SECDED trees of the data read and the fill buffer with
-another grouping of the same XORs. Sign-off's equivalence check cannot prove such trees
+The answer's multiplexers sit in front of the raw line register, after the check-bit
+decoders, so the decoders and the data arrays' read lines keep their signed-off gates and
+wires. The new synthesis built the SECDED trees of the fill buffer with another grouping of
+the same XORs. Sign-off's equivalence check cannot prove such trees
 equal within its effort, so the plan builds these cones with the new netlist's structure
 too, and proves the patched netlist against the new one at that effort before it writes the
 plan. The final netlist is checked the same way (``reports/check.txt``).
@@ -597,10 +608,15 @@ The ECO keeps:
 
 - the outline, the pins and the macros. The flow compares the new LEF's pins and outline
   with the signed-off LEF's and stops on any difference (``reports/lef_check.txt``).
-- every standard cell of the signed-off bank in its place. Legalization moves only the new
-  cells, and the patch stage fails if any other cell moved.
-- the clock tree and the scan chains. ``u_scheduler.s1_answer`` is on no scan chain: it is
-  a plain ``DFFHQNx1`` spare, so scan can neither load nor observe it. The chain lengths of
+- every standard cell of the signed-off bank in its place, except a held cell that the
+  patch's timing repair resized and that no longer fits between its neighbours: the second
+  legalization may move only new and resized cells, and the patch stage fails if any other
+  cell moved. Clock gates and clock buffers keep their masters.
+- the wires of every net whose pins did not change, except the nets on the scan flops' SI
+  and SE pins (``BANK_ECO_FREE``), which are routed again: on a routed database the router
+  stopped on such an untouched pin without access point.
+- the clock tree and the scan chains. The five new registers are on no scan chain: they
+  are plain ``DFFHQNx1`` spares, so scan can neither load nor observe them. The chain lengths of
   the bank stay as given in Scan.
 
 What changes is the bank's netlist, the routing of the changed nets, and the filler. Every

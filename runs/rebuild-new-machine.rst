@@ -156,3 +156,37 @@ ran side by side; stage times are from each build's ``reports/runtime.txt``:
   and was still running when this record was written; the last marker lists put most of the
   remaining markers at the hub (58 of the sources named in the latest list). These views are
   not the sign-off views, so none of its figures stands for the top.
+
+The same machine, the session after
+-----------------------------------
+
+The build folder survived. The hub went on from its global-route database with the flow of
+d6158a9 (``make final-slc_hub``, eight threads for the detailed route and the ECO, the late
+change's plan, patch and route beside it)::
+
+    route-slc_hub: 8137 s
+    slc_hub 9_route
+    setup worst slack -38.6 ps at SS, tns -2490.3 ps
+    hold worst slack -9.0 ps at FF, tns -10.3 ps
+    router markers 45
+    eco-slc_hub: 6490 s
+    slc_hub 9_eco
+    setup worst slack 0.5 ps at SS, tns 0.0 ps
+    hold worst slack -4.8 ps at FF, tns -7.5 ps
+    cells added 0, resized 0, moved 0, flavour swaps 152
+    nets rerouted 13843
+    router markers 0
+    slc_hub 9_swaps
+    setup worst slack 0.5 ps at SS, tns 0.0 ps
+    hold worst slack 0.7 ps at FF, tns 0.0 ps
+    clock buffer flavour swaps for hold 6, for setup 1
+    slc_hub final
+    setup worst slack 0.5 ps at SS, tns 0.0 ps
+    hold worst slack 0.7 ps at FF, tns 0.0 ps
+
+The route ended with the same 45 markers and -38.6 ps as the route that was signed off
+(09fa315); the ECO's router went 23,556, 1,975, 1,130, 59, 4, 3, 3 and 0 markers. The
+whole make took 4 h 07 min with a peak of 25.7 GB (``/usr/bin/time``). The final database's
+md5 is af2f03b3337c842dfdd9662246c2f63e. The signed-off hub's figures were +2.2 ps setup
+and +0.7 ps hold: the setup figure differs by 1.7 ps although route and ECO match, which
+has not been traced (the build of 09fa315 is gone).
