@@ -65,8 +65,28 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set keepout [ord::microns_to_dbu $hub_pin_keepout]
   set halo [ord::microns_to_dbu $block_halo]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $keepout}] [$box yMin] [expr {[$box xMin] - $halo}] [$box yMax]
-  odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] [$box yMin] [expr {[$box xMax] + $halo + $keepout}] [$box yMax]
+  # The rows' end caps at the halo stay outside the band, which starts beside them
+  set west_end [expr {[$box xMin] - $halo}]
+  set east_end [expr {[$box xMax] + $halo}]
+  foreach cap [$block getInsts] {
+    if {![string match TAPCELL* [[$cap getMaster] getName]]} {
+      continue
+    }
+    set cbox [$cap getBBox]
+    if {[$cbox yMax] <= [$box yMin] || [$cbox yMin] >= [$box yMax]} {
+      continue
+    }
+    if {[$cbox xMax] <= [$box xMin] - $halo && [$cbox xMax] > [$box xMin] - $halo - $keepout} {
+      set west_end [tcl::mathfunc::min $west_end [$cbox xMin]]
+    }
+    if {[$cbox xMin] >= [$box xMax] + $halo && [$cbox xMin] < [$box xMax] + $halo + $keepout} {
+      set east_end [tcl::mathfunc::max $east_end [$cbox xMax]]
+    }
+  }
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $keepout}] [$box yMin] $west_end [$box yMax]
+  odb::dbBlockage_create $block $east_end [$box yMin] [expr {[$box xMax] + $halo + $keepout}] [$box yMax]
+  puts [format "place: cells kept off %.3f um beside the hub's west and east edges, end caps outside" \
+    [expr {$hub_pin_keepout}]]
 }
 
 # Keep SLVT for timing repair
