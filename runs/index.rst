@@ -669,6 +669,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 35d2187
      - Bank late change, ECO
+   * - Hub rebuilt to final and signed off on the present flow
+     - ``slc_hub``
+     - route, ECO, swaps, final, sign-off
+     - +2.2 (SS, sign-off)
+     - 0.0
+     - +0.7 (FF, sign-off)
+     -
+     - 45 after the route, 0 after the ECO
+     - 49,417 cells
+     - SIGNOFF PASS
+     - ac0c367
+     - Rebuild on a new machine
 
 The records:
 

@@ -187,6 +187,18 @@ change's plan, patch and route beside it)::
 The route ended with the same 45 markers and -38.6 ps as the route that was signed off
 (09fa315); the ECO's router went 23,556, 1,975, 1,130, 59, 4, 3, 3 and 0 markers. The
 whole make took 4 h 07 min with a peak of 25.7 GB (``/usr/bin/time``). The final database's
-md5 is af2f03b3337c842dfdd9662246c2f63e. The signed-off hub's figures were +2.2 ps setup
-and +0.7 ps hold: the setup figure differs by 1.7 ps although route and ECO match, which
-has not been traced (the build of 09fa315 is gone).
+md5 is af2f03b3337c842dfdd9662246c2f63e. The flow's own summary reads +0.5 ps setup where
+sign-off's timing reads +2.2 ps (below), as for the hub signed off at 09fa315.
+
+Sign-off of this database (``signoff run signoff/slc_hub.toml -j 4 --out
+build/signoff/slc_hub``, flow of ac0c367, 36 min 45 s)::
+
+    SIGNOFF PASS slc_hub: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... setup_slack_ns=0.002239 hold_slack_ns=0.00071 ... power_mw=17.31
+    ir_drop_pct 0.376, placed_cells 49417, utilisation_pct 69.66
+    PASS  drc   3 of 3 items passed
+          note: the deck ran on 36 of the die's 156 windows; --seed draws others
+          note: 19536 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The same figures as the hub signed off at 09fa315 (+2.2 ps setup at SS, +0.7 ps hold at FF,
+0.376% IR drop).

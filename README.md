@@ -19,10 +19,8 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 
 - Bank: `SIGNOFF PASS slc_bank`, +9.6 ps setup, +3.7 ps hold, 0.250% IR drop (flow of
   d9375f6; rebuilt to the same database bytes at c847d18).
-- Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop (flow of 09fa315).
-  On the latest machine it was rebuilt to global route with the earlier figures; its
-  detailed route was killed for memory (21.5 GB beside two other routes), so its ECO, views
-  and sign-off have not run on the present flow (runs/ Rebuild on a new machine).
+- Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop, signed off
+  again on the present flow (ac0c367; runs/ Rebuild on a new machine, the session after).
 - Top: rebuilt from synthesis to global route on the partitions' global-route views (+5.2 ps
   setup, +7.5 ps hold, overflow 0, flow of c169441); its detailed route has not converged in
   any run: the fewest markers were 1,714 after the router's second iteration (earlier
@@ -43,7 +41,7 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315, top 7b2b5e0; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank; 13 for an answer from the fill buffer (late change) | bench `+test=workload`, 4b03c63; `make bench-eco` |
 | Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 | bench `+test=workload` |
 | Coverage; mutants | 90% lines and branches; 85%, 70% in control | 100% and 100% at every level; bank 90%/90%, hub 93%/100%, top 87%/80% | sign-off `coverage`, `mutants` |
