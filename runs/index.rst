@@ -671,14 +671,14 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Bank late change, ECO
    * - Hub rebuilt to final and signed off on the present flow
      - ``slc_hub``
-     - route, ECO, swaps, final, sign-off
+     - route, ECO, swaps, final, SIGNOFF PASS
      - +2.2 (SS, sign-off)
      - 0.0
      - +0.7 (FF, sign-off)
      -
      - 45 after the route, 0 after the ECO
-     - 49,417 cells
-     - SIGNOFF PASS
+     - 49,417
+     - 8,936 (cells)
      - ac0c367
      - Rebuild on a new machine
 
