@@ -28,7 +28,11 @@ BANK_ECO_SPARE_REACH := 60
 # $_DFF_P_/SI does not have access point), as the hub's own ECO had on its scan enable and
 # scan data pins, so the nets on every scan flop's SI and SE pins are routed again, as on
 # the hub (flow/slc_hub/eco_free.tcl).
-BANK_ECO_FREE := SDF*:SI SDF*:SE
+# With those routed again, the next route (commit 9fffa61) stopped in its third iteration
+# on a data pin that the patch had not touched either ([ERROR DRT-1231] Pin
+# u_ages.g_set\[43\].ages\[3\]$_DFF_P_/D does not have access point), so that net is
+# routed again too.
+BANK_ECO_FREE := SDF*:SI SDF*:SE u_ages.g_set[43].ages[3]\$$_DFF_P_/D
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
 # set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
 BANK_ECO_TIMING_ECO :=

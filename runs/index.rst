@@ -681,7 +681,30 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 8,936 (cells)
      - ac0c367
      - Rebuild on a new machine
-
+   * - Late-change ECO, answer behind the decoders
+     - ``slc_bank``
+     - patch, global route; detailed route stopped (DRT-1231) in its third iteration
+     - -8.8 (SS, estimated wires)
+     - -8.8
+     - -2.5 (FF, estimated wires)
+     - 214 congested edges
+     - 26,946 after the first iteration, 4,659 after the second
+     - 2,114 added, 23 moved, 222 resized, 207 removed
+     -
+     - 9fffa61
+     - Bank late change, ECO
+   * - Top with the hub's final views and the pin-edge band
+     - ``slc_slice``
+     - clock tree; global route stopped on 2 edges of zero capacity
+     - -44.3 (SS, clock tree)
+     - -93.6
+     - -8.7 (FF, clock tree)
+     - 2 edges
+     -
+     - 23,685
+     -
+     - b295bb4
+     - Top closure
 The records:
 
 .. toctree::

@@ -574,3 +574,27 @@ The route stage's global route of the 6,772 nets without wires (30 congestion it
 
 against 1,148 edges and 399,035 um for the patch with the multiplexers in front of the
 decoders.
+
+Its detailed route (8 threads, about 18 GB) stopped in its third iteration on a scan data
+pin that the patch had not touched, after 24,994 and 4,732 markers::
+
+    [ERROR DRT-1231] Pin u_fill.g_slot\[1\].g_half\[1\].data\[175\]$_DFF_P_/SI does not have access point
+
+as the hub's own ECO router had on its scan pins (runs/ Partition clock tree and route).
+The patch stage now also takes the wires off every net on a scan flop's SI and SE pins
+(``BANK_ECO_FREE``, commit 9fffa61): 11,308 nets to route again, and the global route left
+214 congested edges (319,148 um for 11,306 nets). The detailed route then gave 26,946
+markers after its first iteration and 4,659 after its second, and stopped in its third on
+a data pin that the patch had not touched either, while the two routes of the hub and the
+top ran beside it::
+
+    [ERROR DRT-1231] Pin u_ages.g_set\[43\].ages\[3\]$_DFF_P_/D does not have access point
+
+That net is now in ``BANK_ECO_FREE`` too; the route has not been run with it. A stop on a
+new untouched pin costs about an hour a run here, so the next change is a route stage that
+reads the pin from the router's message, takes the wires off the nets of that pin's cell
+and of the cells within 2 um, and starts the router again in a new session (a retry in the
+same session left the router worse, runs/ Partition clock tree and route). So the changed
+bank still has no routed database, and nothing of the late change is signed off. The
+patch's own figures (99.13% unmoved, -8.8 ps setup and -2.5 ps hold on estimated wires)
+stand for its placement only.

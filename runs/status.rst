@@ -17,7 +17,9 @@ Levels
   c847d18 on another machine: the bank's ``final.odb`` has the same bytes as the signed-off
   build (md5 c645df30...), not signed off again; the hub was rebuilt to global route only.
 - Hub: ``SIGNOFF PASS slc_hub``, 27 checks: +2.2 ps setup, +0.7 ps hold, 0.376% IR drop
-  (flow of 09fa315).
+  (flow of 09fa315); rebuilt from its global route to final with the present flow and
+  signed off again, 28 checks, the same figures (ac0c367; runs/ Rebuild on a new machine,
+  The same machine, the session after).
 - Top: rebuilt from synthesis with the present flow, to global route (+4.5 ps setup,
   +8.1 ps hold, overflow 0, 25,761 cells, flow of 1dc58cf). Its tree stage now aligns
   the port registers and stitches its scan chain by leaf clock net (hold buffers 7,577
@@ -174,10 +176,10 @@ Open, each sign-off miss with its figure in ``signoff/pending``:
   (commit 1dc58cf), which has not been routed yet.
 - The top's clock latency (about 650 ps at SS, the block feeds' 320 to 346 ps and the
   blocks' own 320 ps) sets the derates on its paths; a faster feed was not tried.
-- The late change's ECO on the bank: setup on the fill buffer's line select (-100.8 ps on
-  estimated wires) and the patch's placement check (causes and next fixes in runs/ Bank
-  late change, ECO), then its
-  route and sign-off, the four banks and the top closed with it, and release 1.0.
+- The late change's ECO on the bank: its patch (answer behind the decoders, 99.13% of the
+  cells unmoved, -8.8 ps setup on estimated wires) does not route yet: the detailed route
+  stops on untouched pins without access point (DRT-1231; runs/ Bank late change, ECO),
+  then its sign-off, the four banks and the top closed with it, and release 1.0.
 - Sign-off's ``equiv`` leaves functionally equal check-bit trees with other XOR groupings
   undecided (41 fill-buffer check registers between the two syntheses), so the ECO must
   rebuild such cones with the new synthesis' structure.

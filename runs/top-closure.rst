@@ -287,3 +287,47 @@ Through the tree stage and global route (build folder of its own, flow of this c
 This database has not been routed in detail: whether the east margin's markers are gone
 is the next run's question. The repair stage after the route (``eco``, new, with the
 route's marker nets routed again) has not run either.
+
+The hub's pin edges
+-------------------
+
+The top on the partitions' global-route views (runs/ Rebuild on a new machine, A third new
+machine) left 135 markers after its fifteenth router iteration. Of the 111 that the
+router's report lists with a box, 104 stood at the hub's east edge (x 168.3 to 169.5 um, y
+370 to 450 um), most of them shorts of the top's wires on M4 to M6 with the hub's
+obstruction at its pins, which end at the edge. Cell area by 10 x 20 um bin on that
+database's global route: the band's east side beside the hub 60 to 68%, with 4,783 cells of
+the writeback queue in it, against 35 to 62% at the west side's outer edge and 3 to 19% in
+its middle. The placement stage now keeps cells off a 2 um band beside the hub's west and
+east edges, outside the blocks' 1 um halo and beside the rows' end caps
+(``hub_pin_keepout``, commits a514af6 and b295bb4; the first try put 834 end caps in the
+band and the placement check stopped, DPL-0004).
+
+With the hub's final views of this session (signed off, ac0c367) the top was built again
+from synthesis (flow of b295bb4)::
+
+    place-slc_slice: 166 s
+    slack setup -0.4 ps, hold 19.5 ps, tns -0.6 ps
+    placed cells 20214, area 4228.8 um2, slvt 175 (0.9%)
+    cts-slc_slice: 897 s
+    slc_slice 4_cts
+    setup worst slack -44.3 ps at SS, tns -93.6 ps
+    hold worst slack -8.7 ps at FF, tns -21.8 ps
+    cells 23685 (RVT 21228, LVT 2082, SLVT 375), slvt share 1.6% of cells, limit 32%
+
+and its global route stopped on two edges without capacity over ``u_bank1``::
+
+    violation type: Horizontal congestion
+        srcs: net:crossing_buffer_1217_net
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (107.7300, 591.0900) - (108.3000, 591.6600) on Layer -
+    (and crossing_buffer_96_net at (107.73, 535.80) um)
+    global route: overflow, congested edges by layer: - 2
+
+Over a bank only M7 (vertical) is open to the top, so a net that crosses it must step
+sideways in a channel; these two crossing buffers' nets were given their step over the
+bank, which the router's 50 congestion iterations did not move. The earlier top runs had
+overflow 0, so the band's few um changed where those two buffers or their loads landed. Not
+yet fixed: place each crossing buffer in the column of its far load's pin (or route the
+crossing on a guide through the channel), then route. The top has no routed database
+with the partitions' final views, and none of these figures stands for its sign-off.

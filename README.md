@@ -21,21 +21,20 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
   d9375f6; rebuilt to the same database bytes at c847d18).
 - Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop, signed off
   again on the present flow (ac0c367; runs/ Rebuild on a new machine, the session after).
-- Top: rebuilt from synthesis to global route on the partitions' global-route views (+5.2 ps
-  setup, +7.5 ps hold, overflow 0, flow of c169441); its detailed route has not converged in
-  any run: the fewest markers were 1,714 after the router's second iteration (earlier
-  build); this flow's route on those views fell from 16,773 after its first iteration to 136
-  after its fifteenth and had not ended at the commit that records it. Its only full sign-off is its first run's
-  (`SIGNOFF FAIL`).
+- Top: its detailed route has not converged in any run (fewest markers 135, after the
+  fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
+  Rebuilt with the hub's final views and a 2 um band kept free beside the hub's pin edges
+  (b295bb4): clock tree -44.3 ps setup, -8.7 ps hold; its global route stopped on two edges
+  without capacity over a bank (runs/ Top closure, The hub's pin edges). Its only full
+  sign-off is its first run's (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patched (15 of 15 bench items, coverage and mutants
-  pass, and sign-off's bench, coverage and mutants pass on the patched RTL). The ECO on the
-  signed-off bank keeps 98.55% of the cells unmoved and sign-off's `equiv` passes on its
-  netlist before routing; on estimated wires it misses setup by 152.0 ps (the -5.8 ps
-  reported before was the repair's last line, before the held cells' masters were set
-  back). Its route is a stage of its own: the global route leaves 1,148 congested edges,
-  and the detailed route fell from 45,068 markers to 5,252 in ten iterations and had not
-  ended at the commit that records it, so the changed bank has no routed database
-  and is not signed off (runs/ Bank late change, ECO).
+  pass on the patched RTL); the answer's multiplexers now sit behind the check-bit
+  decoders (same behaviour at the ports). The ECO on the signed-off bank adds 2,114 cells,
+  moves 23, resizes 222 and removes 207 (99.13% unmoved), at -8.8 ps setup and -2.5 ps
+  hold on estimated wires; its global route leaves 214 congested edges, and its detailed
+  route (4,659 markers after the second iteration) stopped on an untouched pin without
+  access point (DRT-1231), so the changed bank has no routed database and is not signed
+  off (runs/ Bank late change, ECO).
 
 ## Targets
 
@@ -52,7 +51,7 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.250%, hub 0.376%; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank, hub clean; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 5,217 cells added, 0 moved, 386 removed, 98.55% unmoved; -152.0 ps setup, -52.8 ps hold on estimated wires; sign-off `equiv` passes on the patch's netlist (6199f9e); global route 1,148 congested edges; detailed route not converged (5,252 markers after ten iterations); not signed off | runs/ Bank late change, ECO; patch of a17ee05, route stage of 35d2187 |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,114 cells added, 23 moved, 222 resized, 207 removed, 99.13% unmoved; -8.8 ps setup, -2.5 ps hold on estimated wires; global route 214 congested edges; detailed route stopped (DRT-1231) after 4,659 markers in its second iteration; not routed, not signed off | runs/ Bank late change, ECO; patch and route of 9fffa61 |
 
 ## Closed and open
 
@@ -65,13 +64,14 @@ the hand-off views (`make handoff`, from the top's first run).
 
 Open (each sign-off miss with its figure and cause in `signoff/pending`; details in
 runs/ Status by level):
-- The top: detailed route to zero markers, repair after the route, GDS, sign-off, flat
-  timing, the summed IR drop and the targets on the final set; its clock latency (about
-  650 ps at SS) and a faster feed, not tried.
-- The late change: the patch's timing (the repair's resizes of held cells are set back,
-  -152.0 ps) and its detailed route (45,068 markers after the first iteration, among the
-  data arrays' read lines and the new multiplexers), its final views and sign-off, then the
-  four banks and the top with it, and release 1.0.
+- The top: its global route with the partitions' final views (two crossing nets step
+  sideways over a bank, where only M7 is open), detailed route to zero markers, repair
+  after the route, GDS, sign-off, flat timing, the summed IR drop and the targets on the
+  final set; its clock latency (about 650 ps at SS) and a faster feed, not tried.
+- The late change: its detailed route (the router stops on untouched pins without access
+  point, DRT-1231; next: retry in a new session with those pins' nets and neighbours
+  routed again), its final views and sign-off, then the four banks and the top with it,
+  and release 1.0.
 - The hub's and the top's rebuild from an empty folder takes longer than one working
   session here (bank about 2.2 hours, hub route alone over 2 hours, the top's first router
   iteration 2.5 hours), and three detailed routes (hub 21 GB, top 13 GB, bank or its ECO
