@@ -6,7 +6,8 @@ SHELL := /bin/bash
 export NUM_CORES ?= 4
 BUILD := build
 
-.PHONY: all test ci bench model signoff signoff-slc_bank signoff-slc_hub signoff-slc_slice clean
+.PHONY: all test ci bench model signoff signoff-slc_bank signoff-slc_hub signoff-slc_slice \
+  signoff-eco signoff-slc_bank_eco signoff-slc_slice_eco clean
 
 # Route every level to GDS and write the partitions' hand-off views
 all: final-slc_bank final-slc_hub abstract-slc_bank abstract-slc_hub final-slc_slice handoff
@@ -32,6 +33,16 @@ signoff-slc_hub: final-slc_hub
 
 signoff-slc_slice: signoff-slc_bank signoff-slc_hub final-slc_slice
 	signoff run signoff/slc_slice.toml -j $(NUM_CORES) --out $(BUILD)/signoff/slc_slice
+
+# Sign-off after the late change: the changed bank, then the slice with it. The top's run
+# before the change (signoff-slc_slice) stays the reference for what the top itself holds.
+signoff-eco: signoff-slc_bank_eco signoff-slc_slice_eco
+
+signoff-slc_bank_eco: final-slc_bank_eco
+	signoff run signoff/slc_bank_eco.toml -j $(NUM_CORES) --out $(BUILD)/signoff/slc_bank_eco
+
+signoff-slc_slice_eco: signoff-slc_bank_eco signoff-slc_hub final-slc_slice final-slc_slice_eco
+	signoff run signoff/slc_slice_eco.toml -j $(NUM_CORES) --out $(BUILD)/signoff/slc_slice_eco
 
 clean:
 	rm -rf $(BUILD)/*

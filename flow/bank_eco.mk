@@ -35,6 +35,8 @@ BANK_ECO_SPARE_REACH := 60
 # access points (flow/common/off_access.tcl); the route stage takes such nets' wires off
 # itself, so no net of this list is named for it.
 BANK_ECO_FREE := SDF*:SI SDF*:SE
+# The global placer's settings for the patch's new cells, every cell of the start fixed
+BANK_ECO_PLACE := -density 0.8 -pad_left 1 -pad_right 1
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
 # set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
 BANK_ECO_TIMING_ECO :=
@@ -156,11 +158,11 @@ BANK_ECO_CORNERS = flow/common/setup.tcl flow/slc_bank/settings.tcl constraints/
 
 $(BANK_ECO)/keys/patch: bank-eco-always $(BANK_ECO)/patch/plan.tcl
 	$(call bank_eco_key,$(BANK_ECO)/frozen/final.odb $(BANK_ECO)/frozen/final.spef $(BANK_ECO)/patch/plan.tcl \
-	  $(BANK_ECO_SCRIPTS)/eco.tcl $(BANK_ECO_CORNERS),free=$(BANK_ECO_FREE))
+	  $(BANK_ECO_SCRIPTS)/eco.tcl $(BANK_ECO_CORNERS),free=$(BANK_ECO_FREE) place=$(BANK_ECO_PLACE))
 
 $(BANK_ECO)/9_patch.odb: $(BANK_ECO)/keys/patch
 	$(call bank_eco_stage,patch,functional ECO on the signed-off database,$(BANK_ECO_SCRIPTS)/eco.tcl,\
-	  ECO_FREE="$(BANK_ECO_FREE)")
+	  ECO_FREE="$(BANK_ECO_FREE)" ECO_PLACE_ARGS="$(BANK_ECO_PLACE)")
 	@cat $(BANK_ECO)/reports/9_patch_summary.txt
 
 # Global and detailed route of the changed nets; the global route's congestion iterations

@@ -196,6 +196,27 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_BLOCK_GDS)
 	  echo "gds-slc_slice: stream errors or lost vias"; exit 1; fi
 	mv $(SLICE_BUILD)/final.tmp.gds $@
 
+# The slice after the late change: the top's own database with the changed bank. The bank
+# keeps its outline and pins, so the top is not placed or routed again; its final DEF is
+# streamed again with the changed bank's GDS in place of the signed-off bank's.
+SLICE_ECO_BUILD := build/slc_slice_eco
+SLICE_ECO_BLOCK_GDS = build/slc_bank_eco/final.gds build/slc_hub/final.gds
+.PHONY: final-slc_slice_eco
+final-slc_slice_eco: $(SLICE_ECO_BUILD)/final.gds
+
+$(SLICE_ECO_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_ECO_BLOCK_GDS)
+	@echo "gds-slc_slice_eco: stream the top's final DEF with the changed bank"
+	@mkdir -p $(SLICE_ECO_BUILD)/logs
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=slc_slice -rd in_def=$(SLICE_BUILD)/final.def \
+	  -rd in_files="$(SLICE_CELL_GDS) $(SLICE_ECO_BLOCK_GDS)" -rd seal_file= -rd out_file=$(SLICE_ECO_BUILD)/final.tmp.gds \
+	  -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(SLICE_ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(SLICE_ECO_BUILD)/logs/gds.log; echo "gds-slc_slice_eco: failed"; exit 1; }; \
+	echo "gds-slc_slice_eco: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_ECO_BUILD)/runtime.txt
+	@if grep -iE '^\[ERROR\]|^warning:.*via' $(SLICE_ECO_BUILD)/logs/gds.log; then \
+	  echo "gds-slc_slice_eco: stream errors or lost vias"; exit 1; fi
+	mv $(SLICE_ECO_BUILD)/final.tmp.gds $@
+
 # Floorplan targets on the placed database
 check-slc_slice: $(SLICE_BUILD)/3_place.odb
 	env CHECK_DATABASE=$< openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit scripts/check_top_floorplan.tcl

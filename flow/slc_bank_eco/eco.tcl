@@ -310,7 +310,11 @@ proc place_new { } {
       lappend held $inst
     }
   }
-  global_placement -density 0.8 -pad_left 1 -pad_right 1
+  if { ![info exists ::env(ECO_PLACE_ARGS)] || $::env(ECO_PLACE_ARGS) eq "" } {
+    error "patch: ECO_PLACE_ARGS, the global placer's settings for the new cells, is not set"
+  }
+  puts "patch: new cells placed with global_placement $::env(ECO_PLACE_ARGS)"
+  global_placement {*}$::env(ECO_PLACE_ARGS)
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
