@@ -35,8 +35,15 @@ BANK_ECO_SPARE_REACH := 60
 # access points (flow/common/off_access.tcl); the route stage takes such nets' wires off
 # itself, so no net of this list is named for it.
 BANK_ECO_FREE := SDF*:SI SDF*:SE
-# The global placer's settings for the patch's new cells, every cell of the start fixed
-BANK_ECO_PLACE := -density 0.8 -pad_left 1 -pad_right 1
+# The global placer's settings for the patch's new cells, every cell of the start fixed.
+# The placer counts a fixed cell's area scaled by the target density, so new cells may fill
+# a bin up to the target's share of the area that the start leaves free. At 0.8 the patch
+# put 108 to 138 new cells into the 10 um squares of the channel between the data arrays of
+# group 1 (x 110 to 130 um, y 70 to 100 um), which took those squares from 27 to 49% of
+# their free area in the signed-off bank to 54 to 62%, and the patch's global route left
+# 214 congested edges, most there, where the detailed route's last markers stood. At 0.35
+# the same squares hold 54 to 101 new cells and 44 to 57%, and the global route leaves none.
+BANK_ECO_PLACE := -density 0.35 -pad_left 1 -pad_right 1
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
 # set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
 BANK_ECO_TIMING_ECO :=

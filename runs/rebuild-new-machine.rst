@@ -202,3 +202,24 @@ build/signoff/slc_hub``, flow of ac0c367, 36 min 45 s)::
 
 The same figures as the hub signed off at 09fa315 (+2.2 ps setup at SS, +0.7 ps hold at FF,
 0.376% IR drop).
+
+A fourth new machine
+--------------------
+
+The session after commit f71a4ae started on a new machine with an empty build folder
+(15 cores, 47 GB). The bank and the hub were rebuilt side by side (``make final-slc_bank
+abstract-slc_bank`` and ``make final-slc_hub abstract-slc_hub``, detailed routes at 8
+threads each). Bank stage times from the make log::
+
+    synth 44 s, floorplan 7 s, pdn 29 s, scan 7 s, gpl 51 s, place 18 s, cts 106 s,
+    groute 367 s, route 3039 s, eco 2156 s, swaps 31 s, final 41 s, gds 5 s,
+    abstracts 51 s; 1 h 39 min in all, peak 18.3 GB (/usr/bin/time)
+
+    slc_bank final
+    setup worst slack 9.6 ps at SS, tns 0.0 ps
+    hold worst slack -0.1 ps at FF, tns -0.1 ps
+    cells 26571 (RVT 24305, LVT 2184, SLVT 82)
+
+The final database's md5 is c645df30ceb755be160c338c10ea6a58, the bytes of the build that
+was signed off, so the late change's start guard took it. The bank was not signed off
+again on this machine.
