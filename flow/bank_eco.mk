@@ -41,12 +41,14 @@ BANK_ECO_FREE := SDF*:SI SDF*:SE
 # put 108 to 138 new cells into the 10 um squares of the channel between the data arrays of
 # group 1 (x 110 to 130 um, y 70 to 100 um), which took those squares from 27 to 49% of
 # their free area in the signed-off bank to 54 to 62%, and the patch's global route left
-# 214 congested edges, most there, where the detailed route's last markers stood. At 0.35
+# 223 congested edges, 197 of them there, where the detailed route's last markers stood. At 0.35
 # the same squares hold 54 to 101 new cells and 44 to 57%, and the global route leaves none.
 BANK_ECO_PLACE := -density 0.35 -pad_left 1 -pad_right 1
 # The partition's timing ECO on the patched database (flow/common/eco.tcl) runs only when
-# set; hold and setup are repaired by clock buffer flavour swaps (flow/common/swaps.tcl)
-BANK_ECO_TIMING_ECO :=
+# set: it routes again the nets of the markers that the route leaves at its bound, and
+# repairs hold and setup on the routed wires; then clock buffer flavour swaps
+# (flow/common/swaps.tcl)
+BANK_ECO_TIMING_ECO := 1
 BANK_ECO_SWAPS := 1
 
 .PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco patch-route-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
@@ -180,13 +182,17 @@ $(BANK_ECO)/9_patch.odb: $(BANK_ECO)/keys/patch
 # router, which sees every track, take the first and stops the second.
 BANK_ECO_GR_ITERATIONS := 30
 BANK_ECO_GR_OVERFLOW_LIMIT := 2000
+# The detailed route's last iteration (counted from 0); the markers left go to the timing
+# ECO stage, which routes their nets again (flow/slc_bank_eco/route.tcl)
+BANK_ECO_ROUTE_END_ITER := 20
 $(BANK_ECO)/keys/patch_route: bank-eco-always $(BANK_ECO)/9_patch.odb
 	$(call bank_eco_key,$(BANK_ECO)/9_patch.odb $(BANK_ECO)/reports/patch_place_counts.txt \
-	  $(BANK_ECO_SCRIPTS)/route.tcl flow/common/off_access.tcl $(BANK_ECO_CORNERS),iterations=$(BANK_ECO_GR_ITERATIONS) limit=$(BANK_ECO_GR_OVERFLOW_LIMIT) threads=$(BANK_ECO_ROUTE_THREADS))
+	  $(BANK_ECO_SCRIPTS)/route.tcl flow/common/off_access.tcl $(BANK_ECO_CORNERS),iterations=$(BANK_ECO_GR_ITERATIONS) limit=$(BANK_ECO_GR_OVERFLOW_LIMIT) end_iter=$(BANK_ECO_ROUTE_END_ITER) threads=$(BANK_ECO_ROUTE_THREADS))
 
 $(BANK_ECO)/9_route.odb: $(BANK_ECO)/keys/patch_route
 	$(call bank_eco_stage,patch_route,route of the changed nets,$(BANK_ECO_SCRIPTS)/route.tcl,\
-	  ECO_GR_ITERATIONS=$(BANK_ECO_GR_ITERATIONS) ECO_GR_OVERFLOW_LIMIT=$(BANK_ECO_GR_OVERFLOW_LIMIT),$(BANK_ECO_ROUTE_THREADS))
+	  ECO_GR_ITERATIONS=$(BANK_ECO_GR_ITERATIONS) ECO_GR_OVERFLOW_LIMIT=$(BANK_ECO_GR_OVERFLOW_LIMIT) \
+	  ECO_ROUTE_END_ITER=$(BANK_ECO_ROUTE_END_ITER),$(BANK_ECO_ROUTE_THREADS))
 	@cat $(BANK_ECO)/reports/9_route_summary.txt
 
 # Timing ECO and flavour swaps of the partition flow, on the patched database

@@ -729,6 +729,42 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 81e7050
      - Top closure
+   * - Bank rebuilt on a fourth new machine
+     - ``slc_bank``
+     - final
+     - +9.6
+     - 0.0
+     - -0.1 (FF, flow summary)
+     - 0
+     - 0
+     - 26,571
+     -
+     - f71a4ae
+     - Rebuild on a new machine
+   * - Late change, new cells at target density 0.8 (same patch as before)
+     - ``slc_bank_eco``
+     - global route (stopped there)
+     - -8.8 (estimated wires)
+     - -8.8
+     - -2.5 (FF)
+     - 223 congested edges
+     -
+     - 2,114 added, 23 moved, 222 resized, 207 removed
+     -
+     - 9d1ac2e
+     - Bank late change, ECO
+   * - Late change, new cells at target density 0.35
+     - ``slc_bank_eco``
+     - detailed route, stopped in iteration 37
+     - -8.3 (estimated wires)
+     - -8.3
+     - -2.9 (FF)
+     - 0
+     - 26,676 (first iteration), 1 (iterations 16 to 35)
+     - 2,116 added, 32 moved, 252 resized, 207 removed
+     -
+     - 9d1ac2e
+     - Bank late change, ECO
 
 The records:
 

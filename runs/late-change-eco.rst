@@ -649,3 +649,76 @@ of that channel (``9_patch.odb``), at 36 to 39% of the area. If the route does n
 clean, the channel's crowding is the first thing to change in the patch's placement. The route had not ended when this was
 written (iteration 23 running, about 5 h 35 min after the stage began); the changed bank has no
 routed database yet, and nothing of the late change is signed off.
+
+The channel's density
+---------------------
+
+On the fourth new machine (runs/ Rebuild on a new machine) the bank was rebuilt to the
+signed-off bytes, and the plan (149 s) and the patch (94 s) repeated the earlier figures
+exactly with the placer's old settings (``-density 0.8``: 2,114 cells added, 23 moved, 222
+resized, 99.13% unmoved, -8.8 ps setup and -2.5 ps hold on estimated wires).
+
+The global placer counts each fixed cell's area scaled by the target density (the
+``nonPlaceArea`` of its bins, OpenROAD's ``gpl``), so with every cell of the start fixed the
+new cells may fill a bin up to the target's share of the area that the start leaves free.
+Cell area over the free area (macros aside) by 10 um square, fill, decap and taps left
+out, measured by OpenROAD scripts run by hand on the databases (outside the repository):
+
+==========================================  ===========  ==========================
+Database                                    densest 1%   channel x 110-130, y 70-100
+==========================================  ===========  ==========================
+signed-off bank (``final.odb``)             61.9%        27.5 to 48.8%
+patch at ``-density 0.8``                   62.4%        32.9 to 61.5%, 108 to 138 new cells a square
+patch at ``-density 0.35``                  61.9%        35.5 to 57.3%, 54 to 101 new cells a square
+==========================================  ===========  ==========================
+
+The densest square of all three is 65.5%. With the same route stage (flow of this commit,
+30 congestion iterations) on both patches::
+
+    -density 0.8    patch route: 223 congested edges after the global route
+                    Total wirelength: 324305 um, overflow 235 (4 / 5 / 235)
+                    197 of the 223 edges at x 110 to 130 um, y 80 to 110 um
+    -density 0.35   patch route: 0 congested edges after the global route
+                    Total wirelength: 293495 um, overflow 0
+
+So the channel, where the earlier route's last markers stood, was crowded by the placer's
+target, not by the plan. The patch stage now places the new cells at 0.35
+(``BANK_ECO_PLACE``, flow/bank_eco.mk; a bin whose start takes 40% of its free area is
+filled to at most 61%, the signed-off bank's densest 1%). A second try with
+``-density 0.5 -routability_driven`` stopped in the placer::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an
+    invalid step length (Inf or NaN).
+
+Patch at 0.35 (``reports/9_patch_summary.txt``)::
+
+    setup worst slack -8.3 ps at SS, tns -8.3 ps
+    hold worst slack -2.9 ps at FF, tns -5.4 ps
+    cells added 2116 (72 of them renamed registers)
+    cells moved 32
+    cells resized 252
+    cells removed 207 (135 gates swept, 72 registers renamed)
+    unmoved 99.10% of 26571 cells
+    nets rerouted 11333
+
+Its route stage (8 threads, about 18 GB; global route 0 congested edges, above) gave
+after each router iteration::
+
+    26676 2847 2075 357 110 38 30 30 3 3 3 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 5 5 ...
+
+against 31,255, 4,552, 3,382, 1,749, 1,394 and 205 after the sixteenth for the patch at
+0.8 (above). The first iteration took 26 minutes, the second to the ninth 53 minutes
+together, and the next 28 iterations under a minute to three minutes each. From the
+seventeenth iteration one marker stayed::
+
+    violation type: Metal Spacing
+        srcs: inst:u_data.g_group\[1\].g_macro\[0\].u_data.u_macro net:eco_12789
+        bbox = (113.5960, 88.4700) - (113.6110, 88.4880) on Layer M2
+
+an M2 wire of a net that the patch rewired (between the start's cells ``_18095_`` at
+(117.7, 90.5) um and ``_24461_`` at (123.6, 67.5) um) at the east edge of the data array
+that bounds the channel. The route stage stopped any route with a marker left; it now
+stops the router at iteration 20 (``BANK_ECO_ROUTE_END_ITER``) and passes the database with
+its markers to the timing ECO stage (``BANK_ECO_TIMING_ECO`` now set), which routes the
+markers' nets again from scratch, repairs setup and hold on the routed wires, and fails
+when its own route leaves a marker (flow/common/eco.tcl, as in the partitions' flow).

@@ -29,12 +29,15 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
   nets). Its only full sign-off is its first run's (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patched (15 of 15 bench items, coverage and mutants
   pass on the patched RTL); the answer's multiplexers sit behind the check-bit decoders
-  (same behaviour at the ports). The ECO on the signed-off bank adds 2,114 cells, moves 23,
-  resizes 222 and removes 207 (99.13% unmoved), at -8.8 ps setup and -2.5 ps hold on
-  estimated wires. Both earlier stops of its detailed route (DRT-1231) came from signed-off
-  wires ending on a pin across a gcell line from its access points; the route stage now
-  routes such nets again (73, ad91cf8), and the route then passed those stops, down to 205 markers after iteration 16 (245 after iteration 22), most in one channel between two data arrays, and had not ended (runs/ Bank late change,
-  ECO, One cause of both stops). The changed bank is not signed off.
+  (same behaviour at the ports). The ECO on the signed-off bank now places its new cells at
+  the placer's target density 0.35 (9d1ac2e): 2,116 cells added, 32 moved, 252 resized,
+  207 removed (99.10% unmoved), -8.3 ps setup and -2.9 ps hold on estimated wires, and its
+  global route has no congested edge (223 at the old 0.8, most in one channel between two
+  data arrays). Its detailed route fell from 26,676 markers to 1 in sixteen iterations and
+  kept that one (an M2 spacing at a data array's edge); the flow now hands the markers left
+  at iteration 20 to the timing ECO stage, which has not run on it yet (runs/ Bank late
+  change, ECO, The channel's density). The changed bank is not signed off; the changed
+  slice's sign-off configuration (`signoff/slc_slice_eco.toml`) is written and has not run.
 
 ## Targets
 
@@ -51,7 +54,7 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.250%, hub 0.376%; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank, hub clean; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,114 cells added, 23 moved, 222 resized, 207 removed, 99.13% unmoved; -8.8 ps setup, -2.5 ps hold on estimated wires; global route 214 congested edges; detailed route past the earlier DRT-1231 stops, 205 markers after iteration 16, not ended; not signed off | runs/ Bank late change, ECO; patch of 9fffa61, route of ad91cf8 |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
 
 ## Closed and open
 
@@ -67,10 +70,10 @@ runs/ Status by level):
 - The top: detailed route to zero markers with the partitions' final views, repair after
   the route, GDS, sign-off, flat timing, the summed IR drop and the targets on the final
   set; its clock latency (about 650 ps at SS) and a faster feed, not tried.
-- The late change: its detailed route to zero markers (the markers left gather in the
-  14 um channel between two data arrays at x 110 to 130 um, y 80 to 100 um, where the
-  patch's global route was congested too), its final views and sign-off, then the four
-  banks and the top with it (no flow for the changed slice yet), and release 1.0.
+- The late change: its last router marker, to be cleared by the timing ECO stage (the
+  flow's route bound and marker hand-off are written and have not run through `make`), its
+  final views and sign-off (`make signoff-slc_bank_eco`), then the slice with it
+  (`make signoff-slc_slice_eco`, written, not run: it needs the routed top), and release 1.0.
 - The hub's and the top's rebuild from an empty folder takes longer than one working
   session here (bank about 2.2 hours, hub route alone over 2 hours, the top's first router
   iteration 2.5 hours), and three detailed routes (hub 21 GB, top 13 GB, bank or its ECO
@@ -98,6 +101,7 @@ fakeram views come from the flow scripts' platform.
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL` | One level through one stage |
 | `make bench-eco`, `coverage-eco`, `mutants-eco` | Bench, coverage and mutants on the RTL with the late change's patches applied to a copy |
 | `make final-slc_bank_eco` | The late change as a functional ECO on the signed-off bank database (doc/integration.rst, section on the ECO) |
+| `make signoff-eco` | Sign-off of the changed bank (`signoff/slc_bank_eco.toml`) and of the slice with it (`signoff/slc_slice_eco.toml`: the top's database, its GDS streamed again with the changed bank by `make final-slc_slice_eco`) |
 | `make flat-timing`, `targets`, `scan-shift-LEVEL`, `four-state`, `model` | The project's own checks, and the protocol models (outside CI) |
 
 The build folder is `build/`; a stage reruns only when the content of its inputs
