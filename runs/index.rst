@@ -755,7 +755,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Bank late change, ECO
    * - Late change, new cells at target density 0.35
      - ``slc_bank_eco``
-     - detailed route, stopped in iteration 37
+     - detailed route, stopped by hand in iteration 38
      - -8.3 (estimated wires)
      - -8.3
      - -2.9 (FF)

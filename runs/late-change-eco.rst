@@ -704,7 +704,7 @@ Patch at 0.35 (``reports/9_patch_summary.txt``)::
 Its route stage (8 threads, about 18 GB; global route 0 congested edges, above) gave
 after each router iteration::
 
-    26676 2847 2075 357 110 38 30 30 3 3 3 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 5 5 ...
+    26676 2847 2075 357 110 38 30 30 3 3 3 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 5 5
 
 against 31,255, 4,552, 3,382, 1,749, 1,394 and 205 after the sixteenth for the patch at
 0.8 (above). The first iteration took 26 minutes, the second to the ninth 53 minutes
@@ -717,7 +717,8 @@ seventeenth iteration one marker stayed::
 
 an M2 wire of a net that the patch rewired (between the start's cells ``_18095_`` at
 (117.7, 90.5) um and ``_24461_`` at (123.6, 67.5) um) at the east edge of the data array
-that bounds the channel. The route stage stopped any route with a marker left; it now
+that bounds the channel. The run was stopped by hand in its 39th iteration (iteration 38),
+since it could not end clean. The route stage stopped any route with a marker left; it now
 stops the router at iteration 20 (``BANK_ECO_ROUTE_END_ITER``) and passes the database with
 its markers to the timing ECO stage (``BANK_ECO_TIMING_ECO`` now set), which routes the
 markers' nets again from scratch, repairs setup and hold on the routed wires, and fails
