@@ -60,8 +60,13 @@ Levels
   masters, reads -152.0 ps setup and -52.8 ps hold; 5,217 cells added, 98.55% unmoved. The
   route is now a stage of its own (35d2187): its global route leaves 1,148 congested edges,
   and its detailed route fell from 45,068 markers to 5,252 in ten iterations and had not
-  ended when this was written (runs/ Bank late change, ECO). Nothing of the late change is
-  routed or signed off.
+  ended when this was written (runs/ Bank late change, ECO). On the fourth new machine the
+  placer's target for the new cells went from 0.8 to 0.35 (9d1ac2e): the channel between
+  group 1's data arrays went from 54 to 62% of its free area to 44 to 57%, the global route
+  from 223 congested edges to 0, and the detailed route fell from 26,676 markers to 1 in
+  sixteen iterations (runs/ Bank late change, ECO, The channel's density); that marker
+  stayed, and the flow now bounds the route at iteration 20 and routes the markers' nets
+  again in the timing ECO stage (a0832d2). Nothing of the late change is signed off.
 - Hand-off views: ``make handoff`` writes every level's GDS, netlist, SPEF, SDC by mode,
   the partitions' LEF and Liberty, and the slice's own LEF and Liberty into
   ``build/handoff`` (doc/integration.rst). Until the top is routed again they come from
