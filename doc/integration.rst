@@ -567,7 +567,9 @@ stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
        cones
    * - ``patch-slc_bank_eco``
      - ``flow/slc_bank_eco/eco.tcl``: applies the plan, places the new cells by the global
-       placer and legalizes them with every other cell held, repairs the patch on estimated
+       placer (settings ``BANK_ECO_PLACE``, target density 0.35, so that no new cell fills
+       a square of the bank beyond the densest squares of the signed-off bank) and
+       legalizes them with every other cell held, repairs the patch on estimated
        wires, and takes the wires off the changed nets and the nets that ``BANK_ECO_FREE``
        lists (``9_patch.odb``)
    * - ``patch-route-slc_bank_eco``
@@ -575,9 +577,13 @@ stage on the content of its inputs and writes into ``build/slc_bank_eco/``:
        ends on a pin's shape across a gcell line from the pin's access points
        (``flow/common/off_access.tcl``), global route of the nets without wires, with its
        congestion iterations bounded (``BANK_ECO_GR_ITERATIONS``) and a stop on overflow, then
-       the detailed route (``9_route.odb``); every other net keeps its signed-off wires
+       the detailed route to iteration 20 (``BANK_ECO_ROUTE_END_ITER``, ``9_route.odb``, with
+       any markers left in ``reports/9_route_drc.rpt``); every other net keeps its
+       signed-off wires
    * - ``eco-slc_bank_eco``, then the swaps and final stages
-     - The partition's own timing ECO (``flow/common/eco.tcl``), flavour swaps
+     - The partition's own timing ECO (``flow/common/eco.tcl``): it routes the nets of the
+       route's markers again from scratch, repairs setup and hold on the routed wires, and
+       fails on any marker that its own route leaves; then flavour swaps
        (``flow/common/swaps.tcl``) and final views (``flow/common/finish.tcl``) on the patched
        database
    * - ``final-slc_bank_eco``
@@ -625,6 +631,10 @@ The ECO keeps:
 What changes is the bank's netlist, the routing of the changed nets, and the filler. Every
 view of the bank is written again: GDS, netlist, SPEF, LEF and the three Liberty files. To
 hand off the patched bank, run ``make handoff HANDOFF_BANK=build/slc_bank_eco``. The
-partition's sign-off for the patched bank is ``signoff run signoff/slc_bank_eco.toml``.
+partition's sign-off for the patched bank is ``make signoff-slc_bank_eco`` (``signoff run
+signoff/slc_bank_eco.toml``), and for the slice with it ``make signoff-slc_slice_eco``
+(``signoff/slc_slice_eco.toml``): the top keeps its own database, since the bank keeps its
+outline and pins, and its final DEF is streamed again with the changed bank's GDS
+(``make final-slc_slice_eco``, ``build/slc_slice_eco/final.gds``).
 ``make bank-eco-bad`` shows that the netlist check, the LEF comparison and the start
 database's guard fail on bad inputs.
