@@ -223,3 +223,18 @@ threads each). Bank stage times from the make log::
 The final database's md5 is c645df30ceb755be160c338c10ea6a58, the bytes of the build that
 was signed off, so the late change's start guard took it. The bank was not signed off
 again on this machine.
+
+The hub beside it (stage times from the make log)::
+
+    synth 77 s, floorplan 7 s, pdn 25 s, scan 9 s, gpl 89 s, place 38 s, cts 426 s,
+    groute 1041 s, route 7604 s, eco 5682 s, swaps 128 s, final 143 s, gds 13 s,
+    abstracts 264 s; 4 h 19 min in all, peak 25.8 GB (/usr/bin/time)
+
+    slc_hub 9_route   setup -38.6 ps at SS, hold -9.0 ps at FF (router markers 45)
+    slc_hub 9_eco     setup 0.5 ps, hold -4.8 ps, flavour swaps 152, nets rerouted 13843,
+                      router markers 0
+    slc_hub final     setup 0.5 ps at SS, hold 0.7 ps at FF, 49,417 cells
+
+the same figures as the hub signed off at ac0c367. Its ``final.odb`` has md5
+eb55d6e34d1c974bfb37f09ac77dff14 (af2f03b3... on the earlier machine); the hub was not
+signed off again on this machine.
