@@ -369,3 +369,35 @@ left 16,773) and 1,380 after its second (about 2 h), and its third iteration had
 ended when this was written (891 at 70%). The top
 still has no routed database with the partitions' final views, and none of these figures
 stands for its sign-off.
+
+A fourth new machine
+--------------------
+
+On the next machine the top was built again from synthesis (flow of a0832d2 and its
+predecessors of this session, ``make build/slc_slice/5_groute.odb``) once the bank and the
+hub had been rebuilt to their final views beside the late change's runs (runs/ Rebuild on
+a new machine, A fourth new machine)::
+
+    place-slc_slice: 126 s
+    slack setup -0.4 ps, hold 19.5 ps, tns -0.6 ps
+    placed cells 20214, area 4228.8 um2, slvt 175 (0.9%)
+    cts-slc_slice: 1046 s
+    slc_slice 4_cts
+    setup worst slack -44.3 ps at SS, tns -93.6 ps
+    hold worst slack -8.7 ps at FF, tns -21.8 ps
+    cells 23685 (RVT 21228, LVT 2082, SLVT 375)
+
+the figures of the build before (b295bb4, above).
+
+Its global route (2,565 s, beside the late change's route and the hub's sign-off)::
+
+    slc_slice 5_groute
+    setup worst slack 5.3 ps at SS, tns 0.0 ps
+    hold worst slack 8.1 ps at FF, tns 0.0 ps
+    cells 24702 (RVT 22183, LVT 2102, SLVT 417), slvt share 1.7% of cells, limit 32%
+    buffers 7776 (clock 622, hold 2153), taps 13154, fill 0, decap 0, macros 5
+    overflow 0
+
+the figures of 81e7050 again. The detailed route was not started on this machine: its
+first iteration alone took 1 h 24 min before, and the session's time was up. The top has
+still no routed database with the partitions' final views.
