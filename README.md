@@ -26,7 +26,9 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
   Rebuilt with the hub's final views and a 2 um band kept free beside the hub's pin edges:
   global route with no timing-critical nets (81e7050) +5.3 ps setup, +8.1 ps hold,
   overflow 0; its detailed route left 17,012 markers after its first iteration and 1,380 after its second, and had not ended (runs/ Top closure, Two crossing
-  nets). Its only full sign-off is its first run's (`SIGNOFF FAIL`).
+  nets); on a new machine it was rebuilt to global route with the same figures, and its
+  detailed route was not started there. Its only full sign-off is its first run's
+  (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patched (15 of 15 bench items, coverage and mutants
   pass on the patched RTL); the answer's multiplexers sit behind the check-bit decoders
   (same behaviour at the ports). The ECO on the signed-off bank now places its new cells at
@@ -75,9 +77,10 @@ runs/ Status by level):
   final views and sign-off (`make signoff-slc_bank_eco`), then the slice with it
   (`make signoff-slc_slice_eco`, written, not run: it needs the routed top), and release 1.0.
 - The hub's and the top's rebuild from an empty folder takes longer than one working
-  session here (bank about 2.2 hours, hub route alone over 2 hours, the top's first router
-  iteration 2.5 hours), and three detailed routes (hub 21 GB, top 13 GB, bank or its ECO
-  15 to 21 GB) do not fit the 47 GB machine at once.
+  session here (bank 1 h 39 min, hub 4 h 19 min, the top to global route about 1 h 15 min
+  after the hub, then its first router iteration 1.5 to 2.5 hours), and three detailed
+  routes (hub 21 GB, top 13 GB, bank or its ECO 15 to 21 GB) do not fit the 47 GB machine
+  at once (runs/ Rebuild on a new machine).
 - Known weaknesses: the test for nets that would stop the ECO router (DRT-1231) reads only
   each pin's preferred access point and leaves out vias and the macros' pins, so it routes
   more nets again than needed and is not proved to find all; one write at an unknown row of the hub's reuse SRAM
