@@ -723,3 +723,25 @@ stops the router at iteration 20 (``BANK_ECO_ROUTE_END_ITER``) and passes the da
 its markers to the timing ECO stage (``BANK_ECO_TIMING_ECO`` now set), which routes the
 markers' nets again from scratch, repairs setup and hold on the routed wires, and fails
 when its own route leaves a marker (flow/common/eco.tcl, as in the partitions' flow).
+
+The route stage with the bound (flow of a0832d2, ``make final-slc_bank_eco``, 5,937 s)
+repeated the same markers to iteration 20 (26,676 after the first, 1 from the seventeenth)
+and passed the database on::
+
+    slc_bank 9_route
+    setup worst slack -659.2 ps at SS, tns -44841.4 ps
+    hold worst slack -56.9 ps at FF, tns -90.4 ps
+    global-route congested edges 0
+    router markers 1
+    antenna violations 0
+
+On the extracted wires the patch is far from the -8.3 ps of its estimated wires. The worst
+path (``reports/9_route_timing.rpt``) runs from ``u_data.read_group_q`` to
+``u_data.raw_syndrome[28]`` through the start's ``_17967_`` (AO21x1, at (116.8, 112.3) um),
+which the plan rewired to drive ``_17285_``: its loads are the new multiplexer
+``eco_eco_netmux_156`` beside it, ``_18016_`` at (116.7, 98.0) um and ``_19998_`` at
+(122.1, 66.2) um, 46 um down the channel, and the routed net carries 62.4 fF, with 1,003 ps
+of slew and 380 ps of delay at the AO21x1. The timing ECO stage (repair on the routed
+wires, and the marker's net routed again) was running when this record was written; its
+result, and whether the long nets come from the route's detours or from the plan's reuse of
+far gates, are not known yet.

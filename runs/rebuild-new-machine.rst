@@ -238,3 +238,12 @@ The hub beside it (stage times from the make log)::
 the same figures as the hub signed off at ac0c367. Its ``final.odb`` has md5
 eb55d6e34d1c974bfb37f09ac77dff14 (af2f03b3... on the earlier machine); the hub was not
 signed off again on this machine.
+
+Sign-off of the hub's rebuilt database (``signoff run signoff/slc_hub.toml -j 4 --out
+build/signoff/slc_hub``, flow of a0832d2, 42 min beside the late change's route and the
+top's global route)::
+
+    SIGNOFF PASS slc_hub: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... power_mw=17.31 period_ns=1 setup_slack_ns=0.002239 hold_slack_ns=0.00071 ...
+
+the figures of the hub signed off at ac0c367 and 09fa315 (+2.2 ps setup, +0.7 ps hold).

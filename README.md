@@ -37,7 +37,9 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
   global route has no congested edge (223 at the old 0.8, most in one channel between two
   data arrays). Its detailed route fell from 26,676 markers to 1 in sixteen iterations and
   kept that one (an M2 spacing at a data array's edge); the flow now hands the markers left
-  at iteration 20 to the timing ECO stage, which has not run on it yet (runs/ Bank late
+  at iteration 20 to the timing ECO stage. On the routed wires the patch reads -659.2 ps
+  setup and -56.9 ps hold (a rewired AO21x1 driving loads 46 um away), far from its
+  estimate; the timing ECO stage had not ended when this was written (runs/ Bank late
   change, ECO, The channel's density). The changed bank is not signed off; the changed
   slice's sign-off configuration (`signoff/slc_slice_eco.toml`) is written and has not run.
 
@@ -56,7 +58,7 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.250%, hub 0.376%; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank, hub clean; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
 
 ## Closed and open
 
