@@ -19,7 +19,9 @@ Levels
 - Hub: ``SIGNOFF PASS slc_hub``, 27 checks: +2.2 ps setup, +0.7 ps hold, 0.376% IR drop
   (flow of 09fa315); rebuilt from its global route to final with the present flow and
   signed off again, 28 checks, the same figures (ac0c367; runs/ Rebuild on a new machine,
-  The same machine, the session after).
+  The same machine, the session after); rebuilt from synthesis on a fourth machine and
+  signed off again with the same figures (flow of a0832d2; runs/ Rebuild on a new machine,
+  A fourth new machine).
 - Top: rebuilt from synthesis with the present flow, to global route (+4.5 ps setup,
   +8.1 ps hold, overflow 0, 25,761 cells, flow of 1dc58cf). Its tree stage now aligns
   the port registers and stitches its scan chain by leaf clock net (hold buffers 7,577

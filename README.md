@@ -20,7 +20,8 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 - Bank: `SIGNOFF PASS slc_bank`, +9.6 ps setup, +3.7 ps hold, 0.250% IR drop (flow of
   d9375f6; rebuilt to the same database bytes at c847d18).
 - Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop, signed off
-  again on the present flow (ac0c367; runs/ Rebuild on a new machine, the session after).
+  again on the present flow (ac0c367; runs/ Rebuild on a new machine, the session after),
+  and once more after a rebuild on another machine at 9e9b8e1 (same figures).
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
   Rebuilt with the hub's final views and a 2 um band kept free beside the hub's pin edges:
