@@ -181,6 +181,7 @@ four-state, flat timing, targets), each seen to fail on a bad input; the late ch
 RTL, model and bench as patches; the hand-off views.
 
 Open, each sign-off miss with its figure in ``signoff/pending``:
+
 - The top's detailed route to zero markers, its repair after the route (``eco`` stage,
   never run), GDS and sign-off, then flat timing, the summed IR drop and the targets on
   the final set. After the route's second iteration a third of the markers stood in the
