@@ -42,7 +42,7 @@ tree the same count (1,419) read 642.1 to 972.6 ps at SS around a mean of 667.5 
 
 The late registers are the ungated ones. The tree builder gives them a tree of their own,
 an H-tree over the whole strip, and its far ends run through the long-wire repeaters that
-the flow adds every 60 um. For example (arrival at SS at each driver's output):
+the flow adds every 60 um. For example (arrival at SS at each driver's output)::
 
     u_counters.event_q[7]: wire4992 868 @118,181 <- wire4993 772 @121,350 <- wire4994 747
       <- max_length4995 728 <- clkbuf_4_1_0_clk_regs 708 <- clkbuf_3_0_0_clk_regs 681 ...
@@ -184,7 +184,7 @@ the marker list at every iteration. On this design each of the first iterations 
 about an hour at 8 threads (12 to 15 GB), so a route to convergence takes several hours.
 
 The copy of the first rebuild (tree stage as before, 30,241 cells) was routed without a
-bound until it was stopped for the rebuild below, during its third iteration:
+bound until it was stopped for the rebuild below, during its third iteration::
 
     [INFO DRT-0199]   Number of violations = 14884.
     [INFO DRT-0267] cpu time = 03:08:41, elapsed time = 00:47:39, memory = 12496.16 (MB)
