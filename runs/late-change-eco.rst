@@ -741,7 +741,16 @@ path (``reports/9_route_timing.rpt``) runs from ``u_data.read_group_q`` to
 which the plan rewired to drive ``_17285_``: its loads are the new multiplexer
 ``eco_eco_netmux_156`` beside it, ``_18016_`` at (116.7, 98.0) um and ``_19998_`` at
 (122.1, 66.2) um, 46 um down the channel, and the routed net carries 62.4 fF, with 1,003 ps
-of slew and 380 ps of delay at the AO21x1. The timing ECO stage (repair on the routed
-wires, and the marker's net routed again) was running when this record was written; its
-result, and whether the long nets come from the route's detours or from the plan's reuse of
-far gates, are not known yet.
+of slew and 380 ps of delay at the AO21x1. The timing ECO stage then repaired on the
+routed wires (its log, ``logs/eco.log``)::
+
+    eco: the routed database has 1 router markers and 0 antenna violations
+    hold   iteration 0  WNS -56.928  ->  final -1.761 (13 hold buffers)
+    setup  final WNS -26.431, 1 violating endpoint (u_data.raw_syndrome[28]);
+           537 resized (110 up, 427 threshold voltage), 9 buffers, 5 clones
+    eco: 32 cells added, 413 resized, 0 moved
+    eco: 1109 nets to route again
+
+and its route of those nets was running when this record was written, so the stage's
+figures on its own extracted wires, and whether the long nets come from the route's
+detours or from the plan's reuse of far gates, are not known yet.
