@@ -51,8 +51,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr { 0.65 * $period }]
 
-# Commands and fill beats from the hub
-set hub_inputs [get_ports {cmd_valid cmd_fill cmd_tag[*] cmd_line[*] cmd_dirty cmd_pos[*] fill_valid fill_data[*]}]
+# Commands, fill beats and eviction buffer credits from the hub
+set hub_inputs [get_ports {cmd_valid cmd_fill cmd_tag[*] cmd_line[*] cmd_dirty cmd_pos[*] fill_valid fill_data[*]
+  evict_credit}]
 set_input_delay {*}$outside -max $budget $hub_inputs
 set_input_delay {*}$outside -min 0 $hub_inputs
 

@@ -81,9 +81,9 @@ set ring_outputs [get_ports {train_dropped train_done ready}]
 set_output_delay {*}$outside -max $budget $ring_outputs
 set_output_delay {*}$outside -min 0 $ring_outputs
 
-# Commands and fill beats to the banks
+# Commands, fill beats and eviction buffer credits to the banks
 set bank_outputs [get_ports {bank_cmd_valid[*] bank_cmd_fill[*] bank_cmd_tag[*] bank_cmd_line[*]
-  bank_cmd_dirty[*] bank_cmd_pos[*] bank_fill_valid[*] bank_fill_data[*]}]
+  bank_cmd_dirty[*] bank_cmd_pos[*] bank_fill_valid[*] bank_fill_data[*] bank_evict_credit[*]}]
 set_output_delay {*}$outside -max $budget $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 

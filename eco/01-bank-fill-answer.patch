@@ -24,8 +24,8 @@ values of the answer, its slot and the write pointer: an ECO that decoded it fro
 s2_answer, s2_index and the write pointer missed setup at SS by 101 ps on estimated wires
 at the data arrays' write data, behind the select's existing buffer tree.
 
-Cost: five flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match, and
-the read select and a cancel flag for each of the two fill buffer lines in
+Cost: eight flops (s1_answer in slc_bank_scheduler, s2_answer in slc_bank_tag_match, the
+two bits of the read select and a cancel flag for each of the four fill buffer lines in
 slc_bank_fill_buffer), a 2:1
 multiplexer on the 512 data and 64 syndrome bits in front of the raw line register in
 slc_bank_data_path, and about 30 gates of control in slc_bank_scheduler,
@@ -34,7 +34,7 @@ No port of slc_bank changes.
 
 --- a/rtl/slc_bank.sv
 +++ b/rtl/slc_bank.sv
-@@ -85,6 +85,7 @@
+@@ -87,6 +87,7 @@
    logic                   s1_dirty;
    logic [AGE_W-1:0]       s1_pos;
    logic [2:0]             s1_oldest;
@@ -42,13 +42,13 @@ No port of slc_bank changes.
    logic [WAYS*AGE_W-1:0]  s1_ages;
  
    // Way chosen, line on the data SRAM output
-@@ -105,6 +106,15 @@
+@@ -107,6 +108,15 @@
    logic [WAYS*AGE_W-1:0]  s2_ages;
    logic [WAYS*32-1:0]     s2_row;
  
 +  // Answer from the fill buffer
 +  logic                   answer;
-+  logic                   answer_slot;
++  logic [FILL_W-1:0]      answer_slot;
 +  logic [FILL_SLOTS-1:0]  fill_cancelled;
 +  logic [FILL_SLOTS-1:0]  fill_line_dirty;
 +  logic                   s2_answer;
@@ -58,7 +58,7 @@ No port of slc_bank changes.
    // Data arrays
    logic [1:0]             data_read_en;
    logic [SET_W+1:0]       data_read_row;
-@@ -170,7 +180,13 @@
+@@ -172,7 +182,13 @@
      .issue       (fill_issue),
      .lookup_line (in_line),
      .lookup_match(in_match),
@@ -72,7 +72,7 @@ No port of slc_bank changes.
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .fill_done   (fill_done),
-@@ -215,6 +231,9 @@
+@@ -239,6 +255,9 @@
      .s1_dirty      (s1_dirty),
      .s1_pos        (s1_pos),
      .s1_oldest     (s1_oldest),
@@ -82,7 +82,7 @@ No port of slc_bank changes.
      .cmd_credit    (cmd_credit)
    );
  
-@@ -243,6 +262,8 @@
+@@ -267,6 +286,8 @@
      .s1_oldest      (s1_oldest),
      .tag_row        (tag_row),
      .set_ages       (s1_ages),
@@ -91,7 +91,7 @@ No port of slc_bank changes.
      .data_read_en   (data_read_en),
      .data_read_row  (data_read_row),
      .s2_valid       (s2_valid),
-@@ -254,6 +275,8 @@
+@@ -278,6 +299,8 @@
      .s2_pos         (s2_pos),
      .s2_write       (s2_write),
      .s2_hit         (s2_hit),
@@ -100,7 +100,7 @@ No port of slc_bank changes.
      .s2_evict       (s2_evict),
      .s2_way         (s2_way),
      .s2_match_dirty (s2_match_dirty),
-@@ -276,7 +299,8 @@
+@@ -300,7 +323,8 @@
      .update_set (s2_line[SET_W-1:0]),
      .update_ages(s2_ages),
      .update_way (s2_way),
@@ -110,7 +110,7 @@ No port of slc_bank changes.
    );
  
    // Write the tag row back
-@@ -294,10 +318,12 @@
+@@ -318,10 +342,12 @@
      .s2_match_dirty(s2_match_dirty),
      .s2_way        (s2_way),
      .s2_row        (s2_row),
@@ -123,7 +123,7 @@ No port of slc_bank changes.
      .fill_done     (fill_done)
    );
  
-@@ -314,6 +340,7 @@
+@@ -338,6 +364,7 @@
      .write_line  (fill_write_line),
      .write_check (fill_write_check),
      .err_inject  (inject),
@@ -221,30 +221,30 @@ No port of slc_bank changes.
    input  logic [BANK_LINE_W-1:0] lookup_line,
    output logic [FILL_SLOTS-1:0]  lookup_match,
 +  input  logic                   answer,
-+  input  logic                   answer_slot,
++  input  logic [FILL_W-1:0]      answer_slot,
 +  output logic [FILL_SLOTS-1:0]  cancelled,
 +  output logic [FILL_SLOTS-1:0]  line_dirty,
  
    input  logic                   line_written,
 +  input  logic                   line_answering,
-+  input  logic                   answering_slot,
++  input  logic [FILL_W-1:0]      answering_slot,
    output logic [2*BEAT_W-1:0]    write_line,
    output logic [2*BEAT_W/8-1:0]  write_check,
  
 @@ -45,6 +51,10 @@
-   logic                   beat_slot_ptr;
+   logic [FILL_W-1:0]      beat_slot_ptr;
    logic                   beat_half_ptr;
-   logic                   write_ptr;
+   logic [FILL_W-1:0]      write_ptr;
 +  // The read multiplexers' select, a register of its own like the write pointer that it
 +  // replaces, so that the ECO on the routed bank can drive the existing select tree from
-+  // a flop
-+  (* keep *) logic        line_slot;
++  // flops
++  (* keep *) logic [FILL_W-1:0] line_slot;
    logic [FILL_SLOTS-1:0]  present;
    logic [FILL_SLOTS-1:0]  issued;
    logic [1:0]             beat_in [FILL_SLOTS];
 @@ -118,16 +128,18 @@
  
-     assign load = alloc && alloc_ptr == 1'(slot);
+     assign load = alloc && alloc_ptr == FILL_W'(slot);
  
 -    // Track the entry state
 +    // Track the entry state. A lookup answered from the line cancels its install.
@@ -263,10 +263,10 @@ No port of slc_bank changes.
          if (load) begin
            present[slot] <= 1'b1;
 @@ -138,6 +150,9 @@
-         if (beat_valid && beat_slot_ptr == 1'(slot)) begin
+         if (beat_valid && beat_slot_ptr == FILL_W'(slot)) begin
            beat_in[slot][beat_half_ptr] <= 1'b1;
          end
-+        if (answer && answer_slot == 1'(slot)) begin
++        if (answer && answer_slot == FILL_W'(slot)) begin
 +          cancelled[slot] <= 1'b1;
 +        end
        end
@@ -302,11 +302,11 @@ No port of slc_bank changes.
 +  // answer stands in the stage after the compare, and the write pointer otherwise.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      line_slot <= 1'b0;
++      line_slot <= '0;
 +    end else if (line_answering) begin
 +      line_slot <= answering_slot;
 +    end else begin
-+      line_slot <= line_written ? !write_ptr : write_ptr;
++      line_slot <= write_ptr + FILL_W'(line_written);
 +    end
 +  end
 +
@@ -323,7 +323,7 @@ No port of slc_bank changes.
    output logic [2:0]             s1_oldest,
 +  output logic                   s1_answer,
 +  output logic                   answer,
-+  output logic                   answer_slot,
++  output logic [FILL_W-1:0]      answer_slot,
  
    output logic                   cmd_credit
  );
@@ -350,9 +350,9 @@ No port of slc_bank changes.
 +  assign lookup_answers = |lookup_match;
 +
 +  always_comb begin
-+    answer_slot = 1'b0;
++    answer_slot = '0;
 +    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-+      if (lookup_match[slot]) answer_slot = 1'(slot);
++      if (lookup_match[slot]) answer_slot = FILL_W'(slot);
 +    end
 +  end
  
@@ -503,7 +503,7 @@ No port of slc_bank changes.
    logic [31:0]      pending_word;
 +  logic [31:0]      written_word;
    logic             pending_fill;
-   logic             pending_index;
+   logic [FILL_W-1:0] pending_index;
  
 @@ -54,10 +57,14 @@
      end

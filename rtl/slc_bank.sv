@@ -17,6 +17,7 @@ module slc_bank
   input  logic                   fill_valid,
   input  logic [BEAT_W-1:0]      fill_data,
   input  logic [1:0]             err_inject,
+  input  logic                   evict_credit,
 
   output logic                   cmd_credit,
   output logic                   fill_credit,
@@ -53,8 +54,9 @@ module slc_bank
   logic [FILL_SLOTS-1:0]  head_wait;
 
   // Fill buffer
+  logic                   fill_head_ready;
   logic                   fill_ready;
-  logic                   fill_index;
+  logic [FILL_W-1:0]      fill_index;
   logic [ENTRY_W-1:0]     fill_entry;
   logic [BANK_LINE_W-1:0] fill_line;
   logic                   fill_dirty;
@@ -81,7 +83,7 @@ module slc_bank
   logic                   s1_fill;
   logic [ENTRY_W-1:0]     s1_entry;
   logic [BANK_LINE_W-1:0] s1_line;
-  logic                   s1_index;
+  logic [FILL_W-1:0]      s1_index;
   logic                   s1_dirty;
   logic [AGE_W-1:0]       s1_pos;
   logic [2:0]             s1_oldest;
@@ -92,7 +94,7 @@ module slc_bank
   logic                   s2_fill;
   logic [ENTRY_W-1:0]     s2_entry;
   logic [BANK_LINE_W-1:0] s2_line;
-  logic                   s2_index;
+  logic [FILL_W-1:0]      s2_index;
   logic                   s2_dirty;
   logic [AGE_W-1:0]       s2_pos;
   logic                   s2_write;
@@ -161,7 +163,7 @@ module slc_bank
     .alloc_pos   (in_pos),
     .fill_valid  (fill_valid),
     .fill_data   (fill_data),
-    .head_ready  (fill_ready),
+    .head_ready  (fill_head_ready),
     .head_index  (fill_index),
     .head_entry  (fill_entry),
     .head_line   (fill_line),
@@ -176,6 +178,28 @@ module slc_bank
     .fill_done   (fill_done),
     .fill_credit (fill_credit)
   );
+
+  // Count the hub's eviction buffers for this bank
+  // A fill takes a buffer as its tag read issues and gives it back two edges later
+  // when it evicts no dirty line, so only a dirty eviction holds one until the hub
+  // returns it after the line has left for memory.
+  logic       evict_credit_q;
+  logic       token_back;
+  logic [1:0] evict_tokens;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_credit_q <= 1'b0;
+      token_back <= 1'b0;
+      evict_tokens <= 2'(EVICT_SLOTS);
+    end else begin
+      evict_credit_q <= evict_credit;
+      token_back <= s2_valid && s2_fill && !(s2_evict && s2_victim_dirty);
+      evict_tokens <= evict_tokens - 2'(fill_issue) + 2'(token_back) + 2'(evict_credit_q);
+    end
+  end
+
+  assign fill_ready = fill_head_ready && (evict_tokens != 2'd0 || token_back || evict_credit_q);
 
   // Schedule the tag port
   slc_bank_scheduler u_scheduler (

@@ -16,7 +16,7 @@ module slc_bank_fill_buffer
   input  logic [BEAT_W-1:0]      fill_data,
 
   output logic                   head_ready,
-  output logic                   head_index,
+  output logic [FILL_W-1:0]      head_index,
   output logic [ENTRY_W-1:0]     head_entry,
   output logic [BANK_LINE_W-1:0] head_line,
   output logic                   head_dirty,
@@ -40,11 +40,11 @@ module slc_bank_fill_buffer
   logic [BEAT_W-1:0]      beat_data;
   logic [BEAT_W/8-1:0]    beat_check;
   logic                   beat_clk;
-  logic                   alloc_ptr;
-  logic                   issue_ptr;
-  logic                   beat_slot_ptr;
+  logic [FILL_W-1:0]      alloc_ptr;
+  logic [FILL_W-1:0]      issue_ptr;
+  logic [FILL_W-1:0]      beat_slot_ptr;
   logic                   beat_half_ptr;
-  logic                   write_ptr;
+  logic [FILL_W-1:0]      write_ptr;
   logic [FILL_SLOTS-1:0]  present;
   logic [FILL_SLOTS-1:0]  issued;
   logic [1:0]             beat_in [FILL_SLOTS];
@@ -86,24 +86,24 @@ module slc_bank_fill_buffer
   // Advance allocation, beat, issue and write pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr <= 1'b0;
-      issue_ptr <= 1'b0;
-      beat_slot_ptr <= 1'b0;
+      alloc_ptr <= '0;
+      issue_ptr <= '0;
+      beat_slot_ptr <= '0;
       beat_half_ptr <= 1'b0;
-      write_ptr <= 1'b0;
+      write_ptr <= '0;
     end else begin
       if (alloc) begin
-        alloc_ptr <= !alloc_ptr;
+        alloc_ptr <= alloc_ptr + 1'b1;
       end
       if (issue) begin
-        issue_ptr <= !issue_ptr;
+        issue_ptr <= issue_ptr + 1'b1;
       end
       if (beat_valid) begin
         beat_half_ptr <= !beat_half_ptr;
-        beat_slot_ptr <= beat_slot_ptr ^ beat_half_ptr;
+        beat_slot_ptr <= beat_slot_ptr + FILL_W'(beat_half_ptr);
       end
       if (line_written) begin
-        write_ptr <= !write_ptr;
+        write_ptr <= write_ptr + 1'b1;
       end
     end
   end
@@ -116,7 +116,7 @@ module slc_bank_fill_buffer
     logic                   dirty;
     logic [AGE_W-1:0]       pos;
 
-    assign load = alloc && alloc_ptr == 1'(slot);
+    assign load = alloc && alloc_ptr == FILL_W'(slot);
 
     // Track the entry state
     always_ff @(posedge clk) begin
@@ -132,10 +132,10 @@ module slc_bank_fill_buffer
         if (load) begin
           present[slot] <= 1'b1;
         end
-        if (issue && issue_ptr == 1'(slot)) begin
+        if (issue && issue_ptr == FILL_W'(slot)) begin
           issued[slot] <= 1'b1;
         end
-        if (beat_valid && beat_slot_ptr == 1'(slot)) begin
+        if (beat_valid && beat_slot_ptr == FILL_W'(slot)) begin
           beat_in[slot][beat_half_ptr] <= 1'b1;
         end
       end
@@ -169,7 +169,7 @@ module slc_bank_fill_buffer
 
       slc_clock_gate u_gate (
         .clk        (clk),
-        .enable     (beat_valid && beat_slot_ptr == 1'(slot) && beat_half_ptr == 1'(half)),
+        .enable     (beat_valid && beat_slot_ptr == FILL_W'(slot) && beat_half_ptr == 1'(half)),
         .test_enable(scan_en),
         .gated_clk  (slot_clk)
       );

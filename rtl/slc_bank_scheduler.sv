@@ -19,7 +19,7 @@ module slc_bank_scheduler
   output logic                   queue_pop,
 
   input  logic                   fill_ready,
-  input  logic                   fill_index,
+  input  logic [FILL_W-1:0]      fill_index,
   input  logic [ENTRY_W-1:0]     fill_entry,
   input  logic [BANK_LINE_W-1:0] fill_line,
   input  logic                   fill_dirty,
@@ -40,7 +40,7 @@ module slc_bank_scheduler
   output logic                   s1_fill,
   output logic [ENTRY_W-1:0]     s1_entry,
   output logic [BANK_LINE_W-1:0] s1_line,
-  output logic                   s1_index,
+  output logic [FILL_W-1:0]      s1_index,
   output logic                   s1_dirty,
   output logic [AGE_W-1:0]       s1_pos,
   output logic [2:0]             s1_oldest,

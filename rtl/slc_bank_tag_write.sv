@@ -12,7 +12,7 @@ module slc_bank_tag_write
   input  logic                   s2_write,
   input  logic                   s2_fill,
   input  logic [BANK_LINE_W-1:0] s2_line,
-  input  logic                   s2_index,
+  input  logic [FILL_W-1:0]      s2_index,
   input  logic                   s2_dirty,
   input  logic                   s2_match_dirty,
   input  logic [2:0]             s2_way,
@@ -30,7 +30,7 @@ module slc_bank_tag_write
   logic [SET_W-1:0] pending_set;
   logic [31:0]      pending_word;
   logic             pending_fill;
-  logic             pending_index;
+  logic [FILL_W-1:0] pending_index;
 
   // Schedule the write
   always_ff @(posedge clk) begin
@@ -66,7 +66,7 @@ module slc_bank_tag_write
 
   // Release the fill buffer entry as its row is written
   for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
-    assign fill_done[slot] = pending && pending_fill && pending_index == 1'(slot);
+    assign fill_done[slot] = pending && pending_fill && pending_index == FILL_W'(slot);
   end
 
 endmodule

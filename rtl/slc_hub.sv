@@ -64,6 +64,9 @@ module slc_hub
   output logic [BANKS-1:0]                      bank_fill_valid,
   output logic [BANKS-1:0][BEAT_W-1:0]          bank_fill_data,
 
+  // Eviction buffers given back to the banks
+  output logic [BANKS-1:0]                      bank_evict_credit,
+
   // Bank credits and returns
   input  logic [BANKS-1:0]                      bank_cmd_credit,
   input  logic [BANKS-1:0]                      bank_fill_credit,
@@ -80,28 +83,19 @@ module slc_hub
 );
 
   // A lookup that misses holds its slot from dispatch until its header is in the
-  // miss output register, seven cycles with the planned bank pipeline, so seven
-  // slots keep lookups at one a cycle.
-  localparam int SLOTS = 7;
+  // miss output register. With the bank's correction stage that is eight cycles,
+  // so eight slots keep lookups at one a cycle.
+  localparam int SLOTS = 8;
 
   // Four victim buffers cover a clean victim from its first beat to its last fill
   // beat (six edges) at one victim every two cycles, with one buffer of slack.
   localparam int VICTIM_BUFFERS = 4;
 
   // Each bank has its own eviction buffers, so a buffer captures straight from its
-  // bank and the returns need no crossbar. A fill holds its bank's buffer from the
-  // dispatch edge until ret_kind 3 arrives or both beats of its eviction have left
-  // on wb_. The fill beats reach the bank at the second and third edges after
-  // dispatch, the planned three-stage read puts the first eviction beat in the hub
-  // at the seventh, the line has left by the tenth, and the buffer serves a dispatch
-  // again at the twelfth: a hold of twelve cycles. Fills that rotate over the four
-  // banks at one every two cycles arrive at each bank every eight cycles and need
-  // 12 / 8 buffers, so two per bank carry one writeback line every two cycles.
-  // Fills that pick their bank at random leave a bank short now and then, and the
-  // rate falls below that. A third buffer per bank recovers most of it for 2,048
-  // more flops.
-  localparam int EVICT_PER_BANK = 2;
-  localparam int EVICT_BUFFERS = BANKS * EVICT_PER_BANK;
+  // bank and the returns need no crossbar. The bank counts them itself and holds
+  // one only for a fill that evicts a dirty line, from its tag read until the line
+  // has left on wb_.
+  localparam int EVICT_BUFFERS = BANKS * EVICT_SLOTS;
 
   // Intake to tracker
   logic                                          lookup_select;
@@ -157,10 +151,9 @@ module slc_hub
   logic [1:0][ID_W-1:0]                          alloc_id;
   logic [1:0][LINE_W-1:0]                        alloc_line;
   logic [1:0][ENTRY_W-1:0]                       alloc_entry;
-  logic [EVICT_BUFFERS-1:0]                      evict_free;
-  logic                                          reserve_valid;
-  logic [EVICT_BUFFERS-1:0]                      reserve_buffer;
-  logic [3:0]                                    reserve_slice;
+  logic                                          fill_issue;
+  logic [1:0]                                    fill_issue_bank;
+  logic [3:0]                                    fill_issue_slice;
   logic [EVICT_BUFFERS-1:0]                      evict_held;
   logic [EVICT_BUFFERS-1:0][1:0]                 evict_bank;
   logic [EVICT_BUFFERS-1:0]                      evict_depart;
@@ -288,8 +281,7 @@ module slc_hub
   slc_hub_dispatch #(
     .DEPTH         (TRACKER_DEPTH),
     .SLOTS         (SLOTS),
-    .VICTIM_BUFFERS(VICTIM_BUFFERS),
-    .EVICT_PER_BANK(EVICT_PER_BANK)
+    .VICTIM_BUFFERS(VICTIM_BUFFERS)
   ) u_dispatch (
     .clk             (clk),
     .rst_n           (state_rst_n),
@@ -314,6 +306,7 @@ module slc_hub
     .fill_ok         (fill_ok),
     .fast_request    (fast_request),
     .new_entry       (new_entry),
+    .lookup_select   (lookup_select),
     .lookup_line     (lookup_line),
     .lookup_id       (lookup_id),
     .fast_go         (fast_go),
@@ -327,10 +320,9 @@ module slc_hub
     .alloc_id        (alloc_id),
     .alloc_line      (alloc_line),
     .alloc_entry     (alloc_entry),
-    .evict_free      (evict_free),
-    .reserve_valid   (reserve_valid),
-    .reserve_buffer  (reserve_buffer),
-    .reserve_slice   (reserve_slice),
+    .fill_issue    (fill_issue),
+    .fill_issue_bank(fill_issue_bank),
+    .fill_issue_slice(fill_issue_slice),
     .bank_cmd_valid  (bank_cmd_valid),
     .bank_cmd_fill   (bank_cmd_fill),
     .bank_cmd_tag    (bank_cmd_tag),
@@ -384,24 +376,21 @@ module slc_hub
     .update_index       (update_index)
   );
 
-  slc_hub_evict #(
-    .EVICT_PER_BANK(EVICT_PER_BANK)
-  ) u_evict (
+  slc_hub_evict u_evict (
     .clk           (clk),
     .rst_n         (state_rst_n),
     .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .bank_ret_valid(bank_ret_valid),
     .bank_ret_kind (bank_ret_kind),
-    .bank_ret_tag  (bank_ret_tag),
     .bank_ret_data (bank_ret_data),
     .bank_ret_last (bank_ret_last),
     .bank_ret_error(bank_ret_error),
     .bank_ret_line (bank_ret_line),
-    .reserve_valid (reserve_valid),
-    .reserve_buffer(reserve_buffer),
-    .reserve_slice (reserve_slice),
-    .evict_free    (evict_free),
+    .fill_issue    (fill_issue),
+    .fill_issue_bank(fill_issue_bank),
+    .fill_issue_slice(fill_issue_slice),
+    .evict_credit  (bank_evict_credit),
     .evict_held    (evict_held),
     .evict_bank    (evict_bank),
     .evict_depart  (evict_depart),

@@ -4,9 +4,7 @@ module slc_hub_dispatch
 #(
   parameter int DEPTH = 16,
   parameter int SLOTS = 7,
-  parameter int VICTIM_BUFFERS = 4,
-  parameter int EVICT_PER_BANK = 2,
-  localparam int EVICT_BUFFERS = BANKS * EVICT_PER_BANK
+  parameter int VICTIM_BUFFERS = 4
 ) (
   input  logic                                             clk,
   input  logic                                             rst_n,
@@ -36,6 +34,7 @@ module slc_hub_dispatch
 
   // Lookup allocated in this cycle
   input  logic                                             fast_request,
+  input  logic                                             lookup_select,
   input  logic [ENTRY_W-1:0]                               new_entry,
   input  logic [LINE_W-1:0]                                lookup_line,
   input  logic [ID_W-1:0]                                  lookup_id,
@@ -55,11 +54,10 @@ module slc_hub_dispatch
   output logic [1:0][LINE_W-1:0]                           alloc_line,
   output logic [1:0][ENTRY_W-1:0]                          alloc_entry,
 
-  // Eviction buffers
-  input  logic [EVICT_BUFFERS-1:0]                         evict_free,
-  output logic                                             reserve_valid,
-  output logic [EVICT_BUFFERS-1:0]                         reserve_buffer,
-  output logic [3:0]                                       reserve_slice,
+  // Fills sent, for the eviction buffers
+  output logic                                             fill_issue,
+  output logic [1:0]                                       fill_issue_bank,
+  output logic [3:0]                                       fill_issue_slice,
 
   // Bank commands and fill beats
   output logic [BANKS-1:0]                                 bank_cmd_valid,
@@ -73,8 +71,7 @@ module slc_hub_dispatch
 );
 
   localparam int BUFFER_W = $clog2(VICTIM_BUFFERS);
-  localparam int EVICT_W = $clog2(EVICT_PER_BANK);
-  localparam logic [ENTRY_W-1:0] FILL_TAG_BASE = ENTRY_W'(24);
+  localparam logic [ENTRY_W-1:0] FILL_TAG = ENTRY_W'(24);
 
   function automatic logic [ENTRY_W-1:0] encode_entry(input logic [DEPTH-1:0] value);
     encode_entry = '0;
@@ -98,17 +95,14 @@ module slc_hub_dispatch
   logic [BANKS-1:0]            cmd_credit;
   logic [BANKS-1:0]            fill_credit;
   logic [BANKS-1:0][2:0]       cmd_count;
-  logic [BANKS-1:0][1:0]       fill_count;
+  logic [BANKS-1:0][2:0]       fill_count;
   logic [BANKS-1:0]            cmd_ok;
   logic [BANKS-1:0]            fill_room;
-  logic [BANKS-1:0]            evict_ok;
   logic                        queue_ok;
   logic [SLOTS-1:0]            slot_first;
   logic [SLOTS-1:0]            slot_second;
   logic                        slot_one;
   logic                        slot_two;
-  logic [BANKS-1:0][EVICT_PER_BANK-1:0] evict_first;
-  logic [BANKS-1:0][EVICT_W-1:0]        evict_index;
 
   // Issue from the tracker
   logic                        direct_go;
@@ -126,6 +120,7 @@ module slc_hub_dispatch
   logic [AGE_W-1:0]            issue_pos;
   logic [BUFFER_W-1:0]         issue_buffer;
   logic [1:0]                  fast_bank;
+  logic                        fast_claim;
   logic [SLOTS-1:0]            fast_slot;
 
   // Fill queue
@@ -159,17 +154,6 @@ module slc_hub_dispatch
         slot_first[s] = 1'b1;
       end
     end
-    evict_first = '0;
-    evict_index = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int j = EVICT_PER_BANK - 1; j >= 0; j--) begin
-        if (evict_free[b * EVICT_PER_BANK + j]) begin
-          evict_first[b] = '0;
-          evict_first[b][j] = 1'b1;
-          evict_index[b] = EVICT_W'(j);
-        end
-      end
-    end
   end
 
   assign slot_one = |slot_free;
@@ -177,14 +161,17 @@ module slc_hub_dispatch
   assign queue_ok = ~queue_valid[1];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_flags
-    assign evict_ok[b] = |evict_free[b * EVICT_PER_BANK +: EVICT_PER_BANK];
     assign cmd_ok[b] = cmd_count[b] != 3'd0;
-    assign fill_room[b] = fill_count[b] != 2'd0;
+    assign fill_room[b] = (fill_count[b] != 3'd0) | fill_credit[b];
     assign lookup_ok[b] = cmd_ok[b] & slot_one;
-    assign fill_ok[b] = cmd_ok[b] & fill_room[b] & evict_ok[b] & queue_ok;
+    assign fill_ok[b] = cmd_ok[b] & fill_room[b] & queue_ok;
   end
 
-  // Issue one tracker entry, a victim just admitted ahead of the picked entry
+  // Issue one tracker entry
+  // The picked entry goes first, so that an entry that lost the fast path or the
+  // direct path is never passed again. A victim on the direct path also yields its
+  // bank to the lookup being allocated, which then takes the fast path, and waits
+  // for the pick instead.
   always_comb begin
     pick_bank = '0;
     pick_victim = 1'b0;
@@ -196,12 +183,15 @@ module slc_hub_dispatch
     end
   end
 
-  assign direct_go = direct_valid & fill_ok[direct_bank] & buffer_full[direct_buffer];
-  assign pick_go = pick_valid & ~direct_go & (pick_victim ? fill_ok[pick_bank] : lookup_ok[pick_bank]);
+  assign fast_bank = lookup_line[5:4];
+  assign fast_claim = lookup_select & cmd_ok[fast_bank];
+  assign pick_go = pick_valid & (pick_victim ? fill_ok[pick_bank] : lookup_ok[pick_bank]);
+  assign direct_go = direct_valid & ~pick_go & fill_ok[direct_bank] & buffer_full[direct_buffer]
+                   & ~(fast_claim & (fast_bank == direct_bank));
   assign issue = direct_go | pick_go;
-  assign issue_entry = direct_go ? direct_entry : pick_entry;
-  assign issue_bank = direct_go ? direct_bank : pick_bank;
-  assign issue_victim = direct_go | pick_victim;
+  assign issue_entry = pick_go ? pick_entry : direct_entry;
+  assign issue_bank = pick_go ? pick_bank : direct_bank;
+  assign issue_victim = pick_go ? pick_victim : 1'b1;
   assign issue_lookup = issue & ~issue_victim;
   assign issued = issue ? issue_entry : '0;
 
@@ -223,7 +213,6 @@ module slc_hub_dispatch
   end
 
   // Send a lookup allocated in this cycle to another bank
-  assign fast_bank = lookup_line[5:4];
   assign fast_go = fast_request & cmd_ok[fast_bank] & ~(issue & (issue_bank == fast_bank))
                  & (issue_lookup ? slot_two : slot_one);
   assign fast_slot = issue_lookup ? slot_second : slot_first;
@@ -235,13 +224,10 @@ module slc_hub_dispatch
   assign alloc_line = {lookup_line, issue_line};
   assign alloc_entry = {new_entry, encode_entry(issue_entry)};
 
-  // Reserve an eviction buffer of the fill's bank
-  assign reserve_valid = issue & issue_victim;
-  assign reserve_slice = issue_line[3:0];
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_reserve
-    assign reserve_buffer[b * EVICT_PER_BANK +: EVICT_PER_BANK] = (issue_bank == 2'(b)) ? evict_first[b] : '0;
-  end
+  // Tell the eviction buffers the slice of each fill
+  assign fill_issue = issue & issue_victim;
+  assign fill_issue_bank = issue_bank;
+  assign fill_issue_slice = issue_line[3:0];
 
   // Load the command registers
   logic [BANKS-1:0] cmd_used;
@@ -272,8 +258,7 @@ module slc_hub_dispatch
           bank_cmd_fill[b] <= issue_victim;
           bank_cmd_dirty[b] <= issue_victim & issue_dirty;
           bank_cmd_pos[b] <= issue_victim ? issue_pos : '0;
-          bank_cmd_tag[b] <= issue_victim ? (FILL_TAG_BASE | ENTRY_W'(evict_index[b]))
-                                          : ENTRY_W'(encode_slot(slot_first));
+          bank_cmd_tag[b] <= issue_victim ? FILL_TAG : ENTRY_W'(encode_slot(slot_first));
         end else if (fast_go & (fast_bank == 2'(b))) begin
           bank_cmd_fill[b] <= 1'b0;
           bank_cmd_dirty[b] <= 1'b0;
@@ -310,14 +295,14 @@ module slc_hub_dispatch
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         cmd_count[b] <= 3'(CMD_SLOTS);
-        fill_count[b] <= 2'(FILL_SLOTS);
+        fill_count[b] <= 3'(FILL_SLOTS);
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         cmd_count[b] <= cmd_used[b] ? cmd_count[b] + 3'(cmd_credit[b]) - 3'd1
                                     : cmd_count[b] + 3'(cmd_credit[b]);
-        fill_count[b] <= fill_used[b] ? fill_count[b] + 2'(fill_credit[b]) - 2'd1
-                                      : fill_count[b] + 2'(fill_credit[b]);
+        fill_count[b] <= fill_used[b] ? fill_count[b] + 3'(fill_credit[b]) - 3'd1
+                                      : fill_count[b] + 3'(fill_credit[b]);
       end
     end
   end

@@ -2,7 +2,7 @@
 module slc_hub_evict
   import slc_pkg::*;
 #(
-  parameter int EVICT_PER_BANK = 2,
+  localparam int EVICT_PER_BANK = EVICT_SLOTS,
   localparam int EVICT_BUFFERS = BANKS * EVICT_PER_BANK
 ) (
   input  logic                                        clk,
@@ -13,17 +13,16 @@ module slc_hub_evict
   // Bank returns
   input  logic [BANKS-1:0]                            bank_ret_valid,
   input  logic [BANKS-1:0][1:0]                       bank_ret_kind,
-  input  logic [BANKS-1:0][ENTRY_W-1:0]               bank_ret_tag,
   input  logic [BANKS-1:0][BEAT_W-1:0]                bank_ret_data,
   input  logic [BANKS-1:0]                            bank_ret_last,
   input  logic [BANKS-1:0]                            bank_ret_error,
   input  logic [BANKS-1:0][BANK_LINE_W-1:0]           bank_ret_line,
 
-  // Reservation at fill dispatch
-  input  logic                                        reserve_valid,
-  input  logic [EVICT_BUFFERS-1:0]                    reserve_buffer,
-  input  logic [3:0]                                  reserve_slice,
-  output logic [EVICT_BUFFERS-1:0]                    evict_free,
+  // Fills sent to the banks
+  input  logic                                        fill_issue,
+  input  logic [1:0]                                  fill_issue_bank,
+  input  logic [3:0]                                  fill_issue_slice,
+  output logic [BANKS-1:0]                            evict_credit,
 
   // Evictions not yet written back
   output logic [EVICT_BUFFERS-1:0]                    evict_held,
@@ -38,7 +37,7 @@ module slc_hub_evict
   output logic                                        wb_last
 );
 
-  localparam int INDEX_W = $clog2(EVICT_PER_BANK);
+  localparam int SLICE_W = $clog2(FILL_SLOTS);
 
   // Buffer state
   logic [EVICT_BUFFERS-1:0]                       busy;
@@ -56,7 +55,8 @@ module slc_hub_evict
   logic [BANKS-1:0]                               fill_done;
   logic [EVICT_BUFFERS-1:0]                       capture_first;
   logic [EVICT_BUFFERS-1:0]                       capture_last;
-  logic [EVICT_BUFFERS-1:0]                       release_done;
+  logic [EVICT_BUFFERS-1:0]                       first_free;
+  logic [BANKS-1:0][3:0]                          answer_slice;
 
   // Writeback path
   logic                                           wb_load;
@@ -71,19 +71,62 @@ module slc_hub_evict
   logic [HDR_W-1:0]                               oldest_hdr;
 
   // Decode returns per bank
-  // A fill carries its buffer within the bank as tag 24 + index.
   for (genvar b = 0; b < BANKS; b++) begin : g_decode
     assign evict_first[b] = bank_ret_valid[b] & (bank_ret_kind[b] == RET_EVICT) & ~bank_ret_last[b];
     assign evict_last[b] = bank_ret_valid[b] & (bank_ret_kind[b] == RET_EVICT) & bank_ret_last[b];
     assign fill_done[b] = bank_ret_valid[b] & (bank_ret_kind[b] == RET_FILL_DONE);
   end
 
+  // Keep the slice of each fill in flight
+  // A bank answers its fills in command order, one answer each, so the slice of the
+  // line that a fill evicts stands at the head of its bank's queue.
+  for (genvar b = 0; b < BANKS; b++) begin : g_slice
+    logic [FILL_SLOTS-1:0][3:0] queue_slice;
+    logic [SLICE_W-1:0]         push_ptr;
+    logic [SLICE_W-1:0]         pop_ptr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        push_ptr <= '0;
+        pop_ptr <= '0;
+      end else begin
+        if (fill_issue & (fill_issue_bank == 2'(b))) begin
+          push_ptr <= push_ptr + 1'b1;
+        end
+        if (fill_done[b] | evict_first[b]) begin
+          pop_ptr <= pop_ptr + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill_issue & (fill_issue_bank == 2'(b))) begin
+        queue_slice[push_ptr] <= fill_issue_slice;
+      end
+    end
+
+    assign answer_slice[b] = queue_slice[pop_ptr];
+  end
+
+  // Find the first free buffer of each bank
+  // The bank sends a dirty eviction only while it holds one of its buffers, so the
+  // first beat always finds one.
+  always_comb begin
+    first_free = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = EVICT_PER_BANK - 1; j >= 0; j--) begin
+        if (!busy[b * EVICT_PER_BANK + j]) begin
+          first_free[b * EVICT_PER_BANK +: EVICT_PER_BANK] = '0;
+          first_free[b * EVICT_PER_BANK + j] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Capture each buffer straight from its own bank
   for (genvar x = 0; x < EVICT_BUFFERS; x++) begin : g_buffer
     localparam int BANK = x / EVICT_PER_BANK;
-    localparam int INDEX = x % EVICT_PER_BANK;
 
-    logic                   tag_match;
     logic                   first_clk;
     logic                   last_clk;
     logic [BEAT_W-1:0]      first_q;
@@ -91,10 +134,8 @@ module slc_hub_evict
     logic [BANK_LINE_W-1:0] line_q;
     logic                   poison_q;
 
-    assign tag_match = bank_ret_tag[BANK][INDEX_W-1:0] == INDEX_W'(INDEX);
-    assign capture_first[x] = busy[x] & evict_first[BANK] & tag_match;
-    assign capture_last[x] = busy[x] & evict_last[BANK] & tag_match;
-    assign release_done[x] = busy[x] & fill_done[BANK] & tag_match;
+    assign capture_first[x] = first_free[x] & evict_first[BANK];
+    assign capture_last[x] = busy[x] & ~last_in[x] & evict_last[BANK];
     assign evict_bank[x] = 2'(BANK);
 
     slc_clock_gate u_first_gate (
@@ -126,8 +167,8 @@ module slc_hub_evict
     assign poison[x] = poison_q;
 
     always_ff @(posedge clk) begin
-      if (reserve_valid & reserve_buffer[x]) begin
-        slice[x] <= reserve_slice;
+      if (capture_first[x]) begin
+        slice[x] <= answer_slice[BANK];
       end
     end
   end
@@ -163,13 +204,13 @@ module slc_hub_evict
     end else begin
       arrived <= capture_first;
       for (int x = 0; x < EVICT_BUFFERS; x++) begin
-        if (evict_depart[x] | release_done[x]) begin
+        if (evict_depart[x]) begin
           busy[x] <= 1'b0;
           evict_held[x] <= 1'b0;
           last_in[x] <= 1'b0;
           sent[x] <= 1'b0;
         end else begin
-          busy[x] <= busy[x] | (reserve_valid & reserve_buffer[x]);
+          busy[x] <= busy[x] | capture_first[x];
           evict_held[x] <= evict_held[x] | capture_first[x];
           last_in[x] <= last_in[x] | capture_last[x];
           sent[x] <= sent[x] | (start_line & oldest[x]);
@@ -179,7 +220,16 @@ module slc_hub_evict
     end
   end
 
-  assign evict_free = ~busy;
+  // Return a buffer to its bank as its line leaves
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      evict_credit <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        evict_credit[b] <= |evict_depart[b * EVICT_PER_BANK +: EVICT_PER_BANK];
+      end
+    end
+  end
 
   // Find the oldest buffer not yet sent
   for (genvar x = 0; x < EVICT_BUFFERS; x++) begin : g_oldest

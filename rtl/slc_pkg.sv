@@ -20,7 +20,11 @@ package slc_pkg;
   // Hub to bank
   localparam int ENTRY_W = 5;
   localparam int CMD_SLOTS = 4;
-  localparam int FILL_SLOTS = 2;
+  // A fill line is held from its command until the hub has counted its credit,
+  // eleven cycles, so four lines let one bank take a fill every three cycles.
+  localparam int FILL_SLOTS = 4;
+  localparam int FILL_W = $clog2(FILL_SLOTS);
+  localparam int EVICT_SLOTS = 2;
 
   // Operation codes
   localparam logic [OP_W-1:0] OP_LOOKUP = 4'd1;

@@ -121,6 +121,7 @@ module slc_slice
   logic [BANKS-1:0][BEAT_W-1:0]       bank_fill_data;
   logic [BANKS-1:0]                   bank_cmd_credit;
   logic [BANKS-1:0]                   bank_fill_credit;
+  logic [BANKS-1:0]                   bank_evict_credit;
   logic [BANKS-1:0]                   bank_ret_valid;
   logic [BANKS-1:0][1:0]              bank_ret_kind;
   logic [BANKS-1:0][ENTRY_W-1:0]      bank_ret_tag;
@@ -226,6 +227,7 @@ module slc_slice
     .bank_fill_data     (bank_fill_data),
     .bank_cmd_credit    (bank_cmd_credit),
     .bank_fill_credit   (bank_fill_credit),
+    .bank_evict_credit  (bank_evict_credit),
     .bank_ret_valid     (bank_ret_valid),
     .bank_ret_kind      (bank_ret_kind),
     .bank_ret_tag       (bank_ret_tag),
@@ -254,6 +256,7 @@ module slc_slice
     .fill_valid     (bank_fill_valid[0]),
     .fill_data      (bank_fill_data[0]),
     .err_inject     (cfg_err_inject),
+    .evict_credit   (bank_evict_credit[0]),
     .cmd_credit     (bank_cmd_credit[0]),
     .fill_credit    (bank_fill_credit[0]),
     .ret_valid      (bank_ret_valid[0]),
@@ -285,6 +288,7 @@ module slc_slice
     .fill_valid     (bank_fill_valid[1]),
     .fill_data      (bank_fill_data[1]),
     .err_inject     (cfg_err_inject),
+    .evict_credit   (bank_evict_credit[1]),
     .cmd_credit     (bank_cmd_credit[1]),
     .fill_credit    (bank_fill_credit[1]),
     .ret_valid      (bank_ret_valid[1]),
@@ -316,6 +320,7 @@ module slc_slice
     .fill_valid     (bank_fill_valid[2]),
     .fill_data      (bank_fill_data[2]),
     .err_inject     (cfg_err_inject),
+    .evict_credit   (bank_evict_credit[2]),
     .cmd_credit     (bank_cmd_credit[2]),
     .fill_credit    (bank_fill_credit[2]),
     .ret_valid      (bank_ret_valid[2]),
@@ -347,6 +352,7 @@ module slc_slice
     .fill_valid     (bank_fill_valid[3]),
     .fill_data      (bank_fill_data[3]),
     .err_inject     (cfg_err_inject),
+    .evict_credit   (bank_evict_credit[3]),
     .cmd_credit     (bank_cmd_credit[3]),
     .fill_credit    (bank_fill_credit[3]),
     .ret_valid      (bank_ret_valid[3]),

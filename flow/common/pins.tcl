@@ -91,7 +91,7 @@ proc place_edge_pins { pins edge layers pitch center } {
 
 # Bank ports that face the hub, and their widths
 set bank_hub_ports {cmd_valid 1 cmd_fill 1 cmd_tag 5 cmd_line 36 cmd_dirty 1 cmd_pos 3 fill_valid 1
-  fill_data 256 cmd_credit 1 fill_credit 1 ret_valid 1 ret_kind 2 ret_tag 5 ret_data 256 ret_last 1
+  fill_data 256 evict_credit 1 cmd_credit 1 fill_credit 1 ret_valid 1 ret_kind 2 ret_tag 5 ret_data 256 ret_last 1
   ret_dirty 1 ret_error 1 ret_corrected 1 ret_line 36 ret_clean_drop 1}
 
 # Order of the bank's pins along its hub edge, which the hub repeats for each bank.
