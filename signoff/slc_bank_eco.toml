@@ -1,5 +1,5 @@
 # slc_bank_eco: the bank with the late change, on the patched copy in build/eco
-include = ["signoff/slc_bank.limits.toml", "signoff/slc_bank.coverage.toml"]
+include = ["signoff/slc_bank.limits.toml", "signoff/slc_bank.coverage.toml", "signoff/slc_bank_eco.layout.toml"]
 design = "designs/slc_bank_eco.json"
 
 # Written by the physical ECO on the signed-off bank

@@ -89,6 +89,11 @@ min = 0.5
 figure = "bench_hit_latency_cycles"
 max = 13
 
+# a lookup offered every cycle, every one missing: the hub takes one lookup a cycle
+[[goal]]
+figure = "bench_lookup_ops_per_cycle"
+min = 1.0
+
 # outline, frozen with the RTL: the strip derived from the bank at 54% and the hub at 52%
 # starting utilization, four channels of at most 12 um and a 4:1 aspect
 [[goal]]

@@ -16,12 +16,17 @@ proc setting { name } {
 set top [setting FLAT_TOP]
 set corner [setting FLAT_CORNER]
 set mode [setting FLAT_MODE]
-set delay [dict get {SS max FF min} $corner]
+set checks [setting FLAT_CHECKS]
+foreach check $checks {
+  if { $check ni {setup hold} } {
+    fail "check $check is not setup or hold"
+  }
+}
 set paths [setting FLAT_PATHS]
-set report [setting FLAT_REPORT]
+set output [setting FLAT_OUTPUT]
 set allowed_unannotated [setting FLAT_MAX_UNANNOTATED]
 sta::set_thread_count [setting FLAT_THREADS]
-puts "flat: session $top $corner $mode"
+puts "flat: session $top $corner $mode $checks"
 
 # Keep the kit's known Liberty notes out of the warning count. 1212 is a timing group on
 # an output port, 1111 the extra non-unate XOR arc of the FF views, 1140 a library read
@@ -132,7 +137,7 @@ set_propagated_clock [all_clocks]
 if { [llength [all_clocks]] == 0 } {
   fail "constraints [setting FLAT_SDC] define no clock"
 }
-write_sdc [file rootname $report].sdc
+write_sdc $output.sdc
 
 # Read every SPEF again, because the timer ignores a port load that the SDC set after
 # the SPEF. The top's alone is not enough: read again, it drops the block halves of
@@ -140,7 +145,7 @@ write_sdc [file rootname $report].sdc
 read_parasitics
 
 # Count unannotated nets
-set listing [file rootname $report].annotation.txt
+set listing $output.annotation.txt
 report_parasitic_annotation -report_unannotated > $listing
 set channel [open $listing]
 set text [read $channel]
@@ -199,18 +204,21 @@ if { $found > $allowed_unannotated } {
   fail "$found unannotated drivers, first [lrange $unannotated 0 4], see $listing"
 }
 
-# Report the corner's check, its total and its worst paths
-set worst [sta::worst_slack_cmd $delay]
-set total [sta::total_negative_slack_cmd $delay]
-set failing [sta::endpoint_violation_count $delay]
-if { ![string is double -strict $worst] || $worst > 1e29 } {
-  fail "no constrained $delay path"
+# Report each check of the corner, its total and its worst paths
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  set worst [sta::worst_slack_cmd $delay]
+  set total [sta::total_negative_slack_cmd $delay]
+  set failing [sta::endpoint_violation_count $delay]
+  if { ![string is double -strict $worst] || $worst > 1e29 } {
+    fail "no constrained $check path"
+  }
+  puts [format "flat: result %s %s %s worst %.2f tns %.2f failing %d" $mode $corner $check \
+    [expr { $worst * 1e12 }] [expr { $total * 1e12 }] $failing]
+  set report ${output}_$check.rpt
+  report_checks -path_delay $delay -group_path_count $paths -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+  report_clock_skew -$check -digits 1 >> $report
+  puts "flat: paths $report"
 }
-set check [dict get {max setup min hold} $delay]
-puts [format "flat: result %s %s %s worst %.2f tns %.2f failing %d" $mode $corner $check \
-  [expr { $worst * 1e12 }] [expr { $total * 1e12 }] $failing]
-report_checks -path_delay $delay -group_path_count $paths -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report
-report_clock_skew -[dict get {max setup min hold} $delay] -digits 1 >> $report
-puts "flat: paths $report"
 puts "flat: done"

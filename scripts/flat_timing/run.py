@@ -13,7 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = Path(__file__).resolve().with_name("flat_timing.tcl")
 SLICE_BLOCKS = "u_hub=slc_hub u_bank0=slc_bank u_bank1=slc_bank u_bank2=slc_bank u_bank3=slc_bank"
-CHECKS = {"SS": "setup", "FF": "hold"}
+CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
+MODES = ("func", "shift")
 PROCESSES = {"SS": "SS", "FF": "FF"}
 CELL_GROUPS = ["AO_{vt}_{p}_nldm_211120.lib.gz", "INVBUF_{vt}_{p}_nldm_220122.lib.gz",
                "OA_{vt}_{p}_nldm_211120.lib.gz", "SIMPLE_{vt}_{p}_nldm_211120.lib.gz",
@@ -51,8 +52,10 @@ def arguments():
     parser.add_argument("--sdc", default=env("FLAT_TIMING_SDC"), help="default constraints/TOP.sdc")
     parser.add_argument("--settings", action="append", default=env("FLAT_TIMING_SETTINGS", "").split(),
                         help="settings.tcl that names macro_masters; default flow/LEVEL/settings.tcl of each level")
-    parser.add_argument("--modes", default=env("FLAT_TIMING_MODES", "func shift"))
-    parser.add_argument("--corners", default=env("FLAT_TIMING_CORNERS", "SS FF"))
+    parser.add_argument("--modes", default=env("FLAT_TIMING_MODES", "func shift"),
+                        help="func and shift; a list that leaves one out fails at the summary")
+    parser.add_argument("--corners", default=env("FLAT_TIMING_CORNERS", "SS FF"),
+                        help="SS for setup and hold, FF for hold; a list that leaves one out fails at the summary")
     parser.add_argument("--out", default=env("FLAT_TIMING_OUT", "build/dev_measure/flat_timing"))
     parser.add_argument("--paths", type=int, default=int(env("FLAT_TIMING_PATHS", "5")))
     parser.add_argument("--max-unannotated", type=int, default=int(env("FLAT_TIMING_MAX_UNANNOTATED", "10")))
@@ -94,12 +97,14 @@ def plan(options):
     levels = [top] + sorted({module for _, module in blocks})
     corners = options.corners.split()
     modes = options.modes.split()
+    if len(set(corners)) != len(corners) or len(set(modes)) != len(modes):
+        raise CannotRun(f"corners '{options.corners}' or modes '{options.modes}' name one twice")
     for corner in corners:
         if corner not in CHECKS:
             raise CannotRun(f"corner {corner} is not one of {' '.join(CHECKS)}")
     for mode in modes:
-        if mode not in ("func", "shift"):
-            raise CannotRun(f"mode {mode} is not func or shift")
+        if mode not in MODES:
+            raise CannotRun(f"mode {mode} is not one of {' '.join(MODES)}")
 
     signoff = resolve(options.signoff_dir)
     netlists = {level: signoff / level / "layout/final.v" for level in levels}
@@ -156,6 +161,7 @@ def plan(options):
                 "FLAT_TOP": top,
                 "FLAT_CORNER": corner,
                 "FLAT_MODE": mode,
+                "FLAT_CHECKS": " ".join(CHECKS[corner]),
                 "FLAT_LIBERTY": " ".join(str(path) for path in liberty),
                 "FLAT_NETLISTS": " ".join(str(netlists[level]) for level in levels if netlists[level]),
                 "FLAT_BLOCKS": " ".join(f"{instance} {module}" for instance, module in blocks),
@@ -173,8 +179,10 @@ def plan(options):
 def run_session(session, options, out):
     name = f"{session['FLAT_MODE']}_{session['FLAT_CORNER']}"
     log = out / f"{name}.log"
-    env = dict(os.environ, FLAT_PATHS=str(options.paths), FLAT_REPORT=str(out / f"{name}.rpt"),
+    env = dict(os.environ, FLAT_PATHS=str(options.paths), FLAT_OUTPUT=str(out / name),
                FLAT_MAX_UNANNOTATED=str(options.max_unannotated), FLAT_THREADS=str(options.threads), **session)
+    for stale in out.glob(f"{name}_*.rpt"):
+        stale.unlink()
     print(f"flat_timing: {name} started")
     start = time.time()
     try:
@@ -201,16 +209,36 @@ def run_session(session, options, out):
         raise CannotRun("\n".join(problems) + f"\n  see {log}")
     if "flat: done" not in lines:
         raise CannotRun(f"{name}: the session did not finish, see {log}")
-    results = [RESULT.match(line) for line in lines if line.startswith("flat: result")]
-    if len(results) != 1 or results[0] is None:
-        raise CannotRun(f"{name}: no result line could be read, see {log}")
-    mode, corner, check, worst, tns, failing = results[0].groups()
-    if mode != session["FLAT_MODE"] or corner != session["FLAT_CORNER"] or check != CHECKS[corner]:
-        raise CannotRun(f"{name}: result of {mode} {corner} {check} in {log}")
+
+    # Read one result line and one report for each check of the corner
+    expected = session["FLAT_CHECKS"].split()
+    found = {}
+    for line in lines:
+        if not line.startswith("flat: result"):
+            continue
+        match = RESULT.match(line)
+        if match is None:
+            raise CannotRun(f"{name}: result line '{line}' could not be read, see {log}")
+        mode, corner, check, worst, tns, failing = match.groups()
+        if mode != session["FLAT_MODE"] or corner != session["FLAT_CORNER"] or check not in expected \
+                or check in found:
+            raise CannotRun(f"{name}: unexpected result of {mode} {corner} {check} in {log}")
+        found[check] = (worst, tns, failing)
+    absent = [check for check in expected if check not in found]
+    if absent:
+        raise CannotRun(f"{name}: no {' or '.join(absent)} result in {log}")
     unannotated = next((line for line in lines if line.startswith("flat: unannotated")), "")
-    print(f"flat_timing: {name} {check} worst {worst} ps, tns {tns} ps, {failing} failing, {seconds:.0f} s")
-    return {"mode": mode, "corner": corner, "check": check, "worst": float(worst), "tns": float(tns),
-            "failing": int(failing), "seconds": seconds, "report": out / f"{name}.rpt", "annotation": unannotated}
+    results = []
+    for check in expected:
+        worst, tns, failing = found[check]
+        report = out / f"{name}_{check}.rpt"
+        if not report.is_file() or report.stat().st_size == 0:
+            raise CannotRun(f"{name}: {check} paths report {report} is missing or empty")
+        print(f"flat_timing: {name} {check} worst {worst} ps, tns {tns} ps, {failing} failing, {seconds:.0f} s")
+        results.append({"mode": session["FLAT_MODE"], "corner": session["FLAT_CORNER"], "check": check,
+                        "worst": float(worst), "tns": float(tns), "failing": int(failing), "seconds": seconds,
+                        "report": report, "annotation": unannotated})
+    return results
 
 
 def main():
@@ -228,7 +256,7 @@ def main():
             errors = []
             for future in futures:
                 try:
-                    results.append(future.result())
+                    results.extend(future.result())
                 except CannotRun as error:
                     errors.append(str(error))
         if errors:
@@ -237,21 +265,37 @@ def main():
         print(f"flat_timing: FAIL {error}")
         return 2
 
-    # Summary, one figure a line
+    # Summary, one figure a line, for every check of every mode and corner
+    by_key = {(result["mode"], result["corner"], result["check"]): result for result in results}
     lines = []
-    for result in results:
-        key = f"flat_{result['check']}_{result['mode']}_{result['corner']}"
-        verdict = "PASS" if result["worst"] >= 0 else "FAIL"
-        lines.append(f"FIGURE {key}_worst_ps {result['worst']:.2f} >=0 {verdict}")
-        lines.append(f"FIGURE {key}_tns_ps {result['tns']:.2f} >=0 {verdict}")
-        lines.append(f"FIGURE {key}_failing_endpoints {result['failing']} 0 {verdict}")
+    missing = []
+    for mode in MODES:
+        for corner, checks in CHECKS.items():
+            for check in checks:
+                key = f"flat_{check}_{mode}_{corner}"
+                result = by_key.get((mode, corner, check))
+                if result is None:
+                    missing.append(f"{check} in {mode} at {corner}")
+                    lines += [f"FIGURE {key}_worst_ps - >=0 MISSING", f"FIGURE {key}_tns_ps - >=0 MISSING",
+                              f"FIGURE {key}_failing_endpoints - 0 MISSING"]
+                    continue
+                verdict = "PASS" if result["worst"] >= 0 else "FAIL"
+                lines.append(f"FIGURE {key}_worst_ps {result['worst']:.2f} >=0 {verdict}")
+                lines.append(f"FIGURE {key}_tns_ps {result['tns']:.2f} >=0 {verdict}")
+                lines.append(f"FIGURE {key}_failing_endpoints {result['failing']} 0 {verdict}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
-    # Status 1 is a negative slack, and 2, above, a run that could not be made or read
-    print(f"flat_timing: worst paths in {out}/MODE_CORNER.rpt, summary in {out / 'summary.txt'}")
-    if any(result["worst"] < 0 for result in results):
+    # Status 1 is a negative slack, and 2 a run that could not be made or read, or one
+    # whose modes or corners leave a check out
+    print(f"flat_timing: worst paths in {out}/MODE_CORNER_CHECK.rpt, summary in {out / 'summary.txt'}")
+    negative = any(result["worst"] < 0 for result in results)
+    if negative:
         print("flat_timing: negative slack")
+    if missing:
+        print(f"flat_timing: FAIL not timed: {', '.join(missing)}")
+        return 2
+    if negative:
         return 1
     print("flat_timing: met in every mode and corner")
     return 0
