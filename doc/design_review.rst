@@ -83,7 +83,8 @@ not run have not been run yet.
        and three slots cap lookups at 0.5 a cycle.
      - High
      - Seven slots, a hub core of about 124 x 65 um, and the pin plan checked against the
-       edges.
+       edges. The design now has eight slots, for the bank's correction stage
+       (Specification, section Derivation of the main sizes).
      - Hub synthesis and placement (runs, Hub synthesis and placement): seven slots,
        52% at the outline, 3,502 pins
    * - R9
@@ -126,7 +127,9 @@ not run have not been run yet.
      - Two banks return evictions in the same cycle and the hub has nowhere to keep the
        second, because a bank never stalls.
      - High
-     - Eviction buffers in the hub, one reserved for each fill at dispatch.
+     - Eviction buffers in the hub, one reserved for each fill at dispatch. The design now
+       keeps two for each bank, counted by the bank, and a fill takes one as it reads the
+       tags (Specification, section Credits and slots).
      - ``+test=order`` (evictions from two banks together), ``+test=workload``,
        ``model s3_no_eviction_buffer``
    * - S4
@@ -156,6 +159,8 @@ not run have not been run yet.
        can evict, a third eviction from two banks arrives with no buffer.
      - High
      - Two buffers for each bank, each reserved at dispatch, derived in the specification.
+       The design now keeps the two buffers but lets the bank count them, beside four fill
+       buffer lines.
      - ``model s3_no_eviction_buffer``, ``+test=workload``
    * - M3
      - The plan reserves a writeback-queue entry for each fill, but no signal tells the hub

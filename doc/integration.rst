@@ -349,7 +349,7 @@ is 10 ns.
      - Sign-off floor
    * - From the hub
      - ``cmd_valid``, ``cmd_fill``, ``cmd_tag``, ``cmd_line``, ``cmd_dirty``, ``cmd_pos``,
-       ``fill_valid``, ``fill_data``
+       ``fill_valid``, ``fill_data``, ``evict_credit``
      - in
      - 650 ps (65%)
      - 6,500 ps (65%)
@@ -426,7 +426,7 @@ is 10 ns.
      - 6,500 ps (65%)
      - 650 ps, 40% in ``shift``
    * - To the banks
-     - ``bank_cmd_*``, ``bank_fill_*``
+     - ``bank_cmd_*``, ``bank_fill_*``, ``bank_evict_credit``
      - out
      - 650 ps (65%)
      - 6,500 ps (65%)
@@ -599,8 +599,8 @@ pattern tells the two netlists apart, and equal only when ABC proves it. The gat
 changed cone are built from the new netlist down to nets that the database already has,
 in the nearest free cell of the same function within 60 um (``BANK_ECO_SPARE_REACH``): a gate that the patch leaves
 dead, or a spare of the bank's clusters. The rest are new cells. Gates left dead are
-removed. Each of the five new registers (``s1_answer``, ``s2_answer``, ``line_slot`` and the two
-cancel flags) takes a spare flop. A database net whose function the plan's own load moves
+removed. Each new register (``s1_answer``, ``s2_answer``, the two bits of ``line_slot`` and
+the four cancel flags) takes a spare flop. A database net whose function the plan's own load moves
 change (the fill buffer's read multiplexers under the new ``line_slot`` select) is reused
 by that new function once ABC proves the match, except in the cone of such a move itself.
 
@@ -624,7 +624,7 @@ The ECO keeps:
   and SE pins (``BANK_ECO_FREE``) and the nets whose wire ends on a pin away from its access
   points across a gcell line (73 on this patch), which are routed again: on a routed
   database the router stopped on such untouched pins without access point (DRT-1231).
-- the clock tree and the scan chains. The five new registers are on no scan chain: they
+- the clock tree and the scan chains. The new registers are on no scan chain: they
   are plain ``DFFHQNx1`` spares, so scan can neither load nor observe them. The chain lengths of
   the bank stay as given in Scan.
 

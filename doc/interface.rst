@@ -229,8 +229,9 @@ A victim is installed or dropped. A dirty victim is always installed, at inserti
 position 0. A clean victim reads its reuse counter ``c``. It is installed at position
 ``INSERT_POS[c]`` when ``c >= THRESHOLD``. Below the threshold, one in every
 ``SAMPLE_N`` such victims is installed at position 7 and the others are dropped. The
-count of below-threshold victims starts at 0 after a core reset. The victim that finds the
-count at ``SAMPLE_N - 1`` is installed and sets the count to 0. Every other one adds 1.
+count of below-threshold victims is 8 bits wide and starts at 0 after a core reset. The
+victim that finds the count at ``SAMPLE_N - 1`` is installed and sets the count to 0. Every
+other one adds 1, and the count wraps from 255 to 0.
 ``SAMPLE_N`` of 0 installs none of them, and 1 installs all of them. A victim that
 finds the count at or above ``SAMPLE_N - 1``, as after ``SAMPLE_N`` was lowered, is
 installed.
@@ -271,13 +272,13 @@ Each 64-bit word of a line has its own (72,64) SEC-DED code.
      - Corrected, returned, ``corrected`` set, counted
    * - Double-bit error, hit
      - Invalidated, answered as a miss, counted
-     - Returned with ``error`` set, invalidated, counted
+     - Returned as stored, without correction, with ``error`` set, invalidated, counted
    * - Single-bit error, eviction
      - Dropped, counted
      - Corrected, written back with ``MEM_WRITE``, counted
    * - Double-bit error, eviction
      - Dropped, counted
-     - Written back with ``MEM_WRITE_POISON``, counted
+     - Written back as stored with ``MEM_WRITE_POISON``, counted
 
 Counted means one added to the bank's ``ECC_CORRECTED`` or ``ECC_UNCORRECTED``
 register, once per line. A line with a single-bit error in one word and a double-bit error
@@ -320,20 +321,30 @@ Wherever two operations can meet on one line or one resource, the outcome is as 
      - The order between ``mem_miss_`` and ``mem_wb_`` is free
    * - Responses to lookups of different lines
      - The order on ``cl_rsp_`` is free. Both beats of one line are adjacent.
+   * - Victims of different lines into one set
+     - Installed in an order that the slice chooses, so which of them a later fill evicts
+       does not follow their acceptance order
    * - A clean victim dropped below the threshold
      - It completes once both beats are taken. A later lookup of its line misses.
    * - Victims and lookups competing for the intake
-     - One operation is accepted each cycle. Two tracker entries are kept for victims, so
-       ``cl_vic_ready`` does not depend on ``cl_rsp_ready`` or ``mem_miss_ready`` as long as
-       the cluster does not evict a line whose lookup is still outstanding.
+     - One operation is accepted each cycle. Two tracker entries are kept for victims. As
+       long as the cluster does not evict a line whose lookup is still outstanding,
+       back-pressure on ``cl_rsp_`` and ``mem_miss_`` never closes ``cl_vic_``, but the rate
+       of one line every two cycles is then not held.
 
 Throughput
 ----------
 
-Without back-pressure, the slice accepts one operation each cycle, counting a lookup or a
+Without back-pressure, and for lines spread evenly over the four banks (as when they take
+the banks in turn), the slice accepts one operation each cycle, counting a lookup or a
 whole victim as one operation, and moves one line every two cycles on each of
 ``cl_vic_``, ``cl_rsp_`` and ``mem_wb_``. Both cluster ports can transfer at the same edge,
-so a lookup every other cycle and a victim beat every cycle run together. An uncontended hit in any bank delivers its last beat within 13 cycles of the
+so a lookup every other cycle and a victim beat every cycle run together. Lines that all
+map to one bank are bound by that bank. It installs at least one victim every three cycles
+when the victims fall in different sets and evict no dirty line, and at least one every five
+cycles when each evicts a dirty line.
+
+An uncontended hit in any bank delivers its last beat within 13 cycles of the
 edge that accepts the lookup. The edge that accepts the lookup counts as 0, and the edge
 that transfers the last beat is counted. With the late change this also holds for a lookup
 whose victim is still in its bank's fill buffer, once the lookup no longer waits in the
@@ -366,7 +377,8 @@ and are released inside the slice through two-stage synchronizers.
      - Returns the ring registers to their reset values and drops any frame in the node.
        ``ring_in_ready`` and ``ring_out_valid`` are low while the node is in reset, and
        ``ring_in_ready`` stays low for two more ``ring_clk`` edges after the release. The core
-       keeps running and takes the reset values as its configuration. A configuration
+       keeps running and takes the reset values as its configuration within three
+       ``ring_clk`` cycles and four ``clk`` cycles of the pin's release. A configuration
        write made while the core is in reset is copied into the core at its release.
 
 On a core reset the cluster and memory must abandon any partial line and outstanding
@@ -458,7 +470,9 @@ replies with the register's value. It passes a request with ``hop`` not 0 with `
 reduced by 1. It takes a request with ``hop`` 0 and sends its reply in its place, with
 ``hop`` 0: a write reply carries the register's new value and a read reply its value. A
 reply to an unknown address carries ``value`` ``20'hFFFFF``. A read of a core-domain
-register while the core is in reset replies with bit 19 set and the other bits 0.
+register while the core is in reset replies with bit 19 set and the other bits 0. From the
+release of ``rst_n`` until the cluster ports open, a read of a core-domain register may reply
+either way, with bit 19 set and the other bits 0 or with the register's value.
 
 .. list-table:: Registers
    :header-rows: 1

@@ -75,8 +75,9 @@ east side holds the memory queues.
      - The reuse sweep has ended
 
 Between the hub and the top every channel is valid/ready with a registered ``ready``. A
-receiver raises ``ready`` only when it can store two more beats, because the sender sees
-``ready`` one cycle late.
+beat moves at an edge where ``valid`` and ``ready`` are both high, and the sender holds it,
+unchanged, until then. Because ``ready`` comes from a flop, a receiver raises it only when it
+can store two more beats.
 
 A lookup that hits retires from the tracker on the ``rsp_taken`` pulse of its last beat, not
 when the beat leaves the hub, so that a later lookup of the same line cannot send its miss
@@ -90,9 +91,11 @@ line that reached it at the same or an earlier edge has been allocated.
 Hub and bank
 ------------
 
-The hub reaches bank ``b`` through element ``b`` of each packed array below. Commands and
-fill beats go down, and one return channel comes back. There is no ``ready`` in either
-direction. The hub counts credits instead.
+The hub reaches bank ``b`` through element ``b`` of its packed arrays, which carry the
+names of the bank's hub-facing ports below with the prefix ``bank_`` (for example
+``bank_evict_credit[3:0]``). Commands, fill beats and eviction buffer credits go down, and
+one return channel comes back. There is no ``ready`` in either direction. Both sides count
+credits instead.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +123,7 @@ direction. The hub counts credits instead.
    * - ``cmd_tag``
      - in
      - 5
-     - Response slot of a lookup, or 24 plus the eviction buffer of a fill, returned with
-       every answer
+     - Response slot of a lookup (0 to 7), or 24 for a fill, returned with every answer
    * - ``cmd_line``
      - in
      - 36
@@ -134,6 +136,10 @@ direction. The hub counts credits instead.
      - in
      - 1, 256
      - Fill beats, two for each fill command, in command order, beat 0 first
+   * - ``evict_credit``
+     - in
+     - 1
+     - Pulse: one of the bank's eviction buffers in the hub is free again
    * - ``err_inject``
      - in
      - 2
@@ -157,7 +163,7 @@ direction. The hub counts credits instead.
    * - ``ret_tag``
      - out
      - 5
-     - The command's tracker entry
+     - The command's ``cmd_tag``
    * - ``ret_data``, ``ret_last``
      - out
      - 256, 1
@@ -179,13 +185,25 @@ direction. The hub counts credits instead.
      - 1, 1
      - One-cycle pulses to the top's counters
 
-Each bank has four command slots and two fill buffer lines, and the hub starts with that
+Each bank has four command slots and four fill buffer lines, and the hub starts with that
 many credits for each bank. ``cmd_credit`` pulses when a command enters the tag pipeline,
 so a fill keeps its command credit until both of its beats are in. The hub must therefore
 never hold fill beats back for a command credit. ``fill_credit`` pulses after the fill's
 tag write. A command costs one command credit, and a fill also costs one
-fill credit. A lookup is dispatched only with a free response slot in the hub. A fill is
-dispatched only with a free eviction buffer in the hub.
+fill credit. A lookup is dispatched only with a free response slot in the hub.
+
+The hub holds two eviction buffers for each bank, and the bank counts them, starting from
+two at reset. The bank reads a fill's tags only while it holds one, and takes one as the
+read issues. A fill that evicts no dirty line gives its buffer back inside the bank two
+edges later. A fill that evicts a dirty line sends the line in two ``ret_kind`` 2 beats,
+which the hub takes into a free buffer of that bank. From the edge at which the line's
+second beat leaves the hub on ``wb_``, the hub raises ``evict_credit`` for one cycle. The
+bank registers the pulse and can use the buffer from that edge on.
+
+A bank answers its fills in command order, with one answer each (``ret_kind`` 3, or the
+first of two ``ret_kind`` 2 beats). Because ``ret_tag`` is 24 for every fill, the hub finds
+the fill behind each answer by that order, and takes from it the slice bits of the
+writeback header.
 
 Returns come in this form, and every command gets exactly one of the endings below.
 

@@ -83,8 +83,8 @@ reset runs as follows:
 
 The configuration lives in the ring domain and survives a core reset. The crossing copies it
 into the core again after the release, before the sweep ends. A ring reset alone returns the
-configuration to its reset values. The core keeps running and takes those values within 10
-``clk`` cycles of the reset's release.
+configuration to its reset values. The core keeps running and takes those values within
+three ``ring_clk`` cycles and four ``clk`` cycles of the pin's release (``ring_rst_n``).
 
 A core reset can fall between the two beats of a victim or a writeback. The cluster and
 memory must then abandon the partial line (Interface, section Resets). The victim receiver
@@ -113,6 +113,16 @@ entry records every live entry with the same line, and it is not dispatched unti
 them have retired. Same-line operations therefore leave the hub in acceptance order, and
 different lines never wait for each other.
 
+The hub sends at most one command a cycle to each bank. A lookup that waits for no older
+operation goes to its bank in the cycle that it is allocated (the fast path). A dirty
+victim, and a clean victim once it is admitted, can likewise go without waiting for the pick
+(the direct path). Every other entry waits for the tracker's pick, one entry a cycle. The
+picked entry goes first. A victim on the direct path gives way to it, and also to a lookup
+allocated in the same cycle for the same bank while that bank has a command slot free, and
+then waits for the pick. A lookup therefore loses the fast path to another entry only when
+that entry is picked for the same bank, and a picked entry is never passed. Victims of
+different lines can thus reach a bank in another order than they were accepted.
+
 An entry retires as follows.
 
 .. list-table::
@@ -137,9 +147,11 @@ not send such a victim, because it holds no line that it is looking up.
 Credits and slots
 ~~~~~~~~~~~~~~~~~
 
-A bank never stalls and the hub takes every bank return in the cycle that it arrives. The
-hub therefore dispatches an operation only when it holds a place for everything that the
-operation can return.
+A bank never stalls and the hub takes every bank return in the cycle that it arrives, so
+every return has its place before the bank makes it. The hub dispatches a command only with
+a free command slot in the bank, and also a free fill buffer line for a fill or a free
+response slot for a lookup. The bank counts its own eviction buffers in the hub and reads a
+fill's tags only while it holds one.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +164,23 @@ operation can return.
      - 4 per bank
      - Any command, at dispatch
      - When the command's tag read issues (``cmd_credit``). A fill keeps it until both of
-       its beats are in, and a waiting lookup until it reads.
+       its beats are in and the bank holds an eviction buffer for it, and a waiting lookup
+       until it reads.
    * - Bank fill buffer line
-     - 2 per bank
+     - 4 per bank
      - A fill, at dispatch
      - After the fill's tag write (``fill_credit``)
    * - Response slot (a line, its status and a miss header)
-     - 7
+     - 8
      - A lookup, at dispatch
-     - When the second response beat leaves the hub, or the miss queue takes the miss
+     - When the last response beat, or the miss header, is loaded into the hub's output
+       register
    * - Eviction buffer (a line and its header)
-     - 2 per bank, 8 in all
-     - A fill, one of its bank's two, at dispatch
-     - At fill done (victim way empty, clean or the fill's own line), or when the evicted
-       line's second beat enters the writeback queue
+     - 2 per bank, 8 in all, counted by the bank
+     - A fill, in its bank, as its tag read issues
+     - In the bank two edges later when the fill evicts no dirty line (victim way empty,
+       clean or the fill's own line). Otherwise by the hub, once the evicted line's second
+       beat has left on ``wb_`` (``bank_evict_credit``).
    * - Tracker entries kept for victims
      - 2 of ``TRACKER_DEPTH``
      - A victim, at allocation
@@ -179,10 +194,11 @@ operation can return.
      - Valid/ready from the hub, not reserved
      - When memory takes the header
 
-A miss keeps its response slot until the miss queue takes it, so a miss never needs a place
-that it does not hold. Because of the two kept entries, back-pressure on ``cl_rsp_`` and
-``mem_miss_`` cannot close ``cl_vic_``, as long as the cluster sends no victim of a line
-whose lookup is still outstanding.
+A miss keeps its response slot until its header is loaded into the hub's output register,
+so a miss never needs a place that it does not hold. Because of the two kept entries, and as
+long as the cluster sends no victim of a line whose lookup is still outstanding,
+back-pressure on ``cl_rsp_`` and ``mem_miss_`` never closes ``cl_vic_``, but the rate of one
+line every two cycles is then not held.
 
 The hub sends the two beats of a fill in consecutive cycles, in command order, the first no
 earlier than the cycle after the command. It never holds fill beats back for a command
@@ -243,11 +259,15 @@ empty queue can read the tags in the next cycle. The tag port then runs this sch
      - Compare eight ways, choose the way, read the data and check bits of that way
    * - i+2
      - No read of the same set if the command writes the row
-     - Correct the line. Beat 0, the miss, or the fill done is registered. The ages move,
-       and a fill writes its data and check bits.
+     - The raw line and its syndrome are registered. The ages move, and a fill writes its
+       data and check bits.
    * - i+3
      - Write of the row, if the command changes it
-     - Beat 1 of a hit or an eviction. A fill frees its fill buffer line.
+     - Correct the line. Beat 0, the miss, or the fill done is registered. A fill frees its
+       fill buffer line.
+   * - i+4
+     - Any
+     - Beat 1 of a hit or an eviction
 
 A hit and every fill write the row, and a miss does not. No command reads a tag row between
 another command's read and write of that row, so the row that a command writes back is never
@@ -255,10 +275,16 @@ stale, and a lookup never sees a way whose data a fill has already replaced. Rea
 different sets can follow every two cycles, and returns never overlap.
 
 When the port is free for a read, it takes the oldest lookup that is not waiting, or the
-oldest fill whose two beats are in the fill buffer. When both are ready, the kind that did
-not take the last read goes first, and a lookup goes first after reset. The alternation
-keeps a hit's latency unchanged when no fill waits, and bounds the wait of a fill to one
-lookup.
+oldest fill whose two beats are in the fill buffer, provided that the bank holds one of its
+eviction buffers. When both are ready, the kind that did not take the last read goes first,
+and a lookup goes first after reset. The alternation keeps a hit's latency unchanged when no
+fill waits, and bounds the wait of a ready fill to one lookup.
+
+A fill takes its eviction buffer at the edge that ends its tag read. When it evicts no dirty
+line, it gives the buffer back two edges later, as it leaves the stage after the compare, and
+another fill can read the tags from that edge. A fill that evicts a dirty line keeps the
+buffer until the hub returns it with ``evict_credit``, and another fill can read the tags
+from the edge at which the bank registers that pulse.
 
 A lookup is compared with the lines in the fill buffer when it arrives. When its line is
 there, it waits in the lookup queue, keeping its command slot, and reads the tags only after
@@ -332,23 +358,24 @@ took no read, not only after reset. A lookup that arrives as its own fill become
 then goes ahead of that fill instead of waiting two cycles behind it. A fill still waits
 for one lookup at most.
 
-The change adds five flops: ``s1_answer`` in ``slc_bank_scheduler``, which marks an
+The change adds eight flops: ``s1_answer`` in ``slc_bank_scheduler``, which marks an
 answered lookup in the compare stage, ``s2_answer`` in ``slc_bank_tag_match``, which marks
 it in the stage after the compare and steers the multiplexers below from a register, and in
-``slc_bank_fill_buffer`` a cancel flag for each of the two fill buffer lines and the read
-select ``line_slot``. The read select replaces the write pointer on the fill buffer's read
-multiplexers: it is loaded from the next values of the answer, its slot and the write
-pointer, so that it holds the answered lookup's slot while the answer stands in the stage
-after the compare and the write pointer at every other time, and the multiplexers' select
-still starts from a register. It adds a 2:1 multiplexer on 512 data bits and 64 syndrome
+``slc_bank_fill_buffer`` a cancel flag for each of the four fill buffer lines and the two
+bits of the read select ``line_slot``. The read select replaces the write pointer on the
+fill buffer's read multiplexers: it is loaded from the next values of the answer, its slot
+and the write pointer, so that it holds the answered lookup's slot while the answer stands
+in the stage after the compare and the write pointer at every other time, and the
+multiplexers' select still starts from a register. It adds a 2:1 multiplexer on 512 data bits and 64 syndrome
 bits in front of the raw line register in ``slc_bank_data_path``, after the check-bit
 decoders, so that the decoders and the data arrays' read lines stay as they are (a
 multiplexer in front of the decoders made the ECO rebuild their XOR trees; run record
 Bank late change: the ECO on the signed-off bank), and about 30 gates of
 control in ``slc_bank_scheduler``, ``slc_bank_fill_buffer``, ``slc_bank_tag_match``,
-``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes. With the
-multiplexer still in front of the decoders, a synthesis of each changed module alone with Yosys and ABC on the ASAP7 RVT cells, outside
-the project's flow, gave 578 more cells in ``slc_bank_data_path``, 14 in
+``slc_bank_tag_write``, ``slc_bank_ages`` and ``slc_bank``. No port of the bank changes.
+With the multiplexer still in front of the decoders and two fill buffer lines, a synthesis
+of each changed module alone with Yosys and ABC on the ASAP7 RVT cells, outside the
+project's flow, gave 578 more cells in ``slc_bank_data_path``, 14 in
 ``slc_bank_fill_buffer``, 9 in ``slc_bank_scheduler``, 11 in ``slc_bank_tag_write`` and
 109 in ``slc_bank_tag_match``, where ABC rebuilt the compare differently. The multiplexer
 cannot come from the spare cells alone (12 clusters of 13 cells), so the physical ECO has
@@ -425,27 +452,30 @@ that transfers its second beat on ``cl_rsp_``, for an uncontended hit in the far
      - Data and check-bit SRAMs capture ``{set, way}``
      - Bank
    * - 6
-     - Line corrected, return register holds beat 0
+     - Raw line and syndrome registers
      - Bank
    * - 7
+     - Line corrected, return register holds beat 0
+     - Bank
+   * - 8
      - Hub return register
      - Hub
-   * - 8
+   * - 9
      - Hub response register
      - Hub
-   * - 9
+   * - 10
      - West station drives beat 0
      - Top
-   * - 10, 11
+   * - 11, 12
      - Beats 0 and 1 transfer
      - Top
 
-That is 11 cycles against the bound of 13. Every partition port is driven from or captured
-in a flop, so edges 0 to 1, 2 to 3, 6 to 7 and 8 to 9 are wires between partitions, with
-one cycle each. The bank wires run on M7. Read and correction fit one cycle (edge 5 to 6) only with LVT cells (about
-880 ps against about 1,020 ps with RVT). If they do not close at SS, a correction stage is
-added and the hit takes 12 cycles. The second spare cycle is kept for a station between the
-hub and the far banks if the flat timing needs one.
+That is 12 cycles against the bound of 13. Every partition port is driven from or captured
+in a flop, so edges 0 to 1, 2 to 3, 7 to 8 and 9 to 10 are wires between partitions, with
+one cycle each. The bank wires run on M7. Read and correction would fit one cycle only with
+LVT cells (about 880 ps against about 1,020 ps with RVT), so the bank corrects in a stage of
+its own (edge 6 to 7). The spare cycle is kept for a station between the hub and the far
+banks if the flat timing needs one.
 
 With the late change, a lookup of a line whose victim is still in its bank's fill buffer
 meets the same bound once it no longer waits in the tracker for that victim. The tracker
@@ -544,6 +574,10 @@ Memories
 That is 45 macros. Every SRAM has one port, reads after the capturing edge with about 218 ps
 clock to output, and returns the old word on a read during a write. The kit ships no model
 for ``fakeram7_64x256``, so the project writes one for simulation.
+
+The kit gives one typical timing view of each SRAM, which the constraints derate by 10% at
+SS and FF (section Budgets). Every timing figure of every level rests on these views and
+is therefore an estimate.
 
 Floorplan
 ---------
@@ -669,22 +703,34 @@ Derivation of the main sizes
      - Value
      - Derivation
    * - Hit latency
-     - 11 of 13 cycles
+     - 12 of 13 cycles
      - Table in Hit pipeline and bound
    * - Tracker
      - 13 to 24 entries
-     - A hit holds its entry from edge 2 until ``rsp_taken`` reaches the hub (edge 12), so
-       ten entries carry one lookup a cycle. Thirteen leave eleven to lookups and keep two
-       for victims.
+     - A hit holds its entry from allocation (edge 2) until ``rsp_taken`` reaches the hub,
+       at least 12 cycles with the bank's correction stage. A dirty victim holds one about
+       four cycles, and a clean victim longer, for its admission read. A lookup is
+       allocated only with three entries free. At 0.5 hits and 0.5 victims a cycle that is
+       about six entries for hits, two to three for victims and the three free, within 13,
+       as long as no lookup waits for dispatch. The dispatch order keeps lookups from
+       waiting (section Intake and tracker). A miss holds its entry until the miss queue
+       takes its header (edge 10), so misses at one a cycle hold about eight entries
+       beside the three free.
    * - Response slots
-     - 7
-     - A slot is held from dispatch (edge 2) to the second beat leaving the hub (edge 9),
-       seven cycles, at one lookup a cycle
+     - 8
+     - A slot is taken at dispatch (edge 2) and is free again once the miss header is in
+       the miss output register (edge 9), so the next lookup takes it at edge 10: eight
+       cycles, at one lookup a cycle. A hit keeps its slot one cycle more, until its last
+       beat is in the response output register, but ``cl_rsp_`` takes at most one hit
+       every two cycles.
    * - Eviction buffers
      - 2 per bank
-     - A buffer is held from dispatch (about edge 3) until the evicted line enters the
-       writeback queue (about edge 13), ten cycles. At 0.5 fills a cycle spread over the
-       banks that is five buffers. Two for each bank match its two fill buffer lines.
+     - A fill that evicts no dirty line holds a buffer about three cycles. A dirty eviction
+       holds one about nine, from the tag read (edge 4 after the fill's command) through
+       the beats in the hub (edges 9 and 10) and the last beat leaving on ``wb_`` (edge
+       12) to the bank's use of ``evict_credit`` (edge 13). Two buffers take a fill that
+       evicts a dirty line every 4.5 cycles in one bank. Fills spread over the banks at 0.5
+       a cycle reach each bank every eight cycles, well within that.
    * - Writeback queue
      - 8 lines
      - Absorbs eight lines of memory back-pressure at 0.5 lines a cycle
@@ -697,16 +743,23 @@ Derivation of the main sizes
      - The write lands three cycles after the read, from registered compare results, so
        the row write does not add to the read and compare path. Four banks serve two
        commands a cycle against 0.5 lines a cycle at ``cl_rsp_``. Hits or fills to one set
-       run at one every four cycles.
+       run at one every four cycles at the tag port. Fills that evict a dirty line are also
+       bound by the bank's eviction buffers, to one every 4.5 cycles (row Eviction
+       buffers).
    * - Bank command slots
      - 4
      - A slot is freed when its read issues, the credit pulse reaches the hub one cycle
        later and the next command arrives two cycles after that, so four slots keep the
-       tag port busy
+       tag port busy. A fill that waits for an eviction buffer keeps its slot, so fills
+       that evict dirty lines and reach a bank more often than one every 4.5 cycles can
+       take all four of its slots and hold back its lookups.
    * - Fill buffer
-     - 2 lines
-     - A fill holds its line from its command (edge 3) to its tag write (edge 9) without
-       contention, so two lines take a fill every three cycles in one bank
+     - 4 lines
+     - A line is held from the fill's command in the hub's register (edge 0) until the
+       hub's next command on its credit: beats in the bank at edges 2 and 3, tag read at
+       4, row write at 7, ``fill_credit`` at 8, registered in the hub at 9 and used there
+       without waiting for the count, the tracker's pick at 10 and the next command at 11.
+       Eleven cycles a line let four lines take a fill every 2.75 cycles in one bank.
    * - Strip height
      - 832 um
      - Two 5 um margins, four bank dies of about 173 um, four 12 um channels and an 80 um
@@ -715,21 +768,27 @@ Derivation of the main sizes
      - 208 um
      - A bank die of about 198 um and two 5 um margins
    * - Hub pins
-     - about 3,500
-     - Four bank buses of about 611 pins, cluster side 648, memory side 373, control 35
+     - 3,506
+     - Four bank buses of 612 pins, cluster side 649, memory side 373, clock, reset, scan,
+       configuration and status 36
    * - Bank pins
-     - about 626
-     - Commands and fill data in 306, returns and pulses out 309, clock, reset and scan 11
+     - 627
+     - Commands, fill data, ``evict_credit`` and ``err_inject`` in 307, returns and pulses
+       out 309, clock, reset and scan 11
 
-The bank and hub edges carry their pins at about 200 nm a pin on two layers: 1,222 pins on
-each 124 um edge of the hub (M3 and M5) and 648 on its 65 um west edge (M4 and M6).
+The bank and hub edges carry their pins at about 200 nm a pin on two layers: 1,224 pins on
+each 124 um edge of the hub (M3 and M5) and 649 on its 65 um west edge (M4 and M6).
 
 Figures from synthesis and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first syntheses and placements replaced the estimates above. The runs are recorded in
 runs/ (Bank synthesis and placement, Hub synthesis and placement, Top floorplan and
-placement).
+placement). Those runs, and every figure below after the first two rows, are of the design
+with seven response slots and two fill buffer lines. The design with eight slots and four
+fill buffer lines has been synthesized (ORFS synthesis, worst corner) but not yet placed or
+routed. The first two rows give those syntheses. The hub's was made before the bank counted
+its own eviction buffers.
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +796,13 @@ placement).
    * - Figure
      - Estimate
      - Measured
+   * - Bank cells after synthesis, eight slots and four fill buffer lines
+     - 20,000
+     - 24,884, 6,160 flops, 17,449 um2 with the macros, 56.8% of the bank core at the start
+       (target 54%)
+   * - Hub cells after synthesis, eight slots and four fill buffer lines
+     - 21,000
+     - 40,398, 14,110 flops, 7,329 um2, 54.6% of the hub core at the start (target 52%)
    * - Bank cells, placed
      - 20,000
      - 20,795 (19,973 after synthesis, 4,894 flops)
@@ -766,10 +832,10 @@ placement).
    * - Strip
      - 208 x 832 um
      - 208.93 x 835.65 um, channels 11.88 um, middle band 112 um
-   * - Hub pins
+   * - Hub pins, placed
      - about 3,500
      - 3,502: 1,222 north, 1,222 south, 660 west, 398 east
-   * - Bank pins
+   * - Bank pins, placed
      - about 626
      - 626, all on the edge that faces the hub
    * - Hit latency
@@ -781,13 +847,16 @@ placement).
        workload still reaches every rate
 
 The hub is twice its estimate because the estimate left out its eight eviction buffers and
-four victim buffers, 6,144 flops beside the 3,584 of the seven response slots, and
-ASAP7's DFFHQN needs an inverter on its output. The top holds an eight-line writeback queue of
-about 4,500 flops that its estimate left out. These three account for most of the 24,749
-logic cells over the estimate. The routed count adds the clock trees, repair buffers and
-hold buffers: most of a bank's hold buffers delay the SRAMs' write data, whose
-typical-only view asks for 50 ps of hold (runs/, Bank hold buffers), and most of the
-top's delay its cluster inputs, whose minimum input delay is 0 (runs/, Top closure).
+four victim buffers, 6,144 flops beside the 512 of each response slot, and ASAP7's DFFHQN
+needs an inverter on its output. The top holds an eight-line writeback queue of about 4,500
+flops that its estimate left out. These three account for most of the 24,749 logic cells
+over the estimate in the design with seven slots and two fill buffer lines. The bank's
+estimate counted two fill buffer lines, and the other two add about 1,250 flops. The bank
+and hub cores stay as they are, because the strip's outline is frozen. The routed count
+adds the clock trees, repair buffers and hold buffers: most of a bank's hold buffers delay
+the SRAMs' write data, whose typical-only view asks for 50 ps of hold (runs/, Bank hold
+buffers), and most of the top's delay its cluster inputs, whose minimum input delay is 0
+(runs/, Top closure).
 
 Protocol models
 ---------------
@@ -796,7 +865,9 @@ Two Murphi models check the ordering, ownership and liveness rules above before 
 depends on them. ``make model`` (``model/model.mk``) generates each model with ``rumur``,
 builds it with ``cc -O2 -mcx16`` in ``build/model/``, runs it, and fails on any error,
 deadlock, failed liveness property, unreached cover or run longer than five minutes. It
-runs outside CI.
+runs outside CI. The models describe the scheme before the bank counted its own eviction
+buffers (buffers reserved by the hub at dispatch, two fill buffer lines a bank), and they
+have not been run on the present one.
 
 The message model (``model/slc_messages.m``) has the cluster, the west station, the tracker,
 the response slots, the eviction buffers, the crossbar, three banks, the writeback queue,
@@ -839,7 +910,7 @@ Both models are cut down to finish within five minutes:
      - 3, 1
      - Same-line rule only
    * - Response slots, eviction buffers
-     - 7, 8 (2 a bank)
+     - 8, 8 (2 a bank)
      - 1, 3 shared
      - Not modelled
    * - Writeback queue, miss queue
@@ -847,7 +918,7 @@ Both models are cut down to finish within five minutes:
      - 1, 1
      - Not modelled
    * - Command slots, fill buffer lines
-     - 4, 2
+     - 4, 4
      - 2, 1
      - 4, 2
    * - Writes to a line by the cluster
@@ -883,8 +954,9 @@ Writing the models forced these decisions, which the sections above now state:
 - The tag port takes no read in the cycle after a read, writes three cycles after the read,
   and holds reads of a set whose write is decided.
 - A lookup that waits for a fill keeps its command slot.
-- Eviction buffers, reserved at dispatch, are the credit for a fill's return. The writeback
-  queue in the top is not reserved, because no credit for it runs from the top to the hub.
+- Eviction buffers in the hub are the credit for a fill's eviction (section Credits and
+  slots). The writeback queue in the top is not reserved, because no credit for it runs from
+  the top to the hub.
 - A miss records the eviction buffers of its bank on arrival and waits for exactly those.
 
 Results of ``make model``:
@@ -917,7 +989,7 @@ The runs used four threads on a shared machine, so their times vary with its loa
 (``bank_pipe`` took 126 s and 143 s in two runs). The whole of ``make model``, with
 generation, compilation and the bad variants below, took 9 minutes 20 seconds.
 
-The models found no counterexample against the design as stated here. The fill's own-line
+The models found no counterexample against the scheme that they describe. The fill's own-line
 rule is never reached. With one way in the message model, a duplicate copy in a set is
 checked by the pipeline model only.
 

@@ -3,7 +3,8 @@ Status by level
 
 The README keeps a short status. This record holds the long one: each level's state, the
 targets with the whole measured figure and its source, and the list of what is open. Each
-figure names the run and commit that made it.
+figure names the run and commit that made it. Every timing figure is an estimate, because
+it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 
 Levels
 ------
@@ -74,17 +75,22 @@ Levels
   ``build/handoff`` (doc/integration.rst). Until the top is routed again they come from
   its first run. Release 1.0 is not declared.
 
-The table gives each target against its measured figure, with the run and commit that
-
 Targets in full
 ---------------
+
+The table gives each target against its measured figure, with the run and commit that made
+it.
 
 .. list-table::
    :header-rows: 1
 
+   * - Target
+     - Specification
+     - Measured
+     - Run and commit
    * - Core clock at SS, 0.63 V, 100 C, both modes, 5% OCV
      - 1.0 ns
-     - Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in ``func`` and ``shift`` (sign-off slack 36 of 36 items, flow of d9375f6, and again on the rebuilds at 77361f3 and 62b5b43). Hub: +2.2 ps setup, +0.7 ps hold, met at every corner in both modes (36 of 36 items, flow of 09fa315). Top, on the blocks' views of its first run: -120.5 ps setup and -255.3 ps at outputs at SS in ``func`` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in ``shift``. Flat across all levels (first pass): -246.9 ps setup at SS, -42.8 ps hold at FF
+     - Estimate. Bank: +9.6 ps setup, +3.7 ps hold, met at SS, TT and FF in ``func`` and ``shift`` (sign-off slack 36 of 36 items, flow of d9375f6, and again on the rebuilds at 77361f3 and 62b5b43). Hub: +2.2 ps setup, +0.7 ps hold, met at every corner in both modes (36 of 36 items, flow of 09fa315). Top, on the blocks' views of its first run: -120.5 ps setup and -255.3 ps at outputs at SS in ``func`` (scan ports), -32.1 ps hold at FF; +94.6 ps setup in ``shift``. Flat across all levels (first pass): -246.9 ps setup at SS, -42.8 ps hold at FF
      - sign-off runs with ``--record`` (runs/signoff.csv): bank d9375f6 and 62b5b43, hub 09fa315, top 7b2b5e0 flow; ``make flat-timing`` (runs/flat-timing-and-targets.rst)
    * - Hit latency, farthest bank
      - at most 13 cycles
@@ -120,11 +126,11 @@ Targets in full
      - floorplan
    * - Final utilization, clock arrival
      - recorded
-     - bank 59.7%, registers at 304 to 383 ps at SS, 149 to 212 ps at FF; hub 69.7%, 322 to 416 ps at SS, 157 to 220 ps at FF; top (first run) 86.4%, its registers at 633 to 967 ps at SS, 317 to 525 ps at FF
+     - bank 59.7%, registers at 304 to 383 ps at SS, 149 to 212 ps at FF; hub 69.7%, 322 to 416 ps at SS, 157 to 220 ps at FF; top (first run) 86.4%, its registers at 633 to 967 ps at SS, 317 to 525 ps at FF (clock arrivals are estimates)
      - ``make targets`` on the first full set (runs/flat-timing-and-targets.rst)
    * - Port registers within 50 ps of their mean
      - at every corner
-     - bank and hub met (sign-off); top: 287 ps at SS in its first sign-off; the rebuilt tree stage puts its 1,419 port registers at 645.9 to 682.2 ps at SS and 324.5 to 376.0 ps at FF (mean 666.9 and 339.8 ps), not yet routed or signed off
+     - Estimate. Bank and hub met (sign-off); top: 287 ps at SS in its first sign-off; the rebuilt tree stage puts its 1,419 port registers at 645.9 to 682.2 ps at SS and 324.5 to 376.0 ps at FF (mean 666.9 and 339.8 ps), not yet routed or signed off
      - top's first sign-off; tree stage of f68a310 (runs/ Top closure); 648.8 to 686.4 ps and 328.8 to 360.5 ps with the flow of 1dc58cf
    * - Channels between partitions
      - at most 12 um
@@ -152,7 +158,7 @@ Targets in full
      - sign-off runs
    * - Late change (fill-buffer answer)
      - ECO on the signed-off bank, 97% of cells unmoved, equivalent to the patched RTL
-     - RTL, model and bench as patches in ``eco/``: 15 of 15 bench items pass, lookups answered in 12 to 13 cycles in every bank, coverage 100% of lines and branches, mutants pass (4 survivors); the ECO on the bank database (79a2d69): proved equal to the new synthesis by the plan's own check, 4,917 cells added, 419 removed, 0 moved, 98.42% unmoved, -100.8 ps setup on estimated wires after the patch's repair; not routed, not signed off
+     - RTL, model and bench as patches in ``eco/``: 15 of 15 bench items pass, lookups answered in 12 to 13 cycles in every bank, coverage 100% of lines and branches, mutants pass (4 survivors); the ECO on the bank database (79a2d69): proved equal to the new synthesis by the plan's own check, 4,917 cells added, 419 removed, 0 moved, 98.42% unmoved, -100.8 ps setup on estimated wires after the patch's repair (estimate); not routed, not signed off
      - runs/ Bank late change, bench; Bank late change, ECO
 
 RTL freeze

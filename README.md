@@ -15,7 +15,8 @@ macros in all.
 sign-off; the late change (answer from the fill buffer) is patched into the bank
 database but not yet routed or signed off. Each level's long status, the targets with
 their full figures and the list of what is open are in runs/ (Status by level); every
-run has a record in runs/ and a row in its run table (runs/index.rst).
+run has a record in runs/ and a row in its run table (runs/index.rst). Every timing figure
+is an estimate: typical-only SRAM views, derated 10% at SS and FF.
 
 - Bank: `SIGNOFF PASS slc_bank`, +9.6 ps setup, +3.7 ps hold, 0.250% IR drop (flow of
   d9375f6; rebuilt to the same database bytes at c847d18).
@@ -48,18 +49,18 @@ run has a record in runs/ and a row in its run table (runs/index.rst).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate: bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank; 13 for an answer from the fill buffer (late change) | bench `+test=workload`, 4b03c63; `make bench-eco` |
 | Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 | bench `+test=workload` |
 | Coverage; mutants | 90% lines and branches; 85%, 70% in control | 100% and 100% at every level; bank 90%/90%, hub 93%/100%, top 87%/80% | sign-off `coverage`, `mutants` |
 | Placed cells | about 112,000 | 136,749 logic cells from synthesis (`TRACKER_DEPTH` 13, its minimum: the hub's eviction and victim buffers and the top's eight-line writeback queue were not in the estimate); 181,711 routed, 25,227 of them hold buffers | synthesis reports; runs/ Status by level |
 | Utilization at start | bank 54%, hub 52% | 54.2%, 52.3% | floorplans |
-| Port registers within 50 ps of their mean | every corner | bank, hub met; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
+| Port registers within 50 ps of their mean | every corner | estimate: bank, hub met; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.250%, hub 0.376%; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank, hub clean; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
 
 ## Closed and open
 
