@@ -76,7 +76,7 @@
    "+test=reset",
    "+test=ecc",
    "+test=crowd",
-   "+test=overtake"
+   "+test=rates"
   ],
   "instance": "dut.u_bank0"
  },

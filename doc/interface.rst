@@ -344,6 +344,21 @@ map to one bank are bound by that bank. It installs at least one victim every th
 when the victims fall in different sets and evict no dirty line, and at least one every five
 cycles when each evicts a dirty line.
 
+When the bank of each line is chosen at random, a bank now and then receives more than its
+share, and the rates fall below these. The testbench's rates run (``+test=rates``, seed 1)
+measured them over 1,000 cycles, with every ready input high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic, banks chosen at random
+     - Measured
+   * - Lookups of resident lines at every edge that ``cl_req_ready`` allows, and victims
+       back to back, half of them clean
+     - 0.946 operations a cycle, 0.468 lines a cycle on ``cl_vic_``, 0.479 on ``cl_rsp_``
+   * - Lookups alone, every one missing
+     - 0.91 lookups a cycle
+
 An uncontended hit in any bank delivers its last beat within 13 cycles of the
 edge that accepts the lookup. The edge that accepts the lookup counts as 0, and the edge
 that transfers the last beat is counted. With the late change this also holds for a lookup

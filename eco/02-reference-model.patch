@@ -18,7 +18,7 @@ test that knows how a lookup was answered settles the choice.
  
    // Run state shared by the bench modules
    longint cycle = 0;
-@@ -138,6 +139,16 @@
+@@ -139,6 +140,16 @@
      line_data_t data [BANKS][SETS][WAYS];
      int age [BANKS][SETS][WAYS];
  
@@ -35,7 +35,7 @@ test that knows how a lookup was answered settles the choice.
      // Hold each reuse counter as a range, because the ports do not show which update
      // was dropped or in which order two updates landed. A quiet read that finds no
      // drop narrows the range again.
-@@ -242,6 +253,11 @@
+@@ -269,6 +280,11 @@
          memory_expected_poison[k] = memory_poison.exists(k) ? memory_poison[k] : 1'b0;
        end
        foreach (writebacks_predicted[k]) writebacks_predicted[k] = writebacks_done.exists(k) ? writebacks_done[k] : 0;
@@ -47,7 +47,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      // Configuration writes seen by the core
-@@ -309,6 +325,117 @@
+@@ -336,6 +352,117 @@
        if (seen != 8'hFF) fail($sformatf("model ages of bank %0d set %0d are not a permutation", b, s));
      endfunction
  
@@ -165,7 +165,7 @@ test that knows how a lookup was answered settles the choice.
      // Admission
      function int classify(int value);
        if (value >= threshold) return (insert_pos >> (3 * value)) & 7;
-@@ -442,6 +569,7 @@
+@@ -469,6 +596,7 @@
        end
        age[b][s][w] = p;
        check_ages(b, s);
@@ -173,7 +173,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      function void age_hit(int b, int s, int w);
-@@ -451,6 +579,7 @@
+@@ -478,6 +606,7 @@
        end
        age[b][s][w] = 7;
        check_ages(b, s);
@@ -181,7 +181,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      function void count_ecc(int b, int level);
-@@ -532,6 +661,7 @@
+@@ -566,6 +695,7 @@
        // Replace its own line in place
        w = find(line);
        if (w >= 0) begin
@@ -189,7 +189,7 @@ test that knows how a lookup was answered settles the choice.
          data[b][s][w] = line_data;
          dirty[b][s][w] = dirty[b][s][w] | is_dirty;
          err[b][s][w] = err_inject;
-@@ -547,8 +677,15 @@
+@@ -581,8 +711,15 @@
          for (int x = 0; x < WAYS; x++) begin
            if (age[b][s][x] == 7) w = x;
          end
@@ -205,7 +205,7 @@ test that knows how a lookup was answered settles the choice.
        age_fill(b, s, w, p);
        valid[b][s][w] = 1;
        dirty[b][s][w] = is_dirty;
-@@ -582,6 +719,7 @@
+@@ -620,6 +757,7 @@
          entry.skip_word0 = err[b][s][w] == 2;
          count_ecc(b, err[b][s][w]);
          age_hit(b, s, w);
@@ -213,7 +213,7 @@ test that knows how a lookup was answered settles the choice.
          valid[b][s][w] = 0;
          counter_update(reuse_of(line), 1, 0);
          hits++;
-@@ -590,6 +728,7 @@
+@@ -628,6 +766,7 @@
            // Uncorrectable clean line: invalidated at age 7, answered as a miss, not trained
            count_ecc(b, 2);
            age_hit(b, s, w);

@@ -16,7 +16,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 
 --- a/tb/slc_slice_tb.sv
 +++ b/tb/slc_slice_tb.sv
-@@ -386,6 +386,7 @@
+@@ -397,6 +397,7 @@
    function automatic void release_fills();
      for (int i = fills_open.size() - 1; i >= 0; i--) begin
        if (fills_open[i].done && flow - fills_open[i].flow_at_done >= SETTLE) begin
@@ -24,7 +24,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
          set_fills[fills_open[i].set_index]--;
          pool_victim[fills_open[i].pool] = 0;
          fills_open.delete(i);
-@@ -459,6 +460,10 @@
+@@ -470,6 +471,10 @@
        int si = set_index(pool[index]);
        if (pool_held[index] || pool_lookup[index] || pool_retired[index]) continue;
        if (set_fills[si] > 0 && set_fill_pool[si] != index) continue;
@@ -35,7 +35,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
        if (split_sets && si % 2 == 1) continue;
        if (attempt < 10 && (($urandom_range(99) < hit_bias) != model.present(pool[index]))) continue;
        pool_lookup[index] = 1;
-@@ -585,6 +590,7 @@
+@@ -596,6 +601,7 @@
        fail($sformatf("slice did not drain: %0d lookups and %0d writebacks outstanding", model.lookups.size(), model.writebacks.size()));
        model.report_outstanding();
      end
@@ -43,7 +43,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
      take_answers();
    endtask
  
-@@ -1118,6 +1124,10 @@
+@@ -1541,6 +1547,10 @@
        lookup_gap = 0;
        $display("[cycle %0d] order: evictions among hits done, %0d dirty evictions so far", cycle_count, model.evictions_dirty);
      end
@@ -54,7 +54,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Answers for one line in acceptance order under back-pressure
-@@ -1915,6 +1925,11 @@
+@@ -2340,6 +2350,11 @@
      generator_on = 0;
      wait_quiet();
      checkpoint("end");
@@ -66,7 +66,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Error injection and the ECC counters
-@@ -2014,6 +2029,288 @@
+@@ -2439,6 +2454,288 @@
      checkpoint("ecc mixed");
    endtask
  

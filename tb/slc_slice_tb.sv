@@ -212,6 +212,12 @@ module slc_slice_tb;
   answer_t answered [int];
   bit track_miss_latency = 0;
   longint miss_latency_worst = 0;
+  bit record_edges = 0;
+  longint lookup_edges [$];
+  longint victim_edges [$];
+  longint miss_edges [$];
+  longint request_gaps [$];
+  longint victim_gaps [$];
 
   // Random traffic state
   line_t pool [$];
@@ -281,6 +287,7 @@ module slc_slice_tb;
           end else if (victim_beat == 0) begin
             model.victim(victim_head.line, victim_head.op, victim_head.data);
             victims_started++;
+            if (record_edges) victim_edges.push_back(cycle);
             if (first_victim_cycle < 0) first_victim_cycle = cycle;
             victim_beat = 1;
           end else begin
@@ -310,6 +317,7 @@ module slc_slice_tb;
           lookup_pool[lookup_head.id] = lookup_head.pool;
           lookups_accepted++;
           if (measuring) window_lookups++;
+          if (record_edges) lookup_edges.push_back(cycle);
           if (first_lookup_cycle < 0) first_lookup_cycle = cycle;
           lookup_last_accept = cycle;
           lookup_presented = 0;
@@ -321,6 +329,9 @@ module slc_slice_tb;
         model.response_beat(cl_rsp_status, cl_rsp_data, cl_rsp_last);
       end
       if (measuring && mem_wb_valid && mem_wb_ready) window_wb_beats++;
+      if (record_edges && mem_miss_valid && mem_miss_ready) miss_edges.push_back(cycle);
+      if (record_edges && !cl_req_valid) request_gaps.push_back(cycle);
+      if (record_edges && !cl_vic_valid) victim_gaps.push_back(cycle);
     end
   end
 
@@ -704,10 +715,14 @@ module slc_slice_tb;
     $finish;
   end
 
-  // Workload: lookups every other cycle, a victim line every two cycles, every fill evicting a dirty line
+  // Workload: lookups every other cycle and a victim line every two cycles, half the victims
+  // clean, every fill evicting a dirty line. Then a lookup at every edge, every one a miss.
   task automatic test_workload();
     line_t lookup_lines [$];
+    line_t clean_lines [$];
+    int clean_ids [$];
     int steady = 400;
+    int eviction_sets = 20;
     real window;
     real intake;
     real victim_lines_rate;
@@ -717,6 +732,9 @@ module slc_slice_tb;
     int dropped;
     int done;
     int latency_line [BANKS];
+
+    // Admit clean victims at the reset counter value 2
+    configure(2, 12'h2B7, 32, 0);
 
     // Fill the lookup sets and the eviction sets with dirty lines
     $display("[cycle %0d] workload: installing lines", cycle_count);
@@ -728,7 +746,7 @@ module slc_slice_tb;
           push_victim(line, 1, random_data(), -1);
         end
       end
-      for (int s = 32; s < 40; s++) begin
+      for (int s = 32; s < 32 + eviction_sets; s++) begin
         for (int b = 0; b < BANKS; b++) push_victim(fresh_line(b, s), 1, random_data(), -1);
       end
     end
@@ -736,13 +754,23 @@ module slc_slice_tb;
     if (model.evictions_dirty != 0) fail("workload set-up evicted lines");
 
     // Run lookups and victims together at the stated rates
-    $display("[cycle %0d] workload: steady traffic", cycle_count);
+    // Each eviction set takes five victims. A clean one goes in at position 2, so it is at
+    // most at age 6 when the fifth fill comes, and every fill evicts a dirty line of the set-up.
+    $display("[cycle %0d] workload: steady traffic, half the victims clean", cycle_count);
     lookup_gap = 2;
     for (int k = 0; k < steady; k++) begin
       int b = k % BANKS;
-      int s = 32 + (k / BANKS) % 8;
+      int s = 32 + (k / BANKS) % eviction_sets;
+      line_t line = fresh_line(b, s);
+      bit clean = (k + k / BANKS) % 2 == 0;
       if (model.next_victim_way(b, s) < 0) fail("bench fault: eviction set not full");
-      push_victim(fresh_line(b, s), 1, random_data(), -1);
+      if (clean) begin
+        if (!model.admission_certain(line) || model.classify(model.counter_value(line)) < 0) fail("bench fault: clean workload victim not surely admitted");
+        clean_lines.push_back(line);
+        push_victim(line, 0, '0, -1);
+      end else begin
+        push_victim(line, 1, random_data(), -1);
+      end
       void'(push_lookup(lookup_lines[k], -1));
     end
     wait_cycles(100);
@@ -784,6 +812,11 @@ module slc_slice_tb;
     done -= last_done;
     model.checkpoint(dropped, done);
 
+    // Look up the clean victims of the window, which must all have been admitted
+    foreach (clean_lines[i]) clean_ids.push_back(push_lookup(clean_lines[i], -1));
+    wait_quiet();
+    foreach (clean_ids[i]) expect_answer(clean_ids[i], 1, "clean victim of the workload window");
+
     window = real'(measure_end - measure_start);
     // Count a victim as one operation of two beats
     intake = (real'(window_lookups) + real'(window_victim_beats) / 2.0) / window;
@@ -805,6 +838,396 @@ module slc_slice_tb;
     if (response_lines_rate < 0.5 - 1.0 / window) fail($sformatf("cl_rsp_ moved %0.3f lines a cycle, below 0.5", response_lines_rate));
     if (writeback_lines_rate < 0.5 - 1.0 / window) fail($sformatf("mem_wb_ moved %0.3f lines a cycle, below 0.5", writeback_lines_rate));
     if (worst > 13) fail($sformatf("hit latency %0d cycles, above 13", worst));
+
+    miss_stream();
+  endtask
+
+  // Count the edges of a record that fall in a window
+  function automatic int edges_within(longint edges [$], longint first, int span);
+    int count = 0;
+    foreach (edges[i]) if (edges[i] >= first && edges[i] < first + span) count++;
+    return count;
+  endfunction
+
+  // Lookups at every edge from the first ready edge after a core reset, every one a miss
+  // The lookup window opens at the first ready edge and the MEM_READ window at the first
+  // MEM_READ, so that the latency of a miss does not count against either.
+  task automatic miss_stream();
+    int span = 1000;
+    int bank = 0;
+    int waited = 0;
+    int lookups;
+    int reads;
+    int hits_before = model.hits;
+    longint first_read;
+    real lookup_rate;
+    real read_rate;
+
+    $display("[cycle %0d] miss stream: core reset, then a new lookup at every edge", cycle_count);
+    wait_quiet();
+    core_reset_assert();
+    wait_cycles(16);
+    lookup_edges.delete();
+    miss_edges.delete();
+    request_gaps.delete();
+    req_ready_cycle = -1;
+    record_edges = 1;
+    @(negedge clk);
+    rst_n = 1;
+
+    // Keep lookups queued until both windows have closed
+    while (waited < 5000) begin
+      while (lookup_queue.size() < 16) begin
+        void'(push_lookup(fresh_line(bank, $urandom_range(SETS - 1)), -1));
+        bank = (bank + 1) % BANKS;
+      end
+      @(negedge clk);
+      waited++;
+      if (req_ready_cycle >= 0 && miss_edges.size() > 0 && cycle_count > req_ready_cycle + span && cycle_count > miss_edges[0] + span) break;
+    end
+    record_edges = 0;
+    if (req_ready_cycle < 0 || miss_edges.size() == 0) begin
+      fail("miss stream: cl_req_ready never rose or no MEM_READ left the slice");
+      return;
+    end
+    first_read = miss_edges[0];
+    wait_quiet();
+    baseline_train();
+    if (model.hits != hits_before) fail("miss stream: a lookup hit after the core reset");
+
+    if (edges_within(request_gaps, req_ready_cycle, span) > 0) fail("bench fault: cl_req_valid low inside the miss stream window");
+    lookups = edges_within(lookup_edges, req_ready_cycle, span);
+    reads = edges_within(miss_edges, first_read, span);
+    lookup_rate = real'(lookups) / real'(span);
+    read_rate = real'(reads) / real'(span);
+    $display("[cycle %0d] miss stream: %0d lookups in %0d cycles from the ready edge %0d, %0d MEM_READ in %0d cycles from edge %0d",
+             cycle_count, lookups, span, req_ready_cycle, reads, span, first_read);
+    report_figure("lookup_ops_per_cycle", lookup_rate);
+    report_figure("miss_reads_per_cycle", read_rate);
+    if (lookup_rate < 1.0 - 1.0 / span) fail($sformatf("cl_req_ accepted %0.3f lookups a cycle, below 1.0", lookup_rate));
+    if (read_rate < 1.0 - 1.0 / span) fail($sformatf("mem_miss_ moved %0.3f MEM_READ a cycle, below 1.0", read_rate));
+  endtask
+
+  // One lookup a cycle, every one a miss
+  task automatic test_lookup_rate();
+    miss_stream();
+  endtask
+
+  // Hits at every edge that cl_req_ready allows, and clean and dirty victims back to back
+  task automatic test_mixed_rate();
+    line_t installed [$];
+    int clean_ids [$];
+    line_t clean_lines [$];
+    int lines = 900;
+    int victims = 700;
+    int warm_up = 100;
+    int span = 1000;
+    real intake;
+    real victim_lines_rate;
+    real response_lines_rate;
+
+    // Admit clean victims at the reset counter value 2
+    configure(2, 12'h2B7, 32, 0);
+
+    // Install dirty lines, banks in turn, at most four in a set
+    $display("[cycle %0d] mixed rate: installing %0d dirty lines", cycle_count, lines);
+    for (int k = 0; k < lines; k++) begin
+      line_t line = fresh_line(k % BANKS, (k / BANKS) % SETS);
+      installed.push_back(line);
+      push_victim(line, 1, random_data(), -1);
+    end
+    wait_quiet();
+    if (model.evictions_dirty != 0) fail("mixed rate: set-up evicted lines");
+
+    // Offer every installed line and the new victims at once
+    // A set holds at most four installed lines and takes at most three new ones, so no fill
+    // evicts and the way that a fill takes beside a hit in its set is never seen.
+    foreach (installed[k]) void'(push_lookup(installed[k], -1));
+    for (int k = 0; k < victims; k++) begin
+      line_t line = fresh_line(k % BANKS, (k / BANKS) % SETS);
+      if ((k + k / BANKS) % 2 == 0) begin
+        if (!model.admission_certain(line) || model.classify(model.counter_value(line)) < 0) fail("bench fault: clean victim not surely admitted");
+        clean_lines.push_back(line);
+        push_victim(line, 0, '0, -1);
+      end else begin
+        push_victim(line, 1, random_data(), -1);
+      end
+    end
+    $display("[cycle %0d] mixed rate: %0d lookups and %0d victims offered, half clean", cycle_count, lines, victims);
+
+    // Measure after the warm-up
+    wait_cycles(warm_up);
+    window_lookups = 0;
+    window_victim_beats = 0;
+    window_rsp_beats = 0;
+    window_wb_beats = 0;
+    request_gaps.delete();
+    victim_gaps.delete();
+    measure_start = cycle_count;
+    measuring = 1;
+    record_edges = 1;
+    wait_cycles(span);
+    measuring = 0;
+    record_edges = 0;
+    measure_end = cycle_count;
+    if (lookup_queue.size() == 0 || victim_queue.size() == 0) fail("mixed rate: queues ran dry inside the window");
+    if (request_gaps.size() > 0 || victim_gaps.size() > 0) fail("bench fault: cl_req_valid or cl_vic_valid low inside the mixed window");
+    wait_quiet();
+    checkpoint("mixed rate");
+
+    // Check that every clean victim was admitted
+    foreach (clean_lines[i]) clean_ids.push_back(push_lookup(clean_lines[i], -1));
+    wait_quiet();
+    foreach (clean_ids[i]) expect_answer(clean_ids[i], 1, "clean victim of the mixed window");
+
+    intake = (real'(window_lookups) + real'(window_victim_beats) / 2.0) / real'(span);
+    victim_lines_rate = real'(window_victim_beats) / 2.0 / real'(span);
+    response_lines_rate = real'(window_rsp_beats) / 2.0 / real'(span);
+    $display("[cycle %0d] mixed rate: window of %0d cycles, %0d lookups, %0d victim beats, %0d response beats",
+             cycle_count, measure_end - measure_start, window_lookups, window_victim_beats, window_rsp_beats);
+    report_figure("mixed_intake_ops_per_cycle", intake);
+    report_figure("mixed_victim_lines_per_cycle", victim_lines_rate);
+    report_figure("mixed_response_lines_per_cycle", response_lines_rate);
+    if (intake < 1.0 - 1.0 / span) fail($sformatf("mixed rate: intake %0.3f operations a cycle, below 1.0", intake));
+    if (victim_lines_rate < 0.5 - 1.0 / span) fail($sformatf("mixed rate: cl_vic_ moved %0.3f lines a cycle, below 0.5", victim_lines_rate));
+    if (response_lines_rate < 0.5 - 1.0 / span) fail($sformatf("mixed rate: cl_rsp_ moved %0.3f lines a cycle, below 0.5", response_lines_rate));
+  endtask
+
+  // Dirty victims back to back into sets of bank 0, and the rate at which cl_vic_ takes them
+  // The rate runs from the first beat of victim n/5 to the first beat of the last victim, so
+  // that the lines that the slice buffers at the start do not count.
+  task automatic one_bank_phase(string name, string figure, int sets [$], int n, int evicting, real required, bit overlapping = 0);
+    int skip = n / 5;
+    int evictions_before = model.evictions_dirty;
+    line_t lines [$];
+    longint span;
+    real rate;
+
+    // Let the model take overlapping fills of one set in any install order
+    // Fills of different lines may pass each other in the hub, so the line that a later
+    // fill evicts does not follow from acceptance order.
+    if (overlapping) foreach (sets[i]) model.loosen_set(0, sets[i]);
+
+    $display("[cycle %0d] bank fill rate: %s, %0d dirty victims to bank 0", cycle_count, name, n);
+    victim_edges.delete();
+    victim_gaps.delete();
+    record_edges = 1;
+    for (int k = 0; k < n; k++) begin
+      lines.push_back(fresh_line(0, sets[k % sets.size()]));
+      push_victim(lines[k], 1, random_data(), -1);
+    end
+    wait_accepted();
+    record_edges = 0;
+    wait_quiet();
+    if (model.evictions_dirty - evictions_before != evicting)
+      fail($sformatf("bench fault: %s evicted %0d dirty lines, expected %0d", name, model.evictions_dirty - evictions_before, evicting));
+
+    // Look up every line, so that each one was either written back or is still held
+    if (overlapping) begin
+      int ids [$];
+      int held = 0;
+      foreach (lines[i]) ids.push_back(push_lookup(lines[i], -1));
+      wait_quiet();
+      foreach (ids[i]) if (answered.exists(ids[i]) && answered[ids[i]].hit) held++;
+      foreach (sets[i]) model.close_loose_set(0, sets[i]);
+      $display("[cycle %0d] bank fill rate: %s, %0d lines written back and %0d still held", cycle_count, name, n - held, held);
+      if (held != n - evicting) fail($sformatf("%s: %0d lines still held, expected %0d", name, held, n - evicting));
+    end
+    if (victim_edges.size() != n) begin
+      fail($sformatf("%s: %0d of %0d victims recorded", name, victim_edges.size(), n));
+      return;
+    end
+
+    span = victim_edges[n - 1] - victim_edges[skip];
+    if (edges_within(victim_gaps, victim_edges[0], int'(victim_edges[n - 1] - victim_edges[0])) > 0) fail($sformatf("bench fault: cl_vic_valid low inside the %s phase", name));
+    rate = real'(n - 1 - skip) / real'(span);
+    $display("[cycle %0d] bank fill rate: %s, %0d lines in %0d cycles from victim %0d, %0.3f a cycle",
+             cycle_count, name, n - 1 - skip, span, skip, rate);
+    report_figure(figure, rate);
+    if (rate < required - 1.0 / real'(span))
+      fail($sformatf("bank fill rate: %s took %0.3f fills a cycle, below %0.3f", name, rate, required));
+  endtask
+
+  // Fill rate of one bank without evictions, with evictions, and into one set
+  task automatic test_bank_fill_rate();
+    int phase_sets [$];
+    int targets [$];
+
+    // Fill 150 lines over 50 empty sets, three a set
+    for (int s = 0; s < 50; s++) phase_sets.push_back(s);
+    one_bank_phase("no evictions", "one_bank_fill_rate", phase_sets, 150, 0, 1.0 / 3.0);
+
+    // Top up sets 0 to 23 to eight dirty lines, then evict five lines from each
+    phase_sets.delete();
+    for (int s = 0; s < 24; s++) begin
+      phase_sets.push_back(s);
+      targets.push_back(where(0, s));
+    end
+    fill_sets(targets, 5);
+    wait_quiet();
+    foreach (phase_sets[i]) if (model.next_victim_way(0, phase_sets[i]) < 0) fail("bench fault: bank 0 set not full before the evicting phase");
+    one_bank_phase("every fill evicting", "one_bank_evicting_fill_rate", phase_sets, 120, 120, 0.2);
+
+    // Fill one empty set 60 times, so that all but the first eight evict
+    phase_sets.delete();
+    phase_sets.push_back(63);
+    one_bank_phase("one set", "one_set_fill_rate", phase_sets, 60, 52, 0.2, 1);
+    checkpoint("bank fill rate");
+  endtask
+
+  // Start a phase on an empty slice, keeping the configuration
+  task automatic restart_core(string phase);
+    int ready_cycles;
+    wait_quiet();
+    core_reset_assert();
+    wait_cycles(16);
+    core_reset_release(ready_cycles);
+    baseline_train();
+    $display("[cycle %0d] %s: core reset, ports ready %0d cycles after release", cycle_count, phase, ready_cycles);
+  endtask
+
+  // Fresh line in a random bank, in that bank's next set that holds fewer than limit lines
+  function automatic line_t random_bank_line(ref int set_lines [BANKS*SETS], ref int next_set [BANKS], input int limit);
+    int first = $urandom_range(BANKS - 1);
+    for (int i = 0; i < BANKS; i++) begin
+      int b = (first + i) % BANKS;
+      for (int j = 0; j < SETS; j++) begin
+        int s = (next_set[b] + j) % SETS;
+        if (set_lines[where(b, s)] < limit) begin
+          set_lines[where(b, s)]++;
+          next_set[b] = (s + 1) % SETS;
+          return fresh_line(b, s);
+        end
+      end
+    end
+    fail("bench fault: no set with room for a random-bank line");
+    return fresh_line(first, 0);
+  endfunction
+
+  // Hits and victims with each line's bank chosen at random, every ready input high
+  // A set takes at most four installed lines and seven lines in all, so no fill evicts.
+  // The figures are a measurement and have no bound.
+  task automatic random_bank_rate();
+    int set_lines [BANKS*SETS];
+    int next_set [BANKS];
+    line_t installed [$];
+    line_t clean_lines [$];
+    int clean_ids [$];
+    int lines = 900;
+    int victims = 700;
+    int warm_up = 100;
+    int span = 1000;
+    int evictions_before = model.evictions_dirty + model.evictions_clean;
+    real intake;
+    real victim_lines_rate;
+    real response_lines_rate;
+
+    foreach (set_lines[i]) set_lines[i] = 0;
+    foreach (next_set[b]) next_set[b] = 0;
+    configure(2, 12'h2B7, 32, 0);
+    rsp_ready_percent = 100;
+    memory.miss_ready_percent = 100;
+    memory.wb_ready_percent = 100;
+
+    // Install dirty lines in random banks
+    $display("[cycle %0d] random banks: installing %0d dirty lines", cycle_count, lines);
+    for (int k = 0; k < lines; k++) begin
+      installed.push_back(random_bank_line(set_lines, next_set, 4));
+      push_victim(installed[k], 1, random_data(), -1);
+    end
+    wait_quiet();
+
+    // Offer every installed line and the new victims at once, half the victims clean
+    installed.shuffle();
+    foreach (installed[k]) void'(push_lookup(installed[k], -1));
+    for (int k = 0; k < victims; k++) begin
+      line_t line = random_bank_line(set_lines, next_set, 7);
+      if (k % 2 == 0) begin
+        if (!model.admission_certain(line) || model.classify(model.counter_value(line)) < 0) fail("bench fault: clean random-bank victim not surely admitted");
+        clean_lines.push_back(line);
+        push_victim(line, 0, '0, -1);
+      end else begin
+        push_victim(line, 1, random_data(), -1);
+      end
+    end
+    $display("[cycle %0d] random banks: %0d lookups and %0d victims offered, half clean", cycle_count, lines, victims);
+
+    // Measure after the warm-up
+    wait_cycles(warm_up);
+    window_lookups = 0;
+    window_victim_beats = 0;
+    window_rsp_beats = 0;
+    window_wb_beats = 0;
+    request_gaps.delete();
+    victim_gaps.delete();
+    measure_start = cycle_count;
+    measuring = 1;
+    record_edges = 1;
+    wait_cycles(span);
+    measuring = 0;
+    record_edges = 0;
+    measure_end = cycle_count;
+    if (lookup_queue.size() == 0 || victim_queue.size() == 0) fail("random banks: queues ran dry inside the window");
+    if (request_gaps.size() > 0 || victim_gaps.size() > 0) fail("bench fault: cl_req_valid or cl_vic_valid low inside the random-bank window");
+    wait_quiet();
+    if (model.evictions_dirty + model.evictions_clean != evictions_before) fail("bench fault: random-bank fills evicted lines");
+    checkpoint("random banks");
+
+    // Check that every clean victim was admitted
+    foreach (clean_lines[i]) clean_ids.push_back(push_lookup(clean_lines[i], -1));
+    wait_quiet();
+    foreach (clean_ids[i]) expect_answer(clean_ids[i], 1, "clean victim of the random-bank window");
+
+    intake = (real'(window_lookups) + real'(window_victim_beats) / 2.0) / real'(span);
+    victim_lines_rate = real'(window_victim_beats) / 2.0 / real'(span);
+    response_lines_rate = real'(window_rsp_beats) / 2.0 / real'(span);
+    $display("[cycle %0d] random banks: window of %0d cycles, %0d lookups, %0d victim beats, %0d response beats",
+             cycle_count, measure_end - measure_start, window_lookups, window_victim_beats, window_rsp_beats);
+    report_figure("random_bank_intake_ops_per_cycle", intake);
+    report_figure("random_bank_victim_lines_per_cycle", victim_lines_rate);
+    report_figure("random_bank_response_lines_per_cycle", response_lines_rate);
+  endtask
+
+  // Lookups alone in random banks, every one a miss, offered at every edge
+  task automatic random_bank_lookups();
+    int warm_up = 100;
+    int span = 1000;
+    int hits_before = model.hits;
+    int reads;
+
+    $display("[cycle %0d] random banks: lookups alone, every one a miss", cycle_count);
+    wait_quiet();
+    miss_edges.delete();
+    for (int k = 0; k < warm_up + span; k++) begin
+      while (lookup_queue.size() < 16) void'(push_lookup(fresh_line($urandom_range(BANKS - 1), $urandom_range(SETS - 1)), -1));
+      if (k == warm_up) begin
+        window_lookups = 0;
+        request_gaps.delete();
+        measure_start = cycle_count;
+        measuring = 1;
+        record_edges = 1;
+      end
+      @(negedge clk);
+    end
+    measuring = 0;
+    record_edges = 0;
+    measure_end = cycle_count;
+    reads = miss_edges.size();
+    if (request_gaps.size() > 0) fail("bench fault: cl_req_valid low inside the random-bank lookup window");
+    wait_quiet();
+    if (model.hits != hits_before) fail("random banks: a lookup of a fresh line hit");
+    $display("[cycle %0d] random banks: %0d lookups and %0d MEM_READ in %0d cycles", cycle_count, window_lookups, reads, measure_end - measure_start);
+    report_figure("random_bank_lookup_ops_per_cycle", real'(window_lookups) / real'(span));
+  endtask
+
+  // Throughput beside the workload: hits with victims, one bank, then random banks
+  task automatic test_rates();
+    test_mixed_rate();
+    restart_core("bank fill rate");
+    test_bank_fill_rate();
+    restart_core("random banks");
+    random_bank_rate();
+    random_bank_lookups();
   endtask
 
   // Random mixed traffic with back-pressure
@@ -1245,16 +1668,18 @@ module slc_slice_tb;
     checkpoint("stall");
 
     // Misses held behind evictions that wait in the slice, then misses under a slow mem_miss_
-    for (int round = 0; round < 14; round++) held_eviction_round(round % 7, round / 7);
+    for (int round = 0; round < 16; round++) held_eviction_round(round % 8, round / 8);
     $display("[cycle %0d] stall: lookups behind held evictions done", cycle_count);
     miss_fairness();
     checkpoint("backlog");
   endtask
 
-  // Same-line order and victim flow while held answers crowd the tracker
+  // Same-line order and victim flow while held answers crowd the tracker, then the
+  // overtake rounds
   task automatic test_crowd();
     for (int round = 0; round < 52; round++) crowd_round(round % 13, round / 13, round);
     checkpoint("crowd");
+    test_overtake();
   endtask
 
   // Same-line order when the lookup ahead of its line's victim is still in the cluster station
@@ -1348,10 +1773,10 @@ module slc_slice_tb;
   // Lookups of lines whose evictions wait in the hub behind a full writeback queue
   // Each bank keeps exactly one eviction in the hub, in its first eviction buffer when
   // alone is 0 and in its second when alone is 1. The lookup of bank b's line goes to
-  // response slot (4 * round + b) % 7, so seven rounds meet every pair of slot and bank
+  // response slot (3 * round + b) % 8, so eight rounds meet every pair of slot and bank
   // once. Lookups of absent lines fill the other slots.
   task automatic held_eviction_round(int round, int alone);
-    int s = 40 + 7 * alone + round;
+    int s = 40 + 8 * alone + round;
     line_t held [BANKS];
     int ids [$];
     int checked [$];
@@ -1392,9 +1817,9 @@ module slc_slice_tb;
     end
 
     // Put each bank's held line into its own slot
-    for (int slot = 0; slot < 7; slot++) begin
+    for (int slot = 0; slot < 8; slot++) begin
       int bank = -1;
-      for (int b = 0; b < BANKS; b++) if ((4 * round + b) % 7 == slot) bank = b;
+      for (int b = 0; b < BANKS; b++) if ((3 * round + b) % 8 == slot) bank = b;
       if (bank >= 0) begin
         ids.push_back(push_lookup(held[bank], -1));
         checked.push_back(ids[$]);
@@ -2028,6 +2453,10 @@ module slc_slice_tb;
     power_on();
     case (test)
       "workload": test_workload();
+      "lookup_rate": test_lookup_rate();
+      "mixed_rate": test_mixed_rate();
+      "bank_fill_rate": test_bank_fill_rate();
+      "rates": test_rates();
       "random": test_random();
       "order": test_order();
       "line_order": test_line_order();

@@ -111,6 +111,7 @@ package slc_tb_model;
     line_data_t data;
     bit poison;
     longint order;
+    longint evicted_at;
   } writeback_t;
 
   typedef struct {
@@ -179,6 +180,28 @@ package slc_tb_model;
     int next_id = 0;
     longint order = 0;
 
+    // Sets that take overlapping fills of different lines in any install order
+    // The slice may install such fills in an order of its own, so which line a fill
+    // evicts is not known. The set keeps only its lines, each of which must be written
+    // back once or found by a lookup once the fills have landed.
+    typedef struct {
+      key_t key;
+      line_data_t data;
+      int error;
+    } loose_line_t;
+
+    loose_line_t loose_lines [int][$];
+    int loose_evictions_due [int];
+    bit ages_unknown [int];
+
+    // Slice bits of the last fills of each set, for the writebacks that they cause
+    typedef struct {
+      longint accepted;
+      logic [3:0] slice;
+    } fill_slice_t;
+
+    fill_slice_t fill_slices [int][$];
+
     // Port state for beat pairing
     int response_open = -1;
     bit writeback_open = 0;
@@ -234,6 +257,10 @@ package slc_tb_model;
       writebacks.delete();
       answers.delete();
       evictions.delete();
+      loose_lines.delete();
+      loose_evictions_due.delete();
+      ages_unknown.delete();
+      fill_slices.delete();
       for (int i = 0; i < IDS; i++) id_reserved[i] = 0;
       response_open = -1;
       writeback_open = 0;
@@ -464,6 +491,7 @@ package slc_tb_model;
       key_t key = key_of(line);
       writeback_t wb;
       eviction_t record;
+      if (ages_unknown.exists(b * SETS + s)) fail($sformatf("bench fault: eviction from bank %0d set %0d, whose ages are not known", b, s));
       record.key = key;
       record.dirty = dirty[b][s][w];
       record.error = err[b][s][w];
@@ -480,6 +508,7 @@ package slc_tb_model;
         wb.data = data[b][s][w];
         wb.poison = err[b][s][w] == 2;
         wb.order = order++;
+        wb.evicted_at = cycle;
         writebacks.push_back(wb);
         memory_expected[key] = wb.data;
         memory_expected_poison[key] = wb.poison;
@@ -528,6 +557,11 @@ package slc_tb_model;
       end
       position_count[p]++;
       fills++;
+      note_slice(b, s, line[3:0]);
+      if (is_loose(b, s)) begin
+        loose_fill(line, is_dirty, line_data);
+        return;
+      end
 
       // Replace its own line in place
       w = find(line);
@@ -575,6 +609,10 @@ package slc_tb_model;
       entry.status = '0;
       entry.data = '0;
       id_reserved[id] = 1;
+      if (is_loose(b, s) && loose_lookup(entry)) begin
+        lookups[id] = entry;
+        return 1;
+      end
       if (w >= 0 && !(err[b][s][w] == 2 && !dirty[b][s][w])) begin
         entry.hit = 1;
         entry.status = {1'b0, 2'(b), err[b][s][w] == 1, err[b][s][w] == 2, dirty[b][s][w], 10'(id)};
@@ -745,7 +783,7 @@ package slc_tb_model;
         end
       end
       if (match < 0) begin
-        fail($sformatf("writeback of line %h not expected by the model", header[41:0]));
+        if (!loose_writeback(key, header, writeback_data)) fail($sformatf("writeback of line %h not expected by the model", header[41:0]));
       end else begin
         writeback_t wb = writebacks[match];
         line_data_t expected = wb.data;
@@ -754,6 +792,8 @@ package slc_tb_model;
         if (wb.poison) expected[63:0] = writeback_data[63:0];
         if (writeback_data !== expected)
           fail($sformatf("writeback data of line %h: got %h expected %h", header[41:0], writeback_data, expected));
+        if (!slice_of_fill(header[41:0], wb.evicted_at))
+          fail($sformatf("writeback of line %h carries slice bits %h of no victim filled into its set near cycle %0d", header[41:0], header[3:0], wb.evicted_at));
         writebacks.delete(match);
       end
       memory[key] = writeback_data;
@@ -761,9 +801,131 @@ package slc_tb_model;
       writebacks_done[key] = (writebacks_done.exists(key) ? writebacks_done[key] : 0) + 1;
     endfunction
 
+    // Overlapping fills of different lines into one set
+    function void loosen_set(int b, int s);
+      int si = b * SETS + s;
+      if (loose_lines.exists(si)) return;
+      loose_lines[si] = {};
+      loose_evictions_due[si] = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (!valid[b][s][w]) continue;
+        if (!dirty[b][s][w]) fail($sformatf("bench fault: clean line in bank %0d set %0d before overlapping fills", b, s));
+        loose_lines[si].push_back(loose_line_t'{key: key_of(line_in_way(b, s, w)), data: data[b][s][w], error: err[b][s][w]});
+        valid[b][s][w] = 0;
+      end
+    endfunction
+
+    function bit is_loose(int b, int s);
+      return loose_lines.exists(b * SETS + s);
+    endfunction
+
+    // Dirty fill into a loose set, evicting one of its lines once it is full
+    function void loose_fill(line_t line, bit is_dirty, line_data_t line_data);
+      int si = bank_of(line) * SETS + set_of(line);
+      if (!is_dirty) fail($sformatf("bench fault: clean victim %h into a set with overlapping fills", line));
+      foreach (loose_lines[si][i]) begin
+        if (loose_lines[si][i].key == key_of(line)) fail($sformatf("bench fault: victim %h of a line already in its loose set", line));
+      end
+      loose_lines[si].push_back(loose_line_t'{key: key_of(line), data: line_data, error: err_inject});
+      if (loose_lines[si].size() - loose_evictions_due[si] > WAYS) begin
+        loose_evictions_due[si]++;
+        evictions_dirty++;
+      end
+    endfunction
+
+    // Writeback of one of a loose set's lines, each taken once
+    function bit loose_writeback(key_t key, logic [55:0] header, line_data_t line_data);
+      line_t line = {key, 4'h0};
+      int b = bank_of(line);
+      int s = set_of(line);
+      int si = b * SETS + s;
+      line_data_t expected;
+      logic [3:0] op;
+      if (!loose_lines.exists(si)) return 0;
+      foreach (loose_lines[si][i]) begin
+        if (loose_lines[si][i].key != key) continue;
+        if (loose_evictions_due[si] == 0) fail($sformatf("writeback of line %h beyond the evictions of its set", header[41:0]));
+        else loose_evictions_due[si]--;
+        expected = loose_lines[si][i].data;
+        op = loose_lines[si][i].error == 2 ? OP_MEM_WRITE_POISON : OP_MEM_WRITE;
+        if (header[55:52] !== op) fail($sformatf("writeback of line %h has op %0d, expected %0d", header[41:0], header[55:52], op));
+        if (loose_lines[si][i].error == 2) expected[63:0] = line_data[63:0];
+        if (line_data !== expected)
+          fail($sformatf("writeback data of line %h: got %h expected %h", header[41:0], line_data, expected));
+        count_ecc(b, loose_lines[si][i].error);
+        memory_expected[key] = line_data;
+        memory_expected_poison[key] = op == OP_MEM_WRITE_POISON;
+        writebacks_predicted[key] = (writebacks_predicted.exists(key) ? writebacks_predicted[key] : 0) + 1;
+        loose_lines[si].delete(i);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Lookup in a loose set once its evictions are done, which takes the line out
+    function bit loose_lookup(ref lookup_t entry);
+      int b = bank_of(entry.line);
+      int s = set_of(entry.line);
+      int si = b * SETS + s;
+      if (loose_evictions_due[si] != 0) fail($sformatf("bench fault: lookup of bank %0d set %0d before its evictions were seen", b, s));
+      foreach (loose_lines[si][i]) begin
+        if (loose_lines[si][i].key != key_of(entry.line)) continue;
+        entry.hit = 1;
+        entry.status = {1'b0, 2'(b), loose_lines[si][i].error == 1, loose_lines[si][i].error == 2, 1'b1, 10'(entry.id)};
+        entry.data = loose_lines[si][i].data;
+        entry.skip_word0 = loose_lines[si][i].error == 2;
+        count_ecc(b, loose_lines[si][i].error);
+        counter_update(reuse_of(entry.line), 1, 0);
+        loose_lines[si].delete(i);
+        hits++;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // End the loose mode once every line is written back or looked up
+    // The ways and ages that the set was left with are not known, so a later eviction
+    // from the set is a bench fault until a core reset.
+    function void close_loose_set(int b, int s);
+      int si = b * SETS + s;
+      if (!loose_lines.exists(si)) return;
+      foreach (loose_lines[si][i])
+        fail($sformatf("line %h of bank %0d set %0d neither written back nor looked up", {loose_lines[si][i].key, 4'h0}, b, s));
+      if (loose_evictions_due[si] != 0) fail($sformatf("%0d writebacks of bank %0d set %0d never seen", loose_evictions_due[si], b, s));
+      loose_lines.delete(si);
+      loose_evictions_due.delete(si);
+      ages_unknown[si] = 1;
+    endfunction
+
+    function int loose_writebacks_due();
+      int due = 0;
+      foreach (loose_evictions_due[si]) due += loose_evictions_due[si];
+      return due;
+    endfunction
+
+    // Slice bits that a writeback may carry
+    // A writeback takes its slice bits from the victim whose fill evicted it. Fills of one
+    // set that overlap in flight may land in another order, so any victim filled into the
+    // set within the eviction window of the model's eviction is accepted.
+    function void note_slice(int b, int s, logic [3:0] slice);
+      int si = b * SETS + s;
+      fill_slices[si].push_back(fill_slice_t'{accepted: cycle, slice: slice});
+      if (fill_slices[si].size() > 32) void'(fill_slices[si].pop_front());
+    endfunction
+
+    function bit slice_of_fill(line_t line, longint evicted_at);
+      int si = bank_of(line) * SETS + set_of(line);
+      if (!fill_slices.exists(si)) return 0;
+      foreach (fill_slices[si][i]) begin
+        longint distance = fill_slices[si][i].accepted - evicted_at;
+        if (distance <= EVICTION_WINDOW && distance >= -EVICTION_WINDOW && fill_slices[si][i].slice == line[3:0]) return 1;
+      end
+      return 0;
+    endfunction
+
     // Nothing outstanding at the ports
     function bit idle();
-      return lookups.size() == 0 && writebacks.size() == 0;
+      return lookups.size() == 0 && writebacks.size() == 0 && loose_writebacks_due() == 0;
     endfunction
 
     function int outstanding_lookups();
@@ -775,6 +937,8 @@ package slc_tb_model;
         fail($sformatf("lookup id %0d line %h accepted at cycle %0d never answered", lookups[i].id, lookups[i].line, lookups[i].accepted));
       foreach (writebacks[i])
         fail($sformatf("writeback of line %h predicted by the model never seen", {writebacks[i].key, 4'h0}));
+      foreach (loose_evictions_due[si])
+        if (loose_evictions_due[si] != 0) fail($sformatf("%0d writebacks of bank %0d set %0d never seen", loose_evictions_due[si], si / SETS, si % SETS));
     endfunction
 
   endclass
