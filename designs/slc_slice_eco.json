@@ -88,7 +88,7 @@
    "+test=reset",
    "+test=ecc",
    "+test=crowd",
-   "+test=overtake"
+   "+test=rates"
   ]
  },
  "spec": "doc/spec.rst",

@@ -43,9 +43,9 @@ flight into a way younger than the oldest, where the two outcomes leave differen
      take_answers();
    endtask
  
-@@ -1541,6 +1547,10 @@
-       lookup_gap = 0;
-       $display("[cycle %0d] order: evictions among hits done, %0d dirty evictions so far", cycle_count, model.evictions_dirty);
+@@ -1626,6 +1632,10 @@
+       if (model.evictions_dirty - evictions_before != 128) fail("bench fault: banks 0 and 1 did not evict one dirty line a fill");
+       $display("[cycle %0d] order: evictions from banks 0 and 1 behind a slow mem_wb_ done", cycle_count);
      end
 +
 +    // Lookups answered from the fill buffer
@@ -54,7 +54,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Answers for one line in acceptance order under back-pressure
-@@ -2340,6 +2350,11 @@
+@@ -2425,6 +2435,11 @@
      generator_on = 0;
      wait_quiet();
      checkpoint("end");
@@ -66,7 +66,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Error injection and the ECC counters
-@@ -2439,6 +2454,288 @@
+@@ -2524,6 +2539,288 @@
      checkpoint("ecc mixed");
    endtask
  

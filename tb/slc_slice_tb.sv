@@ -993,10 +993,11 @@ module slc_slice_tb;
     if (response_lines_rate < 0.5 - 1.0 / span) fail($sformatf("mixed rate: cl_rsp_ moved %0.3f lines a cycle, below 0.5", response_lines_rate));
   endtask
 
-  // Dirty victims back to back into sets of bank 0, and the rate at which cl_vic_ takes them
+  // Dirty victims back to back into sets of one bank, and the rate at which cl_vic_ takes them
   // The rate runs from the first beat of victim n/5 to the first beat of the last victim, so
-  // that the lines that the slice buffers at the start do not count.
-  task automatic one_bank_phase(string name, string figure, int sets [$], int n, int evicting, real required, bit overlapping = 0);
+  // that the lines that the slice buffers at the start do not count. Only bank 0 reports
+  // the figure, and every bank is held to the same bound.
+  task automatic one_bank_phase(string name, string figure, int bank, int sets [$], int n, int evicting, real required, bit overlapping = 0);
     int skip = n / 5;
     int evictions_before = model.evictions_dirty;
     line_t lines [$];
@@ -1006,14 +1007,14 @@ module slc_slice_tb;
     // Let the model take overlapping fills of one set in any install order
     // Fills of different lines may pass each other in the hub, so the line that a later
     // fill evicts does not follow from acceptance order.
-    if (overlapping) foreach (sets[i]) model.loosen_set(0, sets[i]);
+    if (overlapping) foreach (sets[i]) model.loosen_set(bank, sets[i]);
 
-    $display("[cycle %0d] bank fill rate: %s, %0d dirty victims to bank 0", cycle_count, name, n);
+    $display("[cycle %0d] bank fill rate: %s, %0d dirty victims to bank %0d", cycle_count, name, n, bank);
     victim_edges.delete();
     victim_gaps.delete();
     record_edges = 1;
     for (int k = 0; k < n; k++) begin
-      lines.push_back(fresh_line(0, sets[k % sets.size()]));
+      lines.push_back(fresh_line(bank, sets[k % sets.size()]));
       push_victim(lines[k], 1, random_data(), -1);
     end
     wait_accepted();
@@ -1029,7 +1030,7 @@ module slc_slice_tb;
       foreach (lines[i]) ids.push_back(push_lookup(lines[i], -1));
       wait_quiet();
       foreach (ids[i]) if (answered.exists(ids[i]) && answered[ids[i]].hit) held++;
-      foreach (sets[i]) model.close_loose_set(0, sets[i]);
+      foreach (sets[i]) model.close_loose_set(bank, sets[i]);
       $display("[cycle %0d] bank fill rate: %s, %0d lines written back and %0d still held", cycle_count, name, n - held, held);
       if (held != n - evicting) fail($sformatf("%s: %0d lines still held, expected %0d", name, held, n - evicting));
     end
@@ -1041,38 +1042,63 @@ module slc_slice_tb;
     span = victim_edges[n - 1] - victim_edges[skip];
     if (edges_within(victim_gaps, victim_edges[0], int'(victim_edges[n - 1] - victim_edges[0])) > 0) fail($sformatf("bench fault: cl_vic_valid low inside the %s phase", name));
     rate = real'(n - 1 - skip) / real'(span);
-    $display("[cycle %0d] bank fill rate: %s, %0d lines in %0d cycles from victim %0d, %0.3f a cycle",
-             cycle_count, name, n - 1 - skip, span, skip, rate);
-    report_figure(figure, rate);
+    $display("[cycle %0d] bank fill rate: %s, bank %0d, %0d lines in %0d cycles from victim %0d, %0.3f a cycle",
+             cycle_count, name, bank, n - 1 - skip, span, skip, rate);
+    if (bank == 0) report_figure(figure, rate);
     if (rate < required - 1.0 / real'(span))
-      fail($sformatf("bank fill rate: %s took %0.3f fills a cycle, below %0.3f", name, rate, required));
+      fail($sformatf("bank fill rate: %s in bank %0d took %0.3f fills a cycle, below %0.3f", name, bank, rate, required));
   endtask
 
-  // Fill rate of one bank without evictions, with evictions, and into one set
+  // Dirty victims into full sets of one bank with mem_wb_ stalled and then slowed, so that
+  // the bank holds both of its eviction buffers and more fills wait in its fill buffer
+  task automatic stalled_eviction_phase(int bank, int sets [$], int n);
+    int evictions_before = model.evictions_dirty;
+
+    $display("[cycle %0d] bank fill rate: %0d evicting victims to bank %0d with mem_wb_ stalled", cycle_count, n, bank);
+    memory.wb_stall = 1;
+    for (int k = 0; k < n; k++) push_victim(fresh_line(bank, sets[k % sets.size()]), 1, random_data(), -1);
+    wait_cycles(400);
+    memory.wb_stall = 0;
+    memory.wb_ready_percent = 30;
+    wait_accepted();
+    wait_quiet();
+    memory.wb_ready_percent = 100;
+    if (model.evictions_dirty - evictions_before != n)
+      fail($sformatf("bench fault: stalled phase evicted %0d dirty lines, expected %0d", model.evictions_dirty - evictions_before, n));
+  endtask
+
+  // Fill rate of each bank in turn without evictions, with evictions, and into one set
   task automatic test_bank_fill_rate();
+    for (int b = 0; b < BANKS; b++) bank_fill_phases(b);
+    checkpoint("bank fill rate");
+  endtask
+
+  task automatic bank_fill_phases(int bank);
     int phase_sets [$];
     int targets [$];
 
     // Fill 150 lines over 50 empty sets, three a set
     for (int s = 0; s < 50; s++) phase_sets.push_back(s);
-    one_bank_phase("no evictions", "one_bank_fill_rate", phase_sets, 150, 0, 1.0 / 3.0);
+    one_bank_phase("no evictions", "one_bank_fill_rate", bank, phase_sets, 150, 0, 1.0 / 3.0);
 
-    // Top up sets 0 to 23 to eight dirty lines, then evict five lines from each
+    // Top up sets 0 to 29 to eight dirty lines, then evict five lines from each
     phase_sets.delete();
-    for (int s = 0; s < 24; s++) begin
+    for (int s = 0; s < 30; s++) begin
       phase_sets.push_back(s);
-      targets.push_back(where(0, s));
+      targets.push_back(where(bank, s));
     end
     fill_sets(targets, 5);
     wait_quiet();
-    foreach (phase_sets[i]) if (model.next_victim_way(0, phase_sets[i]) < 0) fail("bench fault: bank 0 set not full before the evicting phase");
-    one_bank_phase("every fill evicting", "one_bank_evicting_fill_rate", phase_sets, 120, 120, 0.2);
+    foreach (phase_sets[i]) if (model.next_victim_way(bank, phase_sets[i]) < 0) fail($sformatf("bench fault: bank %0d set not full before the evicting phase", bank));
+    one_bank_phase("every fill evicting", "one_bank_evicting_fill_rate", bank, phase_sets, 150, 150, 0.2);
+
+    // Evict once more from each of those sets behind a stalled mem_wb_
+    stalled_eviction_phase(bank, phase_sets, 30);
 
     // Fill one empty set 60 times, so that all but the first eight evict
     phase_sets.delete();
     phase_sets.push_back(63);
-    one_bank_phase("one set", "one_set_fill_rate", phase_sets, 60, 52, 0.2, 1);
-    checkpoint("bank fill rate");
+    one_bank_phase("one set", "one_set_fill_rate", bank, phase_sets, 60, 52, 0.2, 1);
   endtask
 
   // Start a phase on an empty slice, keeping the configuration
@@ -1505,6 +1531,27 @@ module slc_slice_tb;
       if (!answered.exists(id) || !answered[id].hit || !answered[id].dirty) fail("refilled line not returned dirty");
     end
 
+    // Clean refill of a dirty line to age 7 in a part-filled set, then fills up to eviction
+    // The oldest way then holds a dirty line while invalid ways remain, which no other
+    // sequence produces, and the first evicting fill must write that line back.
+    configure(0, 12'hFFF, 32, 0);
+    for (int b = 0; b < BANKS; b++) begin
+      x = fresh_line(b, 28);
+      push_victim(x, 1, random_data(), -1);
+      wait_quiet();
+      fill_sets('{where(b, 28)}, 1);
+      wait_quiet();
+      push_victim(x, 0, model.data[b][28][model.find(x)], -1);
+      wait_quiet();
+      if (model.next_victim_way(b, 28) >= 0 || model.age[b][28][model.find(x)] != 7) fail("bench fault: refilled line not at age 7 in a part-filled set");
+      fill_sets('{where(b, 28)}, 7);
+      wait_quiet();
+      id = push_lookup(x, -1);
+      wait_quiet();
+      expect_answer(id, 0, "lookup of a dirty line refilled to age 7 after the set filled up");
+    end
+    configure(2, 12'h2B7, 32, 0);
+
     // Fills at every insertion position around hits
     for (int p = 0; p < 8; p++) begin
       configure(0, {4{3'(p)}}, 32, 0);
@@ -1540,6 +1587,44 @@ module slc_slice_tb;
       wait_quiet();
       lookup_gap = 0;
       $display("[cycle %0d] order: evictions among hits done, %0d dirty evictions so far", cycle_count, model.evictions_dirty);
+    end
+
+    // Dirty evictions from banks 0 and 1 among hits with mem_wb_ slowed
+    // Each bank then often holds one eviction buffer, and the first beats of the two
+    // banks' next evictions now and then reach the hub at the same edge.
+    begin
+      line_t hit_lines [$];
+      int targets [$];
+      int fills [$];
+      int evictions_before;
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 60; s < 64; s++) targets.push_back(where(b, s));
+      end
+      fill_sets(targets, 8);
+      for (int b = 0; b < 2; b++) begin
+        for (int s = 56; s < 60; s++) targets.push_back(where(b, s));
+      end
+      for (int n = 0; n < 8; n++) fills = {fills, targets};
+      fills.shuffle();
+      for (int i = 0; i < 128; i++) begin
+        line_t line = fresh_line(i % 2, 48 + (i / 2) % 8);
+        hit_lines.push_back(line);
+        push_victim(line, 1, random_data(), -1);
+      end
+      wait_quiet();
+      hit_lines.shuffle();
+      evictions_before = model.evictions_dirty;
+      memory.wb_ready_percent = 40;
+      lookup_gap = 2;
+      for (int k = 0; k < 128; k++) begin
+        push_victim(fresh_line(fills[k] / SETS, fills[k] % SETS), 1, random_data(), -1);
+        void'(push_lookup(hit_lines[k], -1));
+      end
+      wait_quiet();
+      lookup_gap = 0;
+      memory.wb_ready_percent = 100;
+      if (model.evictions_dirty - evictions_before != 128) fail("bench fault: banks 0 and 1 did not evict one dirty line a fill");
+      $display("[cycle %0d] order: evictions from banks 0 and 1 behind a slow mem_wb_ done", cycle_count);
     end
   endtask
 
