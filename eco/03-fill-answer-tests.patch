@@ -43,7 +43,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
      take_answers();
    endtask
  
-@@ -1626,6 +1632,10 @@
+@@ -1709,6 +1715,10 @@
        if (model.evictions_dirty - evictions_before != 128) fail("bench fault: banks 0 and 1 did not evict one dirty line a fill");
        $display("[cycle %0d] order: evictions from banks 0 and 1 behind a slow mem_wb_ done", cycle_count);
      end
@@ -51,10 +51,10 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +    // Lookups answered from the fill buffer
 +    fill_answer_latency();
 +    fill_answer_cancels_install();
-   endtask
  
-   // Answers for one line in acceptance order under back-pressure
-@@ -2425,6 +2435,11 @@
+     // Pairs of evictions from banks 0 and 1 with buffers 0 and 2 held
+     paired_eviction_trials();
+@@ -2511,6 +2521,11 @@
      generator_on = 0;
      wait_quiet();
      checkpoint("end");
@@ -66,7 +66,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Error injection and the ECC counters
-@@ -2524,6 +2539,288 @@
+@@ -2610,6 +2625,288 @@
      checkpoint("ecc mixed");
    endtask
  

@@ -1345,6 +1345,89 @@ module slc_slice_tb;
     else if (answered[id].hit != hit) fail($sformatf("%s: lookup %s, expected %s", what, answered[id].hit ? "hit" : "missed", hit ? "a hit" : "a miss"));
   endfunction
 
+  // Dirty evictions of banks 0 and 1 that reach the hub at the same edge
+  // Buffers 0 and 2 hold older lines behind a full writeback queue, so each pair takes
+  // buffers 1 and 3. Victims on cl_vic_ are two cycles apart, so the leading victim must be
+  // held back at its bank's tag port by a lookup, sent at a swept offset, for the two first
+  // beats to meet. A clean leading victim adds its admission read.
+  task automatic paired_eviction_trials();
+    int pair_sets [$] = '{8, 9, 22, 23, 34, 35, 36, 37, 38, 39};
+    int filler_sets [$] = '{34, 35, 36, 37, 38, 39};
+    int targets [$];
+    int next_pair = 0;
+    int next_filler = 0;
+    int trials = 0;
+    int evictions_before;
+
+    // Fill every set with dirty lines
+    configure(0, 12'h000, 32, 0);
+    foreach (pair_sets[i]) for (int b = 0; b < 2; b++) targets.push_back(where(b, pair_sets[i]));
+    foreach (filler_sets[i]) for (int b = 2; b < BANKS; b++) targets.push_back(where(b, filler_sets[i]));
+    fill_sets(targets, 8);
+    wait_quiet();
+
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int clean = 0; clean < 2; clean++) begin
+        for (int offset = -4; offset <= 5; offset++) begin
+          bit use_lookup = offset <= 4;
+          line_t pair [2];
+          evictions_before = model.evictions_dirty;
+
+          // Fill the writeback queue from banks 2 and 3
+          memory.wb_stall = 1;
+          for (int k = 0; k < 10; k++) begin
+            push_victim(fresh_line(2 + k % 2, filler_sets[next_filler % filler_sets.size()]), 1, random_data(), -1);
+            if (k % 2 == 1) next_filler++;
+          end
+          wait_accepted();
+          wait_cycles(40);
+
+          // Hold one line in the first buffer of banks 0 and 1
+          for (int b = 0; b < 2; b++) begin
+            int s = pair_sets[(next_pair + b) % pair_sets.size()];
+            if (!model.dirty[b][s][model.next_victim_way(b, s)]) fail($sformatf("bench fault: set %0d of bank %0d has no dirty line to evict", s, b));
+            push_victim(fresh_line(b, s), 1, random_data(), -1);
+          end
+          wait_accepted();
+          wait_cycles(40);
+
+          // Offer the leading victim, the other bank's victim and a lookup of the leading bank
+          for (int b = 0; b < 2; b++) begin
+            int s = pair_sets[(next_pair + 2 + b) % pair_sets.size()];
+            if (!model.dirty[b][s][model.next_victim_way(b, s)]) fail($sformatf("bench fault: set %0d of bank %0d has no dirty line to evict", s, b));
+            pair[b] = fresh_line(b, s);
+          end
+          next_pair = (next_pair + 1) % pair_sets.size();
+          if (clean && !model.admission_certain(pair[lead])) fail("bench fault: clean victim not certain of admission");
+          lookup_hold = 1;
+          victim_hold = 1;
+          push_victim(pair[lead], !clean, clean ? '0 : random_data(), -1);
+          push_victim(pair[1 - lead], 1, random_data(), -1);
+          if (use_lookup) void'(push_lookup(fresh_line(lead, 29), -1));
+          if (offset < 0) begin
+            lookup_hold = 0;
+            wait_cycles(-offset);
+            victim_hold = 0;
+          end else begin
+            victim_hold = 0;
+            wait_cycles(offset);
+            lookup_hold = 0;
+          end
+          wait_accepted();
+          wait_cycles(40);
+
+          // Let memory take every line
+          memory.wb_stall = 0;
+          wait_quiet();
+          if (model.evictions_dirty - evictions_before != 14) fail($sformatf("bench fault: paired trial evicted %0d dirty lines, expected 14", model.evictions_dirty - evictions_before));
+          trials++;
+        end
+      end
+    end
+    configure(2, 12'h2B7, 32, 0);
+    $display("[cycle %0d] order: %0d paired eviction trials from banks 0 and 1 done", cycle_count, trials);
+  endtask
+
   // Ordering cases
   task automatic test_order();
     int id;
@@ -1626,6 +1709,9 @@ module slc_slice_tb;
       if (model.evictions_dirty - evictions_before != 128) fail("bench fault: banks 0 and 1 did not evict one dirty line a fill");
       $display("[cycle %0d] order: evictions from banks 0 and 1 behind a slow mem_wb_ done", cycle_count);
     end
+
+    // Pairs of evictions from banks 0 and 1 with buffers 0 and 2 held
+    paired_eviction_trials();
   endtask
 
   // Answers for one line in acceptance order under back-pressure
