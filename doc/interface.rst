@@ -355,9 +355,9 @@ measured them over 1,000 cycles, with every ready input high:
      - Measured
    * - Lookups of resident lines at every edge that ``cl_req_ready`` allows, and victims
        back to back, half of them clean
-     - 0.946 operations a cycle, 0.468 lines a cycle on ``cl_vic_``, 0.479 on ``cl_rsp_``
+     - 0.944 operations a cycle, 0.465 lines a cycle on ``cl_vic_``, 0.478 on ``cl_rsp_``
    * - Lookups alone, every one missing
-     - 0.91 lookups a cycle
+     - 0.907 lookups a cycle
 
 An uncontended hit in any bank delivers its last beat within 13 cycles of the
 edge that accepts the lookup. The edge that accepts the lookup counts as 0, and the edge

@@ -865,9 +865,7 @@ Two Murphi models check the ordering, ownership and liveness rules above before 
 depends on them. ``make model`` (``model/model.mk``) generates each model with ``rumur``,
 builds it with ``cc -O2 -mcx16`` in ``build/model/``, runs it, and fails on any error,
 deadlock, failed liveness property, unreached cover or run longer than five minutes. It
-runs outside CI. The models describe the scheme before the bank counted its own eviction
-buffers (buffers reserved by the hub at dispatch, two fill buffer lines a bank), and they
-have not been run on the present one.
+runs outside CI.
 
 The message model (``model/slc_messages.m``) has the cluster, the west station, the tracker,
 the response slots, the eviction buffers, the crossbar, three banks, the writeback queue,
@@ -910,8 +908,8 @@ Both models are cut down to finish within five minutes:
      - 3, 1
      - Same-line rule only
    * - Response slots, eviction buffers
-     - 8, 8 (2 a bank)
-     - 1, 3 shared
+     - 8, 8 (2 a bank, counted by the bank)
+     - 1, 1 a bank, counted by the bank
      - Not modelled
    * - Writeback queue, miss queue
      - 8, 4
@@ -920,7 +918,7 @@ Both models are cut down to finish within five minutes:
    * - Command slots, fill buffer lines
      - 4, 4
      - 2, 1
-     - 4, 2
+     - 4, 4 (2 in the late-change run)
    * - Writes to a line by the cluster
      - Unbounded
      - 1
@@ -941,8 +939,8 @@ other than a clean hit with an uncorrectable error (message model only), the reu
 and lookups of lines that the cluster never evicted. In the pipeline model a fill's beat 0
 comes with its command and beat 1 in the next cycle, one cycle earlier than the hub sends
 them and never with a gap, so the tag-port hazard between sets and the data-group conflicts
-are not covered. The message model's eviction buffers form one pool, which allows every
-order that buffers kept for each bank allow. The
+are not covered. The pipeline model has no gate of a fill's tag read on an eviction buffer, so the bank's
+count of them is checked by the message model only, which is not cycle by cycle. The
 cluster in both models keeps exclusivity, so a victim of a line whose lookup is outstanding
 is never sent.
 
@@ -970,24 +968,32 @@ Results of ``make model``:
      - Time
    * - ``messages``
      - pass
-     - 2,286,960
-     - 85 s
+     - 1,392,120
+     - 56 s
    * - ``messages_hold``
      - pass
-     - 583,349
-     - 12 s
-   * - ``bank_pipe``
+     - 1,212,093
+     - 25 s
+   * - ``bank_pipe`` (four fill lines, three ways)
      - pass
-     - 3,500,392
-     - 143 s
-   * - ``bank_pipe_eco`` (three ways)
+     - 1,335,423
+     - 71 s
+   * - ``bank_pipe_four_ways`` (four fill lines, four ways, without the check that every
+       command ends)
      - pass
-     - 954,766
-     - 29 s
+     - 8,246,529
+     - 72 s
+   * - ``bank_pipe_eco`` (two fill lines, three ways)
+     - pass
+     - 519,499
+     - 14 s
 
-The runs used four threads on a shared machine, so their times vary with its load
-(``bank_pipe`` took 126 s and 143 s in two runs). The whole of ``make model``, with
-generation, compilation and the bad variants below, took 9 minutes 20 seconds.
+The runs used four threads on a shared machine, so their times vary with its load. The
+whole of ``make model`` of commit a709dc1's models with the next commit's changes, with
+generation, compilation and the 15 bad variants below, took 7 minutes 24 seconds. With four
+ways the check that every command ends did not finish its single-threaded pass within five
+minutes, and the late-change run with four fill lines passed 9.4 million states without
+ending, so those runs are cut down as the table says.
 
 The models found no counterexample against the scheme that they describe. The fill's own-line
 rule is never reached. With one way in the message model, a duplicate copy in a set is
@@ -1020,8 +1026,8 @@ sequence below. Each sequence is a testbench case.
        allocated and the slice stops.
    * - ``r6_rejected_stays``
      - A victim that is not admitted retires
-     - A clean victim of Y is dropped and its entry stays, and the slice can no longer
-       become idle.
+     - With banks 0 and 1 taking no fills, a clean victim of Y is dropped and its entry
+       stays, and the slice stops (a deadlock).
    * - ``s1_lookup_passes_victim``
      - A lookup waits for older victim beats in the west station
      - X is evicted and then looked up. The lookup passes the victim, misses, and its
@@ -1031,9 +1037,12 @@ sequence below. Each sequence is a testbench case.
      - X is written, evicted dirty and looked up. The hit returns X without the dirty bit,
        and the cluster holds a clean copy that memory does not have.
    * - ``s3_no_eviction_buffer``
-     - Fills reserve an eviction buffer
-     - With two buffers, fills to banks 0 and 1 and a second fill to bank 0 all evict. The
-       third eviction arrives with no buffer free.
+     - A fill reads the tags only while its bank holds an eviction buffer
+     - Fails the invariant that the hub has a free buffer for every eviction that a bank
+       can send (its sequence is not written out here).
+   * - ``s3_dirty_eviction_returns_token``
+     - A dirty eviction keeps its buffer until the hub returns it
+     - Fails the same invariant (its sequence is not written out here).
    * - ``fill_wait_messages``
      - A lookup waits for a fill of its line in the bank
      - X is evicted and looked up. The bank decides the lookup before writing the fill, so

@@ -17,7 +17,7 @@ slc_hub_ECO_END_ITER :=
 slc_bank_ECO_SKIP :=
 slc_hub_ECO_SKIP :=
 # A partition's list of nets that its ECO routes again from scratch (flow/common/eco.tcl)
-slc_bank_ECO_FREE :=
+slc_bank_ECO_FREE := flow/slc_bank/eco_free.tcl
 slc_hub_ECO_FREE := flow/slc_hub/eco_free.tcl
 # A partition whose ECO only swaps cells between threshold-voltage flavours in place.
 # The hub's full ECO router stopped on pins without access point (DRT-1231) that it had
@@ -27,7 +27,7 @@ slc_bank_ECO_VT_ONLY :=
 slc_hub_ECO_VT_ONLY := 1
 # A partition whose hold misses after the ECO are repaired by swapping clock buffers
 # between flavours (flow/common/swaps.tcl)
-slc_bank_SWAPS :=
+slc_bank_SWAPS := 1
 slc_hub_SWAPS := 1
 PARTITION_BUILDS := $(addprefix build/,$(PARTITIONS))
 

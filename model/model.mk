@@ -7,7 +7,7 @@ MODEL_BUILD := build/model
 MODEL_TIME_LIMIT := 300
 
 # Runs that must pass
-MODEL_PASS := messages messages_hold bank_pipe bank_pipe_eco
+MODEL_PASS := messages messages_hold bank_pipe bank_pipe_four_ways bank_pipe_eco
 
 messages_MODEL := slc_messages
 
@@ -15,17 +15,26 @@ messages_MODEL := slc_messages
 messages_hold_MODEL := slc_messages
 messages_hold_SET := HOLD_OUTPUTS=true EVICT_BUFFERS=1 MAX_VERSION=0
 
+# Four fill lines on three ways. On four ways the final liveness pass alone takes
+# more than the time limit.
 bank_pipe_MODEL := slc_bank_pipe
+bank_pipe_SET := WAYS=3
 
-# The late change on three ways, to stay well inside the time limit
+# Four fill lines on four ways, without the liveness property
+bank_pipe_four_ways_MODEL := slc_bank_pipe
+bank_pipe_four_ways_SET := CHECK_COMMANDS_END=false
+
+# The late change on three ways and two fill lines. With four lines it explores
+# more than 9 million states, and its liveness pass does not end in time.
 bank_pipe_eco_MODEL := slc_bank_pipe
-bank_pipe_eco_SET := ECO_ANSWER=true WAYS=3
+bank_pipe_eco_SET := ECO_ANSWER=true WAYS=3 FILL_LINES=2
 
 # Bad variants, each with one rule of the design removed, that must fail with the
 # given message. They run on one thread so that the search, and with it the first
 # error found, is the same on every run.
 MODEL_FAIL := r1_no_miss_wait r1_no_queue_check r3_no_victim_entries r6_rejected_stays \
-  s1_lookup_passes_victim s2_no_dirty_status s3_no_eviction_buffer fill_wait_messages \
+  s1_lookup_passes_victim s2_no_dirty_status s3_no_eviction_buffer s3_dirty_eviction_returns_token \
+  fill_wait_messages \
   rmw_no_exclusion rmw_stale_row fill_wait_pipe r5_ages_wrap r4_eco_keeps_install
 
 r1_no_miss_wait_MODEL := slc_messages
@@ -40,10 +49,12 @@ r3_no_victim_entries_MODEL := slc_messages
 r3_no_victim_entries_SET := $(messages_hold_SET) VICTIM_RESERVE=0
 r3_no_victim_entries_EXPECT := deadlock
 
-# Covers are off here because an unreached cover hides a liveness failure
+# Banks 0 and 1 take no fills, so that the search on one thread ends within the time
+# limit. With nothing else to do, the slice stops once dropped entries fill the
+# tracker, so the failure shows as a deadlock.
 r6_rejected_stays_MODEL := slc_messages
-r6_rejected_stays_SET := REJECTED_VICTIM_RETIRES=false EVICT_BUFFERS=1 NORMAL_COVERS=false
-r6_rejected_stays_EXPECT := liveness property "every operation can complete" violated
+r6_rejected_stays_SET := REJECTED_VICTIM_RETIRES=false NORMAL_COVERS=false OTHER_BANK_FILLS=false
+r6_rejected_stays_EXPECT := deadlock
 
 s1_lookup_passes_victim_MODEL := slc_messages
 s1_lookup_passes_victim_SET := WEST_STATION_ORDER=false
@@ -54,8 +65,12 @@ s2_no_dirty_status_SET := HIT_REPORTS_DIRTY=false
 s2_no_dirty_status_EXPECT := invariant "every owned copy holds the latest data" failed
 
 s3_no_eviction_buffer_MODEL := slc_messages
-s3_no_eviction_buffer_SET := EVICT_BUFFER_AT_DISPATCH=false EVICT_BUFFERS=2
-s3_no_eviction_buffer_EXPECT := eviction returned with no free eviction buffer
+s3_no_eviction_buffer_SET := FILL_TAKES_TOKEN=false
+s3_no_eviction_buffer_EXPECT := invariant "the hub has a free buffer for every eviction a bank can send" failed
+
+s3_dirty_eviction_returns_token_MODEL := slc_messages
+s3_dirty_eviction_returns_token_SET := DIRTY_EVICTION_KEEPS_TOKEN=false
+s3_dirty_eviction_returns_token_EXPECT := invariant "the hub has a free buffer for every eviction a bank can send" failed
 
 fill_wait_messages_MODEL := slc_messages
 fill_wait_messages_SET := FILL_BUFFER_WAIT=false

@@ -4,7 +4,7 @@ const
   WAYS: 4;
   OLDEST: WAYS - 1;
   SLOTS: 4;
-  FILL_LINES: 2;
+  FILL_LINES: 4;
   MAX_VERSION: 1;
 
   -- data of a line that is not followed
@@ -20,6 +20,9 @@ const
   FILL_BUFFER_WAIT: true;
   AGE_PERMUTATION: true;
   RETURN_PORT_CHECK: true;
+
+  -- Liveness, off only where its final pass would outlast the time limit
+  CHECK_COMMANDS_END: true;
 
   -- Late change: answer from the fill buffer and cancel the install
   ECO_ANSWER: false;
@@ -155,6 +158,33 @@ procedure clear_fill(var fill: FillLine);
 begin
   undefine fill;
   fill.busy := false;
+end;
+
+-- The RTL keeps its fill lines in a ring. The model keeps them in age order, oldest at 0,
+-- so that the ring's rotation does not multiply the states.
+procedure retire_oldest_fill(var next: Result);
+begin
+  for k: FillIndex do
+    if k + 1 < FILL_LINES then fills[k] := fills[k + 1]; end;
+  end;
+  clear_fill(fills[FILL_LINES - 1]);
+
+  -- renumber the lines that commands and stages point at
+  for i: SlotIndex do
+    if i < queue_count then
+      if queue[i].is_fill then queue[i].fill := queue[i].fill - 1; end;
+      if queue[i].waiting then queue[i].wait_for := queue[i].wait_for - 1; end;
+    end;
+  end;
+  if compare_valid then
+    if compare_command.is_fill then compare_command.fill := compare_command.fill - 1; end;
+  end;
+  if next.valid then
+    if next.kind = RESULT_FILL then next.fill := next.fill - 1; end;
+  end;
+  if write_stage.valid then
+    if write_stage.kind = RESULT_FILL then write_stage.fill := write_stage.fill - 1; end;
+  end;
 end;
 
 procedure remove_command(k: SlotIndex);
@@ -464,19 +494,19 @@ begin
   if tag_write.valid then
     tags := tag_write.row;
     if tag_write.is_fill then
-      k := tag_write.fill;
-      clear_fill(fills[k]);
+      assert tag_write.fill = 0 "fill lines written out of order";
       fill_credits := fill_credits + 1;
       for i: SlotIndex do
         if i < queue_count then
           if queue[i].waiting then
-            if queue[i].wait_for = k then
+            if queue[i].wait_for = 0 then
               queue[i].waiting := false;
               undefine queue[i].wait_for;
             end;
           end;
         end;
       end;
+      retire_oldest_fill(next);
     end;
   end;
 
@@ -685,5 +715,6 @@ cover "tag read waits for a write"
   & exists i: SlotIndex do i < queue_count & !queue[i].waiting & !queue[i].is_fill end;
 
 liveness "every command ends"
-  queue_count = 0 & !compare_valid & !write_stage.valid & !tag_write.valid & !beat_stage.valid
+  !CHECK_COMMANDS_END
+  | queue_count = 0 & !compare_valid & !write_stage.valid & !tag_write.valid & !beat_stage.valid
   & forall k: FillIndex do !fills[k].busy end;

@@ -7,7 +7,8 @@ const
   TRACKER: 3;
   VICTIM_RESERVE: 1;
   RSP_SLOTS: 1;
-  EVICT_BUFFERS: 3;
+  -- eviction buffers of each bank, which the bank counts as its tokens
+  EVICT_BUFFERS: 1;
   WB_ENTRIES: 1;
   MISS_ENTRIES: 1;
   BANK_SLOTS: 2;
@@ -24,6 +25,7 @@ const
   -- victims of other lines
   HOLD_OUTPUTS: false;
   OTHER_TRAFFIC: HOLD_OUTPUTS;
+  OTHER_BANK_FILLS: !OTHER_TRAFFIC;
 
   -- Covers that apply to each configuration
   NORMAL_COVERS: !HOLD_OUTPUTS;
@@ -34,7 +36,8 @@ const
   MISS_QUEUE_CHECKS_WRITEBACKS: true;
   WEST_STATION_ORDER: true;
   HIT_REPORTS_DIRTY: true;
-  EVICT_BUFFER_AT_DISPATCH: true;
+  FILL_TAKES_TOKEN: true;
+  DIRTY_EVICTION_KEEPS_TOKEN: true;
   REJECTED_VICTIM_RETIRES: true;
   FILL_BUFFER_WAIT: true;
 
@@ -48,6 +51,7 @@ type
   TrackerIndex: 0..TRACKER-1;
   SlotIndex: 0..RSP_SLOTS-1;
   BufferIndex: 0..EVICT_BUFFERS-1;
+  TokenCount: 0..EVICT_BUFFERS;
   BankCount: 0..BANK_SLOTS;
   WbCount: 0..WB_ENTRIES;
   MissCount: 0..MISS_ENTRIES;
@@ -82,7 +86,6 @@ type
     is_fill: boolean;
     op: Op;
     slot: SlotIndex;
-    buffer: BufferIndex;
   end;
 
   BankQueue: record
@@ -97,10 +100,9 @@ type
     version: Version;
   end;
 
-  BufferState: enum { BUFFER_FREE, BUFFER_RESERVED, BUFFER_FULL };
+  BufferState: enum { BUFFER_FREE, BUFFER_FULL };
   Buffer: record
     state: BufferState;
-    bank: Bank;
     line: Line;
     version: Version;
   end;
@@ -136,10 +138,12 @@ var
   -- hub
   tracker: array[TrackerIndex] of Entry;
   slots: array[SlotIndex] of Slot;
-  buffers: array[BufferIndex] of Buffer;
+  buffers: array[Bank] of array[BufferIndex] of Buffer;
+  tokens_returning: array[Bank] of TokenCount;
 
   -- banks
   queues: array[Bank] of BankQueue;
+  tokens: array[Bank] of TokenCount;
   set: array[Way] of WayState;
 
   -- top memory queues
@@ -175,7 +179,6 @@ end;
 procedure clear_buffer(var buffer: Buffer);
 begin
   buffer.state := BUFFER_FREE;
-  undefine buffer.bank;
   undefine buffer.line;
   undefine buffer.version;
 end;
@@ -226,15 +229,20 @@ begin
   error "no free response slot";
 end;
 
-function has_free_buffer(): boolean;
+function free_buffers(b: Bank): TokenCount;
+var n: TokenCount;
 begin
-  return exists i: BufferIndex do buffers[i].state = BUFFER_FREE end;
+  n := 0;
+  for i: BufferIndex do
+    if buffers[b][i].state = BUFFER_FREE then n := n + 1; end;
+  end;
+  return n;
 end;
 
-function first_free_buffer(): BufferIndex;
+function first_free_buffer(b: Bank): BufferIndex;
 begin
   for i: BufferIndex do
-    if buffers[i].state = BUFFER_FREE then return i; end;
+    if buffers[b][i].state = BUFFER_FREE then return i; end;
   end;
   error "eviction returned with no free eviction buffer";
 end;
@@ -264,9 +272,11 @@ end;
 function writeback_in_slice(line: Line): boolean;
 begin
   if writeback_queued(line) then return true; end;
-  for i: BufferIndex do
-    if buffers[i].state = BUFFER_FULL then
-      if buffers[i].line = line then return true; end;
+  for b: Bank do
+    for i: BufferIndex do
+      if buffers[b][i].state = BUFFER_FULL then
+        if buffers[b][i].line = line then return true; end;
+      end;
     end;
   end;
   return false;
@@ -376,38 +386,38 @@ begin
   else
     slots[s].state := SLOT_MISS;
     for i: BufferIndex do
-      slots[s].evict_wait[i] := buffers[i].state = BUFFER_FULL & buffers[i].bank = b;
+      slots[s].evict_wait[i] := buffers[b][i].state = BUFFER_FULL;
     end;
   end;
 end;
 
-procedure return_fill_done(command: Command);
+-- A fill reads its tags only with a token, and gives it back unless it evicts a dirty line
+function fill_ready(b: Bank): boolean;
 begin
-  if EVICT_BUFFER_AT_DISPATCH then
-    if buffers[command.buffer].state != BUFFER_RESERVED then
-      error "fill done for an eviction buffer that is not reserved";
-    end;
-    clear_buffer(buffers[command.buffer]);
-  end;
+  return !FILL_TAKES_TOKEN | tokens[b] > 0;
 end;
 
-procedure return_eviction(b: Bank; command: Command; line: Line; version: Version);
+procedure take_token(b: Bank);
+begin
+  if FILL_TAKES_TOKEN then tokens[b] := tokens[b] - 1; end;
+end;
+
+procedure return_fill_done(b: Bank);
+begin
+  if FILL_TAKES_TOKEN then tokens[b] := tokens[b] + 1; end;
+end;
+
+-- The hub captures the eviction into the first free buffer of the bank
+procedure return_eviction(b: Bank; line: Line; version: Version);
 var k: BufferIndex;
 begin
-  if EVICT_BUFFER_AT_DISPATCH then
-    k := command.buffer;
-    if buffers[k].state != BUFFER_RESERVED then
-      error "eviction for an eviction buffer that is not reserved";
-    end;
-  else
-    k := first_free_buffer();
-  end;
-  buffers[k].state := BUFFER_FULL;
-  buffers[k].bank := b;
-  buffers[k].line := line;
+  k := first_free_buffer(b);
+  buffers[b][k].state := BUFFER_FULL;
+  buffers[b][k].line := line;
   if is_tracked(line) then
-    buffers[k].version := version;
+    buffers[b][k].version := version;
   end;
+  if FILL_TAKES_TOKEN & !DIRTY_EVICTION_KEEPS_TOKEN then tokens[b] := tokens[b] + 1; end;
 end;
 
 -- Ownership and data
@@ -500,10 +510,12 @@ end;
 function latest_written_somewhere(l: Tracked): boolean;
 begin
   if memory[l] = latest[l] then return true; end;
-  for i: BufferIndex do
-    if buffers[i].state = BUFFER_FULL then
-      if buffers[i].line = l then
-        if buffers[i].version = latest[l] then return true; end;
+  for b: Bank do
+    for i: BufferIndex do
+      if buffers[b][i].state = BUFFER_FULL then
+        if buffers[b][i].line = l then
+          if buffers[b][i].version = latest[l] then return true; end;
+        end;
       end;
     end;
   end;
@@ -517,22 +529,11 @@ begin
   return false;
 end;
 
-function reserved_buffers(): 0..EVICT_BUFFERS;
-var n: 0..EVICT_BUFFERS;
+-- Without tokens every fill in the bank can evict
+function evictions_allowed(b: Bank): 0..BANK_SLOTS + EVICT_BUFFERS;
 begin
-  n := 0;
-  for k: BufferIndex do
-    if buffers[k].state = BUFFER_RESERVED then n := n + 1; end;
-  end;
-  return n;
-end;
-
-function fills_in_banks(): 0..BANKS * BANK_SLOTS;
-var n: 0..BANKS * BANK_SLOTS;
-begin
-  n := 0;
-  for b: Bank do n := n + fills_in_bank(b); end;
-  return n;
+  if FILL_TAKES_TOKEN then return tokens[b]; end;
+  return fills_in_bank(b);
 end;
 
 function live_lookups(): 0..TRACKER;
@@ -552,8 +553,10 @@ begin
   return !req_valid & !vic_valid
     & (forall i: TrackerIndex do tracker[i].state = ENTRY_FREE end)
     & (forall i: SlotIndex do slots[i].state = SLOT_FREE end)
-    & (forall i: BufferIndex do buffers[i].state = BUFFER_FREE end)
-    & (forall b: Bank do queues[b].count = 0 end)
+    & (forall b: Bank do
+         queues[b].count = 0 & tokens_returning[b] = 0
+         & forall i: BufferIndex do buffers[b][i].state = BUFFER_FREE end
+       end)
     & wb_count = 0 & miss_count = 0;
 end;
 
@@ -575,8 +578,10 @@ startstate
   undefine vic_op;
   for i: TrackerIndex do clear_entry(tracker[i]); end;
   for i: SlotIndex do clear_slot(slots[i]); end;
-  for i: BufferIndex do clear_buffer(buffers[i]); end;
   for b: Bank do
+    for i: BufferIndex do clear_buffer(buffers[b][i]); end;
+    tokens_returning[b] := 0;
+    tokens[b] := EVICT_BUFFERS;
     queues[b].count := 0;
     undefine queues[b].commands;
   end;
@@ -714,19 +719,12 @@ ruleset e: TrackerIndex do
     & (forall i: TrackerIndex do !tracker[e].waits[i] end)
     & queues[tracker[e].op.bank].count < BANK_SLOTS
     & fills_in_bank(tracker[e].op.bank) < FILL_LINES
-    & (has_free_buffer() | !EVICT_BUFFER_AT_DISPATCH)
   ==>
-  var command: Command; k: BufferIndex;
+  var command: Command;
   begin
     undefine command;
     command.is_fill := true;
     command.op := tracker[e].op;
-    if EVICT_BUFFER_AT_DISPATCH then
-      k := first_free_buffer();
-      buffers[k].state := BUFFER_RESERVED;
-      buffers[k].bank := tracker[e].op.bank;
-      command.buffer := k;
-    end;
     push_command(tracker[e].op.bank, command);
     retire(e);
   end;
@@ -736,12 +734,11 @@ end;
 -- took the same path as those of X and Y.
 ruleset b: Bank do
   rule "hub dispatches a fill of another line"
-    b != HOME & !OTHER_TRAFFIC
+    b != HOME & OTHER_BANK_FILLS
     & queues[b].count < BANK_SLOTS
     & fills_in_bank(b) < FILL_LINES
-    & (has_free_buffer() | !EVICT_BUFFER_AT_DISPATCH)
   ==>
-  var command: Command; k: BufferIndex;
+  var command: Command;
   begin
     undefine command;
     command.is_fill := true;
@@ -749,12 +746,6 @@ ruleset b: Bank do
     command.op.line := LINE_OTHER;
     command.op.bank := b;
     command.op.dirty := true;
-    if EVICT_BUFFER_AT_DISPATCH then
-      k := first_free_buffer();
-      buffers[k].state := BUFFER_RESERVED;
-      buffers[k].bank := b;
-      command.buffer := k;
-    end;
     push_command(b, command);
   end;
 end;
@@ -842,13 +833,13 @@ ruleset b: Bank do
 
   -- The other banks hold only dirty lines that the model does not follow
   rule "other bank writes a fill"
-    b != HOME & has_command(b, true)
+    b != HOME & has_command(b, true) & fill_ready(b)
   ==>
-  var k: 0..BANK_SLOTS-1; command: Command;
+  var k: 0..BANK_SLOTS-1;
   begin
     k := oldest_command(b, true);
-    command := queues[b].commands[k];
-    return_eviction(b, command, LINE_OTHER, 0);
+    take_token(b);
+    return_eviction(b, LINE_OTHER, 0);
     remove_command(b, k);
   end;
 end;
@@ -871,7 +862,7 @@ end;
 
 ruleset victim: Way do
   rule "home bank writes a fill"
-    has_command(HOME, true)
+    has_command(HOME, true) & fill_ready(HOME)
     & (fill_target(queues[HOME].commands[oldest_command(HOME, true)].op.line) = victim
        | fill_target(queues[HOME].commands[oldest_command(HOME, true)].op.line) = WAYS)
   ==>
@@ -879,20 +870,21 @@ ruleset victim: Way do
   begin
     k := oldest_command(HOME, true);
     command := queues[HOME].commands[k];
+    take_token(HOME);
     if set[victim].valid then
       if set[victim].line = command.op.line & is_tracked(command.op.line) then
         command.op.dirty := command.op.dirty | set[victim].dirty;
-        return_fill_done(command);
+        return_fill_done(HOME);
       elsif set[victim].dirty then
-        return_eviction(HOME, command, set[victim].line, set[victim].version);
+        return_eviction(HOME, set[victim].line, set[victim].version);
       else
         if is_tracked(set[victim].line) then
           assert memory[set[victim].line] = set[victim].version "clean line dropped while memory is stale";
         end;
-        return_fill_done(command);
+        return_fill_done(HOME);
       end;
     else
-      return_fill_done(command);
+      return_fill_done(HOME);
     end;
     set[victim].valid := true;
     set[victim].line := command.op.line;
@@ -943,17 +935,32 @@ ruleset s: SlotIndex do
   end;
 end;
 
-ruleset k: BufferIndex do
+ruleset b: Bank; k: BufferIndex do
   rule "crossbar moves an eviction to the writeback queue"
-    buffers[k].state = BUFFER_FULL & wb_count < WB_ENTRIES
+    buffers[b][k].state = BUFFER_FULL & wb_count < WB_ENTRIES
   ==>
-    if is_tracked(buffers[k].line) then
-      push_writeback(buffers[k].line, buffers[k].version);
+    if is_tracked(buffers[b][k].line) then
+      push_writeback(buffers[b][k].line, buffers[b][k].version);
     else
       push_writeback(LINE_OTHER, 0);
     end;
-    for s: SlotIndex do slots[s].evict_wait[k] := false; end;
-    clear_buffer(buffers[k]);
+    for s: SlotIndex do
+      if slots[s].state = SLOT_MISS then
+        if slots[s].op.bank = b then slots[s].evict_wait[k] := false; end;
+      end;
+    end;
+    clear_buffer(buffers[b][k]);
+    if FILL_TAKES_TOKEN then tokens_returning[b] := tokens_returning[b] + 1; end;
+  end;
+end;
+
+-- The token comes back one cycle after the buffer is freed
+ruleset b: Bank do
+  rule "bank takes back an eviction token"
+    tokens_returning[b] > 0
+  ==>
+    tokens_returning[b] := tokens_returning[b] - 1;
+    tokens[b] := tokens[b] + 1;
   end;
 end;
 
@@ -1005,8 +1012,8 @@ invariant "every owned copy holds the latest data"
 invariant "the latest data of an unowned line is in memory or on its way"
   forall l: Tracked do owners(l) > 0 | latest_written_somewhere(l) end;
 
-invariant "every fill in a bank holds an eviction buffer"
-  !EVICT_BUFFER_AT_DISPATCH | reserved_buffers() = fills_in_banks();
+invariant "the hub has a free buffer for every eviction a bank can send"
+  forall b: Bank do evictions_allowed(b) <= free_buffers(b) end;
 
 -- Collisions that each configuration must reach
 
@@ -1022,17 +1029,27 @@ cover "lookup waits for a fill in its bank"
 cover "miss waits for an older eviction of its line"
   !NORMAL_COVERS
   | exists s: SlotIndex do slots[s].state = SLOT_MISS & is_tracked(slots[s].op.line)
-      & exists k: BufferIndex do slots[s].evict_wait[k] & buffers[k].line = slots[s].op.line end end;
+      & exists k: BufferIndex do
+          slots[s].evict_wait[k] & buffers[slots[s].op.bank][k].line = slots[s].op.line
+        end end;
 
 cover "three banks evict together behind a miss of Y"
   !NORMAL_COVERS
   | (exists s: SlotIndex do slots[s].state = SLOT_MISS & slots[s].op.line = LINE_Y end)
-    & forall b: Bank do exists k: BufferIndex do buffers[k].state = BUFFER_FULL & buffers[k].bank = b
-        & (b != HOME | buffers[k].line = LINE_Y) end end;
+    & forall b: Bank do exists k: BufferIndex do buffers[b][k].state = BUFFER_FULL
+        & (b != HOME | buffers[b][k].line = LINE_Y) end end;
 
 cover "miss waits in the miss queue for a writeback"
   !NORMAL_COVERS
   | miss_count > 0 & is_tracked(miss_queue[0].line) & writeback_queued(miss_queue[0].line);
+
+cover "fill of Y waits for an eviction token"
+  !NORMAL_COVERS
+  | tokens[HOME] = 0
+    & exists i: 0..BANK_SLOTS-1 do
+        i < queues[HOME].count & queues[HOME].commands[i].is_fill
+        & queues[HOME].commands[i].op.line = LINE_Y
+      end;
 
 cover "dirty line hits"
   !NORMAL_COVERS | exists s: SlotIndex do slots[s].state = SLOT_HIT & slots[s].dirty end;

@@ -765,6 +765,42 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 9d1ac2e
      - Bank late change, ECO
+   * - Hub with four eviction buffers a bank, scratch synthesis (dropped design)
+     - ``slc_hub``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 50,015
+     - 9,275 with the macro
+     - 1dd3d09 with EVICT_PER_BANK 4
+     - Throughput
+   * - Bank after the throughput change
+     - ``slc_bank``
+     - final views; sign-off fails four checks
+     - +3.5 (flow), hold -2.4 at FF in sign-off
+     - 0
+     - -9.7 (FF, flow)
+     - 0
+     - 0
+     - 36,999
+     - 17,452 synthesized with macros
+     - 1dd3d09 (flow of this record's commit)
+     - Throughput
+   * - Hub after the throughput change
+     - ``slc_hub``
+     - detailed route, iteration 5 of 7 (running)
+     - -10.3 (global route)
+     - -13.8
+     - -5.1 (FF)
+     - 0
+     - 1,098 (iteration 5)
+     - 51,012
+     - 7,367 synthesized with the macro
+     - 1dd3d09
+     - Throughput
 
 The records:
 
@@ -787,4 +823,5 @@ The records:
    late-change-bench
    rebuild-new-machine
    late-change-eco
+   throughput-mend
    status

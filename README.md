@@ -10,51 +10,59 @@ macros in all.
 
 <img src="runs/pictures/slc_slice_route.png" alt="The slice after its first route: four banks and the hub in a 4:1 strip, the top's cells in the margins, channels and the band beside the hub" width="120" align="right">
 
-**Status: not signed off, release 1.0 not declared.** The bank and the hub pass sign-off
-(`SIGNOFF PASS`); the top (`slc_slice`) has not been routed to convergence and fails
-sign-off; the late change (answer from the fill buffer) is patched into the bank
-database but not yet routed or signed off. Each level's long status, the targets with
-their full figures and the list of what is open are in runs/ (Status by level); every
-run has a record in runs/ and a row in its run table (runs/index.rst). Every timing figure
-is an estimate: typical-only SRAM views, derated 10% at SS and FF.
+**Status: not signed off, release 1.0 not declared.** The RTL changed at 1dd3d09 to meet
+the throughput of the requirements (eight response slots, a new dispatch order, four fill
+buffer lines a bank, eviction buffers counted by the bank, a new port `evict_credit`), so
+the earlier sign-offs of the bank and the hub are of RTL that is no longer the design, and
+both partitions are being laid out again. The top (`slc_slice`) has not been routed to
+convergence and fails sign-off; it must be built again with the new partitions. The late
+change (answer from the fill buffer) is rebased onto the new bank RTL and must start again
+from the new bank database. Each level's long status, the targets with their full figures
+and the list of what is open are in runs/ (Status by level); every run has a record in
+runs/ and a row in its run table (runs/index.rst). Every timing figure is an estimate:
+typical-only SRAM views, derated 10% at SS and FF.
 
-- Bank: `SIGNOFF PASS slc_bank`, +9.6 ps setup, +3.7 ps hold, 0.250% IR drop (flow of
-  d9375f6; rebuilt to the same database bytes at c847d18).
-- Hub: `SIGNOFF PASS slc_hub`, +2.2 ps setup, +0.7 ps hold, 0.376% IR drop, signed off
-  again on the present flow (ac0c367; runs/ Rebuild on a new machine, the session after),
-  and once more after a rebuild on another machine at 9e9b8e1 (same figures).
+- Throughput (runs/ Throughput): a lookup every cycle, all missing, 1.000 a cycle (was
+  0.850); hits with clean and dirty victims, intake 1.000 and 0.5 lines a cycle on
+  `cl_vic_` and `cl_rsp_` (was 0.942); one bank 0.363 fills a cycle without eviction,
+  0.221 evicting, 0.225 into one set (was 0.166, 0.142, 0.142); bench of a709dc1 on the
+  RTL of 1dd3d09. With banks chosen at random: 0.944 operations and 0.465 and 0.478 lines
+  a cycle, 0.907 lookups alone (Interface, section Throughput).
+- Bank: laid out again from synthesis on the RTL of 1dd3d09 (runs/ Throughput): 36,999
+  cells, 10,151 of them hold buffers; the flow's final figures +3.5 ps setup at SS and
+  -9.7 ps hold at FF. Its sign-off (`signoff run signoff/slc_bank.toml`) fails four checks:
+  hold -2.4 ps at FF on a scan input, one SRAM clock buffer at 376 ps slew, port-register
+  skew 57.0 ps, and the RTL comparison (registers unmatched); bench on the netlist,
+  equivalence, DRC, LVS, IR drop and the rest pass (signoff/pending). Its sign-off before the
+  change (`SIGNOFF PASS`, +9.6 ps, +3.7 ps, d9375f6) is of RTL that is no longer the design.
+- Hub: being laid out again on the RTL of 1dd3d09: global route -10.3 ps setup, -5.1 ps
+  hold, overflow 0, 51,012 cells; its detailed route had reached iteration 5 (1,098
+  markers) when this was written, and its ECO stage, views and sign-off have not run. Its
+  sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of the earlier
+  RTL.
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
-  Rebuilt with the hub's final views and a 2 um band kept free beside the hub's pin edges:
-  global route with no timing-critical nets (81e7050) +5.3 ps setup, +8.1 ps hold,
-  overflow 0; its detailed route left 17,012 markers after its first iteration and 1,380 after its second, and had not ended (runs/ Top closure, Two crossing
-  nets); on a new machine it was rebuilt to global route with the same figures, and its
-  detailed route was not started there. Its only full sign-off is its first run's
+  Its last build (81e7050, partitions before the throughput change) reached global route
+  with no timing-critical nets at +5.3 ps setup, +8.1 ps hold, overflow 0; its detailed
+  route left 17,012 markers after its first iteration and 1,380 after its second, and had
+  not ended (runs/ Top closure). Its only full sign-off is its first run's
   (`SIGNOFF FAIL`).
-- Late change: RTL, model and bench patched (15 of 15 bench items, coverage and mutants
-  pass on the patched RTL); the answer's multiplexers sit behind the check-bit decoders
-  (same behaviour at the ports). The ECO on the signed-off bank now places its new cells at
-  the placer's target density 0.35 (9d1ac2e): 2,116 cells added, 32 moved, 252 resized,
-  207 removed (99.10% unmoved), -8.3 ps setup and -2.9 ps hold on estimated wires, and its
-  global route has no congested edge (223 at the old 0.8, most in one channel between two
-  data arrays). Its detailed route fell from 26,676 markers to 1 in sixteen iterations and
-  kept that one (an M2 spacing at a data array's edge); the flow now hands the markers left
-  at iteration 20 to the timing ECO stage. On the routed wires the patch reads -659.2 ps
-  setup and -56.9 ps hold (a rewired AO21x1 driving loads 46 um away), far from its
-  estimate; the timing ECO stage had not ended when this was written (runs/ Bank late
-  change, ECO, The channel's density). The changed bank is not signed off; the changed
-  slice's sign-off configuration (`signoff/slc_slice_eco.toml`) is written and has not run.
+- Late change: RTL, model and bench patches apply to the new RTL (`make bench-eco`); its
+  physical ECO ran only on the bank before the throughput change (runs/ Bank late change,
+  ECO: detailed route to 1 marker, -659.2 ps setup and -56.9 ps hold on the routed wires,
+  timing ECO stage unfinished) and is not signed off. Its start guard
+  (`BANK_ECO_START_FINGERPRINT` in flow/bank_eco.mk) names the earlier bank database.
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate: bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate, all before the throughput change: bank +9.6 ps setup, +3.7 ps hold; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank; 13 for an answer from the fill buffer (late change) | bench `+test=workload`, 4b03c63; `make bench-eco` |
-| Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 | bench `+test=workload` |
-| Coverage; mutants | 90% lines and branches; 85%, 70% in control | 100% and 100% at every level; bank 90%/90%, hub 93%/100%, top 87%/80% | sign-off `coverage`, `mutants` |
+| Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 (clean and dirty victims); lookups alone 1.000 a cycle; hits with victims 1.000; one bank 0.363, 0.221 evicting | bench `+test=workload`, `+test=rates`, a709dc1 |
+| Coverage; mutants | 90% lines and branches; 85%, 70% in control | coverage passes at every level; mutants bank 28/30 and 18/20, hub 26/30 and 20/20, top 26/30 and 19/20 | sign-off `coverage`, `mutants` on the bench of a709dc1 |
 | Placed cells | about 112,000 | 136,749 logic cells from synthesis (`TRACKER_DEPTH` 13, its minimum: the hub's eviction and victim buffers and the top's eight-line writeback queue were not in the estimate); 181,711 routed, 25,227 of them hold buffers | synthesis reports; runs/ Status by level |
-| Utilization at start | bank 54%, hub 52% | 54.2%, 52.3% | floorplans |
+| Utilization at start | bank 54%, hub 52% | 56.8%, 54.9% (after the throughput change, within the floorplan check's 3 points; the outline is frozen); 54.2%, 52.3% before it | floorplan check on the placed databases of 1dd3d09 |
 | Port registers within 50 ps of their mean | every corner | estimate: bank, hub met; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
 | SLVT share | at most 32% | bank 0.31%, hub 1.4%, top 0.81% | `make targets` |
@@ -65,31 +73,41 @@ is an estimate: typical-only SRAM views, derated 10% at SS and FF.
 ## Closed and open
 
 Closed: specification, interface, partition and integration documents, design review and
-protocol models; the RTL (frozen at 4b03c63); the bench with its coverage and mutants at
-every level; constraints of both modes; the flow of every level; the bank and the hub,
-signed off; the project's own checks (scan shift, four-state, flat timing, targets), each
-seen to fail on a bad input; the late change's RTL, model and bench as patches in `eco/`;
-the hand-off views (`make handoff`, from the top's first run).
+protocol models (run on the present scheme, `make model`: 5 runs pass, 15 bad variants
+fail); the RTL with the throughput change (1dd3d09); the bench with its coverage and
+mutants at every level; constraints of both modes; the flow of every level; the project's
+own checks (scan shift, four-state, flat timing with hold at SS and FF, targets), each seen
+to fail on a bad input; the late change's RTL, model and bench as patches in `eco/`, run in
+CI; the hand-off views (`make handoff`, from the top's first run, before the change).
 
 Open (each sign-off miss with its figure and cause in `signoff/pending`; details in
-runs/ Status by level):
-- The top: detailed route to zero markers with the partitions' final views, repair after
-  the route, GDS, sign-off, flat timing, the summed IR drop and the targets on the final
-  set; its clock latency (about 650 ps at SS) and a faster feed, not tried.
-- The late change: its last router marker, to be cleared by the timing ECO stage (the
-  flow's route bound and marker hand-off are written and have not run through `make`), its
-  final views and sign-off (`make signoff-slc_bank_eco`), then the slice with it
-  (`make signoff-slc_slice_eco`, written, not run: it needs the routed top), and release 1.0.
-- The hub's and the top's rebuild from an empty folder takes longer than one working
-  session here (bank 1 h 39 min, hub 4 h 19 min, the top to global route about 1 h 15 min
-  after the hub, then its first router iteration 1.5 to 2.5 hours), and three detailed
-  routes (hub 21 GB, top 13 GB, bank or its ECO 15 to 21 GB) do not fit the 47 GB machine
-  at once (runs/ Rebuild on a new machine).
-- Known weaknesses: the test for nets that would stop the ECO router (DRT-1231) reads only
-  each pin's preferred access point and leaves out vias and the macros' pins, so it routes
-  more nets again than needed and is not proved to find all; one write at an unknown row of the hub's reuse SRAM
-  during reset (frozen RTL, four-state finding); four surviving mutants of the patched
-  bank; one CI crash in the hub's mutants (exit status 139) not reproduced.
+runs/ Status by level and runs/ Throughput):
+- The bank: its four sign-off misses after the change (hold -2.4 ps, one slew, port skew
+  57.0 ps, the RTL comparison), then `SIGNOFF PASS` and a new start guard for the late
+  change.
+- The hub: its detailed route, ECO, views and sign-off on the changed RTL.
+- The top: a new build with the changed partitions, detailed route to zero markers, repair
+  after the route, GDS, sign-off, flat timing (now with hold at SS), the summed IR drop and
+  the targets on the final set; its clock latency (about 650 ps at SS) and a faster feed,
+  not tried.
+- The late change: its physical ECO on the new bank database (plan, patch, route, timing
+  ECO), final views and sign-off (`make signoff-slc_bank_eco`, which now includes the frozen
+  table and the 97% goal), then the slice with it (`make signoff-slc_slice_eco`), and
+  release 1.0.
+- A rebuild from an empty folder takes longer than one working session here (after the
+  change: bank 1 h 03 min to its views with the ECO stage run twice, hub more than 3.5 hours
+  to the end of its detailed route with the bank beside it; before it: hub 4 h 19 min, the
+  top to global route about 1 h 15 min after the hub), and the hub's route beside the bank's
+  ECO took 42 GB of the 47 GB machine.
+- Known weaknesses: a fill that waits in its bank for an eviction buffer keeps its command
+  slot, so dirty-evicting fills into one bank faster than one every 4.5 cycles can hold back
+  that bank's lookups (not seen at the ports: lookups already wait behind older victims in
+  the west station); the bench's model accepts a writeback's slice bits only from a fill
+  within 64 cycles of the eviction, and one order-run sequence had a 76-cycle pass between
+  fills of one set; slice mutants pass at 26 of 30, the bar; the test for nets that would
+  stop the ECO router (DRT-1231) reads only each pin's preferred access point; one write at
+  an unknown row of the hub's reuse SRAM during reset (four-state finding); surviving mutants
+  of the patched bank; one CI crash in the hub's mutants (exit status 139) not reproduced.
 - No locked limit was found to misstate the requirements.
 
 ## Build and sign off
@@ -101,7 +119,7 @@ fakeram views come from the flow scripts' platform.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: lock, design, bench, coverage and mutants at every level, the bank through global placement with its floorplan check, synthesis of the hub and the top, the four-state simulation, the project checks' bad inputs, and early sign-off of every level |
+| `bash .ci/run` | The test command: lock, design, bench, coverage and mutants at every level and on the late change's patched copy, the bank through global placement with its floorplan check, synthesis of the hub and the top, the four-state simulation, the project checks' bad inputs, and early sign-off of every level |
 | `make` | Routes every level to GDS and writes the hand-off views into `build/handoff` |
 | `make signoff` | `signoff run` at every level into `build/signoff/LEVEL`, then scan shift, four-state, flat timing and targets |
 | `make final-LEVEL`, `abstract-LEVEL` | One level to its final database and GDS; a partition's LEF and Liberty at SS, TT and FF, one session a corner |
