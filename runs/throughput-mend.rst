@@ -177,3 +177,7 @@ this database (``signoff run signoff/slc_bank.toml -j 4``)::
 
 Not done: a third layout of the bank for these four misses. The RTL comparison's cause
 was not traced; the netlist equals the synthesized one and passes the bench.
+
+The picture of this layout (``scripts/picture.tcl`` on ``build/slc_bank/final.odb``,
+supply grid left out, 0.25 um a pixel) is runs/pictures/slc_bank_final.png; it replaces
+the picture of the bank before the change.
