@@ -989,8 +989,8 @@ Results of ``make model``:
      - 14 s
 
 The runs used four threads on a shared machine, so their times vary with its load. The
-whole of ``make model`` of commit a709dc1's models with the next commit's changes, with
-generation, compilation and the 15 bad variants below, took 7 minutes 24 seconds. With four
+whole of ``make model`` on the models of commit b0ef56d, with generation, compilation and
+the 15 bad variants below, took 7 minutes 24 seconds. With four
 ways the check that every command ends did not finish its single-threaded pass within five
 minutes, and the late-change run with four fill lines passed 9.4 million states without
 ending, so those runs are cut down as the table says.
