@@ -791,12 +791,12 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Throughput
    * - Hub after the throughput change
      - ``slc_hub``
-     - detailed route, iteration 5 of 7 (running)
+     - detailed route, iteration 6 of 7 (running)
      - -10.3 (global route)
      - -13.8
      - -5.1 (FF)
      - 0
-     - 1,098 (iteration 5)
+     - 908 (iteration 6)
      - 51,012
      - 7,367 synthesized with the macro
      - 1dd3d09

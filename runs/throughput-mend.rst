@@ -175,6 +175,10 @@ this database (``signoff run signoff/slc_bank.toml -j 4``)::
     FAIL  rtl          232 registers unmatched, 14 differ, 247 undecided
     PASS  lvs, drc, ir, routing, equiv, gatesim 24 of 24, bench, coverage, macros, grid, ...
 
+Run again with ``--record`` after the four misses were listed in signoff/pending, it reads
+``SIGNOFF OPEN slc_bank (not signed off): 23 passed; open: rtl, slack, clocks, electrical``
+(22 min 26 s).
+
 Not done: a third layout of the bank for these four misses. The RTL comparison's cause
 was not traced; the netlist equals the synthesized one and passes the bench.
 

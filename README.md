@@ -30,15 +30,16 @@ typical-only SRAM views, derated 10% at SS and FF.
   a cycle, 0.907 lookups alone (Interface, section Throughput).
 - Bank: laid out again from synthesis on the RTL of 1dd3d09 (runs/ Throughput): 36,999
   cells, 10,151 of them hold buffers; the flow's final figures +3.5 ps setup at SS and
-  -9.7 ps hold at FF. Its sign-off (`signoff run signoff/slc_bank.toml`) fails four checks:
-  hold -2.4 ps at FF on a scan input, one SRAM clock buffer at 376 ps slew, port-register
-  skew 57.0 ps, and the RTL comparison (registers unmatched); bench on the netlist,
-  equivalence, DRC, LVS, IR drop and the rest pass (signoff/pending). Its sign-off before the
+  -9.7 ps hold at FF. Its sign-off (`signoff run signoff/slc_bank.toml`) reads `SIGNOFF OPEN`:
+  23 checks pass (bench on the netlist, equivalence, DRC, LVS, IR drop and the rest), and
+  four are open with their rows in signoff/pending: hold -2.4 ps at FF on a scan input, one
+  SRAM clock buffer at 376 ps slew, port-register skew 57.0 ps, and the RTL comparison
+  (registers unmatched). Its sign-off before the
   change (`SIGNOFF PASS`, +9.6 ps, +3.7 ps, d9375f6) is of RTL that is no longer the design.
 - Hub: being laid out again on the RTL of 1dd3d09: global route -10.3 ps setup, -5.1 ps
-  hold, overflow 0, 51,012 cells; its detailed route had reached iteration 5 (1,098
-  markers) when this was written, and its ECO stage, views and sign-off have not run. Its
-  sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of the earlier
+  hold, overflow 0, 51,012 cells; its detailed route, bounded at iteration 7, had 908
+  markers after iteration 6 when this was written, and its ECO stage, views and sign-off
+  have not run. Its sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of the earlier
   RTL.
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
