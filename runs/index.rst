@@ -791,12 +791,12 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Throughput
    * - Hub after the throughput change
      - ``slc_hub``
-     - detailed route, iteration 6 of 7 (running)
-     - -10.3 (global route)
-     - -13.8
-     - -5.1 (FF)
+     - detailed route, bounded at iteration 7; ECO stage started
+     - -58.6 (extracted wires)
+     - -5,655
+     - -5.5 (FF)
      - 0
-     - 908 (iteration 6)
+     - 696
      - 51,012
      - 7,367 synthesized with the macro
      - 1dd3d09

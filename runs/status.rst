@@ -14,8 +14,9 @@ Levels
   The bench of a709dc1 meets every rate (a lookup a cycle, mixed intake 1.000, one bank
   0.363 and 0.221). The sign-offs below of the bank and the hub are of the RTL before it.
   The bank was laid out again on it and its sign-off fails four checks (hold -2.4 ps at
-  FF, one slew, port skew 57.0 ps, the RTL comparison; signoff/pending); the hub was in its
-  detailed route when this was written; the top has not been built with them.
+  FF, one slew, port skew 57.0 ps, the RTL comparison; signoff/pending); the hub's detailed route ended with 696 markers and -58.6 ps setup,
+  and its ECO stage had just started when this was written; the top has not been built
+  with them.
 - Bank: ``SIGNOFF PASS slc_bank``, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).
   Rebuilt from the committed files on a new machine at e361fa8 and signed off again:

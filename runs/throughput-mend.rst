@@ -118,6 +118,14 @@ threads)::
     slc_bank 9_route    setup -61.4 ps, hold -34.8 ps, router markers 0
     slc_hub  7_cts      setup -9.8 ps, hold -0.2 ps, 50,199 cells
     slc_hub  8_groute   setup -10.3 ps, hold -5.1 ps, overflow 0, 51,012 cells
+    slc_hub  9_route    setup -58.6 ps (TNS -5,655 ps), hold -5.5 ps, router markers 696
+                        (40,489, 11,548, 9,577, 10,122, 1,972, 1,098, 908, 696 in
+                        iterations 0 to 7; 13,385 s beside the bank's ECO and sign-off)
+
+The hub before the change ended the same bounded route with 45 markers and -38.6 ps. Its
+ECO stage (threshold-voltage swaps, the markers' nets and the listed scan nets routed again)
+had just started when this record was written; whether it closes the setup paths was not
+seen.
 
 The bank's hold buffers doubled with its fill lines (4,712 in the signed-off bank before the
 change): every bit of the four lines is loaded from the beat register on a gated clock.

@@ -37,9 +37,11 @@ typical-only SRAM views, derated 10% at SS and FF.
   (registers unmatched). Its sign-off before the
   change (`SIGNOFF PASS`, +9.6 ps, +3.7 ps, d9375f6) is of RTL that is no longer the design.
 - Hub: being laid out again on the RTL of 1dd3d09: global route -10.3 ps setup, -5.1 ps
-  hold, overflow 0, 51,012 cells; its detailed route, bounded at iteration 7, had 908
-  markers after iteration 6 when this was written, and its ECO stage, views and sign-off
-  have not run. Its sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of the earlier
+  hold, overflow 0, 51,012 cells; its detailed route, bounded at iteration 7, ended with
+  696 markers, -58.6 ps setup (TNS -5,655 ps) and -5.5 ps hold on extracted wires (3 h
+  43 min; the hub before the change ended with 45 markers and -38.6 ps); its ECO stage,
+  which routes the markers' nets again, had just started at the stop, and its views and
+  sign-off have not run. Its sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of the earlier
   RTL.
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
