@@ -247,47 +247,112 @@ proc hang_sram { pin tap k } {
   $pin connect $feed
 }
 
+# Split a long SRAM branch by buffers between its trunk and leaf buffers, and place
+# them evenly on the line between the two. A single wire of 265 um across the bank
+# gave 376 ps of slew at the leaf buffer, against 320 ps in the libraries.
+set sram_span 120.0
+proc split_sram_branch { k count } {
+  global tree_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set leaf [$block findInst clkbuf_sram_leaf_$k]
+  set feed [[$leaf findITerm A] getNet]
+  [$leaf findITerm A] disconnect
+  for { set i 1 } { $i <= $count } { incr i } {
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_span_${k}_$i]
+    set net [odb::dbNet_create $block clknet_sram_span_${k}_$i]
+    $net setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+  }
+  [$leaf findITerm A] connect $feed
+  place_sram_spans $k
+}
+
+proc place_sram_spans { k } {
+  set block [ord::get_db_block]
+  set spans {}
+  while { [set buffer [$block findInst clkbuf_sram_span_${k}_[expr { [llength $spans] + 1 }]]] != "NULL" } {
+    lappend spans $buffer
+  }
+  lassign [[$block findInst clkbuf_sram_trunk_$k] getLocation] x0 y0
+  lassign [[$block findInst clkbuf_sram_leaf_$k] getLocation] x1 y1
+  set i 0
+  foreach buffer $spans {
+    incr i
+    set fraction [expr { double($i) / ([llength $spans] + 1) }]
+    $buffer setLocation [expr { int($x0 + $fraction * ($x1 - $x0)) }] [expr { int($y0 + $fraction * ($y1 - $y0)) }]
+  }
+}
+
+# Choose each SRAM's tap again with the delay of its own branch as measured, until
+# the SRAM is clocked within 10 ps of the median register
+proc balance_srams { sram_pins buffers target } {
+  set block [ord::get_db_block]
+  for { set round 0 } { $round < 8 } { incr round } {
+    estimate_parasitics -placement
+    set moved 0
+    set k -1
+    foreach pin $sram_pins {
+      incr k
+      set sram [[$pin getInst] getName]
+      set trunk [$block findInst clkbuf_sram_trunk_$k]
+      set tap [net_driver [[$trunk findITerm A] getNet]]
+      set arrival [clock_arrival $sram/clk]
+      if { abs($arrival - $target) <= 10.0 } {
+        continue
+      }
+      set branch [expr { $arrival - [clock_arrival [$tap getName]/Y] }]
+      set better [tap_for $buffers [expr { $target - $branch }]]
+      if { $better != $tap } {
+        [$trunk findITerm A] disconnect
+        [$trunk findITerm A] connect [[$better findITerm Y] getNet]
+        $trunk setLocation {*}[$better getLocation]
+        place_sram_spans $k
+        incr moved
+      }
+    }
+    if { $moved == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Hang each SRAM on the register tree, by two buffers of its own: one beside a tree
 # buffer and one at the SRAM clock pin. The long wire between them carries one load,
 # so the SRAM clock keeps the registers' mix of wire and cell delay at both corners.
-# The tap is chosen again with the delay of the SRAM's own branch as measured, until
-# the SRAM is clocked within 10 ps of the median register.
+# Branches longer than $sram_span are split once the taps are chosen, and the taps
+# are chosen again with the split branches.
 set buffers [ungated_tree_buffers]
 set k 0
 foreach pin $sram_pins {
   hang_sram $pin [tap_for $buffers [expr { $target - 100.0 }]] $k
   incr k
 }
-for { set round 0 } { $round < 8 } { incr round } {
-  estimate_parasitics -placement
-  set moved 0
-  foreach pin $sram_pins {
-    set sram [[$pin getInst] getName]
-    set trunk [net_driver [[[net_driver [$pin getNet]] findITerm A] getNet]]
-    set tap [net_driver [[$trunk findITerm A] getNet]]
-    set arrival [clock_arrival $sram/clk]
-    if { abs($arrival - $target) <= 10.0 } {
-      continue
-    }
-    set branch [expr { $arrival - [clock_arrival [$tap getName]/Y] }]
-    set better [tap_for $buffers [expr { $target - $branch }]]
-    if { $better != $tap } {
-      [$trunk findITerm A] disconnect
-      [$trunk findITerm A] connect [[$better findITerm Y] getNet]
-      $trunk setLocation {*}[$better getLocation]
-      incr moved
-    }
-  }
-  if { $moved == 0 } {
-    break
+balance_srams $sram_pins $buffers $target
+set split 0
+for { set k 0 } { $k < [llength $sram_pins] } { incr k } {
+  set length [distance [$block findInst clkbuf_sram_trunk_$k] [$block findInst clkbuf_sram_leaf_$k]]
+  set count [expr { int(ceil($length / $sram_span)) - 1 }]
+  if { $count > 0 } {
+    split_sram_branch $k $count
+    incr split
   }
 }
-estimate_parasitics -placement
+if { $split > 0 } {
+  balance_srams $sram_pins $buffers $target
+}
+set k 0
 foreach pin $sram_pins {
   set sram [[$pin getInst] getName]
-  set trunk [net_driver [[[net_driver [$pin getNet]] findITerm A] getNet]]
-  puts [format "sram %s clock from %s, %.1f ps at SS against %.1f ps for the registers" \
-    $sram [[net_driver [[$trunk findITerm A] getNet]] getName] [clock_arrival $sram/clk] $target]
+  set trunk [$block findInst clkbuf_sram_trunk_$k]
+  puts [format "sram %s clock from %s, %.0f um away, %.1f ps at SS against %.1f ps for the registers" \
+    $sram [[net_driver [[$trunk findITerm A] getNet]] getName] \
+    [distance $trunk [$block findInst clkbuf_sram_leaf_$k]] [clock_arrival $sram/clk] $target]
+  incr k
 }
 
 # SI pin that a net reaches through buffers, the next link of a scan chain
@@ -334,6 +399,13 @@ proc remove_dead_buffers { net } {
 # the chain's order by location, so each band runs out from the scan pins and back.
 set band 10.0
 set block [ord::get_db_block]
+set fast_arrivals {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    lappend fast_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  }
+}
+set median_fast [median $fast_arrivals]
 for { set k 0 } { $k < $scan_chains } { incr k } {
   set head [scan_successor [[$block findBTerm "scan_in\[$k\]"] getNet]]
   set head_net [$head getNet]
@@ -378,6 +450,20 @@ for { set k 0 } { $k < $scan_chains } { incr k } {
     }
   }
 
+  # Start the chain at the flop clocked nearest the median register at FF. The first
+  # flop is a port register, and a first flop from the latest leaf was 53 ps late at
+  # FF and short of hold from scan_in. Only the link after it needs hold delay.
+  set first 0
+  set first_gap {}
+  for { set j 0 } { $j < [llength $order] - 1 } { incr j } {
+    set arrival [get_property [get_pins [[lindex $order $j] getName]/CLK] arrival_min_rise]
+    if { $first_gap eq {} || abs($arrival - $median_fast) < $first_gap } {
+      set first $j
+      set first_gap [expr { abs($arrival - $median_fast) }]
+    }
+  }
+  set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+
   # Rewire the links
   foreach flop $flops {
     set net [[$flop findITerm SI] getNet]
@@ -421,6 +507,67 @@ restrict_cells
 # longer than the estimate. The scan links, which now run between leaves, load the
 # flops' outputs most.
 repair_design -slew_margin 20 -cap_margin 20
+
+# Registers on the paths from and to the ports, the reset and scan enable aside
+proc port_registers { } {
+  set cells {}
+  foreach port [all_inputs] {
+    if { [get_name $port] ni {clk rst_n scan_en} } {
+      lappend cells {*}[get_fanout -from $port -endpoints_only -only_cells]
+    }
+  }
+  foreach port [all_outputs] {
+    lappend cells {*}[get_fanin -to $port -startpoints_only -only_cells]
+  }
+  set registers {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+# Mean of a list
+proc mean { values } {
+  return [expr { [tcl::mathop::+ 0.0 {*}$values] / [llength $values] }]
+}
+
+# Delay the port registers that the tree clocks early. Each register on a port path
+# must lie within 50 ps of the registers' mean arrival at every corner, and leaves
+# behind the fill buffer's gates came out up to 64 ps early at SS. The early registers
+# of a leaf get a clock buffer of their own, a round at a time, until every one lies
+# within 25 ps of the mean at SS and at FF or is no longer early at either.
+set port_list [lmap inst [port_registers] { $inst getName }]
+set delayed 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set late [mean [lmap name $port_list { get_property [get_pins $name/CLK] arrival_max_rise }]]
+  set early [mean [lmap name $port_list { get_property [get_pins $name/CLK] arrival_min_rise }]]
+  set leaves {}
+  foreach name $port_list {
+    set slow [expr { $late - [get_property [get_pins $name/CLK] arrival_max_rise] }]
+    set fast [expr { $early - [get_property [get_pins $name/CLK] arrival_min_rise] }]
+    if { max($slow, $fast) > 25.0 && min($slow, $fast) > 10.0 } {
+      dict lappend leaves [[[[$block findInst $name] findITerm CLK] getNet] getName] $name/CLK
+    }
+  }
+  puts [format "port registers: round %d, mean arrival %.1f ps at SS and %.1f ps at FF, %d leaves with early ones" \
+    $round $late $early [dict size $leaves]]
+  if { [dict size $leaves] == 0 } {
+    break
+  }
+  foreach leaf [dict keys $leaves] {
+    set pins [dict get $leaves $leaf]
+    lassign [[$block findInst [file dirname [lindex $pins 0]]] getLocation] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $leaf] -load_pins [lmap pin $pins { get_pins $pin }] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed
+    incr delayed
+  }
+  estimate_parasitics -placement
+}
+puts [format "port registers %d, %d clock buffers added for the early ones" [llength $port_list] $delayed]
 
 # Legalize the new cells
 detailed_placement

@@ -22,6 +22,11 @@ export ASAP7_USE_VT = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
+# Keep read ports of small register arrays asynchronous. Merged into a synchronous read
+# port, the fill buffer's issue pointer came back from memory mapping as an unnamed copy
+# of itself, and with a scan link through that copy the sign-off comparison with the RTL
+# failed on the final netlist.
+export SYNTH_ARGS = -nordff
 
 # The kit's full and half adders are slower than ABC's own gates at this period
 export ADDER_MAP_FILE =
