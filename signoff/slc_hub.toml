@@ -1,4 +1,4 @@
-# slc_hub: the implementation's part of the bank's sign-off
+# slc_hub: the implementation's part of the hub's sign-off
 include = ["signoff/slc_hub.limits.toml", "signoff/slc_hub.coverage.toml"]
 design = "designs/slc_hub.json"
 

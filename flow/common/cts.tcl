@@ -522,7 +522,7 @@ proc port_registers { } {
   set registers {}
   foreach cell $cells {
     set inst [sta::sta_to_db_inst $cell]
-    if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    if { $inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
       dict set registers [$inst getName] $inst
     }
   }
