@@ -19,6 +19,10 @@ slc_hub_ECO_SKIP :=
 # A partition's list of nets that its ECO routes again from scratch (flow/common/eco.tcl)
 slc_bank_ECO_FREE := flow/slc_bank/eco_free.tcl
 slc_hub_ECO_FREE := flow/slc_hub/eco_free.tcl
+# A partition whose ECO routes every net again in detail, on the global route's guides,
+# in place of the changed nets alone (flow/common/eco.tcl)
+slc_bank_ECO_REROUTE_ALL := 1
+slc_hub_ECO_REROUTE_ALL :=
 # A partition whose ECO only swaps cells between threshold-voltage flavours in place.
 # The hub's full ECO router stopped on pins without access point (DRT-1231) that it had
 # not touched, on u_response.g_slot[5].first_q[210] SE and, with that net routed again,
@@ -183,10 +187,10 @@ $(addsuffix /9_route.odb,$(PARTITION_BUILDS)): build/%/9_route.odb: build/%/keys
 $(addsuffix /keys/eco,$(PARTITION_BUILDS)): build/%/keys/eco: partition-always build/%/9_route.odb
 	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef build/$*/reports/9_route_summary.txt \
 	  $(PARTITION_CORNERS) flow/common/eco.tcl $($*_ECO_FREE),$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
-	  $($*_ECO_SKIP), skip)$(if $($*_ECO_VT_ONLY), vt_only))
+	  $($*_ECO_SKIP), skip)$(if $($*_ECO_VT_ONLY), vt_only)$(if $($*_ECO_REROUTE_ALL), reroute_all))
 
 $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
-	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY),$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY) ECO_REROUTE_ALL=$($*_ECO_REROUTE_ALL),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
 # Hold repair by clock buffer flavour swaps on the routed database, for a partition with

@@ -384,6 +384,24 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
+# A partition with ECO_REROUTE_ALL routes every signal and clock net again in detail, on
+# the guides of the global route. The bank's incremental route stopped on a flop's D pin
+# without access point (DRT-1231) after its scan nets had been freed for the same stop on
+# an SE pin, so the detailed router here starts from no wires at all.
+if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) ne "" } {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: every net's wires taken off, $rerouted nets to route again"
+}
+
 # Fill the rows again and route the changed nets. The filler placer ignores filler
 # that is already placed, so the rows are filled anew rather than around the old cells.
 set fill_cells {}
