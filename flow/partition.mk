@@ -193,14 +193,28 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY) ECO_REROUTE_ALL=$($*_ECO_REROUTE_ALL),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
+# A second round of repair on the ECO's extracted wires, for a partition with TOUCHUP set:
+# slew, hold and setup, with only the changed nets routed again (flow/common/eco.tcl)
+slc_bank_TOUCHUP := 1
+slc_hub_TOUCHUP :=
+$(addsuffix /keys/touchup,$(PARTITION_BUILDS)): build/%/keys/touchup: partition-always build/%/9_eco.odb
+	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef build/$*/reports/9_eco_summary.txt \
+	  $(PARTITION_CORNERS) flow/common/eco.tcl,)
+
+$(addsuffix /9_touchup.odb,$(PARTITION_BUILDS)): build/%/9_touchup.odb: build/%/keys/touchup
+	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup,$(PARTITION_ROUTE_THREADS))
+	@cat build/$*/reports/9_touchup_summary.txt
+
 # Hold repair by clock buffer flavour swaps on the routed database, for a partition with
 # SWAPS set (flow/common/swaps.tcl); the others go on unchanged
-$(addsuffix /keys/swaps,$(PARTITION_BUILDS)): build/%/keys/swaps: partition-always build/%/9_eco.odb
-	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef $(PARTITION_CORNERS) flow/common/swaps.tcl,$(if \
-	  $($*_SWAPS),swaps))
+partition_swaps_source = $(if $($(1)_TOUCHUP),9_touchup,9_eco)
+.SECONDEXPANSION:
+$(addsuffix /keys/swaps,$(PARTITION_BUILDS)): build/%/keys/swaps: partition-always build/%/$$(call partition_swaps_source,$$*).odb
+	$(call partition_key,build/$*/$(call partition_swaps_source,$*).odb build/$*/$(call partition_swaps_source,$*).spef \
+	  $(PARTITION_CORNERS) flow/common/swaps.tcl,$(if $($*_SWAPS),swaps))
 
 $(addsuffix /9_swaps.odb,$(PARTITION_BUILDS)): build/%/9_swaps.odb: build/%/keys/swaps
-	$(call partition_stage,$*,swaps,hold repair by clock buffer flavour swaps,flow/common/swaps.tcl,SWAPS=$($*_SWAPS))
+	$(call partition_stage,$*,swaps,hold repair by clock buffer flavour swaps,flow/common/swaps.tcl,SWAPS=$($*_SWAPS) SWAPS_SOURCE=$(call partition_swaps_source,$*))
 	@cat build/$*/reports/9_swaps_summary.txt
 
 # Fill, final database, DEF and SPEF

@@ -2,25 +2,34 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/common/corners.tcl
-open_tree_stage 9_route.odb
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_route.spef
+
+# The stage's source and result: the route and the ECO, or for a second round of repair
+# (ECO_SOURCE and ECO_TARGET) the ECO and the touch-up
+set source 9_route
+set target 9_eco
+if { [info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne "" } {
+  set source $::env(ECO_SOURCE)
+  set target $::env(ECO_TARGET)
 }
-report_stage 9_eco_before
+open_tree_stage $source.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/${source}.spef
+}
+report_stage ${target}_before
 
 set block [ord::get_db_block]
 
 # Markers and antenna violations that the route stage left (after bounded iterations)
 set route_markers ""
 set route_antennas ""
-set summary [open $reports/9_route_summary.txt]
+set summary [open $reports/${source}_summary.txt]
 foreach line [split [read $summary] "\n"] {
   regexp {^router markers (\d+)$} $line -> route_markers
   regexp {^antenna violations (\d+)$} $line -> route_antennas
 }
 close $summary
 if { $route_markers eq "" || $route_antennas eq "" } {
-  error "eco: no marker or antenna count in $reports/9_route_summary.txt"
+  error "eco: no marker or antenna count in $reports/${source}_summary.txt"
 }
 puts "eco: the routed database has $route_markers router markers and $route_antennas antenna violations"
 
@@ -29,9 +38,9 @@ puts "eco: the routed database has $route_markers router markers and $route_ante
 if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -min] >= 0
      && $route_markers == 0 && $route_antennas == 0 } {
   puts "eco: timing met on the routed wires, no change"
-  write_stage 9_eco.odb
-  file copy -force $build/9_route.spef $build/9_eco.spef
-  report_stage 9_eco [list "cells added 0, resized 0, moved 0" "nets rerouted 0" \
+  write_stage ${target}.odb
+  file copy -force $build/${source}.spef $build/${target}.spef
+  report_stage ${target} [list "cells added 0, resized 0, moved 0" "nets rerouted 0" \
     "router markers 0" "antenna violations 0"]
   exit
 }
@@ -41,9 +50,9 @@ if { [sta::worst_slack -scene slow -max] >= 0 && [sta::worst_slack -scene fast -
 # the route's markers and timing while the ECO's own routing is not yet sound.
 if { [info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) ne "" } {
   puts "eco: skipped by the flow's setting, the routed database goes on unchanged"
-  write_stage 9_eco.odb
-  file copy -force $build/9_route.spef $build/9_eco.spef
-  report_stage 9_eco [list "eco skipped by the flow's setting" "cells added 0, resized 0, moved 0" \
+  write_stage ${target}.odb
+  file copy -force $build/${source}.spef $build/${target}.spef
+  report_stage ${target} [list "eco skipped by the flow's setting" "cells added 0, resized 0, moved 0" \
     "nets rerouted 0" "router markers $route_markers" "antenna violations $route_antennas"]
   exit
 }
@@ -69,7 +78,7 @@ proc find_net_named { block name } {
   return NULL
 }
 set free {}
-set drc_file $reports/9_route_drc.rpt
+set drc_file $reports/${source}_drc.rpt
 if { $route_markers > 0 } {
   if { ![file exists $drc_file] } {
     error "eco: $route_markers router markers but no marker report $drc_file"
@@ -271,26 +280,26 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
   }
   puts "eco: $rerouted nets to route again"
   set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-  set route_args [list -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+  set route_args [list -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 1 -verbose 1]
   set bounded [expr { [info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" }]
   if { $bounded } {
     lappend route_args -droute_end_iter $::env(ECO_END_ITER)
   }
   detailed_route {*}$route_args
   set markers [drt::detailed_route_num_drvs]
-  check_antennas -report_file $reports/9_eco_antennas.rpt
+  check_antennas -report_file $reports/${target}_antennas.rpt
   set antennas [ant::antenna_violation_count]
   if { $markers > 0 || $antennas > 0 } {
     if { !$bounded } {
-      write_db $build/9_eco-failed.odb
-      error "eco: $markers router markers and $antennas antenna violations, database kept as 9_eco-failed.odb"
+      write_db $build/${target}-failed.odb
+      error "eco: $markers router markers and $antennas antenna violations, database kept as ${target}-failed.odb"
     }
     puts "eco: $markers router markers and $antennas antenna violations left after the bounded iterations"
   }
-  check_stage 9_eco.odb
-  write_stage 9_eco.odb
-  extract_corners $build/9_eco.spef
-  report_stage 9_eco [list "cells added 0, resized 0, moved 0, flavour swaps $swaps" "nets rerouted $rerouted" \
+  check_stage ${target}.odb
+  write_stage ${target}.odb
+  extract_corners $build/${target}.spef
+  report_stage ${target} [list "cells added 0, resized 0, moved 0, flavour swaps $swaps" "nets rerouted $rerouted" \
     "router markers $markers" "antenna violations $antennas"]
   exit
 }
@@ -314,6 +323,10 @@ global_route -start_incremental
 
 # Repair hold at FF and setup at SS on the extracted wires. The margins match the
 # tree stage's, less what the routed wires have already taken.
+# A second round also repairs slew, which the full reroute of the first can break
+if { [info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne "" } {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 free_slvt
 repair_timing -setup -setup_margin 3 -skip_buffer_removal
@@ -417,7 +430,7 @@ connect_supplies
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # As in the route stage: markers at every iteration, and an optional bound
 # (ECO_END_ITER) under which the database goes on with its markers
-set route_args [list -output_drc $reports/9_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
+set route_args [list -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 1 -verbose 1]
 set bounded [expr { [info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" }]
 if { $bounded } {
   lappend route_args -droute_end_iter $::env(ECO_END_ITER)
@@ -429,19 +442,19 @@ if { $bounded } {
 # (the partitions' route record, section "ECO router retries").
 detailed_route {*}$route_args
 set markers [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/9_eco_antennas.rpt
+check_antennas -report_file $reports/${target}_antennas.rpt
 set antennas [ant::antenna_violation_count]
 if { $markers > 0 || $antennas > 0 } {
   if { !$bounded } {
-    write_db $build/9_eco-failed.odb
-    error "eco: $markers router markers and $antennas antenna violations, database kept as 9_eco-failed.odb"
+    write_db $build/${target}-failed.odb
+    error "eco: $markers router markers and $antennas antenna violations, database kept as ${target}-failed.odb"
   }
   puts "eco: $markers router markers and $antennas antenna violations left after the bounded iterations"
 }
-check_stage 9_eco.odb
-write_stage 9_eco.odb
+check_stage ${target}.odb
+write_stage ${target}.odb
 
 # Report timing on extracted wires
-extract_corners $build/9_eco.spef
-report_stage 9_eco [list "cells added $added, resized $resized, moved $moved" "nets rerouted $rerouted" \
+extract_corners $build/${target}.spef
+report_stage ${target} [list "cells added $added, resized $resized, moved $moved" "nets rerouted $rerouted" \
   "router markers $markers" "antenna violations $antennas"]

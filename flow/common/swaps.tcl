@@ -13,9 +13,14 @@
 
 source $::env(PROJECT_ROOT)/flow/common/setup.tcl
 source $root/flow/common/corners.tcl
-open_tree_stage 9_eco.odb
+# The ECO's database, or the touch-up's for a partition that has one
+set source 9_eco
+if { [info exists ::env(SWAPS_SOURCE)] && $::env(SWAPS_SOURCE) ne "" } {
+  set source $::env(SWAPS_SOURCE)
+}
+open_tree_stage $source.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/9_eco.spef
+  read_spef -corner $corner $build/$source.spef
 }
 set block [ord::get_db_block]
 
