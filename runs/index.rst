@@ -791,7 +791,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Throughput
    * - Hub after the throughput change
      - ``slc_hub``
-     - detailed route, bounded at iteration 7; ECO stage started
+     - detailed route, bounded at iteration 7; ECO stopped in its router (DRT-1231)
      - -58.6 (extracted wires)
      - -5,655
      - -5.5 (FF)
@@ -801,6 +801,42 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 7,367 synthesized with the macro
      - 1dd3d09
      - Throughput
+   * - Bank, third layout after the throughput change
+     - ``slc_bank``
+     - final views; sign-off fails (slack, slew, record)
+     - -1.5 (sign-off)
+     - -1.5
+     - -5.7 (FF, sign-off)
+     - 0
+     - 0
+     - 34,293
+     - 4,991 in sign-off
+     - 8cf7457 to route, 83560f5 ECO by hand
+     - Partition layouts after the mend
+   * - Hub, second layout after the throughput change
+     - ``slc_hub``
+     - detailed route, bounded at iteration 7 (running at the record's writing)
+     - -10.5 (global route)
+     - -23.5
+     - +1.8 (FF, global route)
+     - 0
+     - 469 after iteration 6
+     - 50,980
+     - 7,367 synthesized with the macro
+     - 8adc487
+     - Partition layouts after the mend
+   * - Top on the new partitions' views (second-layout bank, hub global route)
+     - ``slc_slice``
+     - global route
+     - +2.5
+     - 0
+     - -22.4 (FF)
+     - 0
+     - not routed
+     - 25,883
+     -
+     - 8adc487
+     - Partition layouts after the mend
 
 The records:
 
@@ -824,4 +860,5 @@ The records:
    rebuild-new-machine
    late-change-eco
    throughput-mend
+   partition-layouts-after-mend
    status

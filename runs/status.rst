@@ -13,10 +13,15 @@ Levels
   first in dispatch, four fill buffer lines a bank and eviction buffers counted by the bank.
   The bench of a709dc1 meets every rate (a lookup a cycle, mixed intake 1.000, one bank
   0.363 and 0.221). The sign-offs below of the bank and the hub are of the RTL before it.
-  The bank was laid out again on it and its sign-off fails four checks (hold -2.4 ps at
-  FF, one slew, port skew 57.0 ps, the RTL comparison; signoff/pending); the hub's detailed route ended with 696 markers and -58.6 ps setup,
-  and its ECO stage had just started when this was written; the top has not been built
-  with them.
+  The bank's third layout on it (flow of 8cf7457 to route, its ECO by hand with 83560f5;
+  runs/ Partition layouts after the mend) meets the RTL comparison, the port skew and the
+  SRAM clock slew that the second missed, and its sign-off fails on -1.5 ps setup, -5.7 ps
+  hold at FF (15 endpoints), three slews up to 339 ps and the recorded cell area
+  (``SIGNOFF FAIL``, 23 checks passed; signoff/pending). The hub's first layout's ECO
+  stopped in its router (DRT-1231); its second layout ended its bounded detailed route
+  with 469 markers, -57.1 ps setup and -7.8 ps hold on extracted wires, and its ECO, views
+  and sign-off have not run. The top was built to global route on the new partitions'
+  views (+2.5 ps setup, -22.4 ps hold, overflow 0) and not routed.
 - Bank: ``SIGNOFF PASS slc_bank``, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).
   Rebuilt from the committed files on a new machine at e361fa8 and signed off again:
@@ -221,7 +226,17 @@ Open, each sign-off miss with its figure in ``signoff/pending``:
   change, ECO). The late change's route stage routes such nets again; the test reads only
   preferred access points and leaves out vias and macro pins, and the partitions' own ECO
   stage (flow/common/eco.tcl) does not use it yet (the hub's ECO routes its scan nets
-  again instead).
+  again instead). After the throughput change the bank's ECO, the hub's ECO and the bank's
+  touch-up all stopped this way, on SE, SI and D pins; the bank's ECO with every net
+  routed again ended clean, but its wires differ from those it was repaired on (runs/
+  Partition layouts after the mend).
+- The bank after the throughput change: -1.5 ps setup, -5.7 ps hold and three slews in
+  sign-off, then ``SIGNOFF PASS`` and a new start guard for the late change. The hub: ECO,
+  views and sign-off on its second layout. The top: a build on the final views, its tree
+  stage's port-register alignment (did not settle on the new views) and its detailed
+  route.
+- The tree stage is not repeatable byte for byte: run twice on one placement with the same
+  inputs it gave one hold buffer another orientation, so ``make`` routed the bank again.
 - At power-up the hub's reuse SRAM takes one write at an unknown row during reset (four-
   state finding, frozen RTL). One CI run of 92d5130 crashed in the hub's mutants (exit
   status 139) and passed when run again; the cause was not found.
