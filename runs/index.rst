@@ -815,12 +815,12 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Partition layouts after the mend
    * - Hub, second layout after the throughput change
      - ``slc_hub``
-     - detailed route, bounded at iteration 7 (running at the record's writing)
-     - -10.5 (global route)
-     - -23.5
-     - +1.8 (FF, global route)
+     - detailed route, bounded at iteration 7; ECO by hand stopped in its router (DRT-1231)
+     - -57.1 (extracted wires)
+     - -6,029
+     - -7.8 (FF)
      - 0
-     - 469 after iteration 6
+     - 469
      - 50,980
      - 7,367 synthesized with the macro
      - 8adc487

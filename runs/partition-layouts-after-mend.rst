@@ -203,3 +203,17 @@ on, and a route that leaves the repair margin for the routed wires.
 
 The picture of this layout (``scripts/picture.tcl`` on ``build/slc_bank/final.odb``, 0.25 um
 a pixel) is runs/pictures/slc_bank_final.png; it replaces the picture of the second.
+
+The hub's second layout ended its bounded route (2 h 47 min)::
+
+    slc_hub 9_route   setup -57.1 ps at SS (TNS -6,029 ps), hold -7.8 ps at FF, router markers 469
+
+and its ECO stage was run on it by hand with the markers' nets alone routed again (the
+partition's list of scan nets left out, ``ECO_FREE`` empty), to see whether fewer freed
+nets avoid the stop. Flavour swaps took setup from -57.1 to -3.9 ps (239 cells, the worst
+now at the eviction buffer's beat gate enable), and the router stopped in its first
+iteration::
+
+    eco: 245 nets to route from scratch (markers and the partition's list), 0 non-default rules taken off
+    eco: 242 cells swapped to another flavour, none added, moved or resized
+    [ERROR DRT-1231] Pin u_evict.g_buffer\[5\].line_q\[22\]$_DFF_P_/SE does not have access point

@@ -19,8 +19,9 @@ Levels
   hold at FF (15 endpoints), three slews up to 339 ps and the recorded cell area
   (``SIGNOFF FAIL``, 23 checks passed; signoff/pending). The hub's first layout's ECO
   stopped in its router (DRT-1231); its second layout ended its bounded detailed route
-  with 469 markers, -57.1 ps setup and -7.8 ps hold on extracted wires, and its ECO, views
-  and sign-off have not run. The top was built to global route on the new partitions'
+  with 469 markers, -57.1 ps setup and -7.8 ps hold on extracted wires; its ECO (by hand,
+  the markers' nets alone) stopped in its router too, and its views and sign-off have not
+  run. The top was built to global route on the new partitions'
   views (+2.5 ps setup, -22.4 ps hold, overflow 0) and not routed.
 - Bank: ``SIGNOFF PASS slc_bank``, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).

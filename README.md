@@ -44,8 +44,9 @@ typical-only SRAM views, derated 10% at SS and FF.
   stopped in its router on a pin without access point (DRT-1231). Laid out again from its
   tree stage (flow of 8adc487): global route -10.5 ps setup, +1.8 ps hold, overflow 0,
   50,980 cells; its detailed route, bounded at iteration 7, ended with 469 markers, -57.1 ps
-  setup and -7.8 ps hold on extracted wires (2 h 47 min). Its ECO, views and sign-off have
-  not run. Its sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of
+  setup and -7.8 ps hold on extracted wires (2 h 47 min). Its ECO, run by hand with the
+  markers' nets alone routed again, took setup to -3.9 ps by flavour swaps and stopped in
+  its router (DRT-1231); its views and sign-off have not run. Its sign-off before the change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of
   the earlier RTL.
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
