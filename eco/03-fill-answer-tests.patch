@@ -2,7 +2,9 @@ Testbench: lookups answered from the fill buffer (late change)
 
 The order run gains lookups that meet their line in the fill buffer in every bank, for
 dirty and clean victims, offered from the victim's first beat to after its fill, with
-the hit bound checked once the lookup no longer waits in the tracker for its victim.
+the hit bound checked once the lookup no longer waits in the tracker for its victim,
+and every latency held to the late-change columns of the table in Specification, Hit
+pipeline and bound.
 It also gains design review R4 in two part-full sets of each bank: an answered lookup,
 a new victim of the line and a lookup of it, then lookups that show that no way holds
 the line and that the set evicted what the ages before the fill choose. The reset run
@@ -43,18 +45,18 @@ flight into a way younger than the oldest, where the two outcomes leave differen
      take_answers();
    endtask
  
-@@ -1709,6 +1715,10 @@
-       if (model.evictions_dirty - evictions_before != 128) fail("bench fault: banks 0 and 1 did not evict one dirty line a fill");
+@@ -1793,6 +1799,10 @@
        $display("[cycle %0d] order: evictions from banks 0 and 1 behind a slow mem_wb_ done", cycle_count);
      end
-+
+ 
 +    // Lookups answered from the fill buffer
 +    fill_answer_latency();
 +    fill_answer_cancels_install();
- 
++
      // Pairs of evictions from banks 0 and 1 with buffers 0 and 2 held
      paired_eviction_trials();
-@@ -2511,6 +2521,11 @@
+   endtask
+@@ -2594,6 +2604,11 @@
      generator_on = 0;
      wait_quiet();
      checkpoint("end");
@@ -66,7 +68,7 @@ flight into a way younger than the oldest, where the two outcomes leave differen
    endtask
  
    // Error injection and the ECC counters
-@@ -2610,6 +2625,288 @@
+@@ -2693,6 +2708,299 @@
      checkpoint("ecc mixed");
    endtask
  
@@ -116,6 +118,14 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +  // Lookups that meet their line in the fill buffer in every bank, offered from the
 +  // victim's first beat to after its fill. The sets are full, so that the victim way is
 +  // the oldest and both ways of answering leave the same ages.
++  // Latencies of the table in Specification, Hit pipeline and bound, late-change columns,
++  // for lookups 0 to 8 edges after the victim's last beat (delay -1 to 7)
++  function automatic int fill_answer_table(bit is_dirty, int delay);
++    int dirty_row [9] = '{17, 16, 15, 12, 13, 12, 13, 12, 12};
++    int clean_row [9] = '{18, 17, 16, 15, 12, 13, 12, 13, 12};
++    return is_dirty ? dirty_row[delay + 1] : clean_row[delay + 1];
++  endfunction
++
 +  task automatic fill_answer_latency();
 +    int worst = 0;
 +    rsp_ready_percent = 100;
@@ -134,6 +144,9 @@ flight into a way younger than the oldest, where the two outcomes leave differen
 +          wait_quiet();
 +          latency = answer_latency(id, $sformatf("fill-buffer lookup in bank %0d, delay %0d", b, delay));
 +          row = {row, $sformatf(" %0d", latency)};
++          if (latency > fill_answer_table(kind == 0, delay))
++            fail($sformatf("fill-buffer lookup in bank %0d, %0d edges after its %s victim's last beat: hit latency %0d, above the table's %0d",
++                           b, delay + 1, kind == 0 ? "dirty" : "clean", latency, fill_answer_table(kind == 0, delay)));
 +          if (delay >= tracker_clear(kind == 0)) begin
 +            if (latency > worst) worst = latency;
 +            if (latency > 13) fail($sformatf("fill-buffer lookup in bank %0d, %0d edges after its %s victim's last beat: hit latency %0d, above 13",

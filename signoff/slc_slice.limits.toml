@@ -94,6 +94,12 @@ max = 13
 figure = "bench_lookup_ops_per_cycle"
 min = 1.0
 
+# a lookup offered every cycle, half of them hits: one lookup a cycle, a line every two
+# cycles on cl_rsp_
+[[goal]]
+figure = "bench_mixed_lookup_ops_per_cycle"
+min = 1.0
+
 # outline, frozen with the RTL: the strip derived from the bank at 54% and the hub at 52%
 # starting utilization, four channels of at most 12 um and a 4:1 aspect
 [[goal]]

@@ -840,6 +840,7 @@ module slc_slice_tb;
     if (worst > 13) fail($sformatf("hit latency %0d cycles, above 13", worst));
 
     miss_stream();
+    mixed_lookup_stream();
   endtask
 
   // Count the edges of a record that fall in a window
@@ -906,6 +907,88 @@ module slc_slice_tb;
     report_figure("miss_reads_per_cycle", read_rate);
     if (lookup_rate < 1.0 - 1.0 / span) fail($sformatf("cl_req_ accepted %0.3f lookups a cycle, below 1.0", lookup_rate));
     if (read_rate < 1.0 - 1.0 / span) fail($sformatf("mem_miss_ moved %0.3f MEM_READ a cycle, below 1.0", read_rate));
+  endtask
+
+  // A lookup offered at every edge, half of them hits, banks in turn
+  // After a core reset, dirty lines are installed in banks 0 to 3 in turn, at most four
+  // in a set. In each group of eight lookups the first four are of installed lines, each
+  // looked up once, and the last four of lines never installed, so that every bank sees
+  // hit, miss, hit, miss. The slice must take one lookup a cycle, send a line every two
+  // cycles on cl_rsp_ and a MEM_READ every two cycles on mem_miss_.
+  task automatic mixed_lookup_stream();
+    line_t installed [$];
+    int lines = 900;
+    int warm_up = 100;
+    int span = 1000;
+    int next_hit = 0;
+    int offered = 0;
+    int hits_before;
+    int evictions_before;
+    int reads;
+    real lookup_rate;
+    real response_rate;
+    real read_rate;
+
+    restart_core("mixed lookups");
+    rsp_ready_percent = 100;
+    memory.miss_ready_percent = 100;
+    memory.wb_ready_percent = 100;
+    $display("[cycle %0d] mixed lookups: installing %0d dirty lines", cycle_count, lines);
+    evictions_before = model.evictions_dirty + model.evictions_clean;
+    for (int k = 0; k < lines; k++) begin
+      line_t line = fresh_line(k % BANKS, (k / BANKS) % SETS);
+      installed.push_back(line);
+      push_victim(line, 1, random_data(), -1);
+    end
+    wait_quiet();
+    if (model.evictions_dirty + model.evictions_clean != evictions_before) fail("bench fault: mixed lookups set-up evicted lines");
+    hits_before = model.hits;
+
+    // Keep lookups queued at every edge until the window has closed
+    miss_edges.delete();
+    for (int k = 0; k < warm_up + span; k++) begin
+      while (lookup_queue.size() < 16) begin
+        int b = offered % BANKS;
+        if (offered % 8 < 4) begin
+          if (next_hit >= installed.size()) fail("bench fault: mixed lookups ran out of installed lines");
+          void'(push_lookup(installed[next_hit % installed.size()], -1));
+          next_hit++;
+        end else begin
+          void'(push_lookup(fresh_line(b, $urandom_range(SETS - 1)), -1));
+        end
+        offered++;
+      end
+      if (k == warm_up) begin
+        window_lookups = 0;
+        window_rsp_beats = 0;
+        request_gaps.delete();
+        miss_edges.delete();
+        measure_start = cycle_count;
+        measuring = 1;
+        record_edges = 1;
+      end
+      @(negedge clk);
+    end
+    measuring = 0;
+    record_edges = 0;
+    measure_end = cycle_count;
+    reads = miss_edges.size();
+    if (request_gaps.size() > 0) fail("bench fault: cl_req_valid low inside the mixed lookup window");
+    wait_quiet();
+    if (model.hits - hits_before != next_hit) fail($sformatf("mixed lookups: %0d hits for %0d lookups of installed lines", model.hits - hits_before, next_hit));
+    checkpoint("mixed lookups");
+
+    lookup_rate = real'(window_lookups) / real'(span);
+    response_rate = real'(window_rsp_beats) / 2.0 / real'(span);
+    read_rate = real'(reads) / real'(span);
+    $display("[cycle %0d] mixed lookups: %0d lookups, %0d response beats and %0d MEM_READ in %0d cycles",
+             cycle_count, window_lookups, window_rsp_beats, reads, measure_end - measure_start);
+    report_figure("mixed_lookup_ops_per_cycle", lookup_rate);
+    report_figure("mixed_lookup_response_lines_per_cycle", response_rate);
+    report_figure("mixed_lookup_reads_per_cycle", read_rate);
+    if (lookup_rate < 1.0 - 1.0 / span) fail($sformatf("mixed lookups: cl_req_ accepted %0.3f lookups a cycle, below 1.0", lookup_rate));
+    if (response_rate < 0.5 - 1.0 / span) fail($sformatf("mixed lookups: cl_rsp_ moved %0.3f lines a cycle, below 0.5", response_rate));
+    if (read_rate < 0.5 - 1.0 / span) fail($sformatf("mixed lookups: mem_miss_ moved %0.3f MEM_READ a cycle, below 0.5", read_rate));
   endtask
 
   // One lookup a cycle, every one a miss
