@@ -24,11 +24,16 @@ slc_hub_ECO_FREE := flow/slc_hub/eco_free.tcl
 slc_bank_ECO_REROUTE_ALL := 1
 slc_hub_ECO_REROUTE_ALL :=
 # A partition whose ECO only swaps cells between threshold-voltage flavours in place.
+slc_bank_ECO_VT_ONLY :=
+slc_hub_ECO_VT_ONLY :=
+# A partition whose ECO also routes again from scratch every net whose kept wires end on
+# a pin across a gcell line from the pin's access points (flow/common/off_access.tcl).
 # The hub's full ECO router stopped on pins without access point (DRT-1231) that it had
 # not touched, on u_response.g_slot[5].first_q[210] SE and, with that net routed again,
-# on u_evict.g_buffer[5].first_q[252] SE.
-slc_bank_ECO_VT_ONLY :=
-slc_hub_ECO_VT_ONLY := 1
+# on u_evict.g_buffer[5].first_q[252] SE; so did the bank's, until every net was routed
+# again. The touch-up stage always takes these nets.
+slc_bank_ECO_OFF_ACCESS :=
+slc_hub_ECO_OFF_ACCESS := 1
 # A partition whose hold misses after the ECO are repaired by swapping clock buffers
 # between flavours (flow/common/swaps.tcl)
 slc_bank_SWAPS := 1
@@ -186,23 +191,24 @@ $(addsuffix /9_route.odb,$(PARTITION_BUILDS)): build/%/9_route.odb: build/%/keys
 # cell held, and routing of the changed nets
 $(addsuffix /keys/eco,$(PARTITION_BUILDS)): build/%/keys/eco: partition-always build/%/9_route.odb
 	$(call partition_key,build/$*/9_route.odb build/$*/9_route.spef build/$*/reports/9_route_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl $($*_ECO_FREE),$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
-	  $($*_ECO_SKIP), skip)$(if $($*_ECO_VT_ONLY), vt_only)$(if $($*_ECO_REROUTE_ALL), reroute_all))
+	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl $($*_ECO_FREE),$(if $($*_ECO_END_ITER),end_iter=$($*_ECO_END_ITER))$(if \
+	  $($*_ECO_SKIP), skip)$(if $($*_ECO_VT_ONLY), vt_only)$(if $($*_ECO_REROUTE_ALL), reroute_all)$(if $($*_ECO_OFF_ACCESS), off_access))
 
 $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
-	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY) ECO_REROUTE_ALL=$($*_ECO_REROUTE_ALL),$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,eco,timing ECO on the routed database,flow/common/eco.tcl,ECO_END_ITER=$($*_ECO_END_ITER) ECO_SKIP=$($*_ECO_SKIP) ECO_FREE=$(if $($*_ECO_FREE),$(CURDIR)/$($*_ECO_FREE)) ECO_VT_ONLY=$($*_ECO_VT_ONLY) ECO_REROUTE_ALL=$($*_ECO_REROUTE_ALL) ECO_OFF_ACCESS=$($*_ECO_OFF_ACCESS),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_eco_summary.txt
 
 # A second round of repair on the ECO's extracted wires, for a partition with TOUCHUP set:
-# slew, hold and setup, with only the changed nets routed again (flow/common/eco.tcl)
+# slew, hold and setup, with the changed nets and the nets whose wires end off their
+# pins' access points routed again (flow/common/eco.tcl, ECO_OFF_ACCESS)
 slc_bank_TOUCHUP := 1
 slc_hub_TOUCHUP :=
 $(addsuffix /keys/touchup,$(PARTITION_BUILDS)): build/%/keys/touchup: partition-always build/%/9_eco.odb
 	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef build/$*/reports/9_eco_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl,)
+	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access)
 
 $(addsuffix /9_touchup.odb,$(PARTITION_BUILDS)): build/%/9_touchup.odb: build/%/keys/touchup
-	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup,$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1,$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_touchup_summary.txt
 
 # Hold repair by clock buffer flavour swaps on the routed database, for a partition with

@@ -366,6 +366,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized, $moved moved"
 
+# With ECO_OFF_ACCESS set, nets whose kept wires end on a pin across a gcell line from
+# every access point of the pin (flow/common/off_access.tcl), the ends that stopped the
+# incremental routes of the bank and the hub (DRT-1231), are also routed from scratch. The
+# late change's route takes the same nets off before its own route.
+set off_access_count 0
+if { [info exists ::env(ECO_OFF_ACCESS)] && $::env(ECO_OFF_ACCESS) ne "" } {
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  pin_access
+  source $root/flow/common/off_access.tcl
+  set grid [off_access_grid $block]
+  lassign [off_access_nets $block $grid] checked unjudged found
+  set channel [open $reports/${target}_off_access_nets.txt w]
+  foreach net $found {
+    puts $channel [$net getName]
+    dict set free [$net getName] off_access
+  }
+  close $channel
+  set off_access_count [llength $found]
+  puts "eco: $checked nets with wires checked, $off_access_count with a truncated end parted\
+    from its pin's access points routed from scratch, $unjudged macro pins not judged (gcell grid $grid)"
+}
+
 # Unroute every net whose pins changed or moved, so that the router connects it again
 set rerouted 0
 foreach net [$block getNets] {
@@ -457,4 +479,4 @@ write_stage ${target}.odb
 # Report timing on extracted wires
 extract_corners $build/${target}.spef
 report_stage ${target} [list "cells added $added, resized $resized, moved $moved" "nets rerouted $rerouted" \
-  "router markers $markers" "antenna violations $antennas"]
+  "nets off access points rerouted $off_access_count" "router markers $markers" "antenna violations $antennas"]
