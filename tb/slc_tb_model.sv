@@ -905,8 +905,9 @@ package slc_tb_model;
 
     // Slice bits that a writeback may carry
     // A writeback takes its slice bits from the victim whose fill evicted it. Fills of one
-    // set that overlap in flight may land in another order, so any victim filled into the
-    // set within the eviction window of the model's eviction is accepted.
+    // set that overlap in flight may land in another order, and a fill may wait in its
+    // bank for an eviction buffer while mem_wb_ is held, so any victim filled into the set
+    // from the eviction window before the model's eviction up to the writeback is accepted.
     function void note_slice(int b, int s, logic [3:0] slice);
       int si = b * SETS + s;
       fill_slices[si].push_back(fill_slice_t'{accepted: cycle, slice: slice});
@@ -918,7 +919,7 @@ package slc_tb_model;
       if (!fill_slices.exists(si)) return 0;
       foreach (fill_slices[si][i]) begin
         longint distance = fill_slices[si][i].accepted - evicted_at;
-        if (distance <= EVICTION_WINDOW && distance >= -EVICTION_WINDOW && fill_slices[si][i].slice == line[3:0]) return 1;
+        if (fill_slices[si][i].accepted <= cycle && distance >= -EVICTION_WINDOW && fill_slices[si][i].slice == line[3:0]) return 1;
       end
       return 0;
     endfunction
