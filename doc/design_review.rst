@@ -37,8 +37,8 @@ not run have not been run yet.
      - Misses back up behind a held ``mem_miss_ready``, a miss leaves a bank with nowhere to
        go, or lookups fill the tracker and close ``cl_vic_`` while the L3 must evict first.
      - High
-     - A response slot also holds its lookup's miss header, and two tracker entries are
-       kept for victims.
+     - A response slot also holds its lookup's miss header, and a tracker entry is kept
+       for victims.
      - ``+test=stall``, holding ``mem_miss_ready`` and then ``cl_rsp_ready`` low,
        ``model messages_hold``, ``model r3_no_victim_entries``
    * - R4

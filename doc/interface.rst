@@ -327,7 +327,7 @@ Wherever two operations can meet on one line or one resource, the outcome is as 
    * - A clean victim dropped below the threshold
      - It completes once both beats are taken. A later lookup of its line misses.
    * - Victims and lookups competing for the intake
-     - One operation is accepted each cycle. Two tracker entries are kept for victims. As
+     - One operation is accepted each cycle. A tracker entry is kept for victims. As
        long as the cluster does not evict a line whose lookup is still outstanding,
        back-pressure on ``cl_rsp_`` and ``mem_miss_`` never closes ``cl_vic_``, but the rate
        of one line every two cycles is then not held.
@@ -339,14 +339,18 @@ Without back-pressure, and for lines spread evenly over the four banks (as when 
 the banks in turn), the slice accepts one operation each cycle, counting a lookup or a
 whole victim as one operation, and moves one line every two cycles on each of
 ``cl_vic_``, ``cl_rsp_`` and ``mem_wb_``. Both cluster ports can transfer at the same edge,
-so a lookup every other cycle and a victim beat every cycle run together. Lines that all
+so a lookup every other cycle and a victim beat every cycle run together. Lookups alone
+run at one a cycle whatever share of them hit, up to the one line every two cycles that
+``cl_rsp_`` moves: a lookup every cycle, half of them hits, gives a line every two cycles on
+``cl_rsp_`` and a ``MEM_READ`` every two cycles on ``mem_miss_``. Lines that all
 map to one bank are bound by that bank. It installs at least one victim every three cycles
 when the victims fall in different sets and evict no dirty line, and at least one every five
 cycles when each evicts a dirty line.
 
 When the bank of each line is chosen at random, a bank now and then receives more than its
-share, and the rates fall below these. The testbench's rates run (``+test=rates``, seed 1)
-measured them over 1,000 cycles, with every ready input high:
+share, and the rates fall a little below these. The testbench's rates run
+(``+test=rates``, seed 1) measured the rates over 1,000 cycles, with every ready input high
+and ``TRACKER_DEPTH`` at 13:
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +359,9 @@ measured them over 1,000 cycles, with every ready input high:
      - Measured
    * - Lookups of resident lines at every edge that ``cl_req_ready`` allows, and victims
        back to back, half of them clean
-     - 0.944 operations a cycle, 0.465 lines a cycle on ``cl_vic_``, 0.478 on ``cl_rsp_``
+     - 0.979 operations a cycle, 0.477 lines a cycle on ``cl_vic_``, 0.500 on ``cl_rsp_``
    * - Lookups alone, every one missing
-     - 0.907 lookups a cycle
+     - 0.980 lookups a cycle
 
 An uncontended hit in any bank delivers its last beat within 13 cycles of the
 edge that accepts the lookup. The edge that accepts the lookup counts as 0, and the edge

@@ -107,9 +107,10 @@ operation a cycle: a lookup, or a victim at its first beat. A victim's second be
 allocation, so a victim beat every cycle and a lookup every other cycle run together.
 
 The tracker has ``TRACKER_DEPTH`` entries (legal range 13 to 24, 13 in the RTL). A lookup
-is allocated only while more than two entries are free, so two entries are always left for
-victims. At allocation the
-entry records every live entry with the same line, and it is not dispatched until all of
+is allocated only while at least two entries are free, so one entry is always left for
+victims. The hub counts the free entries of the next cycle at each edge, with the
+retirements and the allocation of that edge, so the count never lags a retirement. At
+allocation the entry records every live entry with the same line, and it is not dispatched until all of
 them have retired. Same-line operations therefore leave the hub in acceptance order, and
 different lines never wait for each other.
 
@@ -118,8 +119,9 @@ operation goes to its bank in the cycle that it is allocated (the fast path). A 
 victim, and a clean victim once it is admitted, can likewise go without waiting for the pick
 (the direct path). Every other entry waits for the tracker's pick, one entry a cycle. The
 picked entry goes first. A victim on the direct path gives way to it, and also to a lookup
-allocated in the same cycle for the same bank while that bank has a command slot free, and
-then waits for the pick. A lookup therefore loses the fast path to another entry only when
+that takes the fast path to the same bank in that cycle, and then waits for the pick. A
+lookup that cannot take the fast path (it waits for an older entry of its line, finds no
+response slot, or the picked entry goes to its bank) takes nothing from a victim. A lookup therefore loses the fast path to another entry only when
 that entry is picked for the same bank, and a picked entry is never passed. Victims of
 different lines can thus reach a bank in another order than they were accepted.
 
@@ -133,15 +135,16 @@ An entry retires as follows.
    * - Lookup, hit
      - The west station reports (``rsp_taken``) that the cluster took its second beat
    * - Lookup, miss
-     - Its miss header is taken by the miss queue
+     - Its miss header leaves its response slot for the hub's miss output
    * - Victim, admitted
      - Its second beat has been handed to its bank
    * - Victim, not admitted
      - The admission decision is made and both beats have been taken from ``cl_vic_``
 
-Note that a lookup miss retires when the miss enters the top's miss queue, not when
-``MEM_READ`` leaves on ``mem_miss_``. A victim of the same line accepted after the lookup can
-therefore be installed before the ``MEM_READ`` leaves the slice. An exclusive cluster does
+Note that a lookup miss retires when its header leaves its response slot, not when
+``MEM_READ`` leaves on ``mem_miss_``. A later miss of the same line follows it through the
+hub's miss output and the miss queue in order. A victim of the same line accepted after the
+lookup can be installed before the ``MEM_READ`` leaves the slice. An exclusive cluster does
 not send such a victim, because it holds no line that it is looking up.
 
 Credits and slots
@@ -173,8 +176,9 @@ fill's tags only while it holds one.
    * - Response slot (a line, its status and a miss header)
      - 8
      - A lookup, at dispatch
-     - When the last response beat, or the miss header, is loaded into the hub's output
-       register
+     - When the last response beat loads into the hub's response register, or the miss
+       header leaves for the miss output (the port register or the one place behind it,
+       whichever is free). The slot is offered to a lookup in that same cycle.
    * - Eviction buffer (a line and its header)
      - 2 per bank, 8 in all, counted by the bank
      - A fill, in its bank, as its tag read issues
@@ -182,7 +186,7 @@ fill's tags only while it holds one.
        clean or the fill's own line). Otherwise by the hub, once the evicted line's second
        beat has left on ``wb_`` (``bank_evict_credit``).
    * - Tracker entries kept for victims
-     - 2 of ``TRACKER_DEPTH``
+     - 1 of ``TRACKER_DEPTH``
      - A victim, at allocation
      - At retirement
    * - Writeback queue (top)
@@ -194,8 +198,9 @@ fill's tags only while it holds one.
      - Valid/ready from the hub, not reserved
      - When memory takes the header
 
-A miss keeps its response slot until its header is loaded into the hub's output register,
-so a miss never needs a place that it does not hold. Because of the two kept entries, and as
+A miss keeps its response slot until its header leaves for the miss output, and it leaves
+only while the place behind the port register is empty, so a miss never needs a place that
+it does not hold. Because of the kept entry, and as
 long as the cluster sends no victim of a line whose lookup is still outstanding,
 back-pressure on ``cl_rsp_`` and ``mem_miss_`` never closes ``cl_vic_``, but the rate of one
 line every two cycles is then not held.
@@ -707,22 +712,27 @@ Derivation of the main sizes
      - Table in Hit pipeline and bound
    * - Tracker
      - 13 to 24 entries
-     - A hit holds its entry from allocation (edge 2) until ``rsp_taken`` reaches the hub,
-       at least 12 cycles with the bank's correction stage. A dirty victim holds one about
-       four cycles, and a clean victim longer, for its admission read. A lookup is
-       allocated only with three entries free. At 0.5 hits and 0.5 victims a cycle that is
-       about six entries for hits, two to three for victims and the three free, within 13,
-       as long as no lookup waits for dispatch. The dispatch order keeps lookups from
-       waiting (section Intake and tracker). A miss holds its entry until the miss queue
-       takes its header (edge 10), so misses at one a cycle hold about eight entries
-       beside the three free.
+     - A hit holds its entry from allocation (edge 2) until the ``rsp_taken`` pulse of
+       its second beat (edge 12) reaches the hub, where it is used at the pin, and the
+       entry is offered again at edge 14. A miss holds its entry until its header leaves
+       its response slot (edge 9), and the entry is offered again at edge 10. The free
+       count has no lag. A dirty victim holds one about four cycles, and a clean victim
+       longer, for its admission read. A lookup is allocated only with two entries free.
+       A lookup every cycle, half of them hits, keeps about six entries for hits and four
+       for misses, and with the two free needs 12 of 13. Misses alone at one a cycle need
+       about ten. Hits at 0.5 and victims at 0.5 a cycle hold about six entries for hits
+       and two to three for victims beside the two free, as long as no lookup waits for
+       dispatch; the dispatch order keeps lookups from waiting (section Intake and
+       tracker). Hits above half of the lookups are bound by ``cl_rsp_`` (one line every
+       two cycles), not by the tracker.
    * - Response slots
      - 8
-     - A slot is taken at dispatch (edge 2) and is free again once the miss header is in
-       the miss output register (edge 9), so the next lookup takes it at edge 10: eight
-       cycles, at one lookup a cycle. A hit keeps its slot one cycle more, until its last
-       beat is in the response output register, but ``cl_rsp_`` takes at most one hit
-       every two cycles.
+     - A slot is taken at dispatch (edge 2). A miss gives it back as its header leaves
+       for the miss output (edge 8 to 9) and a hit as its last beat loads into the
+       response register (edge 9 to 10), and the slot is offered to the next lookup in
+       that cycle, so that lookup takes it at edge 9 or 10: seven cycles for a miss and
+       eight for a hit. A lookup every cycle, half of them hits, holds 7.5 slots, and
+       misses alone hold seven. ``cl_rsp_`` takes at most one hit every two cycles.
    * - Eviction buffers
      - 2 per bank
      - A fill that evicts no dirty line holds a buffer about three cycles. A dirty eviction
@@ -736,8 +746,8 @@ Derivation of the main sizes
      - Absorbs eight lines of memory back-pressure at 0.5 lines a cycle
    * - Miss queue
      - 4 headers
-     - A miss that finds the queue full waits in its response slot, so the depth only sets
-       how much memory back-pressure is absorbed
+     - A miss that finds the queue full waits in the hub's miss output and then in its
+       response slot, so the depth only sets how much memory back-pressure is absorbed
    * - Bank tag port
      - One command every 2 cycles
      - The write lands three cycles after the read, from registered compare results, so
@@ -785,10 +795,10 @@ Figures from synthesis and placement
 The first syntheses and placements replaced the estimates above. The runs are recorded in
 runs/ (Bank synthesis and placement, Hub synthesis and placement, Top floorplan and
 placement). Those runs, and every figure below after the first two rows, are of the design
-with seven response slots and two fill buffer lines. The design with eight slots and four
-fill buffer lines has been synthesized (ORFS synthesis, worst corner) but not yet placed or
-routed. The first two rows give those syntheses. The hub's was made before the bank counted
-its own eviction buffers.
+with seven response slots and two fill buffer lines. The first two rows give the
+syntheses (ORFS synthesis, worst corner) of the present design, with eight slots and four
+fill buffer lines: the bank's of the RTL of 1dd3d09, the hub's of the RTL with the miss
+output's second place and the free-entry count.
 
 .. list-table::
    :header-rows: 1
@@ -802,7 +812,7 @@ its own eviction buffers.
        (target 54%)
    * - Hub cells after synthesis, eight slots and four fill buffer lines
      - 21,000
-     - 40,398, 14,110 flops, 7,329 um2, 54.6% of the hub core at the start (target 52%)
+     - 40,299, 14,237 flops, 7,332 um2, 54.7% of the hub core at the start (target 52%)
    * - Bank cells, placed
      - 20,000
      - 20,795 (19,973 after synthesis, 4,894 flops)
@@ -904,7 +914,7 @@ Both models are cut down to finish within five minutes:
      - 1
      - 4 (ages 0 to 3), 3 in the late-change run
    * - Tracker, kept for victims
-     - 16, 2
+     - 13 to 24, 1
      - 3, 1
      - Same-line rule only
    * - Response slots, eviction buffers
@@ -1020,7 +1030,7 @@ sequence below. Each sequence is a testbench case.
      - As above, but Y's eviction enters the writeback queue first and memory takes the
        miss before the writeback.
    * - ``r3_no_victim_entries``
-     - Two tracker entries are kept for victims
+     - A tracker entry is kept for victims
      - With ``cl_rsp_`` and ``mem_miss_`` held, lookups of X and of other lines fill the
        tracker behind a full miss queue and a held slot. The victim of Y is never
        allocated and the slice stops.
@@ -1077,5 +1087,5 @@ exclusivity:
   behind it in a kept tracker entry. A second such pair on Y takes the other kept entry,
   and ``cl_vic_ready`` falls while ``cl_rsp_ready`` is low.
 - A lookup of X misses while ``mem_miss_ready`` is low, and a victim of X follows. The
-  lookup retires when its miss enters the miss queue, and the victim is installed before
-  ``MEM_READ`` leaves on ``mem_miss_``.
+  lookup retires when its miss header leaves its response slot, and the victim is
+  installed before ``MEM_READ`` leaves on ``mem_miss_``.

@@ -82,9 +82,11 @@ module slc_hub
   input  logic [BANKS-1:0]                      bank_ret_clean_drop
 );
 
-  // A lookup that misses holds its slot from dispatch until its header is in the
-  // miss output register. With the bank's correction stage that is eight cycles,
-  // so eight slots keep lookups at one a cycle.
+  // A lookup that misses holds its slot from dispatch until its header loads into the
+  // miss output register, seven cycles with the bank's correction stage, and a hit
+  // until its last beat loads into the response register, eight cycles; each slot is
+  // offered again in the cycle that frees it. A lookup every cycle, half of them hits,
+  // holds 7.5 slots, so eight keep lookups at one a cycle on the fast path.
   localparam int SLOTS = 8;
 
   // Four victim buffers cover a clean victim from its first beat to its last fill
@@ -142,7 +144,8 @@ module slc_hub
 
   // Retirement
   logic [TRACKER_DEPTH-1:0]                      fill_retire;
-  logic [TRACKER_DEPTH-1:0]                      response_retire;
+  logic [TRACKER_DEPTH-1:0]                      taken_retire;
+  logic [TRACKER_DEPTH-1:0]                      miss_retire;
 
   // Dispatch to slots and eviction buffers
   logic [SLOTS-1:0]                              slot_free;
@@ -251,7 +254,9 @@ module slc_hub
     .entry_dirty   (entry_dirty),
     .entry_pos     (entry_pos),
     .entry_buffer  (entry_buffer),
-    .retire        (fill_retire | response_retire)
+    .fill_retire   (fill_retire),
+    .taken_retire  (taken_retire),
+    .miss_retire   (miss_retire)
   );
 
   slc_hub_reuse u_reuse (
@@ -306,7 +311,6 @@ module slc_hub
     .fill_ok         (fill_ok),
     .fast_request    (fast_request),
     .new_entry       (new_entry),
-    .lookup_select   (lookup_select),
     .lookup_line     (lookup_line),
     .lookup_id       (lookup_id),
     .fast_go         (fast_go),
@@ -370,7 +374,8 @@ module slc_hub
     .miss_valid         (miss_valid),
     .miss_ready         (miss_ready),
     .miss_hdr           (miss_hdr),
-    .retire             (response_retire),
+    .taken_retire       (taken_retire),
+    .miss_retire        (miss_retire),
     .update_valid       (update_valid),
     .update_increment   (update_increment),
     .update_index       (update_index)

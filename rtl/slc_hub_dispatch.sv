@@ -34,7 +34,6 @@ module slc_hub_dispatch
 
   // Lookup allocated in this cycle
   input  logic                                             fast_request,
-  input  logic                                             lookup_select,
   input  logic [ENTRY_W-1:0]                               new_entry,
   input  logic [LINE_W-1:0]                                lookup_line,
   input  logic [ID_W-1:0]                                  lookup_id,
@@ -71,6 +70,7 @@ module slc_hub_dispatch
 );
 
   localparam int BUFFER_W = $clog2(VICTIM_BUFFERS);
+  localparam int SLOT_W = $clog2(SLOTS);
   localparam logic [ENTRY_W-1:0] FILL_TAG = ENTRY_W'(24);
 
   function automatic logic [ENTRY_W-1:0] encode_entry(input logic [DEPTH-1:0] value);
@@ -82,11 +82,11 @@ module slc_hub_dispatch
     end
   endfunction
 
-  function automatic logic [2:0] encode_slot(input logic [SLOTS-1:0] value);
+  function automatic logic [SLOT_W-1:0] encode_slot(input logic [SLOTS-1:0] value);
     encode_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (value[s]) begin
-        encode_slot = encode_slot | 3'(s);
+        encode_slot = encode_slot | SLOT_W'(s);
       end
     end
   endfunction
@@ -170,8 +170,9 @@ module slc_hub_dispatch
   // Issue one tracker entry
   // The picked entry goes first, so that an entry that lost the fast path or the
   // direct path is never passed again. A victim on the direct path also yields its
-  // bank to the lookup being allocated, which then takes the fast path, and waits
-  // for the pick instead.
+  // bank to a lookup that takes the fast path to that bank in this cycle, and waits
+  // for the pick instead. A lookup that cannot take the fast path (an older entry of
+  // its line, no response slot, or the picked entry in its bank) takes nothing from it.
   always_comb begin
     pick_bank = '0;
     pick_victim = 1'b0;
@@ -184,7 +185,8 @@ module slc_hub_dispatch
   end
 
   assign fast_bank = lookup_line[5:4];
-  assign fast_claim = lookup_select & cmd_ok[fast_bank];
+  assign fast_claim = fast_request & cmd_ok[fast_bank] & ~(pick_go & (pick_bank == fast_bank))
+                    & ((pick_go & ~pick_victim) ? slot_two : slot_one);
   assign pick_go = pick_valid & (pick_victim ? fill_ok[pick_bank] : lookup_ok[pick_bank]);
   assign direct_go = direct_valid & ~pick_go & fill_ok[direct_bank] & buffer_full[direct_buffer]
                    & ~(fast_claim & (fast_bank == direct_bank));

@@ -50,11 +50,14 @@ module slc_hub_response
   output logic [HDR_W-1:0]                            miss_hdr,
 
   // Retirements and training updates
-  output logic [DEPTH-1:0]                            retire,
+  output logic [DEPTH-1:0]                            taken_retire,
+  output logic [DEPTH-1:0]                            miss_retire,
   output logic [BANKS-1:0]                            update_valid,
   output logic [BANKS-1:0]                            update_increment,
   output logic [BANKS-1:0][11:0]                      update_index
 );
+
+  localparam int SLOT_W = $clog2(SLOTS);
 
   // Slot state
   logic [SLOTS-1:0]                        busy;
@@ -78,7 +81,7 @@ module slc_hub_response
   // Registered return controls
   logic [BANKS-1:0]                        return_valid;
   logic [BANKS-1:0][1:0]                   return_kind;
-  logic [BANKS-1:0][2:0]                   return_slot;
+  logic [BANKS-1:0][SLOT_W-1:0]            return_slot;
   logic [BANKS-1:0]                        return_last;
   logic [BANKS-1:0]                        return_clean_drop;
   logic [BANKS-1:0][11:0]                  return_index;
@@ -109,7 +112,7 @@ module slc_hub_response
     for (int b = 0; b < BANKS; b++) begin
       if (bank_ret_valid[b]) begin
         return_kind[b] <= bank_ret_kind[b];
-        return_slot[b] <= bank_ret_tag[b][2:0];
+        return_slot[b] <= bank_ret_tag[b][SLOT_W-1:0];
         return_last[b] <= bank_ret_last[b];
         return_clean_drop[b] <= bank_ret_clean_drop[b];
         return_index[b] <= bank_ret_line[b][17:6];
@@ -146,10 +149,10 @@ module slc_hub_response
       assign capture_last[b] = bank_ret_valid[b] & (bank_ret_kind[b] == RET_HIT) & bank_ret_last[b]
                              & (bank_ret_tag[b] == ENTRY_W'(s));
       assign stored_first[b] = return_valid[b] & (return_kind[b] == RET_HIT) & ~return_last[b]
-                             & (return_slot[b] == 3'(s));
+                             & (return_slot[b] == SLOT_W'(s));
       assign stored_last[b] = return_valid[b] & (return_kind[b] == RET_HIT) & return_last[b]
-                            & (return_slot[b] == 3'(s));
-      assign stored_miss[b] = return_valid[b] & (return_kind[b] == RET_MISS) & (return_slot[b] == 3'(s));
+                            & (return_slot[b] == SLOT_W'(s));
+      assign stored_miss[b] = return_valid[b] & (return_kind[b] == RET_MISS) & (return_slot[b] == SLOT_W'(s));
     end
 
     assign write_first[s] = busy[s] & |(bank_q & capture_first);
@@ -254,7 +257,9 @@ module slc_hub_response
     end
   end
 
-  assign slot_free = ~busy;
+  // A slot is offered again in the cycle that frees it: when its last beat loads into
+  // the response register, or its miss header leaves it for the miss output.
+  assign slot_free = ~busy | response_done | miss_done;
 
   // Response path
   logic                 response_load;
@@ -388,15 +393,16 @@ module slc_hub_response
   // A miss that has just arrived may leave at once when no eviction from its bank
   // is held. A departure in the same cycle is not counted, to keep wb_ready off
   // this path.
-  logic                 miss_load;
+  logic                 miss_push;
+  logic                 miss_pop;
   logic [SLOTS-1:0]     miss_request;
   logic [SLOTS-1:0]     miss_grant;
-  logic [DEPTH-1:0]     miss_entry;
   logic [ID_W-1:0]      miss_id;
   logic [LINE_W-1:0]    miss_line;
   logic [ENTRY_W-1:0]   miss_slot_entry;
 
-  assign miss_load = ~miss_valid | miss_ready;
+  assign miss_push = ~skid_valid & |miss_request;
+  assign miss_pop = miss_valid & miss_ready;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_miss_request
     logic [EVICT_BUFFERS-1:0] same_bank;
@@ -415,7 +421,7 @@ module slc_hub_response
     .clk    (clk),
     .rst_n  (rst_n),
     .request(miss_request),
-    .advance(miss_load & |miss_request),
+    .advance(miss_push),
     .grant  (miss_grant)
   );
 
@@ -432,28 +438,40 @@ module slc_hub_response
     end
   end
 
+  // Miss output: the port register and one place behind it
+  // A header leaves its slot whenever the place behind the port register is empty,
+  // whether or not the port register's header is taken at this edge, so that the
+  // slot's release depends on flops alone and the slot is offered again in the same
+  // cycle. Back to back misses pass straight into the port register.
+  logic                 skid_valid;
+  logic [HDR_W-1:0]     skid_hdr;
+  logic [DEPTH-1:0]     push_entry;
+  logic                 port_load;
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_push_entry
+    assign push_entry[k] = miss_slot_entry == ENTRY_W'(k);
+  end
+
+  assign port_load = ~miss_valid | miss_pop;
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       miss_valid <= 1'b0;
-    end else if (miss_load) begin
-      miss_valid <= |miss_request;
+    end else if (port_load) begin
+      miss_valid <= skid_valid | miss_push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_entry <= '0;
+      skid_valid <= 1'b0;
       miss_sent <= '0;
     end else begin
-      if (miss_load) begin
-        for (int k = 0; k < DEPTH; k++) begin
-          miss_entry[k] <= |miss_request & (miss_slot_entry == ENTRY_W'(k));
-        end
-      end
+      skid_valid <= port_load ? 1'b0 : (skid_valid | miss_push);
       for (int s = 0; s < SLOTS; s++) begin
         if (allocated[s]) begin
           miss_sent[s] <= 1'b0;
-        end else if (miss_load & miss_grant[s]) begin
+        end else if (miss_push & miss_grant[s]) begin
           miss_sent[s] <= 1'b1;
         end
       end
@@ -461,20 +479,32 @@ module slc_hub_response
   end
 
   logic miss_clk;
+  logic skid_clk;
 
   slc_clock_gate u_miss_gate (
     .clk        (clk),
-    .enable     (miss_load & |miss_request),
+    .enable     (port_load & (skid_valid | miss_push)),
     .test_enable(scan_en),
     .gated_clk  (miss_clk)
   );
 
+  slc_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (miss_push),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
   always_ff @(posedge miss_clk) begin
-    miss_hdr <= {OP_MEM_READ, miss_id, miss_line};
+    miss_hdr <= skid_valid ? skid_hdr : {OP_MEM_READ, miss_id, miss_line};
   end
 
-  // Free a slot once its miss header is in the output register
-  assign miss_done = (miss_load & |miss_request) ? miss_grant : '0;
+  always_ff @(posedge skid_clk) begin
+    skid_hdr <= {OP_MEM_READ, miss_id, miss_line};
+  end
+
+  // Free a slot once its miss header has left it
+  assign miss_done = miss_push ? miss_grant : '0;
 
   // Retire hits in the order their lines reach the cluster
   // A hit retires only when the cluster takes its last beat, because a later lookup
@@ -483,21 +513,10 @@ module slc_hub_response
   // is still on its way back.
   localparam int WEST_LINES = 4;
 
-  logic                                  taken_q;
   logic [1:0]                            west_write;
   logic [1:0]                            west_read;
   logic [WEST_LINES-1:0][ENTRY_W-1:0]    west_entry;
   logic [ENTRY_W-1:0]                    taken_entry;
-  logic [DEPTH-1:0]                      taken_retire;
-
-  // Register the taken pulse at the pin
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken_q <= 1'b0;
-    end else begin
-      taken_q <= rsp_taken;
-    end
-  end
 
   // Queue the entry of each line sent to the west station
   always_ff @(posedge clk) begin
@@ -508,7 +527,7 @@ module slc_hub_response
       if (rsp_valid & rsp_ready & rsp_last) begin
         west_write <= west_write + 2'd1;
       end
-      if (taken_q) begin
+      if (rsp_taken) begin
         west_read <= west_read + 2'd1;
       end
     end
@@ -521,13 +540,15 @@ module slc_hub_response
   end
 
   // Retire the oldest line on each taken pulse
+  // The pulse comes from a flop in the west station and is used at the pin, so that a
+  // hit gives its entry back one cycle after the cluster took its last beat.
   assign taken_entry = west_entry[west_read];
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_taken
-    assign taken_retire[k] = taken_q & (taken_entry == ENTRY_W'(k));
+    assign taken_retire[k] = rsp_taken & (taken_entry == ENTRY_W'(k));
   end
 
-  assign retire = taken_retire | ((miss_valid & miss_ready) ? miss_entry : '0);
+  assign miss_retire = miss_push ? push_entry : '0;
 
   // Train on a hit and on a dropped clean line
   for (genvar b = 0; b < BANKS; b++) begin : g_update
@@ -539,7 +560,7 @@ module slc_hub_response
     always_comb begin
       hit_index = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        if (return_slot[b] == 3'(s)) begin
+        if (return_slot[b] == SLOT_W'(s)) begin
           hit_index = slot_line[s][23:12];
         end
       end

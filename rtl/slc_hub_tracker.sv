@@ -51,8 +51,11 @@ module slc_hub_tracker
   output logic [DEPTH-1:0][AGE_W-1:0]                      entry_pos,
   output logic [DEPTH-1:0][$clog2(VICTIM_BUFFERS)-1:0]     entry_buffer,
 
-  // Retire
-  input  logic [DEPTH-1:0]                                 retire
+  // Retire: a victim's second fill beat, a hit's taken pulse and a miss's header
+  // leaving its response slot, each at most one entry an edge
+  input  logic [DEPTH-1:0]                                 fill_retire,
+  input  logic [DEPTH-1:0]                                 taken_retire,
+  input  logic [DEPTH-1:0]                                 miss_retire
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -83,6 +86,7 @@ module slc_hub_tracker
   logic [DEPTH-1:0]              ready;
   logic [DEPTH-1:0]              grant;
   logic [COUNT_W-1:0]            free_count;
+  logic [COUNT_W-1:0]            early_count;
   logic [COUNT_W-1:0]            free_after;
 
   function automatic logic [DEPTH-1:0] lowest_one(input logic [DEPTH-1:0] value);
@@ -141,7 +145,7 @@ module slc_hub_tracker
     end
   end
 
-  assign retiring = retire | reject;
+  assign retiring = fill_retire | taken_retire | miss_retire | reject;
 
   // Decode the admission decision
   for (genvar k = 0; k < DEPTH; k++) begin : g_decision
@@ -230,23 +234,33 @@ module slc_hub_tracker
   end
 
   // Count free entries for the intake
-  // The count leaves out retirements at this edge, so the room flags are late by
-  // one cycle on a release and never late on an allocation.
+  // free_count holds the free entries of this cycle, and the room flags those of the
+  // next, with the allocation and the retirements at this edge. Each retire input
+  // retires at most one live entry an edge, and no two retire the same entry.
   always_comb begin
-    free_count = '0;
+    early_count = COUNT_W'(|fill_retire) + COUNT_W'(|taken_retire) + COUNT_W'(|miss_retire);
     for (int k = 0; k < DEPTH; k++) begin
-      free_count = free_count + COUNT_W'(!live[k]);
+      early_count = early_count + COUNT_W'(reject[k]);
     end
   end
 
-  assign free_after = free_count - COUNT_W'(allocate);
+  assign free_after = free_count + early_count - COUNT_W'(allocate);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= COUNT_W'(DEPTH);
+    end else begin
+      free_count <= free_after;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_room <= 1'b0;
       victim_room <= 1'b0;
     end else begin
-      lookup_room <= free_after >= COUNT_W'(3);
+      // A lookup leaves at least one entry free, so that victims always find one
+      lookup_room <= free_after >= COUNT_W'(2);
       victim_room <= free_after != '0;
     end
   end
