@@ -395,6 +395,10 @@ module slc_hub_response
   // this path.
   logic                 miss_push;
   logic                 miss_pop;
+  logic                 skid_valid;
+  logic [HDR_W-1:0]     skid_hdr;
+  logic [DEPTH-1:0]     push_entry;
+  logic                 port_load;
   logic [SLOTS-1:0]     miss_request;
   logic [SLOTS-1:0]     miss_grant;
   logic [ID_W-1:0]      miss_id;
@@ -443,10 +447,6 @@ module slc_hub_response
   // whether or not the port register's header is taken at this edge, so that the
   // slot's release depends on flops alone and the slot is offered again in the same
   // cycle. Back to back misses pass straight into the port register.
-  logic                 skid_valid;
-  logic [HDR_W-1:0]     skid_hdr;
-  logic [DEPTH-1:0]     push_entry;
-  logic                 port_load;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_push_entry
     assign push_entry[k] = miss_slot_entry == ENTRY_W'(k);
