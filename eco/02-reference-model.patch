@@ -18,9 +18,9 @@ test that knows how a lookup was answered settles the choice.
  
    // Run state shared by the bench modules
    longint cycle = 0;
-@@ -139,6 +140,16 @@
-     line_data_t data [BANKS][SETS][WAYS];
+@@ -141,6 +142,16 @@
      int age [BANKS][SETS][WAYS];
+     longint filled_at [BANKS][SETS][WAYS];
  
 +    // A lookup that meets its line's fill in the fill buffer is answered from there and
 +    // leaves the ages as they were before the fill. Otherwise the fill lands and the hit
@@ -35,7 +35,7 @@ test that knows how a lookup was answered settles the choice.
      // Hold each reuse counter as a range, because the ports do not show which update
      // was dropped or in which order two updates landed. A quiet read that finds no
      // drop narrows the range again.
-@@ -269,6 +280,11 @@
+@@ -271,6 +282,11 @@
          memory_expected_poison[k] = memory_poison.exists(k) ? memory_poison[k] : 1'b0;
        end
        foreach (writebacks_predicted[k]) writebacks_predicted[k] = writebacks_done.exists(k) ? writebacks_done[k] : 0;
@@ -47,7 +47,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      // Configuration writes seen by the core
-@@ -336,6 +352,117 @@
+@@ -338,6 +354,117 @@
        if (seen != 8'hFF) fail($sformatf("model ages of bank %0d set %0d are not a permutation", b, s));
      endfunction
  
@@ -165,7 +165,7 @@ test that knows how a lookup was answered settles the choice.
      // Admission
      function int classify(int value);
        if (value >= threshold) return (insert_pos >> (3 * value)) & 7;
-@@ -469,6 +596,7 @@
+@@ -471,6 +598,7 @@
        end
        age[b][s][w] = p;
        check_ages(b, s);
@@ -173,7 +173,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      function void age_hit(int b, int s, int w);
-@@ -478,6 +606,7 @@
+@@ -480,6 +608,7 @@
        end
        age[b][s][w] = 7;
        check_ages(b, s);
@@ -181,7 +181,7 @@ test that knows how a lookup was answered settles the choice.
      endfunction
  
      function void count_ecc(int b, int level);
-@@ -566,6 +695,7 @@
+@@ -569,6 +698,7 @@
        // Replace its own line in place
        w = find(line);
        if (w >= 0) begin
@@ -189,7 +189,7 @@ test that knows how a lookup was answered settles the choice.
          data[b][s][w] = line_data;
          dirty[b][s][w] = dirty[b][s][w] | is_dirty;
          err[b][s][w] = err_inject;
-@@ -581,8 +711,15 @@
+@@ -585,8 +715,15 @@
          for (int x = 0; x < WAYS; x++) begin
            if (age[b][s][x] == 7) w = x;
          end
@@ -204,8 +204,8 @@ test that knows how a lookup was answered settles the choice.
 +      note_fill(b, s, w, key_of(line));
        age_fill(b, s, w, p);
        valid[b][s][w] = 1;
-       dirty[b][s][w] = is_dirty;
-@@ -620,6 +757,7 @@
+       filled_at[b][s][w] = cycle;
+@@ -625,6 +762,7 @@
          entry.skip_word0 = err[b][s][w] == 2;
          count_ecc(b, err[b][s][w]);
          age_hit(b, s, w);
@@ -213,7 +213,7 @@ test that knows how a lookup was answered settles the choice.
          valid[b][s][w] = 0;
          counter_update(reuse_of(line), 1, 0);
          hits++;
-@@ -628,6 +766,7 @@
+@@ -633,6 +771,7 @@
            // Uncorrectable clean line: invalidated at age 7, answered as a miss, not trained
            count_ecc(b, 2);
            age_hit(b, s, w);

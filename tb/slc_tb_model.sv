@@ -112,6 +112,7 @@ package slc_tb_model;
     bit poison;
     longint order;
     longint evicted_at;
+    longint filled_at;
   } writeback_t;
 
   typedef struct {
@@ -138,6 +139,7 @@ package slc_tb_model;
     int err [BANKS][SETS][WAYS];
     line_data_t data [BANKS][SETS][WAYS];
     int age [BANKS][SETS][WAYS];
+    longint filled_at [BANKS][SETS][WAYS];
 
     // Hold each reuse counter as a range, because the ports do not show which update
     // was dropped or in which order two updates landed. A quiet read that finds no
@@ -509,6 +511,7 @@ package slc_tb_model;
         wb.poison = err[b][s][w] == 2;
         wb.order = order++;
         wb.evicted_at = cycle;
+        wb.filled_at = filled_at[b][s][w];
         writebacks.push_back(wb);
         memory_expected[key] = wb.data;
         memory_expected_poison[key] = wb.poison;
@@ -569,6 +572,7 @@ package slc_tb_model;
         data[b][s][w] = line_data;
         dirty[b][s][w] = dirty[b][s][w] | is_dirty;
         err[b][s][w] = err_inject;
+        filled_at[b][s][w] = cycle;
         age_fill(b, s, w, p);
         return;
       end
@@ -585,6 +589,7 @@ package slc_tb_model;
       end
       age_fill(b, s, w, p);
       valid[b][s][w] = 1;
+      filled_at[b][s][w] = cycle;
       dirty[b][s][w] = is_dirty;
       tag[b][s][w] = tag_of(line);
       data[b][s][w] = line_data;
@@ -792,7 +797,7 @@ package slc_tb_model;
         if (wb.poison) expected[63:0] = writeback_data[63:0];
         if (writeback_data !== expected)
           fail($sformatf("writeback data of line %h: got %h expected %h", header[41:0], writeback_data, expected));
-        if (!slice_of_fill(header[41:0], wb.evicted_at))
+        if (!slice_of_fill(header[41:0], wb.filled_at))
           fail($sformatf("writeback of line %h carries slice bits %h of no victim filled into its set near cycle %0d", header[41:0], header[3:0], wb.evicted_at));
         writebacks.delete(match);
       end
@@ -907,18 +912,18 @@ package slc_tb_model;
     // A writeback takes its slice bits from the victim whose fill evicted it. Fills of one
     // set that overlap in flight may land in another order, and a fill may wait in its
     // bank for an eviction buffer while mem_wb_ is held, so any victim filled into the set
-    // from the eviction window before the model's eviction up to the writeback is accepted.
+    // from the eviction window before the line's own fill up to the writeback is accepted.
     function void note_slice(int b, int s, logic [3:0] slice);
       int si = b * SETS + s;
       fill_slices[si].push_back(fill_slice_t'{accepted: cycle, slice: slice});
       if (fill_slices[si].size() > 32) void'(fill_slices[si].pop_front());
     endfunction
 
-    function bit slice_of_fill(line_t line, longint evicted_at);
+    function bit slice_of_fill(line_t line, longint filled_at);
       int si = bank_of(line) * SETS + set_of(line);
       if (!fill_slices.exists(si)) return 0;
       foreach (fill_slices[si][i]) begin
-        longint distance = fill_slices[si][i].accepted - evicted_at;
+        longint distance = fill_slices[si][i].accepted - filled_at;
         if (fill_slices[si][i].accepted <= cycle && distance >= -EVICTION_WINDOW && fill_slices[si][i].slice == line[3:0]) return 1;
       end
       return 0;
