@@ -58,9 +58,17 @@ set budget [expr { 0.65 * $period }]
 set flop_budget [expr { $mode eq "shift" ? 0.65 * $period : 0.35 * $period }]
 
 # Lookups, victims and responses with the west station
-set west_inputs [get_ports {req_valid req_hdr[*] vic_valid vic_hdr[*] vic_data[*] vic_last rsp_ready rsp_taken}]
+set west_inputs [get_ports {req_valid req_hdr[*] vic_valid vic_hdr[*] vic_data[*] vic_last rsp_taken}]
 set_input_delay {*}$outside -max $flop_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
+
+# rsp_ready gives a response slot back in the cycle that the slot's last beat loads,
+# so it reaches the dispatch decision and the slots' header registers. It leaves a
+# flop of the west station, which stands at the hub's west edge, with no logic on the
+# way, so it takes 85% of the period inside and 150 ps outside in the functional mode.
+set ready_budget [expr { $mode eq "shift" ? 0.65 * $period : 0.15 * $period }]
+set_input_delay {*}$outside -max $ready_budget [get_ports rsp_ready]
+set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 set west_outputs [get_ports {req_ready vic_ready rsp_valid rsp_status[*] rsp_data[*] rsp_last}]
 set_output_delay {*}$outside -max $budget $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs

@@ -390,11 +390,17 @@ is 10 ns.
      - Sign-off floor
    * - From the west station
      - ``req_valid``, ``req_hdr``, ``vic_valid``, ``vic_hdr``, ``vic_data``, ``vic_last``,
-       ``rsp_ready``, ``rsp_taken``
+       ``rsp_taken``
      - in
      - 350 ps (35%)
      - 6,500 ps (65%)
      - 350 ps, 40% in ``shift``
+   * - From the west station, frees a response slot in the same cycle
+     - ``rsp_ready``
+     - in
+     - 150 ps (15%)
+     - 6,500 ps (65%)
+     - 150 ps, 40% in ``shift``
    * - To the west station
      - ``req_ready``, ``vic_ready``, ``rsp_valid``, ``rsp_status``, ``rsp_data``, ``rsp_last``
      - out

@@ -23,6 +23,13 @@ modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.65]
 
+# rsp_ready leaves a west station flop at the hub's west edge and gives a response slot
+# back in the same cycle (the hub's constraints)
+[[timing.port]]
+name = "rsp_ready"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
 [[timing.port]]
 name = "miss_ready"
 modes = ["func"]
