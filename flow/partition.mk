@@ -211,9 +211,23 @@ $(addsuffix /9_touchup.odb,$(PARTITION_BUILDS)): build/%/9_touchup.odb: build/%/
 	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1,$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_touchup_summary.txt
 
+# A third round for a partition with TOUCHUP2 set, on the touch-up's extracted wires. The
+# bank's touch-up repaired slew by buffering scan links, which left their drivers' nets
+# with the route's longer parasitics in the repair's view; two hold checks into a data
+# array then read -22.2 ps once routed. Four threads, beside the hub's route.
+slc_bank_TOUCHUP2 := 1
+slc_hub_TOUCHUP2 :=
+$(addsuffix /keys/touchup2,$(PARTITION_BUILDS)): build/%/keys/touchup2: partition-always build/%/9_touchup.odb
+	$(call partition_key,build/$*/9_touchup.odb build/$*/9_touchup.spef build/$*/reports/9_touchup_summary.txt \
+	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access)
+
+$(addsuffix /9_touchup2.odb,$(PARTITION_BUILDS)): build/%/9_touchup2.odb: build/%/keys/touchup2
+	$(call partition_stage,$*,touchup2,third repair on the touch-up's wires,flow/common/eco.tcl,ECO_SOURCE=9_touchup ECO_TARGET=9_touchup2 ECO_OFF_ACCESS=1,$(PARTITION_THREADS))
+	@cat build/$*/reports/9_touchup2_summary.txt
+
 # Hold repair by clock buffer flavour swaps on the routed database, for a partition with
 # SWAPS set (flow/common/swaps.tcl); the others go on unchanged
-partition_swaps_source = $(if $($(1)_TOUCHUP),9_touchup,9_eco)
+partition_swaps_source = $(if $($(1)_TOUCHUP2),9_touchup2,$(if $($(1)_TOUCHUP),9_touchup,9_eco))
 .SECONDEXPANSION:
 $(addsuffix /keys/swaps,$(PARTITION_BUILDS)): build/%/keys/swaps: partition-always build/%/$$(call partition_swaps_source,$$*).odb
 	$(call partition_key,build/$*/$(call partition_swaps_source,$*).odb build/$*/$(call partition_swaps_source,$*).spef \
