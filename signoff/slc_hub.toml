@@ -16,19 +16,35 @@ name = "shift"
 sdc = ["constraints/slc_hub.sdc"]
 
 # Port budgets: every port is registered inside with 35% of the period, but the
-# inputs from the west station's and the banks' flops have 65% inside
+# inputs from the west station's and the banks' flops have 65% inside, and rsp_ready,
+# which leaves a west station flop at the hub's west edge and gives a response slot back
+# in the same cycle, 85% (the hub's constraints). The floor under "*" is rsp_ready's; the
+# entries below raise every other input's.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.15]
 output_ns = [0.0, 0.65]
 
-# rsp_ready leaves a west station flop at the hub's west edge and gives a response slot
-# back in the same cycle (the hub's constraints)
 [[timing.port]]
-name = "rsp_ready"
+name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "vic_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "rsp_taken"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "bank_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "miss_ready"
