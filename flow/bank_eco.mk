@@ -10,8 +10,11 @@ BANK_ECO_PYTHON := /opt/eda/bin/python3
 BANK_ECO_START := build/slc_bank/final.odb
 # Its fingerprint (flow/slc_bank_eco/fingerprint.tcl): the sha256 of its DEF without comment
 # lines. A database file's own bytes differ between builds of the same design in other
-# folders or on other machines; the DEF's cells, places, nets and wires do not.
-BANK_ECO_START_FINGERPRINT := d77fac50d80dbaed665cffbdc4160a01af86712a558a7ea726781624b5fc2fdf
+# folders or on other machines; the DEF's cells, places, nets and wires do not. This one
+# is the bank's third layout on the RTL of 1dd3d09 after its two touch-up rounds, signed
+# off at 02b5ffe (SIGNOFF PASS, 27 checks). The partitions' tree stage is not repeatable
+# byte for byte, so a bank rebuilt by make has another fingerprint, which stops the ECO.
+BANK_ECO_START_FINGERPRINT := 3b60ac88667d229ece6fdc63670d47c1cdb4c92a4b8947c4d28b92ec7e5ce296
 # Patched bank RTL: the bank's own file list, taken from the patched copy
 BANK_ECO_RTL_NAMES = $(notdir $(slc_bank_RTL))
 BANK_ECO_SOURCES := $(ECO_BUILD)/rtl

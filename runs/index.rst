@@ -837,6 +837,42 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - 8adc487
      - Partition layouts after the mend
+   * - Bank, third layout: touch-up round on the ECO's wires
+     - ``slc_bank``
+     - final views; sign-off fails (hold, two endpoints)
+     - +0.5 (after swaps)
+     - 0
+     - -22.2 (FF, sign-off)
+     - 0
+     - 0
+     - 34,401
+     -
+     - f82e6d8, by hand
+     - Lookups with hits and misses together
+   * - Bank, third layout: touch-up round 2
+     - ``slc_bank``
+     - ``SIGNOFF PASS``, 27 checks
+     - +2.2 (sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0
+     - 0
+     - 34,424
+     - 5,004.5 in sign-off
+     - 02b5ffe, by hand
+     - Lookups with hits and misses together
+   * - Hub, third layout (lookups with hits and misses)
+     - ``slc_hub``
+     - global route; detailed route running
+     - -56.9
+     - -57.8
+     - -3.0 (FF)
+     - 0
+     -
+     - 52,341
+     - 7,332 synthesized with the macro
+     - c9cc15a
+     - Lookups with hits and misses together
 
 The records:
 
@@ -861,4 +897,5 @@ The records:
    late-change-eco
    throughput-mend
    partition-layouts-after-mend
+   lookup-mix
    status

@@ -1,35 +1,38 @@
 name,figure,value
-slc_bank,bench_cycles,6224
+slc_bank,bench_cycles,10684
 slc_bank,bench_hit_latency_cycles,12
 slc_bank,bench_intake_ops_per_cycle,1
 slc_bank,bench_lookup_ops_per_cycle,1
 slc_bank,bench_miss_reads_per_cycle,1
 slc_bank,bench_mixed_intake_ops_per_cycle,1
+slc_bank,bench_mixed_lookup_ops_per_cycle,1
+slc_bank,bench_mixed_lookup_reads_per_cycle,0.499
+slc_bank,bench_mixed_lookup_response_lines_per_cycle,0.5
 slc_bank,bench_mixed_response_lines_per_cycle,0.5
 slc_bank,bench_mixed_victim_lines_per_cycle,0.5
 slc_bank,bench_one_bank_evicting_fill_rate,0.221
 slc_bank,bench_one_bank_fill_rate,0.363
 slc_bank,bench_one_set_fill_rate,0.225
-slc_bank,bench_random_bank_intake_ops_per_cycle,0.944
-slc_bank,bench_random_bank_lookup_ops_per_cycle,0.907
-slc_bank,bench_random_bank_response_lines_per_cycle,0.478
-slc_bank,bench_random_bank_victim_lines_per_cycle,0.465
+slc_bank,bench_random_bank_intake_ops_per_cycle,0.979
+slc_bank,bench_random_bank_lookup_ops_per_cycle,0.98
+slc_bank,bench_random_bank_response_lines_per_cycle,0.5
+slc_bank,bench_random_bank_victim_lines_per_cycle,0.477
 slc_bank,bench_response_lines_per_cycle,0.5
 slc_bank,bench_train_dropped_share,0.243
 slc_bank,bench_victim_lines_per_cycle,0.5
 slc_bank,bench_writeback_lines_per_cycle,0.5
-slc_bank,cell_area_um2,5183.8
+slc_bank,cell_area_um2,5004.48
 slc_bank,core_area_um2,30705.5
 slc_bank,die_area_um2,32242.8
 slc_bank,excepted_endpoints,0
 slc_bank,exceptions,2
-slc_bank,hold_slack_ns,-0.002444
+slc_bank,hold_slack_ns,0.004031
 slc_bank,period_ns,1
-slc_bank,power_mw,69.1597
-slc_bank,setup_slack_ns,0.003486
-slc_bank,synth_cells,24896
-slc_bank,timed_endpoints,28482
-slc_bank,wire_length_um,410538
+slc_bank,power_mw,69.1625
+slc_bank,setup_slack_ns,0.002188
+slc_bank,synth_cells,24987
+slc_bank,timed_endpoints,28474
+slc_bank,wire_length_um,409386
 slc_hub,bench_cycles,3114
 slc_hub,bench_hit_latency_cycles,12
 slc_hub,bench_intake_ops_per_cycle,1

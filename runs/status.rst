@@ -9,20 +9,30 @@ it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 Levels
 ------
 
+- Lookups with hits and misses (9048da9 to d1efc1d; runs/ Lookups with hits and misses
+  together): the hub's free-entry count has no lag and keeps one entry for victims, hits
+  retire on ``rsp_taken`` at the pin, misses as their header leaves the slot for a miss
+  output with one place behind its port register, a slot is offered again in the cycle
+  that frees it, and a direct victim yields only to a lookup that goes to its bank. The
+  bench of d1efc1d meets every rate (mixed window 1.000 lookups a cycle, a lookup a cycle
+  all missing, hits with victims 1.000) and the late-change table (18 and 17 cycles). The
+  hub synthesizes to 7,331.8 um2 (54.7% of its frozen core). ``rsp_ready`` now has 150 ps
+  outside the hub. The bank's RTL is unchanged since 1dd3d09.
 - Throughput change (1dd3d09; runs/ Throughput): eight response slots, the picked entry
   first in dispatch, four fill buffer lines a bank and eviction buffers counted by the bank.
-  The bench of a709dc1 meets every rate (a lookup a cycle, mixed intake 1.000, one bank
-  0.363 and 0.221). The sign-offs below of the bank and the hub are of the RTL before it.
   The bank's third layout on it (flow of 8cf7457 to route, its ECO by hand with 83560f5;
-  runs/ Partition layouts after the mend) meets the RTL comparison, the port skew and the
-  SRAM clock slew that the second missed, and its sign-off fails on -1.5 ps setup, -5.7 ps
-  hold at FF (15 endpoints), three slews up to 339 ps and the recorded cell area
-  (``SIGNOFF FAIL``, 23 checks passed; signoff/pending). The hub's first layout's ECO
-  stopped in its router (DRT-1231); its second layout ended its bounded detailed route
-  with 469 markers, -57.1 ps setup and -7.8 ps hold on extracted wires; its ECO (by hand,
-  the markers' nets alone) stopped in its router too, and its views and sign-off have not
-  run. The top was built to global route on the new partitions'
-  views (+2.5 ps setup, -22.4 ps hold, overflow 0) and not routed.
+  runs/ Partition layouts after the mend) read -1.5 ps setup, -5.7 ps hold and three slews
+  in sign-off. Two repair rounds on its extracted wires, routing only the changed nets and
+  the nets whose wires end off their pins' access points (flow of f82e6d8 and 02b5ffe, by
+  hand), met them: ``SIGNOFF PASS slc_bank``, 27 checks, +2.2 ps setup, +4.0 ps hold,
+  32.7 ps port skew, 0.402% IR drop, 34,424 cells (02b5ffe, recorded in runs/signoff.csv;
+  runs/ Lookups with hits and misses together).
+  The hub's first layout's ECO stopped in its router (DRT-1231); its second ended its
+  bounded route with 469 markers, and is now replaced by the third, on the RTL above:
+  synthesis 40,299 cells, tree stage -48.3 ps setup, global route -56.9 ps setup on one
+  endpoint (``wb_ready`` to a clock gate enable), -3.0 ps hold, overflow 0, 52,341 cells;
+  its detailed route was running at the last commit. The top was built to global route on the earlier partitions' views
+  (+2.5 ps setup, -22.4 ps hold, overflow 0) and not routed.
 - Bank: ``SIGNOFF PASS slc_bank``, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).
   Rebuilt from the committed files on a new machine at e361fa8 and signed off again:
@@ -225,17 +235,15 @@ Open, each sign-off miss with its figure in ``signoff/pending``:
 - The ECO router's stops on untouched pins (DRT-1231) come from signed-off wires that end
   on a pin's shape across a gcell line from the pin's access points (runs/ Bank late
   change, ECO). The late change's route stage routes such nets again; the test reads only
-  preferred access points and leaves out vias and macro pins, and the partitions' own ECO
-  stage (flow/common/eco.tcl) does not use it yet (the hub's ECO routes its scan nets
-  again instead). After the throughput change the bank's ECO, the hub's ECO and the bank's
-  touch-up all stopped this way, on SE, SI and D pins; the bank's ECO with every net
-  routed again ended clean, but its wires differ from those it was repaired on (runs/
-  Partition layouts after the mend).
-- The bank after the throughput change: -1.5 ps setup, -5.7 ps hold and three slews in
-  sign-off, then ``SIGNOFF PASS`` and a new start guard for the late change. The hub: ECO,
-  views and sign-off on its second layout. The top: a build on the final views, its tree
-  stage's port-register alignment (did not settle on the new views) and its detailed
-  route.
+  preferred access points and leaves out vias and macro pins. After the throughput change
+  the bank's ECO, the hub's ECO and the bank's touch-up all stopped this way, on SE, SI and
+  D pins. The partitions' ECO stage now takes these nets off as well (ECO_OFF_ACCESS, the
+  hub's ECO and the bank's touch-up rounds); the bank's two touch-up rounds routed with it
+  ended clean (runs/ Lookups with hits and misses together).
+- The hub: its third layout's detailed route, ECO, views and sign-off. The top: a build on
+  the final views, its tree stage's port-register alignment (did not settle on the second
+  layouts' views) and its detailed route. The late change's physical ECO on the bank
+  signed off now (start guard updated).
 - The tree stage is not repeatable byte for byte: run twice on one placement with the same
   inputs it gave one hold buffer another orientation, so ``make`` routed the bank again.
 - At power-up the hub's reuse SRAM takes one write at an unknown row during reset (four-

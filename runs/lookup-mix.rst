@@ -1,0 +1,198 @@
+Lookups with hits and misses together
+=====================================
+
+After the throughput change (1dd3d09) two faults were left in the hub's RTL: a lookup every
+cycle with half of them hits ran at 0.800 a cycle, and a lookup right behind its own clean
+victim took two cycles more than the late-change table of Specification, Hit pipeline and
+bound. This record covers the bench that shows both (039f258), the designs tried, the mend
+(9048da9 to c9cc15a), the bench model's two corrections, and the layouts made after it.
+
+The bench
+---------
+
+The workload run gained a window after a core reset: 900 dirty lines installed in banks
+0 to 3 in turn, at most four in a set, then a lookup offered at every edge, banks in turn,
+the first four of each eight of installed lines (hits) and the last four of new lines
+(misses). The figure ``mixed_lookup_ops_per_cycle`` is held to 1.0, and the lines on
+``cl_rsp_`` and the ``MEM_READ`` on ``mem_miss_`` to 0.5 a cycle. The slice's locked limits
+hold ``bench_mixed_lookup_ops_per_cycle`` to at least 1.0. The late change's order run now
+holds every fill-answer latency to the late-change columns of the table.
+
+On the RTL of 69d6e97: 800 lookups, 800 response beats and 400 ``MEM_READ`` in 1,000
+cycles (0.800, 0.400, 0.400), and on the patched copy 20 and 19 cycles for lookups 0 and 1
+edges after a clean victim's last beat, against the table's 18 and 17. Both fail.
+
+Designs tried
+-------------
+
+Each was built in a scratch copy of the bench (Verilator, about ten minutes a build) and
+run with the workload and rates runs at ``TRACKER_DEPTH`` 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Mixed window
+     - Outcome
+   * - Ten slots, ``fast_claim`` on ``fast_request``, free count with the edge's
+       retirements
+     - 0.889
+     -
+   * - As above, a lookup needing two free entries instead of three
+     - 0.941
+     -
+   * - As the first, hits retired on ``rsp_taken`` at the pin
+     - 0.889
+     -
+   * - All three
+     - 1.000 (also at depth 24; random banks 0.982, lookups alone 1.000)
+     - The hub's synthesis grew to 7,999.8 um2, 59.6% of the frozen core against the
+       specification's 52% and the floorplan check's 3 points. The placement stage stopped
+       on ``RSZ-0025`` (max utilization), and after global placement the path from
+       ``miss_ready`` (650 ps outside) through the free count to ``lookup_room`` read
+       -363.0 ps. The core cannot grow: the top's die is at its locked area.
+   * - Eight slots, count without the miss term, slot offered in the cycle that frees it
+     - 0.930
+     - Misses back to back load behind a taken header (``miss_ready``), so they kept
+       their slots a cycle longer.
+   * - Eight slots, a second place behind the miss port register, misses retired as
+       their header leaves the slot, count exact, slot offered in the freeing cycle
+     - 1.000 (depth 24 also 1.000)
+     - Chosen. After the hub's placement the path from ``rsp_ready`` through the slot's
+       release to the slots' header registers read -67.0 ps with the 35% input budget.
+   * - As the chosen one without the early slot for hits
+     - 0.865
+     - Dropped: a hit's slot then holds nine cycles.
+
+The mend
+--------
+
+- The free-entry count is a register, updated with the edge's allocation and
+  retirements, so the room flags give the next cycle's free entries with no lag. A lookup
+  needs two free entries, keeping one for victims.
+- A hit retires on ``rsp_taken`` at the pin. A miss retires when its header leaves its
+  response slot for the miss output, which has one place behind the port register: a
+  header leaves whenever that place is empty, on flops alone.
+- A slot is offered to a lookup in the cycle that frees it: the hit's last beat loading
+  into the response register, or the miss header leaving.
+- ``fast_claim`` takes ``fast_request`` and the slot and pick conditions of ``fast_go``, so
+  a victim on the direct path gives way only to a lookup that goes to its bank.
+- ``rsp_ready`` has 150 ps outside the hub (85% inside) in the functional mode: it leaves a
+  west station flop with no logic on the way, and frees a slot in the same cycle.
+
+The hub synthesizes to 40,299 cells, 14,237 flops and 7,331.8 um2 (54.7% of the core at
+the start). A scratch copy of the bench with a per-cycle check that the count equals the
+free entries, that no free entry retires and that no entry retires twice ran all twelve
+bench runs at depth 13 and four at depth 24 with no finding.
+
+Figures of the bench on the RTL of f6e5c1d (seed 1): mixed window 1.000 lookups, 0.500
+lines on ``cl_rsp_``, 0.499 ``MEM_READ`` a cycle (the bound allows one line at the window's
+edge); workload intake 1.000 and 0.5 lines a cycle on each data port; hit latency 12;
+lookups alone 1.000; with banks chosen at random 0.979 operations, 0.477 and 0.500 lines a
+cycle, 0.980 lookups alone (0.990, 0.488, 0.500 and 0.994 at depth 24). The late change's
+fill answers: dirty 17 16 15 12 13 12 13 12 12, clean 18 17 16 15 12 13 12 13 12 cycles
+for lookups 0 to 8 edges after the victim's last beat, in every bank.
+
+The bench model
+---------------
+
+The late change's order run then failed on two writebacks in the paired evictions behind
+a slow ``mem_wb_``: their slice bits came from no victim filled into the set within 64
+cycles of the model's eviction. A fill that waits in its bank for an eviction buffer while
+``mem_wb_`` is held can evict a line long after, or long before, the model's eviction. The
+model now keeps each way's fill cycle and accepts the slice bits of any victim filled into
+the set from 64 cycles before the line's own fill up to the writeback (e8f1fc5 and
+ec84e3c; the late change's model patch rebased).
+
+The bank's touch-up rounds
+--------------------------
+
+The bank's RTL did not change. Its third layout (RTL of 1dd3d09; runs/ Partition layouts
+after the mend) had read -1.5 ps setup, -5.7 ps hold and three slews in sign-off, and the
+touch-up stage that repairs again on the ECO's extracted wires had stopped in its router
+(DRT-1231). Both rounds below ran by hand from that layout's ECO database, with the
+committed scripts, as the make stages run them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Route
+     - Timing on extracted wires
+   * - Touch-up (eco.tcl of f82e6d8, 8 threads, 3,813 s)
+     - slew: buffers on long scan links; hold: 104 buffers (estimated -7.2 to +3.0 ps);
+       setup: 5 flavour swaps
+     - 995 nets, 764 of them off their pins' access points; 11,031 markers after the
+       first iteration, 0 at the end; no router stop
+     - -9.4 ps setup (raw syndrome), -22.2 ps hold at FF (two data array write-data
+       inputs); after the flavour swaps and the final stage +0.5 ps setup
+   * - Touch-up 2 (02b5ffe, 4 threads beside the hub's route, 6,977 s)
+     - slew: 2 buffers; hold: 21 buffers (estimated -22.2 to +4.2 ps); setup: 15 flavour
+       swaps
+     - 862 nets, 783 off access points; 11,056 markers after the first iteration, 0 at
+       the end; no router stop
+     - +2.2 ps setup at SS, +4.0 ps hold at FF; the same after the swaps and the final
+       stage; 34,424 cells, 7,402 hold buffers
+
+The touch-up's two hold misses came from its own slew repair. The flop
+``u_fill.g_slot[1].g_half[0].data[35]`` drives a data array's write data and, through a
+long wire, the next flop's scan input. The repair buffered that scan link, so the flop's
+output net became short, but the repair kept reading the net's routed parasitics from the
+ECO's SPEF: its clock-to-output read 74.3 ps at FF before the route and 36.3 ps after it,
+and the hold check into ``wd_in[35]`` went from +25.2 ps to -22.2 ps. The second round
+read the touch-up's own extracted wires and repaired it. Every hold buffer and resized
+cell of these rounds is legalized with the other cells held; the routers never stopped,
+which no ECO that routed some nets alone had done before the off-access nets were freed.
+
+The hub's third layout
+----------------------
+
+The hub was laid out from synthesis on the RTL above with the flow of d1efc1d (``make
+final-slc_hub abstract-slc_hub``, started at c9cc15a; the later commits change only the
+sign-off configuration, the bank's stages and records). Two earlier starts were stopped:
+the one on ten slots at its placement (``RSZ-0025``), and the next, with the 35%
+``rsp_ready`` budget, in its tree stage once its placement had shown the -67.0 ps path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 101 s
+     - 40,299 cells, 14,237 flops, 73 clock gates, 7,331.8 um2 with the SRAM
+   * - Placement (ideal clocks)
+     - 116 s and 115 s
+     - worst -1.2 ps (``rsp_status[13]``, an output); the tracker's room flags +5 ps
+   * - Clock tree and repair
+     - 2,729 s
+     - -48.3 ps setup (TNS -207.0 ps), -9.2 ps hold at FF; 51,110 cells, 2,689 hold
+       buffers
+   * - Global route and repair
+     - 2,502 s
+     - -56.9 ps setup (TNS -57.8 ps), -3.0 ps hold at FF, overflow 0; 52,341 cells, 3,763
+       hold buffers
+   * - Detailed route, bounded at iteration 7
+     - running when this was written
+     -
+
+The setup miss of the tree stage and the global route is one endpoint: ``wb_ready`` (650 ps
+outside, counted from the mean clock arrival of 377 ps at SS) to the enable of the
+eviction buffers' beat gate, whose clock arrives at 201 ps, so 82 ps are left for an OR,
+an AND, an inverter, a NAND and two repeaters (121 ps). The RTL of that enable did not
+change; the hub's second layout had -10.5 ps at its global route. The output ports
+``rsp_data`` read down to -45.0 ps at the tree stage before its repair.
+
+Sign-off of the bank
+--------------------
+
+``signoff run signoff/slc_bank.toml --record`` on the touch-up 2 round's final database
+and views (02b5ffe): ``SIGNOFF PASS slc_bank: 27 passed``. Setup +2.2 ps at SS, hold
++4.0 ps at FF, port registers within 32.7 ps of their mean at SS (685 registers), IR drop
+0.321% VDD and 0.402% VSS, 28,474 timed endpoints, cell area 5,004.5 um2, 69.2 mW; the
+34 figures are in runs/signoff.csv. The RTL comparison, the equivalence check, the gate
+simulation, the DRC deck (on 68 of the die's 340 windows) and the mutants passed on it. The late change's start
+guard (``BANK_ECO_START_FINGERPRINT``) names this database's DEF fingerprint,
+3b60ac88...ce296.
