@@ -74,8 +74,12 @@ set_output_delay {*}$outside -max $budget $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # Misses and writebacks to the memory queues
+# The queues' ready outputs leave flops of the top (the queues' registered ready) with
+# no logic on the way, and each enables a clock gate of the miss or writeback output,
+# which the tree clocks about 180 ps ahead of the registers, so they take the flop
+# budget: 35% outside.
 set memory_inputs [get_ports {miss_ready wb_ready}]
-set_input_delay {*}$outside -max $budget $memory_inputs
+set_input_delay {*}$outside -max $flop_budget $memory_inputs
 set_input_delay {*}$outside -min 0 $memory_inputs
 set memory_outputs [get_ports {miss_valid miss_hdr[*] wb_valid wb_hdr[*] wb_data[*] wb_last}]
 set_output_delay {*}$outside -max $budget $memory_outputs

@@ -410,9 +410,9 @@ is 10 ns.
    * - From the memory queues
      - ``miss_ready``, ``wb_ready``
      - in
-     - 650 ps (65%)
+     - 350 ps (35%)
      - 6,500 ps (65%)
-     - 650 ps, 40% in ``shift``
+     - 350 ps, 40% in ``shift``
    * - To the memory queues
      - ``miss_valid``, ``miss_hdr``, ``wb_valid``, ``wb_hdr``, ``wb_data``, ``wb_last``
      - out

@@ -16,10 +16,10 @@ name = "shift"
 sdc = ["constraints/slc_hub.sdc"]
 
 # Port budgets: every port is registered inside with 35% of the period, but the
-# inputs from the west station's and the banks' flops have 65% inside, and rsp_ready,
-# which leaves a west station flop at the hub's west edge and gives a response slot back
-# in the same cycle, 85% (the hub's constraints). The floor under "*" is rsp_ready's; the
-# entries below raise every other input's.
+# inputs from the flops of the west station, the banks and the memory queues have 65%
+# inside, and rsp_ready, which leaves a west station flop at the hub's west edge and
+# gives a response slot back in the same cycle, 85% (the hub's constraints). The floor
+# under "*" is rsp_ready's; the entries below raise every other input's.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -49,12 +49,12 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name = "miss_ready"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "wb_ready"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = "cfg_*"
