@@ -861,9 +861,10 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 5,004.5 in sign-off
      - 02b5ffe, by hand
      - Lookups with hits and misses together
-   * - Hub, third layout (lookups with hits and misses)
+   * - Hub, third layout (lookups with hits and misses), first start
      - ``slc_hub``
-     - global route; detailed route running
+     - global route; detailed route stopped in its second iteration (38,431 markers after
+       the first)
      - -56.9
      - -57.8
      - -3.0 (FF)
@@ -872,6 +873,18 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 52,341
      - 7,332 synthesized with the macro
      - c9cc15a
+     - Lookups with hits and misses together
+   * - Hub, third layout, started again with the memory queues' ready at the flop budget
+     - ``slc_hub``
+     - clock tree and repair; global route running
+     - -11.4
+     - -25.3
+     - -16.0 (FF)
+     -
+     -
+     - 51,434
+     - 7,332 synthesized with the macro
+     - b497cf9
      - Lookups with hits and misses together
 
 The records:

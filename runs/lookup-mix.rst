@@ -148,11 +148,11 @@ which no ECO that routed some nets alone had done before the off-access nets wer
 The hub's third layout
 ----------------------
 
-The hub was laid out from synthesis on the RTL above with the flow of d1efc1d (``make
-final-slc_hub abstract-slc_hub``, started at c9cc15a; the later commits change only the
-sign-off configuration, the bank's stages and records). Two earlier starts were stopped:
-the one on ten slots at its placement (``RSZ-0025``), and the next, with the 35%
+The hub was laid out from synthesis on the RTL above (``make final-slc_hub
+abstract-slc_hub``), first with the constraints of c9cc15a. Two earlier starts had been
+stopped: the one on ten slots at its placement (``RSZ-0025``), and the next, with the 35%
 ``rsp_ready`` budget, in its tree stage once its placement had shown the -67.0 ps path.
+The start of c9cc15a gave:
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +175,37 @@ the one on ten slots at its placement (``RSZ-0025``), and the next, with the 35%
      - -56.9 ps setup (TNS -57.8 ps), -3.0 ps hold at FF, overflow 0; 52,341 cells, 3,763
        hold buffers
    * - Detailed route, bounded at iteration 7
-     - running when this was written
-     -
+     - stopped in its second iteration
+     - 38,431 markers after the first
 
 The setup miss of the tree stage and the global route is one endpoint: ``wb_ready`` (650 ps
 outside, counted from the mean clock arrival of 377 ps at SS) to the enable of the
 eviction buffers' beat gate, whose clock arrives at 201 ps, so 82 ps are left for an OR,
 an AND, an inverter, a NAND and two repeaters (121 ps). The RTL of that enable did not
 change; the hub's second layout had -10.5 ps at its global route. The output ports
-``rsp_data`` read down to -45.0 ps at the tree stage before its repair.
+``rsp_data`` read down to -45.0 ps at the tree stage before its repair. ``wb_ready`` and
+``miss_ready`` leave the memory queues' ready flops in the top with no logic on the way,
+as the west station's and the banks' signals do, so b497cf9 gives them the same budget,
+35% outside, and the layout was started again from synthesis with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis, floorplan, grid, scan, global and detailed placement
+     - 101, 7, 23, 7, 92 and 106 s
+     - the same netlist as above (40,299 cells)
+   * - Clock tree and repair
+     - 3,698 s
+     - -11.4 ps setup (TNS -25.3 ps; the response register to the output ``rsp_data[88]``,
+       four outputs in all), -16.0 ps hold at FF (TNS -89.0 ps); 51,434 cells, 2,909 hold
+       buffers. Before the repair the worst was -171.5 ps at a victim buffer's clock gate
+       enable; the clock gate enables repaired to -5.3 ps.
+   * - Global route and repair
+     - running when this was written
+     -
 
 Sign-off of the bank
 --------------------

@@ -29,9 +29,11 @@ Levels
   runs/ Lookups with hits and misses together).
   The hub's first layout's ECO stopped in its router (DRT-1231); its second ended its
   bounded route with 469 markers, and is now replaced by the third, on the RTL above:
-  synthesis 40,299 cells, tree stage -48.3 ps setup, global route -56.9 ps setup on one
-  endpoint (``wb_ready`` to a clock gate enable), -3.0 ps hold, overflow 0, 52,341 cells;
-  its detailed route was running at the last commit. The top was built to global route on the earlier partitions' views
+  synthesis 40,299 cells; with the constraints of c9cc15a, global route -56.9 ps setup on
+  one endpoint (``wb_ready`` to a clock gate enable), -3.0 ps hold, overflow 0, 52,341
+  cells; started again with ``miss_ready`` and ``wb_ready`` at the flop budget (b497cf9):
+  tree stage -11.4 ps setup, -16.0 ps hold, 51,434 cells, global route running at the
+  last commit. The top was built to global route on the earlier partitions' views
   (+2.5 ps setup, -22.4 ps hold, overflow 0) and not routed.
 - Bank: ``SIGNOFF PASS slc_bank``, 27 checks: +9.6 ps setup, +3.7 ps hold, 0.250% IR drop
   (flow of d9375f6, again at 62b5b43 and 92d5130; database unchanged through 09fa315).

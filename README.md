@@ -41,10 +41,12 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   hits and misses together, The bank's touch-up rounds). The ECO and both rounds ran by
   hand with the committed scripts; `make` would build the bank again from its tree stage.
 - Hub: laid out a third time from synthesis on the new RTL: 40,299 cells from synthesis
-  (54.7% of its frozen core); tree stage -48.3 ps setup, -9.2 ps hold; global route
-  -56.9 ps setup on one endpoint (`wb_ready` to the eviction buffers' beat gate enable),
-  -3.0 ps hold, overflow 0, 52,341 cells. Its detailed route was running at the last
-  commit; its ECO, views and sign-off have not run. Its sign-off before the throughput
+  (54.7% of its frozen core). With the constraints of c9cc15a its global route read
+  -56.9 ps setup on one endpoint (`wb_ready`, then 650 ps outside, to the eviction
+  buffers' beat gate enable), -3.0 ps hold, overflow 0, 52,341 cells. With `miss_ready`
+  and `wb_ready` at the flop budget (b497cf9) it was started again: tree stage -11.4 ps
+  setup (four outputs), -16.0 ps hold, 51,434 cells. Its global route was running at the
+  last commit; its detailed route, ECO, views and sign-off have not run. Its sign-off before the throughput
   change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of earlier RTL.
 - Top: its detailed route has not converged in any run (fewest markers 135, after the
   fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
@@ -71,7 +73,7 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 | Utilization at start | bank 54%, hub 52% | 56.8%, 54.7% (present RTL, within the floorplan check's 3 points; the outline is frozen); 54.2%, 52.3% before the throughput change | bank: floorplan check on the placed database of 1dd3d09; hub: synthesis of f6e5c1d over its core |
 | Port registers within 50 ps of their mean | every corner | estimate: bank 32.7 ps (met, 02b5ffe); hub met before the throughput change; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
-| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.8% at its third layout's global route, top 0.81% | stage summaries; `make targets` before the throughput change |
+| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.8% at its third layout's first global route, top 0.81% | stage summaries; `make targets` before the throughput change |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.376% before it; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank clean (02b5ffe); hub clean before the throughput change; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
 | Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
@@ -90,8 +92,8 @@ from the top's first run, before the throughput change).
 
 Open (each sign-off miss with its figure and cause in `signoff/pending`; details in
 runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses together):
-- The hub: its third layout's detailed route, ECO, views and sign-off; the one endpoint
-  from `wb_ready` to the eviction buffers' beat gate enable, -56.9 ps at global route.
+- The hub: its third layout's global and detailed route, ECO, views and sign-off (the
+  start of b497cf9, at its tree stage -11.4 ps setup and -16.0 ps hold).
 - The top: a new build with the changed partitions, detailed route to zero markers, repair
   after the route, GDS, sign-off, flat timing (with hold at SS), the summed IR drop and the
   targets on the final set; its clock latency (about 650 ps at SS) and a faster feed, not
@@ -102,8 +104,8 @@ runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses t
   table and the 97% goal), then the slice with it (`make signoff-slc_slice_eco`), and
   release 1.0.
 - A rebuild from an empty folder takes longer than one working session here (the bank's
-  ECO and two touch-up rounds took 3 h 54 min after its route; the hub's third layout took
-  1 h 34 min to its detailed route; before: hub 4 h 19 min, the top to global route about
+  ECO and two touch-up rounds took 3 h 54 min after its route; the hub's third layout's
+  first start took 1 h 34 min to its detailed route; before: hub 4 h 19 min, the top to global route about
   1 h 15 min after the hub), and the hub's route beside the bank's ECO took 42 GB of the
   47 GB machine.
 - Known weaknesses: a fill that waits in its bank for an eviction buffer keeps its command
