@@ -170,17 +170,17 @@ not run have not been run yet.
        valid/ready queue.
      - ``model messages``, ``+test=workload``
    * - M4
-     - A lookup of X hits and its response is held. A victim of X waits behind it in a kept
-       tracker entry, a second such pair on Y takes the other, and ``cl_vic_ready`` falls
-       while ``cl_rsp_ready`` is low.
+     - A lookup of X hits and its response is held. A victim of X waits behind it in the
+       kept tracker entry, and ``cl_vic_ready`` falls while ``cl_rsp_ready`` is low.
      - Low
      - None in the design. An exclusive cluster holds no line that it is looking up, so it
        never sends such a victim. The condition is stated in the specification.
      - Not run
    * - M5
      - A lookup of X misses while ``mem_miss_ready`` is low and a victim of X follows. The
-       lookup retires when its miss enters the miss queue, and the victim is installed
-       before ``MEM_READ`` leaves on ``mem_miss_``.
+       lookup completes when its miss header leaves its response slot for the hub's miss
+       output, so the victim can be installed before the ``MEM_READ`` leaves on
+       ``mem_miss_``.
      - Low
      - None in the design, for the reason in M4. The specification states the order.
      - Not run

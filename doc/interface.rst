@@ -303,9 +303,9 @@ Wherever two operations can meet on one line or one resource, the outcome is as 
    * - A lookup of X accepted after a victim of X, the victim not yet installed
      - The lookup waits and then hits the victim's line
    * - A lookup of X accepted before a victim of X
-     - The lookup is ordered first. When it misses, it completes when its ``MEM_READ``
-       enters the miss queue, so the victim can be installed before the ``MEM_READ``
-       leaves on ``mem_miss_``. An exclusive cluster does not evict a line that it is
+     - The lookup is ordered first. When it misses, it completes when its miss header
+       leaves its response slot for the hub's miss output, so the victim can be installed
+       before the ``MEM_READ`` leaves on ``mem_miss_``. An exclusive cluster does not evict a line that it is
        looking up.
    * - A lookup of X while a fill of X waits in its bank's fill buffer
      - In the frozen design, the lookup waits until the fill is written, then reads the

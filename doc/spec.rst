@@ -1084,8 +1084,8 @@ Two cases were found by reasoning rather than by the models, because their clust
 exclusivity:
 
 - A lookup of X hits and its response is held by ``cl_rsp_ready``. A victim of X waits
-  behind it in a kept tracker entry. A second such pair on Y takes the other kept entry,
-  and ``cl_vic_ready`` falls while ``cl_rsp_ready`` is low.
+  behind it in the kept tracker entry, and ``cl_vic_ready`` falls while ``cl_rsp_ready``
+  is low.
 - A lookup of X misses while ``mem_miss_ready`` is low, and a victim of X follows. The
   lookup retires when its miss header leaves its response slot, and the victim is
   installed before ``MEM_READ`` leaves on ``mem_miss_``.

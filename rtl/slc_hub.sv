@@ -82,8 +82,8 @@ module slc_hub
   input  logic [BANKS-1:0]                      bank_ret_clean_drop
 );
 
-  // A lookup that misses holds its slot from dispatch until its header loads into the
-  // miss output register, seven cycles with the bank's correction stage, and a hit
+  // A lookup that misses holds its slot from dispatch until its header leaves for the
+  // miss output (its register or the place behind it), seven cycles, and a hit
   // until its last beat loads into the response register, eight cycles; each slot is
   // offered again in the cycle that frees it. A lookup every cycle, half of them hits,
   // holds 7.5 slots, so eight keep lookups at one a cycle on the fast path.
