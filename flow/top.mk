@@ -20,6 +20,19 @@ SLICE_BLOCK_GDS ?= build/slc_bank/final.gds build/slc_hub/final.gds
 SLICE_BLOCK_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/abstract/lef.done build/$(block)/abstract/slow.done)
 SLICE_BLOCK_TREE_VIEWS ?= $(foreach block,slc_bank slc_hub,build/$(block)/abstract/fast.done)
 
+# Views that the top is implemented with, from its floorplan through its detailed route:
+# each partition's views of its routed tree, written from its global-route database, one
+# session a corner (flow/partition.mk, tree-views-*). The top can then be placed and
+# routed while the partitions are still in detailed routing and their ECO. The LEF's
+# pins are placed at the partition's floorplan and its obstructions are the outline, so
+# it is the final LEF; the repair stage checks that byte for byte, and from that stage on
+# the top is timed with the final views above.
+SLICE_IMPL_LEFS ?= build/slc_bank/tree/slc_bank.lef build/slc_hub/tree/slc_hub.lef
+SLICE_IMPL_LIBS ?= build/slc_bank/tree/slc_bank_slow.lib build/slc_hub/tree/slc_hub_slow.lib
+SLICE_IMPL_FAST_LIBS ?= build/slc_bank/tree/slc_bank_fast.lib build/slc_hub/tree/slc_hub_fast.lib
+SLICE_IMPL_LATENCIES ?= $(foreach block,slc_bank slc_hub,$(foreach corner,slow fast,build/$(block)/tree/$(block)_$(corner).latency))
+SLICE_IMPL_VIEWS ?= $(foreach block,slc_bank slc_hub,$(foreach view,lef slow fast,build/$(block)/tree/$(view).done))
+
 # Platform views
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_TECH_LEF := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -37,13 +50,15 @@ SLICE_ORFS_MAKE := env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) PYT
   NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)" \
   SLICE_RTL_FILES="$(addprefix $(CURDIR)/,$(SLICE_RTL_FILES))"
 
-# Stage environment
-SLICE_OPENROAD := env SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(SLICE_THREADS) \
+# Stage environment, with the blocks' LEFs, slow and fast Liberty and latencies given
+slice_openroad = env SLICE_BUILD=$(SLICE_BUILD) SLICE_SDC=$(SLICE_SDC) SLICE_THREADS=$(SLICE_THREADS) \
   SLICE_TECH_LEF="$(SLICE_TECH_LEF)" SLICE_CELL_LEFS="$(SLICE_CELL_LEFS)" SLICE_CELL_LIBS="$(SLICE_CELL_LIBS)" \
-  SLICE_BLOCK_LEFS="$(SLICE_BLOCK_LEFS)" SLICE_BLOCK_LIBS="$(SLICE_BLOCK_LIBS)" \
-  SLICE_BLOCK_FAST_LIBS="$(SLICE_BLOCK_FAST_LIBS)" SLICE_BLOCK_LATENCIES="$(SLICE_BLOCK_LATENCIES)" \
+  SLICE_BLOCK_LEFS="$(1)" SLICE_BLOCK_LIBS="$(2)" SLICE_BLOCK_FAST_LIBS="$(3)" SLICE_BLOCK_LATENCIES="$(4)" \
   DESIGN=slc_slice PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SLICE_BUILD) PARTITION_THREADS=$(SLICE_THREADS) \
   openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit
+# Implementation stages (floorplan to detailed route) and final stages (repair, final)
+SLICE_OPENROAD_IMPL = $(call slice_openroad,$(SLICE_IMPL_LEFS),$(SLICE_IMPL_LIBS),$(SLICE_IMPL_FAST_LIBS),$(SLICE_IMPL_LATENCIES))
+SLICE_OPENROAD = $(call slice_openroad,$(SLICE_BLOCK_LEFS),$(SLICE_BLOCK_LIBS),$(SLICE_BLOCK_FAST_LIBS),$(SLICE_BLOCK_LATENCIES))
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage runs again
 # when the content of an input changes and never for a new time stamp alone.
@@ -88,14 +103,14 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.stamp
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan, blocks, pins, taps and power grid
-$(SLICE_BUILD)/floorplan.stamp: slice-always $(SLICE_BUILD)/1_synth.v $(SLICE_BLOCK_VIEWS)
-	$(call slice_stamp,$(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(SLICE_BLOCK_LEFS) $(SLICE_BLOCK_LIBS) \
+$(SLICE_BUILD)/floorplan.stamp: slice-always $(SLICE_BUILD)/1_synth.v $(SLICE_IMPL_VIEWS)
+	$(call slice_stamp,$(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(SLICE_IMPL_LEFS) $(SLICE_IMPL_LIBS) \
 	  $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl pins.tcl scan.tcl floorplan.tcl pdn.tcl bumps.tcl),)
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 	@echo "floorplan-slc_slice: die, blocks, pins and grid"
 	@start=$$(date +%s); \
-	$(SLICE_OPENROAD) $(SLICE_FLOW)/floorplan.tcl > $(SLICE_BUILD)/logs/floorplan.log 2>&1 \
+	$(SLICE_OPENROAD_IMPL) $(SLICE_FLOW)/floorplan.tcl > $(SLICE_BUILD)/logs/floorplan.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/floorplan.log; exit 1; }; \
 	echo "floorplan-slc_slice: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/runtime.txt
 	$(call slice_log_check,$(SLICE_BUILD)/logs/floorplan.log)
@@ -103,13 +118,13 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.stamp
 
 # Placement through detailed placement
 $(SLICE_BUILD)/place.stamp: slice-always $(SLICE_BUILD)/2_floorplan.odb
-	$(call slice_stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(SLICE_BLOCK_LIBS) \
+	$(call slice_stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(SLICE_IMPL_LIBS) \
 	  $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl pins.tcl scan.tcl place.tcl),)
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	@echo "place-slc_slice: global placement, repair and detailed placement"
 	@start=$$(date +%s); \
-	$(SLICE_OPENROAD) $(SLICE_FLOW)/place.tcl > $(SLICE_BUILD)/logs/place.log 2>&1 \
+	$(SLICE_OPENROAD_IMPL) $(SLICE_FLOW)/place.tcl > $(SLICE_BUILD)/logs/place.log 2>&1 \
 	  || { tail -30 $(SLICE_BUILD)/logs/place.log; exit 1; }; \
 	echo "place-slc_slice: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/runtime.txt
 	$(call slice_log_check,$(SLICE_BUILD)/logs/place.log)
@@ -125,24 +140,28 @@ SLICE_ROUTE_END_ITER := 64
 SLICE_ECO_END_ITER := 64
 
 # Run one stage after placement in its own session, log it and record its time. A
-# fourth argument gives the stage its own thread count, a fifth its own environment.
+# fourth argument gives the stage its own thread count, a fifth its own environment; a
+# sixth, final, times it with the blocks' final views in place of the implementation
+# views.
 define slice_stage
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	@echo "$(1)-slc_slice: $(2)"
 	@start=$$(date +%s); \
-	$(if $(5),env $(5)) $(if $(4),$(subst -threads $(SLICE_THREADS),-threads $(4),$(SLICE_OPENROAD)),$(SLICE_OPENROAD)) \
+	$(if $(5),env $(5)) $(subst -threads $(SLICE_THREADS),-threads $(or $(4),$(SLICE_THREADS)),$(if $(filter final,$(6)),$(SLICE_OPENROAD),$(SLICE_OPENROAD_IMPL))) \
 	  $(SLICE_FLOW)/$(3) > $(SLICE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(SLICE_BUILD)/logs/$(1).log; echo "$(1)-slc_slice: failed"; exit 1; }; \
 	echo "$(1)-slc_slice: $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_BUILD)/runtime.txt
 	$(call slice_log_check,$(SLICE_BUILD)/logs/$(1).log)
 endef
 
-SLICE_STAGE_SETUP = $(SLICE_SDC) $(SLICE_BLOCK_LIBS) $(SLICE_BLOCK_FAST_LIBS) flow/common/setup.tcl \
-  flow/common/corners.tcl $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl corners.tcl)
+SLICE_SETUP_FILES = $(SLICE_SDC) flow/common/setup.tcl flow/common/corners.tcl \
+  $(addprefix $(SLICE_FLOW)/,settings.tcl setup.tcl corners.tcl)
+SLICE_STAGE_SETUP = $(SLICE_SETUP_FILES) $(SLICE_IMPL_LIBS) $(SLICE_IMPL_FAST_LIBS)
+SLICE_FINAL_SETUP = $(SLICE_SETUP_FILES) $(SLICE_BLOCK_LIBS) $(SLICE_BLOCK_FAST_LIBS)
 
 # Clock trees of both clocks, aligned with the blocks' trees, and repair
-$(SLICE_BUILD)/cts.stamp: slice-always $(SLICE_BUILD)/3_place.odb $(SLICE_BLOCK_TREE_VIEWS)
-	$(call slice_stamp,$(SLICE_BUILD)/3_place.odb $(SLICE_STAGE_SETUP) $(SLICE_BLOCK_LATENCIES) $(SLICE_FLOW)/cts.tcl,)
+$(SLICE_BUILD)/cts.stamp: slice-always $(SLICE_BUILD)/3_place.odb $(SLICE_IMPL_VIEWS)
+	$(call slice_stamp,$(SLICE_BUILD)/3_place.odb $(SLICE_STAGE_SETUP) $(SLICE_IMPL_LATENCIES) $(SLICE_FLOW)/cts.tcl,)
 
 $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
 	$(call slice_stage,cts,clock trees and repair,cts.tcl)
@@ -164,21 +183,26 @@ $(SLICE_BUILD)/6_route.odb: $(SLICE_BUILD)/route.stamp
 	$(call slice_stage,route,decap and detailed route,route.tcl,$(SLICE_ROUTE_THREADS),ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER))
 	@cat $(SLICE_BUILD)/reports/6_route_summary.txt
 
-# Repair on the routed wires and routing of what changed
-$(SLICE_BUILD)/eco.stamp: slice-always $(SLICE_BUILD)/6_route.odb
+# Repair on the routed wires and routing of what changed, timed with the blocks' final
+# views. The database holds the blocks' masters from the implementation LEFs, so the
+# final LEFs must be the same files byte for byte.
+$(SLICE_BUILD)/eco.stamp: slice-always $(SLICE_BUILD)/6_route.odb $(SLICE_BLOCK_VIEWS) $(SLICE_BLOCK_TREE_VIEWS)
+	@set -- $(SLICE_BLOCK_LEFS); for lef in $(SLICE_IMPL_LEFS); do \
+	  cmp -s $$lef $$1 || { echo "eco-slc_slice: $$lef, which the top was implemented with, is not $$1"; exit 1; }; \
+	  shift; done
 	$(call slice_stamp,$(SLICE_BUILD)/6_route.odb $(SLICE_BUILD)/6_route.spef $(SLICE_BUILD)/reports/6_route_summary.txt \
-	  $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/eco.tcl,end_iter=$(SLICE_ECO_END_ITER))
+	  $(SLICE_FINAL_SETUP) $(SLICE_BLOCK_LEFS) $(SLICE_BLOCK_LATENCIES) $(SLICE_FLOW)/eco.tcl,end_iter=$(SLICE_ECO_END_ITER))
 
 $(SLICE_BUILD)/7_eco.odb: $(SLICE_BUILD)/eco.stamp
-	$(call slice_stage,eco,repair on routed wires,eco.tcl,$(SLICE_ROUTE_THREADS),ECO_END_ITER=$(SLICE_ECO_END_ITER))
+	$(call slice_stage,eco,repair on routed wires,eco.tcl,$(SLICE_ROUTE_THREADS),ECO_END_ITER=$(SLICE_ECO_END_ITER),final)
 	@cat $(SLICE_BUILD)/reports/7_eco_summary.txt
 
 # Final database, DEF and SPEF
 $(SLICE_BUILD)/final.stamp: slice-always $(SLICE_BUILD)/7_eco.odb
-	$(call slice_stamp,$(SLICE_BUILD)/7_eco.odb $(SLICE_STAGE_SETUP) $(SLICE_FLOW)/finish.tcl flow/common/port_names.tcl,)
+	$(call slice_stamp,$(SLICE_BUILD)/7_eco.odb $(SLICE_FINAL_SETUP) $(SLICE_BLOCK_LEFS) $(SLICE_FLOW)/finish.tcl flow/common/port_names.tcl,)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/final.stamp
-	$(call slice_stage,final,final views,finish.tcl)
+	$(call slice_stage,final,final views,finish.tcl,,,final)
 	@cat $(SLICE_BUILD)/reports/final_summary.txt
 
 # GDS from the final DEF, the kit's cell layouts and the blocks' own GDS
