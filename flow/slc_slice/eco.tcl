@@ -81,11 +81,12 @@ foreach net [$block getNets] {
 }
 
 # Take out the filler and decap, so that new cells find room. The global router takes
-# the same layers as the global route stage, M8 without capacity.
+# the same layers and adjustments as the global route stage, M8 without capacity.
 remove_fillers
 set_routing_layers -signal M2-M8 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.0
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M6 0.3
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 

@@ -15,8 +15,19 @@ restrict_cells
 # M7 keeps its capacity over the blocks (2,593,629 against 959,544 in the router's
 # resource table). Detailed routing stays on M2 to M7.
 set_routing_layers -signal M2-M8 -clock $clock_layers
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.0
+# M2 to M6 are open only outside the blocks (bands, channels and margins), so their
+# adjustments leave the capacity over the blocks alone. With M2 to M4 at 0.25 and M5 and
+# M6 at 0.0, the router filled M6 in the channels beside the hub to 80% of its tracks
+# (more than half of their gcells full) and M2 in the band east of the hub to 66%, while
+# M4 stood at 36 to 43%; the detailed router's first iteration on that route (partitions'
+# views of an earlier build, 8 threads) left 16,574 markers, 13,800 of them in that band
+# and in the channels, mostly shorts and spacing on M6 and end-of-line on M2. With the
+# adjustments below, on this flow's tree-stage database, M6 in the channels came down to
+# 42% of its tracks and the first iteration had 1,947 markers half way, against 7,286 at
+# the same point before (runs/ Top closure, The band and the channels).
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M6 0.3
+set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 
 # Stop on overflow, with the congested edges counted by layer
