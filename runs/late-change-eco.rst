@@ -754,3 +754,31 @@ routed wires (its log, ``logs/eco.log``)::
 and its route of those nets was running when this record was written, so the stage's
 figures on its own extracted wires, and whether the long nets come from the route's
 detours or from the plan's reuse of far gates, are not known yet.
+
+On the bank of the throughput change
+------------------------------------
+
+The start guard passed on the bank signed off at 02b5ffe (``BANK_ECO_START_FINGERPRINT``),
+and ``make final-slc_bank_eco`` (flow of 18b3fa3, 4 threads) ran synthesis of the patched
+RTL (41 s, 26,589 cells) and the plan, which stopped after 6,200 s
+(``logs/plan.log``)::
+
+    cones: 20574 endpoints in both netlists: 18514 proved equal, 2060 changed, 0 undecided; 24 new
+    cones: rectify: ... 2 endpoints fixed, 1623 left (5800 tried, 5716 s)
+    cones: multiplex: 687 endpoints take a multiplexer in front of their old net, 936 changed endpoints left
+    cones: promote: 521 endpoint multiplexers take every load of their old net, 166 stay at their endpoint
+    cones: rectify after multiplexers: round 51: the best candidate mends one endpoint, 836 changed endpoints left
+    cones: 2080 database pins move to new sources; 8497 database gates fall dead
+    cones: round 0: 7799 gates: {'reuse': 3782, 'spare': 78, 'new': 3939}, 4715 removed
+    cones: FAIL: patched netlist: combinational loop through eco_eco_netmux_512_y
+
+On the bank before the throughput change the same plan took 149 s and built 3,519 gates
+(1,842 new, 135 removed). The new bank's four fill buffer lines give 2,060 changed
+endpoints, and after the first two fixes each round of rectification mended two of them
+(one ``fill_write_line`` or ``fill_write_check`` net a round, about 28 s each) until its
+bound of 200 rounds. The build's 4,715 removed gates alone are more than the 3% of the
+bank's 34,424 cells that the goal of 97% unmoved allows (1,032), so this plan would miss
+the goal even without the loop. The loop was not looked into further: the promoted
+multiplexer's output is a net that the boundary walk may also take as an alias of a net
+in the multiplexer's own fan-in, which is the first thing to check. Nothing of the late
+change on this bank is placed, routed or signed off.

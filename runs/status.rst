@@ -9,6 +9,20 @@ it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 Levels
 ------
 
+- Top on the partitions' tree views (6351b43 and after; runs/ Top closure, The band and
+  the channels): the top is placed, given its tree and routed with the partitions' views
+  from their global-route databases, and repaired and finished with their final views
+  after a byte check of the LEFs. With the tree views of the hub's new global route and
+  of the bank's third layout, and the global route's adjustments on M2
+  to M6 raised (M2 0.4, M3 to M6 0.3), it reached global route at +1.8 ps setup, +7.7 ps
+  hold, overflow 0, 25,946 cells; the raised adjustments took the detailed router's
+  first iteration from 16,574 markers (earlier views, old adjustments) to 9,138 on a
+  scratch run, 5,667 of them in the band east of the hub, where the writeback queue
+  fills 54 to 66% of the area. Its detailed route was running at the last commit.
+- Late change on the bank of the throughput change (runs/ Bank late change, ECO, On the
+  bank of the throughput change): its start guard passed, and its plan stopped after
+  6,200 s on a combinational loop through one of its own multiplexers, with 4,715 gates
+  to remove, more than the 97% goal allows. Nothing of it is placed or routed.
 - Lookups with hits and misses (9048da9 to d1efc1d; runs/ Lookups with hits and misses
   together): the hub's free-entry count has no lag and keeps one entry for victims, hits
   retire on ``rsp_taken`` at the pin, misses as their header leaves the slot for a miss

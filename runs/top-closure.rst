@@ -401,3 +401,66 @@ Its global route (2,565 s, beside the late change's route and the hub's sign-off
 the figures of 81e7050 again. The detailed route was not started on this machine: its
 first iteration alone took 1 h 24 min before, and the session's time was up. The top has
 still no routed database with the partitions' final views.
+
+The band and the channels
+-------------------------
+
+Two changes to the top's flow came with the hub's third layout (this session, flow of
+6351b43 and the commit after it):
+
+- The top is placed, given its tree and routed with the partitions' views of their routed
+  trees (``make tree-views-slc_bank``, ``tree-views-slc_hub``: LEF and Liberty at SS and
+  FF, one session a corner, from each partition's global-route database), and its repair
+  stage and final views use the partitions' final views. The repair stage first checks
+  that each implementation LEF is byte for byte the final LEF: the pins are placed at the
+  partition's floorplan and the obstructions are the outline. The hub's LEF written from
+  its new tree-stage database was the same file as the one that ``build/slc_slice_exp``
+  had used, and the bank's tree LEF is the same file as its final LEF. The tree views'
+  register clock latencies are 1 to 17 ps above the final ones (bank at SS 361.0 against
+  343.9 ps, at FF 218.7 against 211.1 ps; hub 326.5 and 199.5 ps).
+- Global route layer adjustments (below).
+
+Where the first iteration's markers stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route database of ``build/slc_slice_exp`` (views of the partitions' second
+layouts after the throughput change, placement as the present flow) went through the
+route stage's script with the router bounded at its first iteration (8 threads, scratch
+folder, by hand): 16,574 markers after 1 h 05 min (12.5 GB). By the router's report,
+binned by region (script run by hand, outside the repository):
+
+==============================  =======  ==========
+Region                          Before   After
+==============================  =======  ==========
+band east of the hub            6,785    5,667
+channel between hub and bank 1  3,075    1,101
+channel between bank 2 and hub  1,970    495
+band west of the hub            1,944    1,652
+other channels and margins      2,528    191
+over the blocks                 272      32
+all                             16,574   9,138
+==============================  =======  ==========
+
+Before the change the commonest kinds, rechecks aside, were shorts on M6 (2,138), end-of-line keep-outs
+on M2 (1,191) and M6 (831), and cut spacing on V5 (797). The global router's own grid
+(``dbGCellGrid`` capacity and use, read by a scratch script on the same database) had M6
+in the four channels at 76 to 84% of its tracks with 51 to 58% of their gcells full, and
+M2 in the east band at 66%, while M4 stood at 36 to 43%: the router had been told that M5
+to M7 have every track (adjustment 0.0) and M2 to M4 three quarters (0.25). M2 to M6 are
+open only outside the blocks, so their adjustments do not touch the capacity over the
+blocks, where M7 alone crosses.
+
+The route stage's global route now takes M2 at 0.4 and M3 to M6 at 0.3, M7 still at 0.0
+(repair stage the same). On this flow's own tree-stage database (tree views above, first
+global route by hand: overflow 0), M6 in the channels came down to 59 to 63% of its
+adjusted capacity (41 to 44% of its tracks), and the same bounded route (6 threads,
+about 60 minutes) left 9,138 markers, the "After" column above: 1,947 half way against
+7,286 before, and the channels and margins nearly clear. Of the rest, 5,667 stand in the
+east band, 2,615 of them on M2 and 1,304 on M3: pin access among the cells. The band
+holds the writeback queue (4,407 cells and 1,605 um2 of it in the band, with about 4,770
+flat gates beside) at 54 to 66% of each 10 x 20 um bin's area, where the middle of the
+west band is at 5 to 20%. The queue has to stand beside the hub's east pins and the
+slice's east ports, and the hub cannot move west without leaving its 1,224 north and
+south pins off the banks' pins, which face them exactly. Spreading the queue (cell
+padding, or rows in the east margins beside banks 1 and 2, which the placement closes
+now) is the next thing to try; it was not tried.
