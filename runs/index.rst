@@ -876,7 +876,7 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Lookups with hits and misses together
    * - Hub, third layout, started again with the memory queues' ready at the flop budget
      - ``slc_hub``
-     - clock tree and repair; global route running
+     - clock tree and repair
      - -11.4
      - -25.3
      - -16.0 (FF)
@@ -886,6 +886,55 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - 7,332 synthesized with the macro
      - b497cf9
      - Lookups with hits and misses together
+   * - Hub, third layout, second start, global route
+     - ``slc_hub``
+     - global route and repair
+     - +0.5
+     - 0
+     - +2.7 (FF)
+     - 0
+     -
+     - 51,967
+     - 7,332 synthesized with the macro
+     - b497cf9 constraints, 18b3fa3 flow
+     - Lookups with hits and misses together
+   * - Hub, third layout, second start, detailed route (bound at iteration 7)
+     - ``slc_hub``
+     - detailed route, extracted wires; ECO running
+     - -59.8
+     - -2,461.1
+     - +1.2 (FF)
+     - 0
+     - 77
+     - 51,967
+     - 7,332 synthesized with the macro
+     - 18b3fa3
+     - Lookups with hits and misses together
+   * - Top, router's first iteration on the global route of the earlier views (scratch)
+     - ``slc_slice``
+     - detailed route, first iteration
+     -
+     -
+     -
+     - 0
+     - 16,574
+     - 25,883
+     -
+     - flow of 18b3fa3, by hand
+     - Top closure
+   * - Top on the tree views, raised global-route adjustments
+     - ``slc_slice``
+     - global route and repair; first router iteration 9,138 on a scratch run of the first
+       global route
+     - +1.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     -
+     - 25,946
+     -
+     - e38228d
+     - Top closure
 
 The records:
 

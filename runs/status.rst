@@ -9,7 +9,7 @@ it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 Levels
 ------
 
-- Top on the partitions' tree views (6351b43 and after; runs/ Top closure, The band and
+- Top on the partitions' tree views (6351b43 and e38228d; runs/ Top closure, The band and
   the channels): the top is placed, given its tree and routed with the partitions' views
   from their global-route databases, and repaired and finished with their final views
   after a byte check of the LEFs. With the tree views of the hub's new global route and

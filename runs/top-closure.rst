@@ -405,8 +405,8 @@ still no routed database with the partitions' final views.
 The band and the channels
 -------------------------
 
-Two changes to the top's flow came with the hub's third layout (this session, flow of
-6351b43 and the commit after it):
+Two changes to the top's flow came with the hub's third layout (flow of
+6351b43 and e38228d):
 
 - The top is placed, given its tree and routed with the partitions' views of their routed
   trees (``make tree-views-slc_bank``, ``tree-views-slc_hub``: LEF and Liberty at SS and

@@ -48,18 +48,25 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   setup (four outputs), -16.0 ps hold, 51,434 cells. Its global route was running at the
   last commit; its detailed route, ECO, views and sign-off have not run. Its sign-off before the throughput
   change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of earlier RTL.
-- Top: its detailed route has not converged in any run (fewest markers 135, after the
-  fifteenth iteration on the partitions' global-route views, most at the hub's east edge).
-  Its last full build (81e7050, partitions before the throughput change) reached global
-  route at +5.3 ps setup, +8.1 ps hold, overflow 0, and its detailed route had not ended
-  (runs/ Top closure). Built to global route on the bank's second layout and the hub's
-  second global route: +2.5 ps setup, -22.4 ps hold at FF, overflow 0; not routed. Its
-  only full sign-off is its first run's (`SIGNOFF FAIL`).
+- Top: its detailed route has not converged in any run. It is now placed, given its tree
+  and routed with the partitions' views from their global-route databases (`make
+  tree-views-LEVEL`), and repaired and finished with their final views once the LEFs
+  are checked byte for byte (flow of 6351b43). Its global route's layer adjustments on M2
+  to M6, which are open only outside the blocks, went from 0.25 and 0.0 to 0.4 and 0.3:
+  the detailed router's first iteration then left 9,138 markers where it had left
+  16,574, most of the rest on M2 and M3 in the band east of the hub, where the writeback
+  queue fills 54 to 66% of the area (runs/ Top closure, The band and the channels). Built
+  so from synthesis with the hub's new global route and the bank's third layout: global
+  route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; its detailed route was
+  running at the last commit. Its only full sign-off is its first run's (`SIGNOFF
+  FAIL`).
 - Late change: RTL, model and bench patches apply to the new RTL (`make bench-eco`, 15 of
-  15, fill answers held to the table); its physical ECO ran only on the bank before the
-  throughput change (runs/ Bank late change, ECO: detailed route to 1 marker, timing ECO
-  stage unfinished) and is not signed off. Its start guard (`BANK_ECO_START_FINGERPRINT`
-  in flow/bank_eco.mk) names the bank signed off now; the ECO has not run on it.
+  15, fill answers held to the table). Its physical ECO's start guard passed on the bank
+  signed off now, but its plan stopped after 6,200 s on a combinational loop through one
+  of its own multiplexers, with 4,715 gates to remove, more than the 97% goal allows
+  (runs/ Bank late change, ECO, On the bank of the throughput change). Before the
+  throughput change the same plan built 3,519 gates in 149 s. Nothing of the late change
+  is placed, routed or signed off.
 
 ## Targets
 
@@ -76,7 +83,7 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 | SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.8% at its third layout's first global route, top 0.81% | stage summaries; `make targets` before the throughput change |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.376% before it; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank clean (02b5ffe); hub clean before the throughput change; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density); patch and route of 9d1ac2e |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO on the present bank: plan stopped (combinational loop; 4,715 gates to remove). ECO on the bank before the throughput change: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density; On the bank of the throughput change); patch and route of 9d1ac2e, plan of 18b3fa3 |
 
 ## Closed and open
 
