@@ -203,9 +203,28 @@ as the west station's and the banks' signals do, so b497cf9 gives them the same 
        four outputs in all), -16.0 ps hold at FF (TNS -89.0 ps); 51,434 cells, 2,909 hold
        buffers. Before the repair the worst was -171.5 ps at a victim buffer's clock gate
        enable; the clock gate enables repaired to -5.3 ps.
-   * - Global route and repair
+   * - Global route and repair (flow of 18b3fa3; the comment change of that commit left
+       the netlist byte for byte the same, so only synthesis ran again)
+     - 2,290 s
+     - +0.5 ps setup, +2.7 ps hold at FF, overflow 0; 51,967 cells (SLVT 2,291, 4.4%),
+       3,342 hold buffers, utilization 73.9%
+   * - Detailed route, bounded at iteration 7 (8 threads)
+     - 8,561 s
+     - 38,731, 9,155, 8,381, 1,030, 334, 197, 139 and 77 markers after iterations 0 to
+       7; on the extracted wires -59.8 ps setup (TNS -2,461.1 ps), +1.2 ps hold at FF
+   * - ECO (repair on the route's extracted wires, routing of the changed nets, the
+       markers' nets and the partition's list)
      - running when this was written
-     -
+     - repair: setup to +3.1 ps on the route's parasitics (129 resized), 24 hold
+       buffers; 15,273 nets routed again, 14,596 of them from scratch (every scan flop's
+       SE and SI net, the tracker's gated clocks, the markers' nets) and 1,508 whose
+       wires end off their pins' access points; 38,783 markers after the router's first
+       iteration
+
+The route's worst paths run from ``u_evict.wb_valid`` through a select tree (an OR2x2 with
+220 ps of slew at fanout 8, then a BUFx5 at fanout 25 and a BUFx3 at 19) to the writeback
+data register ``u_evict.wb_data``, with the launching register's clock 72 ps after the
+capturing one's (ten delay buffers ahead of the port register's tree).
 
 Sign-off of the bank
 --------------------

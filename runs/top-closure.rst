@@ -464,3 +464,10 @@ slice's east ports, and the hub cannot move west without leaving its 1,224 north
 south pins off the banks' pins, which face them exactly. Spreading the queue (cell
 padding, or rows in the east margins beside banks 1 and 2, which the placement closes
 now) is the next thing to try; it was not tried.
+
+Two scratch placements (the place stage's script with one change each, on this build's
+floorplan, by hand) tried to spread the queue: ``set_placement_padding -instances`` of 4
+sites on its 4,787 cells before global placement left every 10 x 20 um bin of the band
+within 1 point of the placement without it, and a partial placement blockage over the
+east band (``dbBlockage`` with ``setMaxDensity 40``) was stopped by hand after about 20
+minutes in the legalization after repair. Neither is in the flow.

@@ -14,9 +14,11 @@ macros in all.
 that a lookup every cycle with half of them hits runs at one a cycle (it ran at 0.800),
 and so that a victim loses its direct path only to a lookup that goes to its bank; the
 bank's RTL is that of 1dd3d09 (the throughput change). The bank is signed off on it. The
-hub is being laid out again on the new RTL and has no final database; the top
-(`slc_slice`) has not been routed to convergence and must be built again with the new
-partitions; the late change must start again from the new bank database. Each level's
+hub is being laid out again on the new RTL (its ECO after the route was running at the
+last commit) and has no final database; the top (`slc_slice`) has not been routed to
+convergence, and its new build on the partitions' tree views was in detailed route at
+the last commit; the late change's plan on the new bank stopped on a combinational loop.
+The figures below come from the runs named with them, at the commits named there. Each level's
 long status, the targets with their full figures and the list of what is open are in
 runs/ (Status by level); every run has a record in runs/ and a row in its run table
 (runs/index.rst). Every timing figure is an estimate: typical-only SRAM views, derated
@@ -43,11 +45,14 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 - Hub: laid out a third time from synthesis on the new RTL: 40,299 cells from synthesis
   (54.7% of its frozen core). With the constraints of c9cc15a its global route read
   -56.9 ps setup on one endpoint (`wb_ready`, then 650 ps outside, to the eviction
-  buffers' beat gate enable), -3.0 ps hold, overflow 0, 52,341 cells. With `miss_ready`
-  and `wb_ready` at the flop budget (b497cf9) it was started again: tree stage -11.4 ps
-  setup (four outputs), -16.0 ps hold, 51,434 cells. Its global route was running at the
-  last commit; its detailed route, ECO, views and sign-off have not run. Its sign-off before the throughput
-  change (`SIGNOFF PASS`, +2.2 ps, +0.7 ps, ac0c367) is of earlier RTL.
+  buffers' beat gate enable). With `miss_ready` and `wb_ready` at the flop budget
+  (b497cf9) it was started again: tree stage -11.4 ps setup, -16.0 ps hold; global
+  route +0.5 ps setup, +2.7 ps hold, overflow 0, 51,967 cells; detailed route bounded at
+  iteration 7: 77 markers, -59.8 ps setup and +1.2 ps hold on the extracted wires
+  (runs/ Lookups with hits and misses together, The hub's third layout). Its ECO (repair
+  on the routed wires, 15,273 nets routed again) was running at the last commit; its
+  views and sign-off have not run. Its sign-off before the throughput change (`SIGNOFF
+  PASS`, +2.2 ps, +0.7 ps, ac0c367) is of earlier RTL.
 - Top: its detailed route has not converged in any run. It is now placed, given its tree
   and routed with the partitions' views from their global-route databases (`make
   tree-views-LEVEL`), and repaired and finished with their final views once the LEFs
@@ -72,7 +77,7 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate. Present RTL: bank +2.2 ps setup, +4.0 ps hold (met); hub third layout -56.9 ps setup, -3.0 ps hold at global route, not routed. Before the throughput change: bank +9.6 ps, +3.7 ps; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank 02b5ffe (runs/ Lookups with hits and misses together); before the change bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate. Present RTL: bank +2.2 ps setup, +4.0 ps hold (met); hub third layout +0.5 ps setup, +2.7 ps hold at global route, -59.8 ps and +1.2 ps on the extracted wires of its bounded route, ECO not finished. Before the throughput change: bank +9.6 ps, +3.7 ps; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank 02b5ffe (runs/ Lookups with hits and misses together); before the change bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank; 13 for an answer from the fill buffer (late change) | bench `+test=workload`, 4b03c63; `make bench-eco` |
 | Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 (clean and dirty victims); lookups alone 1.000 a cycle, all missing, and 1.000 with half of them hits (0.500 lines on `cl_rsp_`); hits with victims 1.000; one bank 0.363, 0.221 evicting | bench `+test=workload`, `+test=rates`, d1efc1d |
 | Coverage; mutants | 90% lines and branches; 85%, 70% in control | coverage passes at every level; mutants bank 28/30 and 18/20, hub 28/30 and 20/20, top 26/30 and 18/20, patched bank 28/30 and 19/20 | sign-off `coverage`, `mutants` in CI on 02b5ffe |
@@ -80,7 +85,7 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 | Utilization at start | bank 54%, hub 52% | 56.8%, 54.7% (present RTL, within the floorplan check's 3 points; the outline is frozen); 54.2%, 52.3% before the throughput change | bank: floorplan check on the placed database of 1dd3d09; hub: synthesis of f6e5c1d over its core |
 | Port registers within 50 ps of their mean | every corner | estimate: bank 32.7 ps (met, 02b5ffe); hub met before the throughput change; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
-| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.8% at its third layout's first global route, top 0.81% | stage summaries; `make targets` before the throughput change |
+| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.4% at its third layout's global route (b497cf9 constraints), top 0.81% | stage summaries; `make targets` before the throughput change |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.376% before it; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
 | DRC, LVS | clean | bank clean (02b5ffe); hub clean before the throughput change; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
 | Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO on the present bank: plan stopped (combinational loop; 4,715 gates to remove). ECO on the bank before the throughput change: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density; On the bank of the throughput change); patch and route of 9d1ac2e, plan of 18b3fa3 |
@@ -99,15 +104,19 @@ from the top's first run, before the throughput change).
 
 Open (each sign-off miss with its figure and cause in `signoff/pending`; details in
 runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses together):
-- The hub: its third layout's global and detailed route, ECO, views and sign-off (the
-  start of b497cf9, at its tree stage -11.4 ps setup and -16.0 ps hold).
-- The top: a new build with the changed partitions, detailed route to zero markers, repair
-  after the route, GDS, sign-off, flat timing (with hold at SS), the summed IR drop and the
-  targets on the final set; its clock latency (about 650 ps at SS) and a faster feed, not
-  tried. The top must bring `rsp_ready` from its west station flop to the hub's pin within
+- The hub: its third layout's ECO (routing of 15,273 nets, the first router iteration
+  at 38,783 markers), views and sign-off. Its global and detailed route carried markers
+  (38,731 after the first iteration) as the top's did before its adjustments were raised;
+  the hub's global route still gives M5 and M6 every track.
+- The top: detailed route to zero markers (the band east of the hub, where the writeback
+  queue fills 54 to 66% of the area, holds most of the markers; a partial placement
+  blockage there was tried in a scratch placement, which was stopped after about 20
+  minutes in its legalization after repair), repair after the route on the final views, GDS, sign-off, flat timing
+  (with hold at SS), the summed IR drop and the targets on the final set; its clock
+  latency (about 710 ps at SS with the tree views) and a faster feed, not tried. The top must bring `rsp_ready` from its west station flop to the hub's pin within
   150 ps of the mean clock arrival.
-- The late change: its physical ECO on the signed-off bank (plan, patch, route, timing
-  ECO), final views and sign-off (`make signoff-slc_bank_eco`, which includes the frozen
+- The late change: its physical ECO on the signed-off bank (the plan's combinational loop
+  and its count of removed gates, then patch, route, timing ECO), final views and sign-off (`make signoff-slc_bank_eco`, which includes the frozen
   table and the 97% goal), then the slice with it (`make signoff-slc_slice_eco`), and
   release 1.0.
 - A rebuild from an empty folder takes longer than one working session here (the bank's
