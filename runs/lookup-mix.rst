@@ -218,8 +218,8 @@ as the west station's and the banks' signals do, so b497cf9 gives them the same 
      - repair: setup to +3.1 ps on the route's parasitics (129 resized), 24 hold
        buffers; 15,273 nets routed again, 14,596 of them from scratch (every scan flop's
        SE and SI net, the tracker's gated clocks, the markers' nets) and 1,508 whose
-       wires end off their pins' access points; 38,783 markers after the router's first
-       iteration
+       wires end off their pins' access points; 38,783, 9,312 and 8,431 markers after
+       the router's first three iterations
 
 The route's worst paths run from ``u_evict.wb_valid`` through a select tree (an OR2x2 with
 220 ps of slew at fanout 8, then a BUFx5 at fanout 25 and a BUFx3 at 19) to the writeback

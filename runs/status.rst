@@ -9,6 +9,13 @@ it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 Levels
 ------
 
+- Hub's third layout, second start (constraints of b497cf9, flow of 18b3fa3; runs/
+  Lookups with hits and misses together, The hub's third layout): global route +0.5 ps
+  setup, +2.7 ps hold, overflow 0, 51,967 cells; detailed route bounded at iteration 7,
+  77 markers, -59.8 ps setup and +1.2 ps hold on extracted wires (the eviction buffers'
+  writeback select tree); its ECO repaired setup to +3.1 ps on the route's wires and was
+  routing 15,273 nets again at the last commit (38,783, 9,312 and 8,431 markers after
+  its first three iterations). No final database, views or sign-off yet.
 - Top on the partitions' tree views (6351b43 and e38228d; runs/ Top closure, The band and
   the channels): the top is placed, given its tree and routed with the partitions' views
   from their global-route databases, and repaired and finished with their final views
