@@ -471,3 +471,12 @@ sites on its 4,787 cells before global placement left every 10 x 20 um bin of th
 within 1 point of the placement without it, and a partial placement blockage over the
 east band (``dbBlockage`` with ``setMaxDensity 40``) was stopped by hand after about 20
 minutes in the legalization after repair. Neither is in the flow.
+
+A third scratch placement with the global placer's target density at 0.45 in place of
+0.55 (both global placements of the stage) put 36 to 51% of each bin's area in the east
+band against 41 to 61% at 0.55, the rest of the queue moving into the channels beside the
+hub (10 to 25% there), with the same slack (-0.6 ps setup, +19.6 ps hold at placement;
+20,251 cells). The flow now places at 0.45 (flow/slc_slice/settings.tcl), and a build of
+the top with it was started in a folder of its own (``make
+SLICE_BUILD=build/slc_slice_d45``), beside the route at 0.55 in ``build/slc_slice``: its
+placement repeated the scratch figures exactly.

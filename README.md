@@ -61,10 +61,12 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   the detailed router's first iteration then left 9,138 markers where it had left
   16,574, most of the rest on M2 and M3 in the band east of the hub, where the writeback
   queue fills 54 to 66% of the area (runs/ Top closure, The band and the channels). Built
-  so from synthesis with the hub's new global route and the bank's third layout: global
-  route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; its detailed route was
-  running at the last commit. Its only full sign-off is its first run's (`SIGNOFF
-  FAIL`).
+  so from synthesis with the hub's new global route and the bank's third layout (flow of
+  e38228d): global route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; 10,762
+  markers after the detailed router's first iteration, the route still running at the
+  last commit. The flow now places at a target density of 0.45 (was 0.55), which takes
+  that band to 36 to 51% at placement; a build with it had not reached its route at the
+  last commit. Its only full sign-off is its first run's (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patches apply to the new RTL (`make bench-eco`, 15 of
   15, fill answers held to the table). Its physical ECO's start guard passed on the bank
   signed off now, but its plan stopped after 6,200 s on a combinational loop through one
