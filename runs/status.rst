@@ -25,7 +25,10 @@ Levels
   hold, overflow 0, 25,946 cells; the raised adjustments took the detailed router's
   first iteration from 16,574 markers (earlier views, old adjustments) to 9,138 on a
   scratch run, 5,667 of them in the band east of the hub, where the writeback queue
-  fills 54 to 66% of the area. Its detailed route was running at the last commit.
+  fills 54 to 66% of the area. Its own detailed route (flow of e38228d) left 10,762
+  markers after the first iteration and was running at the last commit. The flow now
+  places at a target density of 0.45 (was 0.55: the east band 36 to 51% of its area at
+  placement against 41 to 61%), and a build with it had not reached its route.
 - Late change on the bank of the throughput change (runs/ Bank late change, ECO, On the
   bank of the throughput change): its start guard passed, and its plan stopped after
   6,200 s on a combinational loop through one of its own multiplexers, with 4,715 gates
