@@ -480,3 +480,19 @@ hub (10 to 25% there), with the same slack (-0.6 ps setup, +19.6 ps hold at plac
 the top with it was started in a folder of its own (``make
 SLICE_BUILD=build/slc_slice_d45``), beside the route at 0.55 in ``build/slc_slice``: its
 placement repeated the scratch figures exactly.
+
+Its tree stage (``build/slc_slice_d45``, 4 threads) against the build at 0.55::
+
+    density 0.55   clock target at SS 710.3 ps; port registers at SS 724.3 to 834.5 ps
+                   (mean 738.5 ps, six rounds without settling), at FF 368.6 to 465.7 ps
+                   setup -33.0 ps at SS, hold -123.1 ps at FF (TNS -1,890.6 ps), 24,469 cells
+    density 0.45   clock target at SS 719.2 ps; port registers at SS 695.4 to 752.0 ps
+                   (mean 718.3 ps, settled in four rounds), at FF 344.5 to 375.9 ps;
+                   28 moved, 129 delay buffers
+                   setup -35.9 ps at SS, hold +7.1 ps at FF, 24,624 cells (2,212 hold buffers)
+
+So at 0.45 the port registers lie within 34 ps of their mean at SS (the target is 50 ps)
+and the tree stage ends without a hold miss at FF; at 0.55 the worst was the scan data
+input of ``u_counters.event_q[4]``. Why the alignment settled was not looked into (its log
+still names 260 registers with no earlier net within 40 um). Its global route was running
+when this was written.
