@@ -85,7 +85,7 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 | Coverage; mutants | 90% lines and branches; 85%, 70% in control | coverage passes at every level; mutants bank 28/30 and 18/20, hub 28/30 and 20/20, top 26/30 and 18/20, patched bank 28/30 and 19/20 | sign-off `coverage`, `mutants` in CI on 02b5ffe |
 | Placed cells | about 112,000 | 136,749 logic cells from synthesis (`TRACKER_DEPTH` 13, its minimum: the hub's eviction and victim buffers and the top's eight-line writeback queue were not in the estimate); 181,711 routed, 25,227 of them hold buffers | synthesis reports; runs/ Status by level |
 | Utilization at start | bank 54%, hub 52% | 56.8%, 54.7% (present RTL, within the floorplan check's 3 points; the outline is frozen); 54.2%, 52.3% before the throughput change | bank: floorplan check on the placed database of 1dd3d09; hub: synthesis of f6e5c1d over its core |
-| Port registers within 50 ps of their mean | every corner | estimate: bank 32.7 ps (met, 02b5ffe); hub met before the throughput change; top 287 ps in its first sign-off; the rebuilt tree stage puts them within 23.8 ps of the mean at SS and 17.6 ps at FF (not routed or signed off) | top: tree stage of 1dc58cf |
+| Port registers within 50 ps of their mean | every corner | estimate: bank 32.7 ps (met, 02b5ffe); hub met before the throughput change; top 287 ps in its first sign-off; the tree stage at placement density 0.45 puts them within 34 ps of the mean at SS and 19 ps at FF (not routed or signed off; 110 ps at SS at density 0.55) | top: tree stage of the build at 0.45 (flow of 9a3b3fd), runs/ Top closure |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
 | SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.4% at its third layout's global route (b497cf9 constraints), top 0.81% | stage summaries; `make targets` before the throughput change |
 | Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.376% before it; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
