@@ -157,6 +157,7 @@ fakeram views come from the flow scripts' platform.
 | `make` | Routes every level to GDS and writes the hand-off views into `build/handoff` |
 | `make signoff` | `signoff run` at every level into `build/signoff/LEVEL`, then scan shift, four-state, flat timing and targets |
 | `make final-LEVEL`, `abstract-LEVEL` | One level to its final database and GDS; a partition's LEF and Liberty at SS, TT and FF, one session a corner |
+| `make tree-views-LEVEL` | A partition's LEF and Liberty at SS and FF from its global-route database, one session a corner: the views that the top is placed, given its tree and routed with (its repair stage and final use the final views) |
 | `make place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL` | One level through one stage |
 | `make bench-eco`, `coverage-eco`, `mutants-eco` | Bench, coverage and mutants on the RTL with the late change's patches applied to a copy |
 | `make final-slc_bank_eco` | The late change as a functional ECO on the signed-off bank database (doc/integration.rst, section on the ECO) |
