@@ -41,7 +41,8 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   extracted wires routed only the changed nets and the nets whose wires end off their
   pins' access points, and the router no longer stopped (DRT-1231) (runs/ Lookups with
   hits and misses together, The bank's touch-up rounds). The ECO and both rounds ran by
-  hand with the committed scripts; `make` would build the bank again from its tree stage.
+  hand with the committed scripts; `make` would build the bank again from its ECO stage
+  (its stage keys from synthesis through the route match the committed flow).
 - Hub: laid out a third time from synthesis on the new RTL: 40,299 cells from synthesis
   (54.7% of its frozen core). With the constraints of c9cc15a its global route read
   -56.9 ps setup on one endpoint (`wb_ready`, then 650 ps outside, to the eviction
@@ -65,8 +66,9 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   e38228d): global route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; 10,762
   markers after the detailed router's first iteration, the route still running at the
   last commit. The flow now places at a target density of 0.45 (was 0.55), which takes
-  that band to 36 to 51% at placement; a build with it had not reached its route at the
-  last commit. Its only full sign-off is its first run's (`SIGNOFF FAIL`).
+  that band to 36 to 51% at placement; a build with it reached its tree stage with the
+  port registers within 34 ps of their mean at SS and +7.1 ps hold at FF (110 ps and
+  -123.1 ps at 0.55), and had not reached its route at the last commit. Its only full sign-off is its first run's (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patches apply to the new RTL (`make bench-eco`, 15 of
   15, fill answers held to the table). Its physical ECO's start guard passed on the bank
   signed off now, but its plan stopped after 6,200 s on a combinational loop through one
