@@ -112,20 +112,23 @@ runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses t
   at 38,783 markers), views and sign-off. Its global and detailed route carried markers
   (38,731 after the first iteration) as the top's did before its adjustments were raised;
   the hub's global route still gives M5 and M6 every track.
-- The top: detailed route to zero markers (the band east of the hub, where the writeback
-  queue fills 54 to 66% of the area, holds most of the markers; a partial placement
-  blockage there was tried in a scratch placement, which was stopped after about 20
-  minutes in its legalization after repair), repair after the route on the final views, GDS, sign-off, flat timing
-  (with hold at SS), the summed IR drop and the targets on the final set; its clock
-  latency (about 710 ps at SS with the tree views) and a faster feed, not tried. The top must bring `rsp_ready` from its west station flop to the hub's pin within
-  150 ps of the mean clock arrival.
+- The top: detailed route to zero markers (placed at a density of 0.55, the band east of
+  the hub, where the writeback queue filled 54 to 66% of the area, held most of the first
+  iteration's markers; the flow now places at 0.45, not yet routed; a partial placement
+  blockage there was stopped by hand after about 20 minutes in its legalization), repair
+  after the route on the final views, GDS, sign-off, flat timing (with hold at SS), the
+  summed IR drop and the targets on the final set; its clock latency (about 710 ps at SS
+  with the tree views) and a faster feed, not tried. The top must bring `rsp_ready` from
+  its west station flop to the hub's pin within 150 ps of the mean clock arrival.
 - The late change: its physical ECO on the signed-off bank (the plan's combinational loop
   and its count of removed gates, then patch, route, timing ECO), final views and sign-off (`make signoff-slc_bank_eco`, which includes the frozen
   table and the 97% goal), then the slice with it (`make signoff-slc_slice_eco`), and
   release 1.0.
 - A rebuild from an empty folder takes longer than one working session here (the bank's
   ECO and two touch-up rounds took 3 h 54 min after its route; the hub's third layout's
-  first start took 1 h 34 min to its detailed route; before: hub 4 h 19 min, the top to global route about
+  first start took 1 h 34 min to its detailed route, and its second start 1 h 44 min to
+  it and 2 h 23 min more for a detailed route bounded at iteration 7; before: hub 4 h
+  19 min, the top to global route about
   1 h 15 min after the hub), and the hub's route beside the bank's ECO took 42 GB of the
   47 GB machine.
 - Known weaknesses: a fill that waits in its bank for an eviction buffer keeps its command
