@@ -126,7 +126,7 @@ runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses t
   release 1.0.
 - A rebuild from an empty folder takes longer than one working session here (the bank's
   ECO and two touch-up rounds took 3 h 54 min after its route; the hub's third layout's
-  first start took 1 h 34 min to its detailed route, and its second start 1 h 44 min to
+  first start took 1 h 34 min to its detailed route, and its second start 1 h 45 min to
   it and 2 h 23 min more for a detailed route bounded at iteration 7; before: hub 4 h
   19 min, the top to global route about
   1 h 15 min after the hub), and the hub's route beside the bank's ECO took 42 GB of the
