@@ -924,13 +924,13 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      - Top closure
    * - Top on the tree views, raised global-route adjustments
      - ``slc_slice``
-     - detailed route, first iteration (route running); 9,138 after the first iteration
+     - detailed route, two iterations (10,762 and 1,160 markers; route running); 9,138 after the first iteration
        on a scratch run of the first global route; figures at global route
      - +1.8
      - 0
      - +7.7 (FF)
      - 0
-     - 10,762
+     - 1,160
      - 25,946
      -
      - e38228d

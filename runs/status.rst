@@ -26,7 +26,8 @@ Levels
   first iteration from 16,574 markers (earlier views, old adjustments) to 9,138 on a
   scratch run, 5,667 of them in the band east of the hub, where the writeback queue
   fills 54 to 66% of the area. Its own detailed route (flow of e38228d) left 10,762
-  markers after the first iteration and was running at the last commit. The flow now
+  markers after the first iteration and 1,160 after the second, and was running at the
+  last commit. The flow now
   places at a target density of 0.45 (was 0.55: the east band 36 to 51% of its area at
   placement against 41 to 61%), and a build with it had not reached its route.
 - Late change on the bank of the throughput change (runs/ Bank late change, ECO, On the

@@ -496,3 +496,8 @@ and the tree stage ends without a hold miss at FF; at 0.55 the worst was the sca
 input of ``u_counters.event_q[4]``. Why the alignment settled was not looked into (its log
 still names 260 registers with no earlier net within 40 um). Its global route was running
 when this was written.
+
+The route of the build at 0.55 (``build/slc_slice``, flow of e38228d, 8 threads beside the
+hub's ECO route) left 10,762 markers after its first iteration (about an hour) and 1,160
+after its second (about 66 minutes more), against 17,012 and 1,380 for the build of
+81e7050 above; it was in its third iteration when this was written.

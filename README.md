@@ -64,8 +64,8 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   queue fills 54 to 66% of the area (runs/ Top closure, The band and the channels). Built
   so from synthesis with the hub's new global route and the bank's third layout (flow of
   e38228d): global route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; 10,762
-  markers after the detailed router's first iteration, the route still running at the
-  last commit. The flow now places at a target density of 0.45 (was 0.55), which takes
+  markers after the detailed router's first iteration and 1,160 after its second, the
+  route still running at the last commit. The flow now places at a target density of 0.45 (was 0.55), which takes
   that band to 36 to 51% at placement; a build with it reached its tree stage with the
   port registers within 34 ps of their mean at SS and +7.1 ps hold at FF (110 ps and
   -123.1 ps at 0.55), and had not reached its route at the last commit. Its only full sign-off is its first run's (`SIGNOFF FAIL`).
