@@ -8,11 +8,12 @@ PARTITION_ROUTE_THREADS := 8
 # partition. Empty runs the router to its own end, and any marker left fails the stage;
 # with a bound the database goes on with its markers, for a first pass to GDS and
 # sign-off. The bound is the last iteration run, counted from 0. The hub's router took
-# 17 iterations and 5.5 hours to come down to 9 markers.
+# 17 iterations and 5.5 hours to come down to 9 markers. The hub's ECO is bounded too,
+# and its touch-up routes the nets of the markers that it leaves again from scratch.
 slc_bank_ROUTE_END_ITER :=
 slc_bank_ECO_END_ITER :=
 slc_hub_ROUTE_END_ITER := 7
-slc_hub_ECO_END_ITER :=
+slc_hub_ECO_END_ITER := 15
 # A partition whose ECO is skipped goes on with its routed database unchanged.
 slc_bank_ECO_SKIP :=
 slc_hub_ECO_SKIP :=
@@ -202,7 +203,7 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 # slew, hold and setup, with the changed nets and the nets whose wires end off their
 # pins' access points routed again (flow/common/eco.tcl, ECO_OFF_ACCESS)
 slc_bank_TOUCHUP := 1
-slc_hub_TOUCHUP :=
+slc_hub_TOUCHUP := 1
 $(addsuffix /keys/touchup,$(PARTITION_BUILDS)): build/%/keys/touchup: partition-always build/%/9_eco.odb
 	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef build/$*/reports/9_eco_summary.txt \
 	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access)

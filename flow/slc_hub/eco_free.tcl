@@ -18,9 +18,12 @@ set eco_free_pins {
   u_evict.g_buffer\[5\].first_q\[252\]$_DFF_P_/SE
 }
 
-# A third run stopped on a third scan enable pin (u_evict.g_buffer[6].last_q[3]), so every
-# scan enable net of the hub (283 nets, 13,514 pins) was routed again from scratch; that
-# run passed two router iterations and stopped in its third on a scan data pin
-# (u_evict.g_buffer[4].first_q[235] SI). So the nets on every scan flop's SE and SI
-# pins (the chains' 13,514 links as well) are routed again from scratch.
-set eco_free_masters_pins {SDF* SE SDF* SI}
+# A third run stopped on a third scan enable pin (u_evict.g_buffer[6].last_q[3]), and a
+# fourth, with every scan flop's SE and SI nets routed again from scratch (14,237 nets),
+# passed that point. The stops had one cause, found later on the late change's route: a
+# kept wire whose truncated end lies on a pin across a gcell line from the pin's access
+# points. The ECO now routes those nets again from scratch (ECO_OFF_ACCESS, 1,508 nets on
+# the third layout's ECO), so the scan nets are no longer freed as a whole: with them the
+# ECO's first router iteration began at 38,783 markers, 500 times the route's 77, and
+# was not done after 2 hours.
+set eco_free_masters_pins {}
