@@ -500,4 +500,22 @@ when this was written.
 The route of the build at 0.55 (``build/slc_slice``, flow of e38228d, 8 threads beside the
 hub's ECO route) left 10,762 markers after its first iteration (about an hour) and 1,160
 after its second (about 66 minutes more), against 17,012 and 1,380 for the build of
-81e7050 above; it was in its third iteration when this was written.
+81e7050 above. It then settled: 795, 303, 272, 267, 250, 221, 212, 195, 195 and 194
+markers after iterations 2 to 11 (18 minutes for the ten), and was stopped with the
+machine in its twelfth. Of the 194 in its last marker report, 181 lie between x = 150
+and 200 um, around the hub's east edge at x = 168.7 um (104 of them on M6), and 134 of
+those name the hub or its obstruction: shorts and spacing between the writeback data
+nets (``u_wb_queue.wb_data[...]``, ``wb_hdr``) and ``inst:u_hub``, wires and vias on M4,
+M5 and M6 up to 0.5 um inside the hub's outline, where the hub's LEF obstruction covers
+everything. The hub's 398 east pins alternate M4 and M6, 7 to the micrometre, so each
+must be entered straight from the east on its own layer, through the band that the
+writeback queue fills. The ECO stage routes every net named by a marker again from
+scratch; whether that or the lower density clears them is open.
+
+The build at 0.45 went on in ``build/slc_slice`` (the build at 0.55 was kept as
+``build/slc_slice_055``). Its stages to the tree ran in ``build/slc_slice_d45`` with the
+committed flow of 9a3b3fd: ``make SLICE_BUILD=build/slc_slice_d45
+build/slc_slice_d45/groute.stamp`` rewrote no stamp and ran nothing. The folder was then
+renamed, and each stamp whose inputs name the build folder was written again for the new
+path in stage order (floorplan, place, tree; their databases touched after each), so that
+``make route-slc_slice`` began at the global route.
