@@ -501,7 +501,7 @@ The route of the build at 0.55 (``build/slc_slice``, flow of e38228d, 8 threads 
 hub's ECO route) left 10,762 markers after its first iteration (about an hour) and 1,160
 after its second (about 66 minutes more), against 17,012 and 1,380 for the build of
 81e7050 above. It then settled: 795, 303, 272, 267, 250, 221, 212, 195, 195 and 194
-markers after iterations 2 to 11 (18 minutes for the ten), and was stopped with the
+markers after iterations 2 to 11 (34 minutes for the ten), and was stopped with the
 machine in its twelfth. Of the 194 in its last marker report, 181 lie between x = 150
 and 200 um, around the hub's east edge at x = 168.7 um (104 of them on M6), and 134 of
 those name the hub or its obstruction: shorts and spacing between the writeback data
