@@ -55,7 +55,7 @@ BANK_ECO_TIMING_ECO := 1
 BANK_ECO_SWAPS := 1
 
 .PHONY: synth-slc_bank_eco plan-slc_bank_eco patch-slc_bank_eco patch-route-slc_bank_eco eco-slc_bank_eco final-slc_bank_eco abstract-slc_bank_eco \
-  bank-eco-bad bank-eco-always
+  bank-eco-bad bank-eco-plan-checks bank-eco-always
 bank-eco-always:
 
 synth-slc_bank_eco: $(BANK_ECO)/1_synth.v
@@ -325,3 +325,8 @@ bank-eco-bad:
 	$(call bank_eco_expect_failure,a start database that is not the signed-off one,\
 	  $(MAKE) --no-print-directory BANK_ECO=$(BANK_ECO_BAD)/start BANK_ECO_START=build/slc_bank/6_place.odb \
 	  $(BANK_ECO_BAD)/start/frozen/final.odb,start,not the signed-off)
+
+# Loop checks of the plan and of the patched-netlist check, on small cases with their
+# bad inputs
+bank-eco-plan-checks:
+	FLOW_HOME=$(FLOW_HOME) $(BANK_ECO_PYTHON) tests/bank_eco_plan.py --work $(BANK_ECO_BAD)/plan_checks

@@ -24,7 +24,12 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     cells = cones.load_cells(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     say(f"compare {args.netlist} with {args.new}")
-    comparison = cones.Comparison(args.netlist, args.new, cells, args.work, HELD, EXCLUDED_OUTPUTS, SPARES,
+    netlist = cones.Netlist(args.netlist)
+    loop = cones.combinational_loop(netlist, cells)
+    if loop:
+        raise ConeError(f"{args.netlist}: combinational loop through {' '.join(loop)}")
+    say("no combinational loop")
+    comparison = cones.Comparison(netlist, args.new, cells, args.work, HELD, EXCLUDED_OUTPUTS, SPARES,
                                   retry=False, name="check")
     total = len(comparison.equal) + len(comparison.changed) + len(comparison.undecided)
     lines = [

@@ -630,6 +630,61 @@ class Design:
         return {bit: self.literal(bit) for bit in self.drivers}
 
 
+# A combinational loop of a netlist, as the nets around it, or None. Registers, clock
+# gates and macros cut the walk; an assign is followed to its source.
+def combinational_loop(netlist, cells):
+    alias = dict(netlist.assigns)
+    drivers = {}
+    for name, (master, connections) in netlist.instances.items():
+        cell = cells.get(master)
+        if cell is None or cell_kind(cell, master) != "logic":
+            continue
+        for pin in cell.outputs:
+            for bit in connections.get(pin, []):
+                drivers[bit] = name
+
+    def source(bit):
+        seen = 0
+        while bit in alias and seen < 1000:
+            bit = alias[bit]
+            seen += 1
+        return bit
+
+    state = {}
+    for start in sorted(drivers.values()):
+        if start in state:
+            continue
+        path = []
+        stack = [(start, None, iter(()))]
+        while stack:
+            name, net, pending = stack[-1]
+            if name not in state:
+                state[name] = "open"
+                path.append((name, net))
+                master, connections = netlist.instances[name]
+                cell = cells[master]
+                inputs = [source(bit) for pin in cell.inputs for bit in connections.get(pin, [])]
+                pending = iter(inputs)
+                stack[-1] = (name, net, pending)
+            advanced = False
+            for bit in pending:
+                driver = drivers.get(bit)
+                if driver is None or state.get(driver) == "done":
+                    continue
+                if state.get(driver) == "open":
+                    names = [entry[0] for entry in path]
+                    cycle = path[names.index(driver):]
+                    return [bit] + [entry[1] for entry in reversed(cycle[1:])]
+                stack.append((driver, bit, iter(())))
+                advanced = True
+                break
+            if not advanced:
+                state[name] = "done"
+                path.pop()
+                stack.pop()
+    return None
+
+
 FUNCTIONS = {}
 
 

@@ -18,6 +18,54 @@ SPARES = (r"spare_.*",)
 BUFFER = re.compile(r"^(BUF|HB)")
 
 
+# Strongly connected components of a graph given as node to successors (Tarjan)
+def strongly_connected(graph):
+    index = {}
+    low = {}
+    stack = []
+    on_stack = set()
+    components = []
+    counter = 0
+    nodes = set(graph) | {node for successors in graph.values() for node in successors}
+    for root in sorted(nodes):
+        if root in index:
+            continue
+        work = [(root, iter(sorted(graph.get(root, ()))))]
+        index[root] = low[root] = counter
+        counter += 1
+        stack.append(root)
+        on_stack.add(root)
+        while work:
+            node, successors = work[-1]
+            advanced = False
+            for successor in successors:
+                if successor not in index:
+                    index[successor] = low[successor] = counter
+                    counter += 1
+                    stack.append(successor)
+                    on_stack.add(successor)
+                    work.append((successor, iter(sorted(graph.get(successor, ())))))
+                    advanced = True
+                    break
+                if successor in on_stack:
+                    low[node] = min(low[node], index[successor])
+            if advanced:
+                continue
+            work.pop()
+            if work:
+                low[work[-1][0]] = min(low[work[-1][0]], low[node])
+            if low[node] == index[node]:
+                component = set()
+                while True:
+                    member = stack.pop()
+                    on_stack.discard(member)
+                    component.add(member)
+                    if member == node:
+                        break
+                components.append(component)
+    return components
+
+
 def family(master):
     # Function family of a kit cell: its name without drive strength and flavour
     found = re.match(r"^(.*?)(x\d+f?|xp\d+)_ASAP7_75t_(R|L|SL)$", master)
@@ -67,6 +115,8 @@ class Planner:
         self.muxes = {}
         self.mux_targets = {}
         self.preset = {}
+        self.promoted_old = {}
+        self.looping = set()
         self.c = comparison
         self.a = comparison.a
         self.b = comparison.b
@@ -231,9 +281,21 @@ class Planner:
 
     # Rounds of rectification. Candidates are tried in chunks, a database net with a few
     # candidates at most, until one holds in proof or none is left.
-    def rectify(self, rounds=200, label="rectify"):
+    #
+    # A candidate need not mend its endpoints alone: a net of the new netlist that differs
+    # from the database net only on patterns where an endpoint downstream is wrong may mend
+    # part of them. With four fill buffer lines the read multiplexers take a select of two
+    # bits, and no single select net mends a line bit: only the moves of both select trees
+    # together mend the arrays' write data. Moves are ranked by the endpoints that they
+    # improve, then by the pattern bits that they mend.
+    #
+    # Moves whose reached endpoints do not overlap cannot change each other's values, so a
+    # round takes them all under one proof. A move that ABC refused is not tried again.
+    def rectify(self, rounds=200, label="rectify", batch=64):
         a, b, graph = self.a, self.b, self.graph
         started = time.time()
+        refused = getattr(self, "refused", set())
+        self.refused = refused
         for round_number in range(rounds):
             changed = set(self.c.changed)
             if not changed:
@@ -255,6 +317,8 @@ class Planner:
                     if driver and driver[0] == "pin" and a.kinds[driver[1]] in ("logic", "register") \
                             and not driver[1].startswith("spare_"):
                         fixes_for.setdefault(bit, set()).add(key)
+
+            # Candidates: whole mends first, then partial ones that flip the most
             candidates = []
             for bit, keys in fixes_for.items():
                 loads = frozenset(name for name in self.fanout.get(bit, []) if name not in self.kept)
@@ -269,51 +333,91 @@ class Planner:
                 pool = set()
                 for key in keys:
                     pool |= b_cone[key]
-                found = []
+                whole = []
+                partial = []
                 for b_bit in sorted(pool):
                     for polarity in (0, 1):
-                        if (b_values[b_bit] ^ (graph.mask if polarity else 0)) & needed == required:
-                            found.append((-len(keys), bit, b_bit, polarity, loads))
-                found.sort(key=lambda item: item[:4])
-                candidates.extend(found[:3])
+                        candidate = b_values[b_bit] ^ (graph.mask if polarity else 0)
+                        if candidate & needed == required:
+                            whole.append((-len(keys), bit, b_bit, polarity, loads))
+                            continue
+                        flips = candidate ^ self.value[bit]
+                        if flips and not flips & ~needed:
+                            partial.append((-bin(flips).count("1"), b_bit, polarity))
+                whole.sort(key=lambda item: item[:4])
+                partial.sort()
+                candidates.extend(whole[:3])
+                candidates.extend((-len(keys), bit, b_bit, polarity, loads) for _, b_bit, polarity in partial[:3])
+            candidates = [entry for entry in candidates if entry[1:4] + (entry[4],) not in refused]
             candidates.sort(key=lambda item: item[:4])
-            best = None
+
+            # Try in chunks until a move holds in proof
+            taken = []
             tried_count = 0
             for start in range(0, len(candidates), 200):
                 tried = []
                 for _, bit, b_bit, polarity, loads in candidates[start:start + 200]:
                     new_value = b_values[b_bit] ^ (graph.mask if polarity else 0)
-                    fixed, broken, reached, gain = self.try_fix(bit, new_value, loads, self.value, self.fanout,
-                                                                self.endpoint_net, self.wanted, changed)
+                    fixed, broken, reached, gain, improved = self.try_fix(
+                        bit, new_value, loads, self.value, self.fanout, self.endpoint_net, self.wanted, changed)
                     tried_count += 1
                     if gain > 0 and not broken:
-                        tried.append((-len(fixed), -gain, bit, b_bit, polarity, loads, fixed, reached, new_value))
+                        tried.append((-improved, -gain, bit, b_bit, polarity, loads, fixed, reached, new_value))
                 tried.sort(key=lambda item: item[:5])
-                # A fix that mends one endpoint alone copies that endpoint's cone of the
+                # A move that improves one endpoint alone copies that endpoint's cone of the
                 # new netlist, where a multiplexer in front of the old net (below) costs
                 # one gate: with the answer's multiplexers in front of the raw line
                 # register, the rounds after the line select's fixes each mended one of
                 # the 512 registers, at 35 s a round
-                if tried and -tried[0][0] == 1:
-                    say(f"{label}: round {round_number}: the best candidate mends one endpoint, "
-                        f"{len(changed)} changed endpoints left to the multiplexers and the build")
-                    return
-                for entry in tried[:10]:
-                    _, _, bit, b_bit, polarity, loads, fixed, reached, new_value = entry
-                    if self.prove_fix((bit, loads, b_bit, polarity), reached - (changed - fixed)):
-                        best = (bit, loads, b_bit, polarity, fixed, new_value)
-                        break
-                if best is not None:
+                tried = [entry for entry in tried if -entry[0] > 1]
+                if not tried:
+                    continue
+                taken = self.take_batch(tried, changed, batch)
+                if taken:
                     break
-            if best is None:
-                say(f"{label}: round {round_number}: none of {len(candidates)} candidates holds "
-                    f"({tried_count} tried), {len(changed)} changed endpoints left")
+            if not taken:
+                say(f"{label}: round {round_number}: none of {len(candidates)} candidates improves two endpoints "
+                    f"and holds ({tried_count} tried), {len(changed)} changed endpoints left")
                 break
-            bit, loads, b_bit, polarity, fixed, new_value = best
-            self.apply_fix(bit, loads, b_bit, polarity, fixed, new_value)
-            say(f"{label}: {len(loads)} loads of {bit} move to {'the inverse of ' if polarity else ''}{b_bit} of "
-                f"the new netlist, {len(fixed)} endpoints fixed, {len(self.c.changed)} left "
-                f"({tried_count} tried, {time.time() - started:.0f} s)")
+            for bit, loads, b_bit, polarity, fixed, new_value, improved in taken:
+                self.apply_fix(bit, loads, b_bit, polarity, fixed, new_value)
+            bit, loads, b_bit, polarity, fixed, new_value, improved = taken[0]
+            mended = sum(len(entry[4]) for entry in taken)
+            say(f"{label}: round {round_number}: {len(taken)} moves, the first {len(loads)} loads of {bit} to "
+                f"{'the inverse of ' if polarity else ''}{b_bit} of the new netlist ({improved} endpoints improved); "
+                f"{mended} endpoints mended, {len(self.c.changed)} left ({tried_count} tried, "
+                f"{time.time() - started:.0f} s)")
+
+    # Moves of one round: the best, and after it each that reaches no endpoint of one taken
+    # before, proved together. Since no two of them reach one endpoint, an endpoint left
+    # open in proof blames one move: that move is refused and the rest proved again.
+    def take_batch(self, tried, changed, batch):
+        chosen = []
+        covered = set()
+        bits = set()
+        for entry in tried:
+            _, _, bit, b_bit, polarity, loads, fixed, reached, new_value = entry
+            if reached & covered or bit in bits:
+                continue
+            chosen.append(entry)
+            covered |= reached
+            bits.add(bit)
+            if len(chosen) >= batch:
+                break
+        for attempt in range(4):
+            if not chosen:
+                break
+            fixed_all = set().union(*(entry[6] for entry in chosen))
+            reached_all = set().union(*(entry[7] for entry in chosen))
+            moves = [(entry[2], entry[5], entry[3], entry[4]) for entry in chosen]
+            left = self.prove_fixes(moves, reached_all - (changed - fixed_all))
+            if not left:
+                return [(entry[2], entry[5], entry[3], entry[4], entry[6], entry[8], -entry[0]) for entry in chosen]
+            blamed = [entry for entry in chosen if entry[7] & left]
+            for entry in blamed:
+                self.refused.add((entry[2], entry[3], entry[4], entry[5]))
+            chosen = [entry for entry in chosen if not entry[7] & left]
+        return []
 
     # Endpoint multiplexers: an endpoint whose new next state is the old one but where a
     # net of the new netlist selects another net of it becomes a multiplexer of the two in
@@ -368,6 +472,14 @@ class Planner:
                     chosen = values[select] ^ (graph.mask if polarity else 0)
                     if differ & ~chosen or not chosen:
                         continue
+                    # A constant under the select needs no data net: the raw syndromes
+                    # take 0 while the answer stands, an AND gate in front of the old net
+                    for constant in (0, 1):
+                        if (new ^ (graph.mask if constant else 0)) & chosen == 0:
+                            if best is None or select_cost < best[0]:
+                                best = (select_cost, select, polarity, str(constant), 0)
+                    if best is not None and best[1] == select and best[3] in ("0", "1"):
+                        continue
                     for data in cone:
                         if data == select or values[data] == new:
                             continue
@@ -408,6 +520,8 @@ class Planner:
         a, b, graph = self.a, self.b, self.graph
         selects = {}
         promoted = 0
+        self.promoted_old = {}
+        self.pending_promotions = []
         for key, (a_bit, select, polarity, data, inverted) in sorted(self.muxes.items()):
             reference, old_net = self.database_pin(key)
             if a.resolve(old_net) != a_bit or a_bit in self.fixed_bits:
@@ -439,48 +553,70 @@ class Planner:
                 data = f"{name}_data"
             old = f"{name}_old"
             out = f"{name}_y"
-            b.netlist.instances[name] = ("AO22x1_ASAP7_75t_R", {"A1": [plain], "A2": [data], "B1": [inverted_select],
-                                                                 "B2": [old], "Y": [out]})
-            b.drivers[out] = ("pin", name, "Y", 0, 1)
-            b.kinds[name] = "logic"
+            self.multiplexer_gate(name, plain, inverted_select, data, old, out)
             self.preset[old] = a_bit
             b.literals[old] = self.old_literal[a_bit]
             b.literal(out)
             loads = frozenset(others + ([own] if own else []))
-            self.pending_promotions = getattr(self, "pending_promotions", [])
-            self.pending_promotions.append((key, a_bit, loads, out))
+            self.pending_promotions.append((key, a_bit, loads, out, (select, polarity)))
             promoted += 1
         if not promoted:
             say("promote: no endpoint multiplexer feeds other changed cones")
             return
         self.graph.simulate(self.c.words, 1, self.c.patterns)
-        self.promoted_value = {}
-        for key, a_bit, loads, out in self.pending_promotions:
-            self.promoted_value.setdefault(graph.value(b.literal(out)), out)
 
-        # The promotions stand only where they mend other changed endpoints on the
-        # patterns. With the answer's multiplexers behind the check-bit decoders, the
-        # decoders' inputs keep the line read from the arrays, and moving them onto the
-        # multiplexers mends nothing (the decoders would see the fill buffer's line).
-        def mended():
-            changed = set(self.c.changed)
-            return sum(1 for net, keys in self.endpoint_net.items() for key in keys
-                       if key in changed and self.value[net] == self.wanted[key])
-        saved = (dict(self.value), dict(self.overrides), set(self.fixed_bits), list(self.fixes),
-                 list(self.c.changed), dict(self.muxes))
-        before = mended()
-        for key, a_bit, loads, out in self.pending_promotions:
-            del self.muxes[key]
-            self.apply_fix(a_bit, loads, out, 0, [key], graph.value(b.literal(out)))
-        after = mended()
+        # Promotions stand by select, the multiplexers of one select together, and only
+        # where they mend other endpoints and leave every endpoint that stood standing. A
+        # check-bit tree mends only once every line under it is moved, so one multiplexer
+        # alone shows nothing. With the answer's multiplexers behind the check-bit
+        # decoders, the decoders' inputs keep the line read from the arrays, and moving
+        # them onto the line's multiplexers mends nothing.
+        groups = {}
+        for entry in self.pending_promotions:
+            groups.setdefault(entry[4], []).append(entry)
+        self.promoted_value = {}
+        taken = 0
+        refused = 0
+        mended_total = 0
+        for select_key, entries in sorted(groups.items(), key=lambda item: str(item[0])):
+            own = {entry[0] for entry in entries}
+            saved = (dict(self.value), dict(self.overrides), set(self.fixed_bits), list(self.fixes),
+                     list(self.c.changed), dict(self.muxes))
+            before = self.standing() - own
+            for key, a_bit, loads, out, _ in entries:
+                del self.muxes[key]
+                self.apply_fix(a_bit, loads, out, 0, [key], graph.value(b.literal(out)))
+            after = self.standing() - own
+            if before - after or not after - before:
+                self.value, self.overrides, self.fixed_bits, self.fixes, self.c.changed, self.muxes = saved
+                refused += len(entries)
+                continue
+            taken += len(entries)
+            mended_total += len(after - before)
+            for key, a_bit, loads, out, _ in entries:
+                self.promoted_value.setdefault(graph.value(b.literal(out)), out)
+                self.promoted_old[out] = a_bit
         self.pending_promotions = []
-        if after <= before:
-            self.value, self.overrides, self.fixed_bits, self.fixes, self.c.changed, self.muxes = saved
-            say(f"promote: {promoted} endpoint multiplexers could take every load of their old net, but that "
-                f"mends no other changed endpoint: none promoted")
-            return
-        say(f"promote: {promoted} endpoint multiplexers take every load of their old net, "
-            f"{len(self.muxes)} stay at their endpoint ({after - before} other changed endpoints mended)")
+        say(f"promote: {taken} endpoint multiplexers take every load of their old net ({mended_total} other "
+            f"endpoints mended), {refused} of {promoted} could but would mend nothing or break an endpoint, "
+            f"{len(self.muxes)} stay at their endpoint")
+
+    # Endpoints that stand: a changed one equal to the new netlist on the patterns, a
+    # multiplexed one equal wherever its select keeps the old net, any other equal
+    def standing(self):
+        b, graph = self.b, self.graph
+        good = set()
+        for net, keys in self.endpoint_net.items():
+            for key in keys:
+                entry = self.muxes.get(key)
+                difference = self.value[net] ^ self.wanted[key]
+                if entry is not None:
+                    chosen = graph.value(b.literal(entry[1])) ^ (graph.mask if entry[2] else 0)
+                    if not difference & ~chosen:
+                        good.add(key)
+                elif not difference:
+                    good.add(key)
+        return good
 
     # Gates of the new netlist that building a net takes, counted down to nets that the
     # database already has
@@ -504,6 +640,21 @@ class Planner:
                     cost = min(10000, cost + self.build_cost(b.resolve(source)))
         self.costs[bit] = cost
         return cost
+
+    # One multiplexer gate in the new netlist: an AO22 of the select's two polarities, or
+    # an AND (data 0) or OR (data 1) of the old net with one polarity of the select
+    def multiplexer_gate(self, name, plain, inverted_select, data, old, out):
+        b = self.b
+        if data == "0":
+            gate = ("AND2x2_ASAP7_75t_R", {"A": [inverted_select], "B": [old], "Y": [out]})
+        elif data == "1":
+            gate = ("OR2x2_ASAP7_75t_R", {"A": [plain], "B": [old], "Y": [out]})
+        else:
+            gate = ("AO22x1_ASAP7_75t_R", {"A1": [plain], "A2": [data], "B1": [inverted_select], "B2": [old],
+                                           "Y": [out]})
+        b.netlist.instances[name] = gate
+        b.drivers[out] = ("pin", name, "Y", 0, 1)
+        b.kinds[name] = "logic"
 
     # Gates of the multiplexers, as cells of the new netlist, so that the walk builds them
     def add_multiplexers(self):
@@ -553,10 +704,7 @@ class Planner:
                 data = f"{name}_data"
             old = f"{name}_old"
             out = f"{name}_y"
-            b.netlist.instances[name] = ("AO22x1_ASAP7_75t_R", {"A1": [plain], "A2": [data], "B1": [inverted],
-                                                                 "B2": [old], "Y": [out]})
-            b.drivers[out] = ("pin", name, "Y", 0, 1)
-            b.kinds[name] = "logic"
+            self.multiplexer_gate(name, plain, inverted, data, old, out)
             self.preset[old] = a_bit
             b.literals[old] = self.old_literal[a_bit]
             self.mux_targets[key] = out
@@ -606,10 +754,13 @@ class Planner:
                     updated[a.resolve(out)] = self.evaluate(cones.parse_cached(function), inputs)
         return updated
 
+    # Values after a move: endpoints mended, broken, reached and improved, and the pattern
+    # bits mended over the changed endpoints
     def try_fix(self, bit, new_value, loads, value, fanout, endpoint_net, wanted, changed):
         updated = self.cone_values(bit, new_value, loads, value, fanout)
         fixed, broken, reached = set(), set(), set()
         gain = 0
+        improved = 0
         for net, result in updated.items():
             for key in endpoint_net.get(net, []):
                 reached.add(key)
@@ -618,13 +769,14 @@ class Planner:
                     before = bin(value[net] ^ wanted[key]).count("1")
                     after = bin(result ^ wanted[key]).count("1")
                     gain += before - after
+                    improved += after < before
                     if after > before:
                         broken.add(key)
                     if equal:
                         fixed.add(key)
                 elif not equal:
                     broken.add(key)
-        return fixed, broken, reached, gain
+        return fixed, broken, reached, gain, improved
 
     # The database's netlist with the loads of each fix moved onto a net of its own
     def fixed_netlist(self, fixes):
@@ -640,10 +792,11 @@ class Planner:
         return netlist, presets
 
     # A fix stands once ABC proves, at sign-off's effort, every endpoint that it reaches
-    # equal to the new netlist's, with the fixes before it in place
-    def prove_fix(self, fix, reached):
+    # equal to the new netlist's, with the fixes before it in place. Returns the endpoints
+    # left open.
+    def prove_fixes(self, moves, reached):
         b = self.b
-        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes] + [fix])
+        netlist, presets = self.fixed_netlist([entry[:4] for entry in self.fixes] + list(moves))
         design = cones.Design(netlist, self.cells, self.graph, HELD, self.c.renames, EXCLUDED_OUTPUTS)
         design.literals.update(presets)
         design.collect_endpoints()
@@ -651,9 +804,10 @@ class Planner:
         self.attempts = getattr(self, "attempts", 0) + 1
         proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"fix{self.attempts}")
         if left:
-            say(f"rectify: {fix[0]} to {fix[2]} holds on the patterns but not in proof at {left[0][0]}")
-            return False
-        return True
+            first = moves[0]
+            say(f"rectify: {len(moves)} moves from {first[0]} to {first[2]} hold on the patterns but not in proof "
+                f"at {left[0][0]} and {len(left) - 1} more endpoints")
+        return {key for key, _ in left}
 
     # Debugging aid (PLAN_CHECK_FIXES): the database with every fix so far in place, against
     # the new netlist, on every endpoint that no longer counts as changed
@@ -763,7 +917,13 @@ class Planner:
                 else:
                     pairs.append((candidate, self.a.literal(candidate[0]), self.b.literal(candidate[1])))
             if not pairs:
-                break
+                looping = self.fix_loops(boundary, gates)
+                if not looping:
+                    break
+                self.looping |= looping
+                say(f"boundary round {attempt}: {len(looping)} changed database nets taken by the fixes' cones "
+                    f"close loops through the fixes, built anew")
+                continue
             proved, left = cones.prove_pairs(self.graph, pairs, self.c.work, f"boundary{attempt}")
             easy |= proved
             failed |= {key for key, _ in left}
@@ -772,6 +932,74 @@ class Planner:
         self.boundary, self.gates = boundary, gates
         return boundary, gates
 
+    # Database nets that the fixes change and that close a loop: a fix whose cone takes a
+    # net downstream of another fix's loads depends on that fix, and a cycle of such
+    # dependencies is a combinational loop of the patched netlist. The database's own
+    # fan-out stands for the patched one, which can only drop paths.
+    def fix_loops(self, boundary, gates):
+        a, b = self.a, self.b
+        owners = {}
+        for index, (database_bit, loads, target) in enumerate(self.fix_targets):
+            for net in self.downstream(loads):
+                owners.setdefault(net, set()).add(index)
+        depends = {}
+        taken = {}
+        for index, (database_bit, loads, target) in enumerate(self.fix_targets):
+            seen = set()
+            stack = [target]
+            while stack:
+                bit = stack.pop()
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                entry = boundary.get(bit)
+                if entry is not None:
+                    if entry[0] == "alias":
+                        stack.append(entry[1])
+                    elif entry[0] == "net":
+                        net = a.resolve(entry[1])
+                        for other in owners.get(net, ()):
+                            depends.setdefault(index, set()).add(other)
+                            taken.setdefault((other, index), set()).add(net)
+                    continue
+                driver = b.drivers.get(bit)
+                if driver and driver[0] == "pin" and driver[1] in gates:
+                    master, connections = b.netlist.instances[driver[1]]
+                    for pin in self.cells[master].inputs:
+                        stack.extend(b.resolve(x) for x in connections.get(pin, []))
+        looping = set()
+        for component in strongly_connected(depends):
+            if len(component) == 1:
+                index = next(iter(component))
+                if index not in depends.get(index, ()):
+                    continue
+            for index in component:
+                for other in depends.get(index, ()):
+                    if other in component:
+                        looping |= taken[(other, index)] & self.fix_taken
+        if looping <= self.looping and any(len(component) > 1 or next(iter(component)) in depends.get(
+                next(iter(component)), ()) for component in strongly_connected(depends)):
+            raise ConeError("the fixes' cones close a loop that no changed database net of theirs explains")
+        return looping - self.looping
+
+    def downstream(self, loads):
+        a = self.a
+        nets = set()
+        stack = list(loads)
+        seen = set()
+        while stack:
+            name = stack.pop()
+            if name in seen or a.kinds.get(name) != "logic":
+                continue
+            seen.add(name)
+            master, connections = a.netlist.instances[name]
+            for pin in self.cells[master].outputs:
+                for out in connections.get(pin, []):
+                    bit = a.resolve(out)
+                    nets.add(bit)
+                    stack.extend(self.fanout.get(bit, []))
+        return nets
+
     # Cones of endpoints that are hard to prove take no functional match, so that they
     # come out with the new netlist's structure down to nets that both netlists share
     def walk(self, targets, easy, failed):
@@ -779,6 +1007,7 @@ class Planner:
         boundary = {}
         gates = {}
         candidates = set()
+        self.fix_taken = set()
         self.target_nets = {}
         strict_stack = []
         stack = []
@@ -797,9 +1026,11 @@ class Planner:
                 continue
             self.target_nets[key] = bit
             stack.append(bit)
-        # A fix's cone feeds database loads, so it takes no net that the fixes change:
-        # such a net can lie downstream of the fix (a combinational loop through the
-        # fix's own load). It is walked before the endpoints' cones.
+        # A fix's cone feeds database loads. It takes a net that the fixes change only
+        # by its function with the fixes in place (the read multiplexers under the new
+        # line select carry the line that the data lines' multiplexers want), and only
+        # where fix_loops finds no loop through it. It is walked before the endpoints'
+        # cones.
         fix_stack = [target for database_bit, loads, target in self.fix_targets]
         seen = set()
         for strict, pending in ((True, strict_stack), ("fix", fix_stack), (False, stack)):
@@ -818,8 +1049,14 @@ class Planner:
                     boundary[bit] = ("cut", driver)
                     continue
                 # A net of the new netlist that equals a promoted multiplexer's output
-                # is taken from that multiplexer once ABC proves them equal
+                # is taken from that multiplexer once ABC proves them equal. A cone that
+                # feeds database loads takes it only where the multiplexer's old net lies
+                # downstream of no fix: the scheduler's s1_fill multiplexer, whose old net
+                # follows the loads of the s1_index[1] multiplexer, fed that multiplexer's
+                # select and closed a loop through both.
                 alias = getattr(self, "promoted_value", {}).get(self.graph.value(b.literal(bit)))
+                if alias is not None and strict is not False and self.promoted_old.get(alias) in self.touched:
+                    alias = None
                 if alias is not None and alias != bit:
                     pair = ("alias", alias, bit)
                     if pair in easy:
@@ -842,11 +1079,15 @@ class Planner:
                         continue
                     if pair not in failed:
                         candidates.add(pair)
-                fixed = None if strict else self.by_fixed.get(self.graph.value(b.literal(bit)))
+                fixed = None if strict is True else self.by_fixed.get(self.graph.value(b.literal(bit)))
+                if fixed and strict == "fix" and fixed[1] in self.looping:
+                    fixed = None
                 if fixed:
                     pair = ("fixed", fixed[1], bit)
                     if pair in easy:
                         boundary[bit] = ("net", fixed[1])
+                        if strict == "fix":
+                            self.fix_taken.add(fixed[1])
                         continue
                     if pair not in failed:
                         candidates.add(pair)
@@ -1416,7 +1657,12 @@ def planner_build(planner, comparison, cells, args):
         planner.plan()
         planner.assign()
         say(f"round {attempt}: {len(planner.gates)} gates: {planner.counts()}, {len(planner.removed)} removed")
-        check = cones.Comparison(planner.patched_netlist(), cones.Netlist(args.new), cells, args.work, HELD,
+        patched = planner.patched_netlist()
+        loop = cones.combinational_loop(patched, cells)
+        if loop:
+            raise ConeError(f"the patched netlist has a combinational loop through {' '.join(loop)}")
+        say(f"round {attempt}: no combinational loop in the patched netlist")
+        check = cones.Comparison(patched, cones.Netlist(args.new), cells, args.work, HELD,
                                  EXCLUDED_OUTPUTS, SPARES, retry=False, name=f"patched{attempt}")
         if check.changed or check.new or check.gone:
             raise ConeError(f"the patched netlist differs from the new one: {(check.changed + check.new + check.gone)[:5]}")
