@@ -512,6 +512,19 @@ must be entered straight from the east on its own layer, through the band that t
 writeback queue fills. The ECO stage routes every net named by a marker again from
 scratch; whether that or the lower density clears them is open.
 
+Two things stand at that edge (read from the build's global-route database by a scratch
+script). The top grid's M5 strap nearest the hub (VDD, x = 168.852 to 169.068 um) runs
+the hub's whole height 0.156 um from its edge, so no M5 wire or V4 and V5 cut can stand
+in the first 0.4 um beside the pins, and the top's M6 strap pairs begin at the same x,
+every 5.4 um: 14 of the hub's 199 east M6 pins lie on a strap's y range and 10 more within
+0.15 um of one. The marked nets are mostly not those pins, though: the most marked
+(``wb_data[27]``, ``wb_data[201]``, ``wb_data[208]``, 13 to 17 markers each) are M4 and
+M6 pins between the straps, whose wires step through the obstruction in M2 to M6 via
+stacks 0.2 to 0.5 um inside the edge. In the global router's grid M6 is at 85% of its
+adjusted capacity over the east band (42% of its gcells full) and 64% in the first 2 um
+beside the edge, M5 at 60% there. Keeping the top's M5 and M6 straps a few micrometres
+off the hub's pin edges is the change that this points to; it was not tried.
+
 The build at 0.45 went on in ``build/slc_slice`` (the build at 0.55 was kept as
 ``build/slc_slice_055``). Its stages to the tree ran in ``build/slc_slice_d45`` with the
 committed flow of 9a3b3fd: ``make SLICE_BUILD=build/slc_slice_d45
