@@ -49,16 +49,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # top grid's M5 straps stopped one rail short of each block's edge, and the channel rows'
 # outer rails were fed from the channels' ends alone (61.2 mV on VSS at the first
 # sign-off). The blocks keep their 1 um placement halo.
+# The hub's grid keeps the top's rails and straps 0.9 um off its west and east edges, where
+# its M4 and M6 pins end: the top's nearest M5 strap stood 0.156 um from the east edge and
+# its M6 straps began there, and the routes to those pins stepped into the hub's
+# obstruction (the top's route record, "The band and the channels"). The end caps 1 um
+# from the hub keep their rails, and no other cell stands within 3 um.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set name [$inst getName]
+  set halo {0 0 0 0}
+  if { [[$inst getMaster] getName] eq "slc_hub" } {
+    set halo {0.9 0 0.9 0}
+  }
   set y0 [expr { [[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron]) }]
   set offset [expr { fmod(fmod(3.08 - $y0, 8.0) + 8.0, 8.0) }]
   define_pdn_grid -macro -name grid_$name -instances $name -grid_over_boundary \
-    -halo {0 0 0 0} -voltage_domains CORE
+    -halo $halo -voltage_domains CORE
   add_pdn_stripe -grid grid_$name -layer M7 -width 0.544 -spacing 3.456 -pitch 8.0 -offset 2.0
   add_pdn_stripe -grid grid_$name -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset $offset
   add_pdn_connect -grid grid_$name -layers {M6 M7} -cut_pitch 0.078

@@ -18,13 +18,12 @@ set clock_layers M4-M7
 set supply_layers {M8 M9}
 
 # Placement
-# The global placer's target density. At 0.55 the writeback queue filled the band east of
-# the hub to 41 to 61% of each 10 x 20 um bin's area at placement (54 to 66% after the
-# tree stage), and most of the detailed router's first-iteration markers stood there, on
-# M2 and M3 among the cells; at 0.45 the same bins hold 36 to 51%, the rest of the queue
-# moving into the channels beside the hub, with the same slack at placement (runs/ Top
+# The global placer's target density. At 0.45 the band east of the hub held 36 to 51% of
+# each bin's area at placement against 41 to 61% at 0.55, but the global route's
+# congestion iterations, which end in about 30 minutes at 0.55, had not ended after
+# 2 h 40 min, the queue's cells having moved into the channels beside the hub (runs/ Top
 # closure, The band and the channels).
-set place_density 0.45
+set place_density 0.55
 # Legalization may move a cell up to 400 rows, because the rows beside the banks'
 # east edges are closed and a repeater over a bank must reach a channel
 set legal_displacement {500 400}
