@@ -133,9 +133,11 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 # Detailed routing runs at a fixed eight threads, as in the partitions; every other
 # stage at four
 SLICE_ROUTE_THREADS := 8
-# Bound on the detailed router's iterations, counted from 0 and including the one named:
-# the router's own default of 64, so that the route runs to convergence
-SLICE_ROUTE_END_ITER := 64
+# Bound on the detailed router's iterations, counted from 0 and including the one named.
+# The route at density 0.55 settled at 194 markers by its eleventh iteration and made no
+# progress after it, and the repair stage routes every net that a marker names again
+# from scratch, so the route ends at its twentieth.
+SLICE_ROUTE_END_ITER := 19
 # Bound on the repair stage's router iterations
 SLICE_ECO_END_ITER := 64
 
