@@ -202,14 +202,18 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 # A second round of repair on the ECO's extracted wires, for a partition with TOUCHUP set:
 # slew, hold and setup, with the changed nets and the nets whose wires end off their
 # pins' access points routed again (flow/common/eco.tcl, ECO_OFF_ACCESS)
+# The hub's router iterations there are bounded as in its ECO: its ECO's router took 17
+# to 20 minutes an iteration from its sixth on, at 30 to 50 markers.
 slc_bank_TOUCHUP := 1
 slc_hub_TOUCHUP := 1
+slc_bank_TOUCHUP_END_ITER :=
+slc_hub_TOUCHUP_END_ITER := 15
 $(addsuffix /keys/touchup,$(PARTITION_BUILDS)): build/%/keys/touchup: partition-always build/%/9_eco.odb
 	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef build/$*/reports/9_eco_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access)
+	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access$(if $($*_TOUCHUP_END_ITER), end_iter=$($*_TOUCHUP_END_ITER)))
 
 $(addsuffix /9_touchup.odb,$(PARTITION_BUILDS)): build/%/9_touchup.odb: build/%/keys/touchup
-	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1,$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1 ECO_END_ITER=$($*_TOUCHUP_END_ITER),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_touchup_summary.txt
 
 # A third round for a partition with TOUCHUP2 set, on the touch-up's extracted wires. The
