@@ -212,14 +212,24 @@ as the west station's and the banks' signals do, so b497cf9 gives them the same 
      - 8,561 s
      - 38,731, 9,155, 8,381, 1,030, 334, 197, 139 and 77 markers after iterations 0 to
        7; on the extracted wires -59.8 ps setup (TNS -2,461.1 ps), +1.2 ps hold at FF
-   * - ECO (repair on the route's extracted wires, routing of the changed nets, the
-       markers' nets and the partition's list)
-     - running when this was written
+   * - ECO, first run (flow of 18b3fa3; repair on the route's extracted wires, routing
+       of the changed nets, the markers' nets and the partition's list)
+     - stopped after about 2 hours
      - repair: setup to +3.1 ps on the route's parasitics (129 resized), 24 hold
        buffers; 15,273 nets routed again, 14,596 of them from scratch (every scan flop's
        SE and SI net, the tracker's gated clocks, the markers' nets) and 1,508 whose
-       wires end off their pins' access points; 38,783, 9,312 and 8,431 markers after
-       the router's first three iterations
+       wires end off their pins' access points; 38,783, 9,312, 8,431 and 1,047 markers
+       after the router's first four iterations, then stopped by the machine's memory
+       limit
+   * - ECO, second run (flow of 39a83d6: the scan nets no longer routed again as a
+       whole, the router bounded at iteration 15)
+     - 13,832 s
+     - the same repair; 1,977 nets routed again (73 from scratch for the markers and the
+       tracker's gated clocks, 1,508 off their access points); 39,087, 9,414, 8,572,
+       1,025, 256, 91, 50, 33, 32, 32, 16, 9, 4, 4 and 0 markers after iterations 0 to 12
+       (17 to 20 minutes an iteration from the sixth). On the extracted wires -17.6 ps
+       setup at SS (TNS -29.3 ps), +0.5 ps hold at FF, 51,991 cells, no antenna
+       violation
 
 The route's worst paths run from ``u_evict.wb_valid`` through a select tree (an OR2x2 with
 220 ps of slew at fanout 8, then a BUFx5 at fanout 25 and a BUFx3 at 19) to the writeback
