@@ -206,14 +206,20 @@ $(addsuffix /9_eco.odb,$(PARTITION_BUILDS)): build/%/9_eco.odb: build/%/keys/eco
 # to 20 minutes an iteration from its sixth on, at 30 to 50 markers.
 slc_bank_TOUCHUP := 1
 slc_hub_TOUCHUP := 1
+# The hub's touch-up only swaps cells between flavours in place and routes no net again:
+# a full touch-up on its ECO (0 markers, -17.6 ps setup) had 1,662 nets to route again,
+# and the ECO's router, with 1,977, began at 39,087 markers and took 3 h 10 min.
 slc_bank_TOUCHUP_END_ITER :=
 slc_hub_TOUCHUP_END_ITER := 15
+slc_bank_TOUCHUP_VT_ONLY :=
+slc_hub_TOUCHUP_VT_ONLY := 1
 $(addsuffix /keys/touchup,$(PARTITION_BUILDS)): build/%/keys/touchup: partition-always build/%/9_eco.odb
 	$(call partition_key,build/$*/9_eco.odb build/$*/9_eco.spef build/$*/reports/9_eco_summary.txt \
-	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access$(if $($*_TOUCHUP_END_ITER), end_iter=$($*_TOUCHUP_END_ITER)))
+	  $(PARTITION_CORNERS) flow/common/eco.tcl flow/common/off_access.tcl,off_access$(if $($*_TOUCHUP_END_ITER), end_iter=$($*_TOUCHUP_END_ITER))$(if \
+	  $($*_TOUCHUP_VT_ONLY), vt_only))
 
 $(addsuffix /9_touchup.odb,$(PARTITION_BUILDS)): build/%/9_touchup.odb: build/%/keys/touchup
-	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1 ECO_END_ITER=$($*_TOUCHUP_END_ITER),$(PARTITION_ROUTE_THREADS))
+	$(call partition_stage,$*,touchup,second repair on the ECO's wires,flow/common/eco.tcl,ECO_SOURCE=9_eco ECO_TARGET=9_touchup ECO_OFF_ACCESS=1 ECO_END_ITER=$($*_TOUCHUP_END_ITER) ECO_VT_ONLY=$($*_TOUCHUP_VT_ONLY),$(PARTITION_ROUTE_THREADS))
 	@cat build/$*/reports/9_touchup_summary.txt
 
 # A third round for a partition with TOUCHUP2 set, on the touch-up's extracted wires. The
