@@ -6,7 +6,7 @@ SCAN_SHIFT := python3 scripts/scan_shift/scan_shift.py --threads $(CHECKS_THREAD
 SCAN_CASES := tests/cases/scan_shift
 FOUR_STATE := python3 scripts/four_state/four_state.py
 
-.PHONY: scan-shift-slc_bank scan-shift-slc_hub scan-shift-slc_slice scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift-slc_bank scan-shift-slc_hub scan-shift-slc_slice scan-shift-bad four-state four-state-bad eco-swap-shapes
 
 # Netlist of a level: SCAN_NETLIST_<level> when given, else build/<level>/final.v, else one
 # written from the newest database
@@ -68,3 +68,7 @@ four-state-bad:
 	$(call checks_expect_failure,four-state-bad,miss valid unknown for one cycle,\
 	  $(FOUR_STATE) --work $(CHECKS_BUILD)/four_state/bad \
 	  --wrapper tests/cases/four_state/four_state_dut_x_valid.sv,four_state_x_valid,port mem_miss_valid failed)
+
+# Shape check of the partitions' threshold-voltage ECO, with its bad input
+eco-swap-shapes:
+	openroad -no_init -no_splash -exit tests/eco_swap_shapes.tcl

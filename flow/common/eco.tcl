@@ -245,7 +245,32 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
   puts "eco: $hold_swaps cells back to RVT for hold"
   global_route -end_incremental
 
-  # Every change must be a flavour swap in place
+  # Every change must be a flavour swap in place, between masters of the same outline,
+  # pins and obstructions, so that every wire stays as routed
+  proc master_shapes { master } {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [$mterm getName] [expr { $layer eq "NULL" ? "via" : [$layer getName] }] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    # The flavours differ only in their implant layers, which no wire touches
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getType] ni {ROUTING CUT} } {
+        continue
+      }
+      lappend shapes [list obs [expr { $layer eq "NULL" ? "via" : [$layer getName] }] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax]]
+    }
+    return [lsort $shapes]
+  }
+  set db [ord::get_db]
+  set same_shapes {}
   set swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -260,6 +285,12 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
     if { $now ne $master } {
       if { [lindex [vt_base $now] 0] eq "" || [lindex [vt_base $now] 0] ne [lindex [vt_base $master] 0] } {
         error "eco: the threshold-voltage ECO changed $name from $master to $now"
+      }
+      if { ![dict exists $same_shapes $master/$now] } {
+        dict set same_shapes $master/$now [expr { [master_shapes [$db findMaster $master]] eq [master_shapes [$db findMaster $now]] }]
+      }
+      if { ![dict get $same_shapes $master/$now] } {
+        error "eco: $master and $now of $name differ in outline, pins or obstructions"
       }
       incr swaps
     }
@@ -279,14 +310,23 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
     incr rerouted
   }
   puts "eco: $rerouted nets to route again"
-  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-  set route_args [list -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 1 -verbose 1]
   set bounded [expr { [info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" }]
-  if { $bounded } {
-    lappend route_args -droute_end_iter $::env(ECO_END_ITER)
+  # With no net to route the router is not run: its first iteration routes every net of
+  # the block again (the hub's ECO began at 39,087 markers with 1,977 nets to route), and
+  # the swapped masters have the same shapes, so the source's clean wiring stands
+  if { $rerouted == 0 && $route_markers == 0 } {
+    set markers 0
+    close [open $reports/${target}_drc.rpt w]
+    puts "eco: no net to route and no marker in the source, the router is not run"
+  } else {
+    set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    set route_args [list -output_drc $reports/${target}_drc.rpt -drc_report_iter_step 1 -verbose 1]
+    if { $bounded } {
+      lappend route_args -droute_end_iter $::env(ECO_END_ITER)
+    }
+    detailed_route {*}$route_args
+    set markers [drt::detailed_route_num_drvs]
   }
-  detailed_route {*}$route_args
-  set markers [drt::detailed_route_num_drvs]
   check_antennas -report_file $reports/${target}_antennas.rpt
   set antennas [ant::antenna_violation_count]
   if { $markers > 0 || $antennas > 0 } {
