@@ -187,22 +187,73 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
   }
-  # The global router follows every swap (without its incremental mode the swap's
-  # callback crashes); the swapped cells' wires stay as they are
+  # The global router's callback on a swap crashes unless the router has been set up, so
+  # its incremental mode is opened and closed at once. repair_timing -sequence vt_swap
+  # took the detailed wires off the swapped cells' nets (99 on the hub), and the swaps
+  # below use replace_cell alone, as the flavour swap stage does.
   global_route -start_incremental
-  free_slvt
-  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
-  restrict_cells
-
-  # Hold at FF: cells of the LVT or SLVT flavour on a failing path go back to RVT, one at
-  # a time, kept only where setup at SS stays met or no worse than before
+  global_route -end_incremental
   proc vt_base { master } {
     if { ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour] } {
       return {}
     }
     return [list $base $flavour]
   }
+
+  # Setup at SS: a cell on a path under the margin goes one flavour faster, one at a time,
+  # kept only where the path's endpoint gains and hold at FF stays met or no worse. Masters
+  # that the flow leaves out (fractional drive, scan flops, gates) are not taken.
+  set setup_margin 3.0
+  set setup_swaps 0
+  for { set round 0 } { $round < 30 } { incr round } {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100 \
+      -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      break
+    }
+    set moves {}
+    foreach path_end $paths {
+      set endpoint [get_full_name [$path_end pin]]
+      foreach pin [[$path_end path] pins] {
+        lappend moves [list [get_full_name [$pin instance]] $endpoint]
+      }
+    }
+    set swapped 0
+    foreach move [lsort -unique $moves] {
+      lassign $move inst_name endpoint
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      lassign [vt_base $master] base flavour
+      if { $base eq "" || $flavour eq "SL" || [regexp {^(SDF|DFF|ICG)} $master] || [regexp {x1p|xp} $master] } {
+        continue
+      }
+      set to [expr { $flavour eq "R" ? "L" : "SL" }]
+      set slack_before [get_property [get_pins $endpoint] slack_max]
+      if { $slack_before >= $setup_margin } {
+        continue
+      }
+      set hold_before [sta::worst_slack -scene fast -min]
+      replace_cell $inst_name ${base}$to
+      if { [get_property [get_pins $endpoint] slack_max] <= $slack_before
+           || [sta::worst_slack -scene fast -min] < min(0.0, $hold_before) } {
+        replace_cell $inst_name $master
+      } else {
+        incr swapped
+        incr setup_swaps
+      }
+    }
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  puts [format "eco: %d cells one flavour faster for setup, worst setup %.1f ps at SS" $setup_swaps \
+    [sta::worst_slack -scene slow -max]]
+
+  # Hold at FF: cells of the LVT or SLVT flavour on a failing path go back to RVT, one at
+  # a time, kept only where setup at SS stays met or no worse than before
   set hold_swaps 0
   for { set round 0 } { $round < 20 } { incr round } {
     set paths [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 50 \
