@@ -213,7 +213,7 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
     }
     set moves {}
     foreach path_end $paths {
-      set endpoint [get_full_name [$path_end pin]]
+      set endpoint [$path_end pin]
       foreach pin [[$path_end path] pins] {
         lappend moves [list [get_full_name [$pin instance]] $endpoint]
       }
@@ -231,13 +231,13 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
         continue
       }
       set to [expr { $flavour eq "R" ? "L" : "SL" }]
-      set slack_before [get_property [get_pins $endpoint] slack_max]
+      set slack_before [get_property $endpoint slack_max]
       if { $slack_before >= $setup_margin } {
         continue
       }
       set hold_before [sta::worst_slack -scene fast -min]
       replace_cell $inst_name ${base}$to
-      if { [get_property [get_pins $endpoint] slack_max] <= $slack_before
+      if { [get_property $endpoint slack_max] <= $slack_before
            || [sta::worst_slack -scene fast -min] < min(0.0, $hold_before) } {
         replace_cell $inst_name $master
       } else {
