@@ -294,7 +294,6 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
     }
   }
   puts "eco: $hold_swaps cells back to RVT for hold"
-  global_route -end_incremental
 
   # Every change must be a flavour swap in place, between masters of the same outline,
   # pins and obstructions, so that every wire stays as routed
