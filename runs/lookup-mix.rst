@@ -230,6 +230,33 @@ as the west station's and the banks' signals do, so b497cf9 gives them the same 
        (17 to 20 minutes an iteration from the sixth). On the extracted wires -17.6 ps
        setup at SS (TNS -29.3 ps), +0.5 ps hold at FF, 51,991 cells, no antenna
        violation
+   * - Touch-up, flavour swaps only (flow of 9504664)
+     - 215 s
+     - 17 cells one flavour faster on the failing paths, no cell added or moved, no net
+       routed again, the router not run: +3.9 ps setup, +0.5 ps hold
+   * - Clock buffer flavour swaps, fill and final views
+     - 83 and 110 s
+     - 2 clock buffers swapped for hold: +3.0 ps setup at SS, +4.2 ps hold at FF,
+       51,991 cells
+
+A full touch-up on the ECO (repair, then the changed nets and the 1,531 nets whose wires
+end off their pins' access points routed again) was started and stopped: its router was
+on course for the ECO's three hours, because the router's first iteration routes every
+net of the block again whatever the list (the ECO began at 39,087 markers with 1,977
+nets to route, as the first run had with 15,273). The touch-up therefore swaps flavours
+in place. ``repair_timing -sequence vt_swap`` took the detailed wires off the 99 nets of
+its 27 swapped cells (the swap stage's check stopped on them), so the round now swaps
+with ``replace_cell`` alone, one cell at a time, keeping a swap where its path's endpoint
+gains and hold at FF holds. A swap must keep the master's outline, pins and routing
+obstructions (the flavours differ only in implant layers; the check passes the kit's 424
+flavour pairs and fails NAND2xp33 against NOR2xp33), and with no net to route the
+router is not run.
+
+Each change to ``flow/common/eco.tcl`` also changes the ECO stage's key. The changes
+touch only the threshold-voltage round, which the hub's ECO does not take, so the ECO's
+database was kept: its key was written again with ``make build/slc_hub/keys/eco`` and
+the database, its SPEF and its summary were touched after it, by hand, before each
+restart of ``make final-slc_hub abstract-slc_hub``.
 
 The route's worst paths run from ``u_evict.wb_valid`` through a select tree (an OR2x2 with
 220 ps of slew at fanout 8, then a BUFx5 at fanout 25 and a BUFx3 at 19) to the writeback
