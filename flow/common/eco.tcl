@@ -203,7 +203,9 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
   # Setup at SS: a cell on a path under the margin goes one flavour faster, one at a time,
   # kept only where the path's endpoint gains and hold at FF stays met or no worse. Masters
   # that the flow leaves out (fractional drive, scan flops, gates) are not taken.
-  set setup_margin 3.0
+  # Sign-off read the hub's output rsp_status[12] 4.4 ps below this stage's figure, so the
+  # margin is 6 ps
+  set setup_margin 6.0
   set setup_swaps 0
   for { set round 0 } { $round < 30 } { incr round } {
     set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100 \
@@ -252,12 +254,15 @@ if { [info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY) ne "" } {
   puts [format "eco: %d cells one flavour faster for setup, worst setup %.1f ps at SS" $setup_swaps \
     [sta::worst_slack -scene slow -max]]
 
-  # Hold at FF: cells of the LVT or SLVT flavour on a failing path go back to RVT, one at
-  # a time, kept only where setup at SS stays met or no worse than before
+  # Hold at FF and at SS: cells of the LVT or SLVT flavour on a failing path go back to
+  # RVT, one at a time, kept only where setup at SS stays met or no worse than before.
+  # Sign-off also checks hold at SS, where an input timed from a reference register's
+  # clock missed by 4.4 ps (rst_n on the hub).
   set hold_swaps 0
   for { set round 0 } { $round < 20 } { incr round } {
-    set paths [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 50 \
-      -endpoint_path_count 1]
+    set paths [concat \
+      [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -scenes slow -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1]]
     if { [llength $paths] == 0 } {
       break
     }
