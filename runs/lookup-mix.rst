@@ -230,14 +230,36 @@ as the west station's and the banks' signals do, so b497cf9 gives them the same 
        (17 to 20 minutes an iteration from the sixth). On the extracted wires -17.6 ps
        setup at SS (TNS -29.3 ps), +0.5 ps hold at FF, 51,991 cells, no antenna
        violation
-   * - Touch-up, flavour swaps only (flow of 9504664)
+   * - Touch-up, flavour swaps only (flow of 9504664, setup margin 3 ps)
      - 215 s
      - 17 cells one flavour faster on the failing paths, no cell added or moved, no net
        routed again, the router not run: +3.9 ps setup, +0.5 ps hold
    * - Clock buffer flavour swaps, fill and final views
      - 83 and 110 s
      - 2 clock buffers swapped for hold: +3.0 ps setup at SS, +4.2 ps hold at FF,
-       51,991 cells
+       51,991 cells. Sign-off's slack check on it (the first full run, stopped by hand
+       once this was known): -1.4 ps output setup at ``rsp_status[12]``, -4.4 ps hold at
+       SS from ``rst_n`` to ``state_rst_n`` (a reference register's clock 70 ps ahead of
+       the flop's)
+   * - Touch-up again (flow of 8b26861: setup margin 6 ps, hold swaps at SS too)
+     - 325 s
+     - 53 cells swapped, none back to RVT for hold: +6.4 ps setup, +2.2 ps hold in the
+       stage's own session
+   * - Clock buffer flavour swaps, fill and final views
+     - 328 and 116 s
+     - the swap stage read -6.0 ps setup and -3.5 ps hold at its start from the
+       touch-up's database and SPEF (below), and swapped 34 clock buffers for hold and 1
+       for setup; final +1.5 ps setup at SS, +2.2 ps hold at FF, 51,991 cells.
+       ``signoff run signoff/slc_hub.toml --only slack`` on it: 36 of 36, setup
+       +1.3 ps, hold +2.2 ps
+
+The touch-up's own figures after its swaps do not hold in a new session: the swap stage,
+reading the same database and SPEF, began 12.4 ps lower in setup and 5.7 ps lower in hold,
+and a session of the touch-up's database by hand read -5.3 ps at ``rsp_status[12]`` and
+-6.7 ps hold at SS at ``state_rst_n``. The cause was not found. ``replace_cell`` is
+suspected, since the resizer may time the swapped cells' nets on estimated wires in
+place of the SPEF's; the final stage, which extracts again in a session of its own, and
+sign-off agree to 0.2 ps in setup and hold.
 
 A full touch-up on the ECO (repair, then the changed nets and the 1,531 nets whose wires
 end off their pins' access points routed again) was started and stopped: its router was
