@@ -935,6 +935,45 @@ empty until a run reaches global and detailed routing. Area is the standard-cell
      -
      - e38228d
      - Top closure
+   * - Hub, third layout, ECO, flavour-swap touch-up, swaps, final, sign-off
+     - ``slc_hub``
+     - sign-off: SIGNOFF FAIL, 26 checks passed, clock-pin slew at TT 61.2 ps on 10 pins (limit 60)
+     - +1.3
+     - 0
+     - +2.2
+     - 0
+     - clean
+     - 51,991
+     - 9,509.6
+     - 8b26861
+     - Lookups with hits and misses together
+   * - Top at density 0.45 (stopped in global route) and with the straps off the hub's pin edges
+     - ``slc_slice``
+     - at 0.45 global route stopped by hand after 2 h 40 min; with the straps off the edges, detailed route
+       running (10,762, 1,230, 766, 243, 212, 209, 196, 177 and 172 markers after iterations 0 to 8);
+       figures at global route
+     - +4.7
+     - 0
+     - -15.1 (FF)
+     - 0
+     - 172
+     - 25,782
+     -
+     - 4de61cb
+     - Top closure
+   * - Late change on the bank of the throughput change, plan and patch
+     - ``slc_bank_eco``
+     - patch placed (99.60% unmoved); route stopped by the memory limit after its first iteration (36,793 markers);
+       figures on estimated wires
+     - -50.3
+     - -163.3
+     - +2.3
+     -
+     -
+     - 37,531
+     -
+     - 0de5dac
+     - Bank late change, ECO
 
 The records:
 

@@ -285,6 +285,26 @@ The route's worst paths run from ``u_evict.wb_valid`` through a select tree (an 
 data register ``u_evict.wb_data``, with the launching register's clock 72 ps after the
 capturing one's (ten delay buffers ahead of the port register's tree).
 
+Sign-off of the hub
+-------------------
+
+``signoff run signoff/slc_hub.toml --record`` on the final database above (flow of
+8b26861, 38 minutes at 6 threads): ``SIGNOFF FAIL slc_hub``, 26 checks passed, failed:
+clocks::
+
+    FAIL  clocks       8 of 10 items passed, 2288 s
+            fail slew/func/TT: 61.232 ps (at most 60), u_evict.wb_data[85]$_DFF_P_/CLK; 10 of 14237 pins over
+            fail slew/shift/TT: 61.232 ps (at most 60), u_evict.wb_data[85]$_DFF_P_/CLK; 10 of 14237 pins over
+
+Every other check passed: setup +1.3 ps at SS, hold +2.2 ps, IR drop 0.42% on VDD and
+0.49% on VSS, DRC (36 of the die's 156 windows), LVS, equivalence, gate simulation, the
+bench at every rate, coverage and mutants (two survivors, as before: a slot's first-beat
+gate clock inverted, and ``~return_last`` stuck at 1 in one slot's first-beat flag). The
+figures are in runs/signoff.csv. The flow times only SS and FF and checks no clock-pin
+slew, and which buffer drives the ten pins, and whether the swap stage's 34 buffers
+moved their slew, was not traced. The swap stage's view of hold was the touch-up's
+(above), which is also why it swapped 34 buffers where the first pass had swapped 2.
+
 Sign-off of the bank
 --------------------
 

@@ -9,31 +9,29 @@ it rests on the one typical view of each SRAM, derated 10% at SS and FF.
 Levels
 ------
 
-- Hub's third layout, second start (constraints of b497cf9, flow of 18b3fa3; runs/
-  Lookups with hits and misses together, The hub's third layout): global route +0.5 ps
-  setup, +2.7 ps hold, overflow 0, 51,967 cells; detailed route bounded at iteration 7,
-  77 markers, -59.8 ps setup and +1.2 ps hold on extracted wires (the eviction buffers'
-  writeback select tree); its ECO repaired setup to +3.1 ps on the route's wires and was
-  routing 15,273 nets again at the last commit (38,783, 9,312 and 8,431 markers after
-  its first three iterations). No final database, views or sign-off yet.
-- Top on the partitions' tree views (6351b43 and e38228d; runs/ Top closure, The band and
-  the channels): the top is placed, given its tree and routed with the partitions' views
-  from their global-route databases, and repaired and finished with their final views
-  after a byte check of the LEFs. With the tree views of the hub's new global route and
-  of the bank's third layout, and the global route's adjustments on M2
-  to M6 raised (M2 0.4, M3 to M6 0.3), it reached global route at +1.8 ps setup, +7.7 ps
-  hold, overflow 0, 25,946 cells; the raised adjustments took the detailed router's
-  first iteration from 16,574 markers (earlier views, old adjustments) to 9,138 on a
-  scratch run, 5,667 of them in the band east of the hub, where the writeback queue
-  fills 54 to 66% of the area. Its own detailed route (flow of e38228d) left 10,762
-  markers after the first iteration and 1,160 after the second, and was running at the
-  last commit. The flow now
-  places at a target density of 0.45 (was 0.55: the east band 36 to 51% of its area at
-  placement against 41 to 61%), and a build with it had not reached its route.
+- Hub's third layout, second start (constraints of b497cf9; runs/ Lookups with hits and
+  misses together, The hub's third layout and Sign-off of the hub): global route +0.5 ps
+  setup, +2.7 ps hold, overflow 0; detailed route bounded at iteration 7, 77 markers,
+  -59.8 ps setup; its ECO (flow of 39a83d6, 1,977 nets routed again) routed clean at
+  iteration 12, -17.6 ps setup; a touch-up by flavour swaps in place (no net routed
+  again), clock buffer swaps and final: +1.5 ps setup, +2.2 ps hold, 51,991 cells.
+  ``signoff run signoff/slc_hub.toml --record`` (8b26861): ``SIGNOFF FAIL``, 26 checks
+  passed; the clocks check failed on clock-pin slew at typical, 61.2 ps against 60 ps on
+  10 of 14,237 pins. Setup +1.3 ps, hold +2.2 ps, IR drop 0.42% and 0.49%, DRC and LVS
+  clean.
+- Top (runs/ Top closure, The band and the channels): at density 0.55 on the tree views
+  (flow of e38228d) the route settled at 194 markers by its eleventh iteration, most of
+  them at the hub's east pin edge, where the top's M5 strap stood 0.156 um from the edge.
+  At density 0.45 the global route's congestion iterations had not ended after
+  2 h 40 min. The flow now keeps the top's rails and straps 0.9 um off the hub's west and
+  east edges and places at 0.55 again: global route +4.7 ps setup, -15.1 ps hold,
+  overflow 0, 25,782 cells; 10,762, 1,230, 766, 243, 212, 209, 196, 177 and 172 markers
+  after the router's iterations 0 to 8 (bound at iteration 19), running at the last
+  commit.
 - Late change on the bank of the throughput change (runs/ Bank late change, ECO, On the
-  bank of the throughput change): its start guard passed, and its plan stopped after
-  6,200 s on a combinational loop through one of its own multiplexers, with 4,715 gates
-  to remove, more than the 97% goal allows. Nothing of it is placed or routed.
+  bank of the throughput change): the mended plan passes its own proof in 376 s, 46 cells
+  removed; the patch reads 99.60% unmoved, -50.3 ps setup and +2.3 ps hold on estimated
+  wires; its route was stopped by the machine's memory limit after its first iteration.
 - Lookups with hits and misses (9048da9 to d1efc1d; runs/ Lookups with hits and misses
   together): the hub's free-entry count has no lag and keeps one entry for victims, hits
   retire on ``rsp_taken`` at the pin, misses as their header leaves the slot for a miss

@@ -14,10 +14,12 @@ macros in all.
 that a lookup every cycle with half of them hits runs at one a cycle (it ran at 0.800),
 and so that a victim loses its direct path only to a lookup that goes to its bank; the
 bank's RTL is that of 1dd3d09 (the throughput change). The bank is signed off on it. The
-hub is being laid out again on the new RTL (its ECO after the route was running at the
-last commit) and has no final database; the top (`slc_slice`) has not been routed to
-convergence, and its new build on the partitions' tree views was in detailed route at
-the last commit; the late change's plan on the new bank stopped on a combinational loop.
+hub, laid out again on the new RTL, passes 26 of its 27 sign-off checks and fails the
+clock-pin slew at typical by 1.2 ps on 10 pins; the top (`slc_slice`) has not been routed
+to zero markers, and its new build, with the top's straps kept off the hub's pin edges,
+was in detailed route at the last commit (172 markers after its ninth iteration); the late
+change's mended plan passes its own proof on the new bank, and its patch is placed but
+not routed.
 The figures below come from the runs named with them, at the commits named there. Each level's
 long status, the targets with their full figures and the list of what is open are in
 runs/ (Status by level); every run has a record in runs/ and a row in its run table
@@ -43,45 +45,46 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
   hits and misses together, The bank's touch-up rounds). The ECO and both rounds ran by
   hand with the committed scripts; `make` would build the bank again from its ECO stage
   (its stage keys from synthesis through the route match the committed flow).
-- Hub: laid out a third time from synthesis on the new RTL: 40,299 cells from synthesis
-  (54.7% of its frozen core). With the constraints of c9cc15a its global route read
-  -56.9 ps setup on one endpoint (`wb_ready`, then 650 ps outside, to the eviction
-  buffers' beat gate enable). With `miss_ready` and `wb_ready` at the flop budget
-  (b497cf9) it was started again: tree stage -11.4 ps setup, -16.0 ps hold; global
-  route +0.5 ps setup, +2.7 ps hold, overflow 0, 51,967 cells; detailed route bounded at
-  iteration 7: 77 markers, -59.8 ps setup and +1.2 ps hold on the extracted wires
-  (runs/ Lookups with hits and misses together, The hub's third layout). Its ECO (repair
-  on the routed wires, 15,273 nets routed again) was running at the last commit; its
-  views and sign-off have not run. Its sign-off before the throughput change (`SIGNOFF
-  PASS`, +2.2 ps, +0.7 ps, ac0c367) is of earlier RTL.
-- Top: its detailed route has not converged in any run. It is now placed, given its tree
+- Hub: laid out a third time from synthesis on the new RTL (40,299 cells, 54.7% of its
+  frozen core). With `miss_ready` and `wb_ready` at the flop budget (b497cf9): global
+  route +0.5 ps setup, +2.7 ps hold, overflow 0; detailed route bounded at iteration 7,
+  77 markers; its ECO (flow of 39a83d6, 1,977 nets routed again) routed clean at
+  iteration 12 in 3 h 50 min; a touch-up by flavour swaps in place that routes no net
+  again, clock buffer swaps and final (flow of 8b26861): +1.5 ps setup, +2.2 ps hold,
+  51,991 cells. `signoff run signoff/slc_hub.toml --record`: `SIGNOFF FAIL slc_hub`, 26
+  checks passed, clocks failed (clock-pin slew at typical 61.2 ps against 60 ps, 10 of
+  14,237 pins, at `u_evict.wb_data[85]`); setup +1.3 ps, hold +2.2 ps, IR drop 0.42% and
+  0.49%, DRC and LVS clean (runs/ Lookups with hits and misses together, Sign-off of the
+  hub). Its sign-off before the throughput change (`SIGNOFF PASS`, ac0c367) is of
+  earlier RTL.
+- Top: its detailed route has not converged in any run. It is placed, given its tree
   and routed with the partitions' views from their global-route databases (`make
   tree-views-LEVEL`), and repaired and finished with their final views once the LEFs
   are checked byte for byte (flow of 6351b43). Its global route's layer adjustments on M2
-  to M6, which are open only outside the blocks, went from 0.25 and 0.0 to 0.4 and 0.3:
-  the detailed router's first iteration then left 9,138 markers where it had left
-  16,574, most of the rest on M2 and M3 in the band east of the hub, where the writeback
-  queue fills 54 to 66% of the area (runs/ Top closure, The band and the channels). Built
-  so from synthesis with the hub's new global route and the bank's third layout (flow of
-  e38228d): global route +1.8 ps setup, +7.7 ps hold, overflow 0, 25,946 cells; 10,762
-  markers after the detailed router's first iteration and 1,160 after its second, the
-  route still running at the last commit. The flow now places at a target density of 0.45 (was 0.55), which takes
-  that band to 36 to 51% at placement; a build with it reached its tree stage with the
-  port registers within 34 ps of their mean at SS and +7.1 ps hold at FF (110 ps and
-  -123.1 ps at 0.55), and had not reached its route at the last commit. Its only full sign-off is its first run's (`SIGNOFF FAIL`).
+  to M6 are 0.4 and 0.3 (e38228d). Built so at density 0.55, the route settled at 194
+  markers by its eleventh iteration, most of them at the hub's east pin edge, where the
+  top's M5 strap stood 0.156 um from the edge and its M6 straps began. At density 0.45
+  the global route had not ended after 2 h 40 min. The flow now keeps the top's rails and
+  straps 0.9 um off the hub's west and east edges and places at 0.55: global route
+  +4.7 ps setup, -15.1 ps hold, overflow 0, 25,782 cells; 10,762, 1,230, 766, 243, 212,
+  209, 196, 177 and 172 markers after the router's iterations 0 to 8, running at the last
+  commit (runs/ Top closure, The band and the channels). Its only full sign-off is its
+  first run's (`SIGNOFF FAIL`).
 - Late change: RTL, model and bench patches apply to the new RTL (`make bench-eco`, 15 of
-  15, fill answers held to the table). Its physical ECO's start guard passed on the bank
-  signed off now, but its plan stopped after 6,200 s on a combinational loop through one
-  of its own multiplexers, with 4,715 gates to remove, more than the 97% goal allows
-  (runs/ Bank late change, ECO, On the bank of the throughput change). Before the
-  throughput change the same plan built 3,519 gates in 149 s. Nothing of the late change
-  is placed, routed or signed off.
+  15, fill answers held to the table). Its physical ECO's plan now takes partial moves,
+  promotes multiplexers by select and checks for combinational loops before its proof;
+  on the bank signed off now it proves all 20,598 endpoints equal in 376 s with 46 cells
+  removed (was a loop and 4,715 gates to remove after 6,200 s). The patch reads 99.60% of
+  the bank's cells unmoved, -50.3 ps setup and +2.3 ps hold on estimated wires; its
+  route was stopped by the machine's memory limit after its first iteration, so nothing
+  of the change on the new bank is routed or signed off (runs/ Bank late change, ECO, On
+  the bank of the throughput change).
 
 ## Targets
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate. Present RTL: bank +2.2 ps setup, +4.0 ps hold (met); hub third layout +0.5 ps setup, +2.7 ps hold at global route, -59.8 ps and +1.2 ps on the extracted wires of its bounded route, ECO not finished. Before the throughput change: bank +9.6 ps, +3.7 ps; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank 02b5ffe (runs/ Lookups with hits and misses together); before the change bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
+| Core clock, SS 0.63 V 100 C, 5% OCV, both modes | 1.0 ns | estimate. Present RTL: bank +2.2 ps setup, +4.0 ps hold (met); hub +1.3 ps setup, +2.2 ps hold (met; the hub fails its clock-pin slew). Before the throughput change: bank +9.6 ps, +3.7 ps; hub +2.2 ps, +0.7 ps; top (first run) -120.5 ps setup, -32.1 ps hold; flat (first pass) -246.9 ps, -42.8 ps | sign-off: bank 02b5ffe, hub 8b26861 (runs/ Lookups with hits and misses together); before the change bank d9375f6 and 62b5b43, hub 09fa315 and ac0c367, top 7b2b5e0; `make flat-timing` |
 | Hit latency, farthest bank | at most 13 cycles | 12 cycles in every bank; 13 for an answer from the fill buffer (late change) | bench `+test=workload`, 4b03c63; `make bench-eco` |
 | Intake; lines a cycle on `cl_vic_`, `cl_rsp_`, `mem_wb_` | 1.0; 0.5 each | 1.0; 0.5, 0.5, 0.5 (clean and dirty victims); lookups alone 1.000 a cycle, all missing, and 1.000 with half of them hits (0.500 lines on `cl_rsp_`); hits with victims 1.000; one bank 0.363, 0.221 evicting | bench `+test=workload`, `+test=rates`, d1efc1d |
 | Coverage; mutants | 90% lines and branches; 85%, 70% in control | coverage passes at every level; mutants bank 28/30 and 18/20, hub 28/30 and 20/20, top 26/30 and 18/20, patched bank 28/30 and 19/20 | sign-off `coverage`, `mutants` in CI on 02b5ffe |
@@ -89,10 +92,10 @@ runs/ (Status by level); every run has a record in runs/ and a row in its run ta
 | Utilization at start | bank 54%, hub 52% | 56.8%, 54.7% (present RTL, within the floorplan check's 3 points; the outline is frozen); 54.2%, 52.3% before the throughput change | bank: floorplan check on the placed database of 1dd3d09; hub: synthesis of f6e5c1d over its core |
 | Port registers within 50 ps of their mean | every corner | estimate: bank 32.7 ps (met, 02b5ffe); hub met before the throughput change; top 287 ps in its first sign-off; the tree stage at placement density 0.45 puts them within 34 ps of the mean at SS and 19 ps at FF (not routed or signed off; 110 ps at SS at density 0.55) | top: tree stage of the build at 0.45 (flow of 9a3b3fd), runs/ Top closure |
 | Channels; outline | at most 12 um; 4:1 | 11.796 to 11.964 um; 208.9 x 835.7 um, 4.000:1 | `make targets`; top floorplan |
-| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.4% at its third layout's global route (b497cf9 constraints), top 0.81% | stage summaries; `make targets` before the throughput change |
-| Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.376% before it; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
-| DRC, LVS | clean | bank clean (02b5ffe); hub clean before the throughput change; top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
-| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO on the present bank: plan stopped (combinational loop; 4,715 gates to remove). ECO on the bank before the throughput change: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density; On the bank of the throughput change); patch and route of 9d1ac2e, plan of 18b3fa3 |
+| SLVT share | at most 32% | bank 0.34% (02b5ffe), hub 4.6% (final of 8b26861), top 0.81% | stage summaries; `make targets` before the throughput change |
+| Static IR drop | 0.5% a partition, 2.5% the top, 3% the sum | bank 0.402% (02b5ffe), 0.250% before the throughput change; hub 0.49% (8b26861), 0.376% before the change; top 4.27% VDD and 8.74% VSS, not met (first run, old grid) | sign-off `ir` |
+| DRC, LVS | clean | bank clean (02b5ffe); hub clean (8b26861); top 3,938 findings, 378 shorts (first run, one router iteration) | sign-off `drc`, `lvs` |
+| Late change | ECO on the signed-off bank, 97% of cells unmoved, equivalent | RTL, model and bench patched: 15 of 15 bench items, answer from the fill buffer in 13 cycles, coverage 100%, mutants pass (4 survivors). ECO on the present bank: plan proved equal, 46 cells removed, patch 99.60% unmoved, -50.3 ps setup on estimated wires, not routed. ECO on the bank before the throughput change: 2,116 cells added, 32 moved, 252 resized, 207 removed, 99.10% unmoved; -8.3 ps setup, -2.9 ps hold on estimated wires; global route 0 congested edges; detailed route down to 1 marker, not clean; after the route -659.2 ps setup, -56.9 ps hold on extracted wires; timing figures estimates; not signed off | runs/ Bank late change, ECO (The channel's density; On the bank of the throughput change); patch and route of 9d1ac2e, plan and patch of 0de5dac |
 
 ## Closed and open
 
@@ -108,29 +111,30 @@ from the top's first run, before the throughput change).
 
 Open (each sign-off miss with its figure and cause in `signoff/pending`; details in
 runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses together):
-- The hub: its third layout's ECO (routing of 15,273 nets, the first router iteration
-  at 38,783 markers), views and sign-off. Its global and detailed route carried markers
-  (38,731 after the first iteration) as the top's did before its adjustments were raised;
-  the hub's global route still gives M5 and M6 every track.
-- The top: detailed route to zero markers (placed at a density of 0.55, the band east of
-  the hub, where the writeback queue filled 54 to 66% of the area, held most of the first
-  iteration's markers; the flow now places at 0.45, not yet routed; a partial placement
-  blockage there was stopped by hand after about 20 minutes in its legalization), repair
+- The hub: clock-pin slew at typical on 10 pins (61.2 ps against 60 ps); the flow times
+  only SS and FF and checks no clock-pin slew. The hub's global route still gives M5 and
+  M6 every track, and a detailed route routes every net again in its first iteration
+  (about 39,000 markers), so each ECO that routes costs about three hours.
+- The top: detailed route to zero markers (the build with the straps off the hub's pin
+  edges was at 172 markers after nine iterations), repair
   after the route on the final views, GDS, sign-off, flat timing (with hold at SS), the
   summed IR drop and the targets on the final set; its clock latency (about 710 ps at SS
   with the tree views) and a faster feed, not tried. The top must bring `rsp_ready` from
   its west station flop to the hub's pin within 150 ps of the mean clock arrival.
-- The late change: its physical ECO on the signed-off bank (the plan's combinational loop
-  and its count of removed gates, then patch, route, timing ECO), final views and sign-off (`make signoff-slc_bank_eco`, which includes the frozen
+- The late change: its physical ECO on the signed-off bank (route of the patch, timing
+  ECO), final views and sign-off (`make signoff-slc_bank_eco`, which includes the frozen
   table and the 97% goal), then the slice with it (`make signoff-slc_slice_eco`), and
   release 1.0.
 - A rebuild from an empty folder takes longer than one working session here (the bank's
   ECO and two touch-up rounds took 3 h 54 min after its route; the hub's third layout's
   first start took 1 h 34 min to its detailed route, and its second start 1 h 45 min to
-  it and 2 h 23 min more for a detailed route bounded at iteration 7; before: hub 4 h
-  19 min, the top to global route about
-  1 h 15 min after the hub), and the hub's route beside the bank's ECO took 42 GB of the
-  47 GB machine.
+  it and 2 h 23 min more for a detailed route bounded at iteration 7, then 3 h 50 min for
+  its ECO; before: hub 4 h 19 min, the top to global route about 1 h 15 min after the
+  hub), and the hub's ECO (24 GB) beside the top's route and the late change's route ran
+  the 47 GB machine out of memory twice. The hub's ECO database was kept across three
+  changes to `flow/common/eco.tcl` that touch only its threshold-voltage round (key
+  written again and database touched by hand, recorded in runs/ Lookups with hits and
+  misses together).
 - Known weaknesses: a fill that waits in its bank for an eviction buffer keeps its command
   slot, so dirty-evicting fills into one bank faster than one every 4.5 cycles can hold back
   that bank's lookups (not seen at the ports: lookups already wait behind older victims in
@@ -141,7 +145,9 @@ runs/ Status by level, runs/ Throughput and runs/ Lookups with hits and misses t
   stuck at 1 in one slot's first-beat flag) and the patched bank's have no better test
   yet; the test for nets that would stop the ECO router (DRT-1231) reads only each pin's
   preferred access point; the ECO's repair reads the route's parasitics for a net that it
-  has just buffered (the bank's touch-up); one write at an unknown row of the hub's reuse
+  has just buffered (the bank's touch-up); the threshold-voltage touch-up's own figures
+  after its swaps do not hold in a new session (12.4 ps of setup and 5.7 ps of hold lower
+  on the hub), cause not found; one write at an unknown row of the hub's reuse
   SRAM during reset (four-state finding); the partitions' tree stage is not repeatable
   byte for byte (one hold buffer's orientation differed between two runs on one
   placement), so a bank rebuilt by `make` differs from the signed-off one and the late
